@@ -4,6 +4,9 @@
 PNR_EXE := $(shell command -v laypnr)
 PNR_RUN = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
+# Options of the router's own for the stages after placement
+include tools/layout.mk
+
 # Synthesis
 SYNTH_ENV = SYNTH_TOP=$(TOP) \
 	SYNTH_SOURCES="$(RTL_FILES)" \

@@ -1,0 +1,12 @@
+# Router settings for the stages after placement
+
+# Clock tree options of the router's own
+# These replace the flow's tree options, so the leaf size of flow/config.mk is given again. The tree's own skew is
+# bounded, since the builder otherwise spends skew on timing, and the SRAMs' negative pin latency is built as an
+# early branch. Non-default rules come from the flow's rule script, not from the tree builder.
+PNR_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -latency_as_skew -apply_ndr none
+
+# Layers of the clock nets, set by name in the router's own command
+PNR_CLOCK_ROUTING = tools/clock_routing.tcl
+
+PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" CLOCK_ROUTING_TCL=$(PNR_CLOCK_ROUTING)
