@@ -73,15 +73,11 @@ set core_scan_ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set fabric_scan_ports [get_ports {scan_in[8] scan_out[8]}]
 set scan_outputs [get_ports {scan_out[*]}]
-if {$test_ports_free} {
-    set scan_budget 2.0
-} else {
-    set scan_budget 10.0
-}
+# The scan inputs keep the layout flow's budget here too. With scan_en held low no scan data pin is selected, but the timer still checks each one.
 foreach {edge ports} [list $core_edge $core_scan_ports $fabric_edge $fabric_scan_ports] {
-    set_input_delay {*}$edge -max $scan_budget [get_ports $ports -filter "direction == input"]
+    set_input_delay {*}$edge -max 2.0 [get_ports $ports -filter "direction == input"]
     set_input_delay {*}$edge -min 0.0 [get_ports $ports -filter "direction == input"]
-    set_output_delay {*}$edge -max $scan_budget [get_ports $ports -filter "direction == output"]
+    set_output_delay {*}$edge -max 2.0 [get_ports $ports -filter "direction == output"]
     set_output_delay {*}$edge -min 0.0 [get_ports $ports -filter "direction == output"]
 }
 if {$test_ports_free} {

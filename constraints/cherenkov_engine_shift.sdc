@@ -76,9 +76,12 @@ set_false_path -hold -from $reset_inputs
 
 # Register bridge between the fabric and core clocks
 # No chain crosses between the clocks, and capture across the bridge relies on its synchronizers as in functional mode, so the same one-period bound applies.
-set_max_delay 8.3167 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+# The bound is set between registers only. scan_en is timed against both clocks, and it must keep the whole shift period into either domain.
+set fabric_registers [all_registers -clock ahb_hclk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay 8.3167 -ignore_clock_latency -from $fabric_registers -to $core_registers
 # The same bound holds for acknowledge, ready and read data on their way back.
-set_max_delay 8.3167 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+set_max_delay 8.3167 -ignore_clock_latency -from $core_registers -to $fabric_registers
 # The tester drives the two clocks with no phase relation, so a hold check across the bridge has no meaning.
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # The same holds in the other direction.
