@@ -40,6 +40,25 @@ PLACED_DEF = $(PLACED_ODB).def
 PLACED_NETLIST = $(PLACED_ODB).v
 EQUIV_DIR = build/equiv
 
+# Stages after placement
+# Each stage has its own scripts, so a change to them reruns that stage and the ones after it, not the placement.
+LATER_SCRIPTS = $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl pre_global_route.tcl pre_detail_route.tcl \
+	parasitics.tcl eco.tcl views.tcl power_sources.tcl)
+PLACE_SCRIPTS = $(filter-out $(LATER_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB = $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB = $(FLOW_RESULTS)/5_route.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco
+ECO_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/eco
+ECO_ODB = $(ECO_RESULTS)/6_1_fill.odb
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
+HANDOFF_DIR = build/handoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef .sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+POWER_SOURCES = signoff/power_sources.toml
+SIGNOFF_DIR = build/signoff
+
 include tools/tools.mk
 export EQUIV_JOB
 
@@ -56,7 +75,7 @@ endef
 export STRIP_SCAN_OUT
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(PNR_FLOW_VARS)
 
 # Print each step and its time
 define timed
@@ -64,7 +83,8 @@ define timed
 	@start=$$(date +%s); $(MAKE) --no-print-directory $(2); echo "== $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all ci synth flow flow-check equiv early floorplan-check signoff-ci clean
+.PHONY: all ci synth flow flow-check equiv early floorplan-check signoff-ci cts grt route gds eco handoff \
+	power-sources signoff picture clean
 
 all: flow
 
@@ -99,7 +119,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/
 # The flow starts from the synthesized netlist, so make is told that its own synthesis results are up to date.
 flow: $(PLACED_DEF) $(PLACED_NETLIST)
 
-$(PLACED_ODB): $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk $(wildcard flow/scripts/*.tcl)
+$(PLACED_ODB): $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS)
 	rm -rf $(FLOW_DIR)
 	mkdir -p $(FLOW_RESULTS)
 	cp -p $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -137,7 +157,90 @@ early: $(PLACED_DEF)
 floorplan-check: $(PLACED_DEF)
 	env CHECK_DESIGN=$(PLACED_DEF) openroad -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
 
+# Clock tree, with the timing repair that follows it
+cts: $(CTS_ODB)
+
+$(CTS_ODB): $(PLACED_ODB) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl tools/layout.mk
+	$(FLOW_MAKE) do-3_place do-3_place.sdc do-cts
+
+# Global route with repair, then detailed route, antenna repair and fill cells
+grt: $(GRT_ODB)
+
+$(GRT_ODB): $(CTS_ODB) flow/scripts/pre_global_route.tcl $(PNR_CLOCK_ROUTING)
+	$(FLOW_MAKE) do-5_1_grt
+
+route: $(ROUTED_ODB)
+
+$(ROUTED_ODB): $(GRT_ODB) flow/scripts/pre_detail_route.tcl
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final report and GDS of the routed design
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(ROUTED_ODB)
+	$(FLOW_MAKE) do-finish do-gds
+
+# ECO on the routed design, written as the fill result of the flow variant eco, then its final report and GDS
+eco: $(ECO_GDS)
+
+$(ECO_ODB): $(FINAL_GDS) flow/scripts/eco.tcl flow/scripts/parasitics.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE=$(FLOW_RESULTS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+
+$(ECO_GDS): $(ECO_ODB)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+
+# Hand-off views: GDS, netlist, abstract, constraints, and Liberty and parasitics for each corner in a session of its own
+handoff: $(HANDOFF)
+
+$(HANDOFF) &: $(ECO_GDS) flow/scripts/views.tcl flow/scripts/parasitics.tcl flow/scripts/rules_abstract.tcl $(FUNC_SDC)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	$(FLOW_MAKE) FLOW_VARIANT=eco VIEW_DIR=$(abspath $(HANDOFF_DIR)) run RUN_SCRIPT=flow/scripts/views.tcl \
+		RUN_LOG_NAME_STEM=7_views_abstract
+	for corner in $(HANDOFF_CORNERS); do \
+		$(FLOW_MAKE) FLOW_VARIANT=eco VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_CORNER=$$corner \
+			run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner; \
+	done
+	ls -l $(HANDOFF)
+
+# Feed points of the supplies for sign-off, checked against the final straps
+# The result is committed, since sign-off reads it where no build exists.
+power-sources: $(ECO_GDS)
+	$(FLOW_MAKE) FLOW_VARIANT=eco FEED_POINTS=$(abspath $(FLOW_RESULTS))/feed_points.toml \
+		POWER_SOURCES=$(abspath $(POWER_SOURCES)) run RUN_SCRIPT=flow/scripts/power_sources.tcl \
+		RUN_LOG_NAME_STEM=7_power_sources
+
+# Whole sign-off of the final layout, then the project's own checks
+# Both run to the end, and the target fails if either failed.
+# The checks read the ECO's results, which are the final layout.
+FINAL_DEF = $(ECO_RESULTS)/6_final.def
+FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+FINAL_SPEF = $(wildcard $(ECO_RESULTS)/6_final.spef)
+-include checks/checks.mk
+PROJECT_CHECKS ?= $(if $(wildcard checks/checks.mk),checks)
+
+signoff: eco handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	$(if $(PROJECT_CHECKS),$(MAKE) --no-print-directory $(PROJECT_CHECKS) || status=1;) \
+	exit $$status
+
+# Picture of the final layout, for the README and the run records
+PICTURE = build/picture/layout.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(ECO_GDS) flow/scripts/picture.py
+	mkdir -p $(dir $@)
+	env PICTURE_GDS=$(ECO_GDS) PICTURE_LAYERS=$(PLATFORM_DIR)/sg13g2.lyp PICTURE_FILE=$@ PICTURE_WIDTH=800 \
+		$(if $(PYTHON_EXE),$(PYTHON_EXE),python3) flow/scripts/picture.py
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) build/signoff_ci build/signoff_early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(HANDOFF_DIR) $(SIGNOFF_DIR) build/signoff_ci build/signoff_early \
+		build/signoff_timing
 
 FORCE:

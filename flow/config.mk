@@ -51,14 +51,11 @@ export PRE_PDN_TCL = flow/scripts/scan_replace.tcl
 
 # Power grid and manufacturability rules
 # The rules need the straps for their Metal5 reservations. They are set again before each placement, tree and
-# routing step, since padding is not kept in the database.
+# routing step, since padding is not kept in the database. The tree and routing hooks below source them.
 export PDN_TCL = flow/scripts/pdn.tcl
 export POST_PDN_TCL = flow/scripts/rules.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/rules.tcl
 export PRE_DETAIL_PLACE_TCL = flow/scripts/rules.tcl
-export PRE_CTS_TCL = flow/scripts/rules.tcl
-export POST_CTS_TCL = flow/scripts/rules.tcl
-export PRE_GLOBAL_ROUTE_TCL = flow/scripts/rules.tcl
 
 # Fill, without decap cells, which break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
@@ -67,3 +64,33 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Every pin is placed in the floorplan, so the first global placement is the one with pins, and the chains are stitched after it.
 export PLACE_DENSITY ?= 0.60
 export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+
+# Clock tree
+# Leaves drive at most 8 sinks, the fanout limit of the cell library. Each SRAM is clocked 0.3 ns ahead of the flops
+# at its pins.
+export CTS_CLUSTER_SIZE = 8
+export SRAM_CLOCK_LEAD = 0.3
+export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
+
+# Repair after the tree
+# The port budgets count from the mean register arrival, so the hook reads the constraints again once the tree stands
+# and repairs timing after that, in place of the stage's own repair. A hold margin of 0.1 ns covers the SRAM inputs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
+
+# Detailed route
+export PRE_DETAIL_ROUTE_TCL = flow/scripts/pre_detail_route.tcl
+
+# ECO on the routed design
+# Hold is repaired 0.05 ns past zero on extracted wires, so a few tens of picoseconds between the flow's extraction and
+# sign-off's leave it met.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 0.05
+
+# Hand-off views
+export FUNCTIONAL_SDC = constraints/cherenkov_engine_func.sdc

@@ -1,10 +1,14 @@
-include = "signoff/cherenkov_engine.limits.toml"
+include = ["signoff/cherenkov_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+# Layout results, by default those of the ECO stage (-D layout=... picks another folder)
+[vars]
+layout = "build/flow/results/ihp-sg13g2/cherenkov_engine/eco"
 
 [files]
 synth = "build/synth/cherenkov_engine.v"
-def = "build/flow/results/ihp-sg13g2/cherenkov_engine/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/cherenkov_engine/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,22 @@
+"""Layout picture"""
+
+import os
+import sys
+
+import klayout.lay as lay
+
+# Draw the final GDS with the platform's layer colors
+for name in ("PICTURE_GDS", "PICTURE_LAYERS", "PICTURE_FILE"):
+    if not os.path.isfile(os.environ[name]) and name != "PICTURE_FILE":
+        sys.exit(f"Picture: {os.environ[name]} not found")
+view = lay.LayoutView()
+view.load_layout(os.environ["PICTURE_GDS"], True)
+view.load_layer_props(os.environ["PICTURE_LAYERS"])
+view.max_hier()
+view.zoom_fit()
+
+# Keep the die's aspect ratio
+width = int(os.environ["PICTURE_WIDTH"])
+box = view.box()
+view.save_image(os.environ["PICTURE_FILE"], width, round(width * box.height() / box.width()))
+print(f"Picture: {os.environ['PICTURE_FILE']}, {width} pixels wide")
