@@ -93,6 +93,13 @@ module angle_histogram (
                     count <= sum[11:0];
             end
 
+`ifndef SYNTHESIS
+            // Expect a bin clock pulse only on a match, a clear or scan
+            // A four-state run starts with unknown bin selects, so the check waits for known ones.
+            assert property (@(posedge bin_clk) disable iff (!rst_n || $isunknown({match, clear, test_enable}))
+                |match | clear | test_enable);
+`endif
+
             assign bin_counts[12*i+11:12*i] = count;
         end
     endgenerate

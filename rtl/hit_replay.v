@@ -99,4 +99,9 @@ module hit_replay (
         end
     end
 
+`ifndef SYNTHESIS
+    // Expect the hit count to hold while a replay runs
+    assert property (@(posedge clk) disable iff (!rst_n) !busy || $stable(start_count));
+`endif
+
 endmodule

@@ -251,6 +251,13 @@ module lookup_crossbar (
     assert property (@(posedge clk) disable iff (!rst_n)
         !($past(arrive_at_head, 2) && $past(enters_empty[3])) || (rd_valid[3] && read_entry[39:30] == $past(first_request[39:30])));
 
+`ifndef SYNTHESIS
+    // Expect origins within the reach of the 16-bit track and segment
+    // fields, -8224 to 8159
+    assert property (@(posedge clk) disable iff (!rst_n)
+        $signed(origin_u) >= -17'sd8224 && $signed(origin_u) <= 17'sd8159 && $signed(origin_v) >= -17'sd8224 && $signed(origin_v) <= 17'sd8159);
+`endif
+
     // Idle when no beat arrives or waits and every bank queue is empty
     assign idle = ~beat_valid & ~beat_queued[0] & ~|rd_valid;
 
