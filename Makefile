@@ -89,7 +89,7 @@ endef
 all: flow
 
 ci:
-	$(call timed,sign-off of sources and bench,signoff-ci)
+	$(call timed,sign-off of sources and bench with coverage and mutants,signoff-ci)
 	$(call timed,synthesis,synth)
 	$(call timed,flow through placement,flow)
 	$(call timed,flow checks,flow-check)
@@ -97,9 +97,9 @@ ci:
 	$(call timed,early sign-off,early)
 	$(call timed,floorplan check,floorplan-check)
 
-# Sign-off of the sources and bench
+# Sign-off of the sources, the bench, its coverage and its mutants
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # Synthesis
 # The lane count is a parameter, so a change of LANES alone makes synthesis run again.
