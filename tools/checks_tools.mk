@@ -9,3 +9,8 @@ RESET_X_SIM_GATES = $(RESET_X_SIM) -nospecify
 
 # Conversion of the router's database to DEF, which OpenROAD reads
 DB_TO_DEF = $(PNR_RUN)
+
+# Testbench build at a lane count of its own
+# The kit's SRAM models are read with FUNCTIONAL defined, and its cell model
+# gives the clock gate cell.
+BENCH_SIM = poppy verilate --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) +define+FUNCTIONAL
