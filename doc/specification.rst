@@ -626,6 +626,22 @@ on the west edge between the rows, with their pins facing a shared channel
 that holds the hit input, the replay and the bank queues. Macro halos are
 40 um on the pin side.
 
+The outline is fixed at RTL freeze. It is a rectangle of 1.6:1 whose core
+holds the frozen netlist, as placed, at 52% utilization:
+
+- The core is sized from 798,639 um2 of standard cells, the area of the
+  placement that decided the lane count, and 937,964 um2 of SRAM: (798,639 +
+  937,964) / 0.52 = 3,339,621 um2.
+- Width sqrt(3,339,621 x 1.6) = 2,311.6 um, rounded up to 4,816 sites of
+  0.48 um, is 2,311.68 um. Height 2,311.6 / 1.6 = 1,444.7 um, rounded up to
+  383 rows of 3.78 um, is 1,447.74 um. The core is 3,346,712 um2 at 1.597:1.
+- With the platform's 17.5 um margin rounded to the site and row grids, the
+  die is 2,347.20 x 1,485.54 um.
+- The frozen netlist as placed holds 796,153 um2 of standard cells, so
+  (796,153 + 937,964) / 3,346,712 = 51.8% of the core is used.
+
+The floorplan document gives the coordinates that follow from this outline.
+
 North and south pins are on Metal4, east and west pins on Metal3, and
 ``ahb_hclk`` on Metal5. Metal1 rails follow the rows, vertical TopMetal1
 straps are the block's supply pins, Metal5 stripes cross the SRAMs' Metal4

@@ -25,9 +25,9 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Floorplan
-# The outline follows the planned utilization and aspect ratio until it is frozen. It is sized for the cell area
-# of the last detailed placement (two lanes, scan flops, port buffers and ties, 43,622 instances), since the netlist
-# lacks about a fifth of it.
+# The outline is frozen with the RTL: these three values give the die of 2,347.20 x 1,485.54 um, and they stay as
+# they are. The cell area is that of the detailed placement that decided the lane count (two lanes, scan flops, port
+# buffers and ties, 43,622 instances), since the netlist lacks about a fifth of it.
 export CORE_UTILIZATION ?= 52
 export CORE_ASPECT_RATIO ?= 0.625
 export PLACED_CELL_AREA ?= 798639

@@ -23,12 +23,12 @@ sdc = ["constraints/cherenkov_engine_shift.sdc"]
 name = ["core_clk", "ahb_hclk", "core_rst_n", "ahb_hresetn", "test_mode", "scan_en"]
 driver = "sg13g2_buf_4"
 
-# Scan ports in functional operation, at their shift budgets
+# Scan ports in functional operation, at the layout flow's budget
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 50
 
@@ -64,6 +64,11 @@ input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 50
+
+# Outline, frozen with the RTL at 2,347.20 x 1,485.54 um
+[[goal]]
+figure = "die_area_um2"
+max = 3486860
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
