@@ -131,6 +131,31 @@ rule-metal5-tracks:
 rule-checks:
 	$(call run_all,rule-clock-routing rule-cell-spacing rule-metal5-tracks)
 
+# Testbench at a given lane count, outside sign-off's bench
+# make bench-lanes2 or bench-lanes4 builds the design with that LANES and runs
+# every run that design.json lists. A run passes when it exits 0 and its last
+# verdict line is BENCH PASS, with no failure, error or failed assertion.
+BENCH_FILES = $(shell jq -r '.bench.files[]' $(DESIGN_JSON))
+
+bench-lanes%:
+	rm -rf $(CHECKS_BUILD)/bench_lanes$*
+	mkdir -p $(CHECKS_BUILD)/bench_lanes$*
+	$(BENCH_SIM) +define+BENCH_LANES=$* --top-module cherenkov_engine_tb --Mdir $(CHECKS_BUILD)/bench_lanes$*/obj \
+		-o bench $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(CHECKS_BUILD)/bench_lanes$*/build.log 2>&1
+	status=0; \
+	while read -r arguments; do \
+		log=$(CHECKS_BUILD)/bench_lanes$*/run.$$(echo $$arguments | tr -c 'a-z0-9=\n' '_').log; \
+		run_status=0; \
+		$(CHECKS_BUILD)/bench_lanes$*/obj/bench $$arguments +period_ns=8.3167 > $$log 2>&1 || run_status=$$?; \
+		verdict=$$(grep "^BENCH " $$log | tail -n 1); \
+		if [ $$run_status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -qi "BENCH FAIL\|assertion failed\|%Error" $$log; then \
+			echo "PASS  LANES $* $$arguments"; \
+		else \
+			echo "FAIL  LANES $* $$arguments, see $$log"; status=1; \
+		fi; \
+	done < <(jq -r '.bench.plusargs[]' $(DESIGN_JSON)); \
+	exit $$status
+
 # Bad inputs
 # Each case is made from a good file by a generator in tests/cases and must
 # fail its check for the stated reason. The netlist cases start from the
