@@ -1,6 +1,10 @@
 Runs
 ====
 
+Setup WNS and TNS are at the slow corner in functional mode, hold at the fast
+corner. Instances and cell area count standard cells and SRAMs as placed,
+without fill.
+
 .. list-table::
    :header-rows: 1
 
@@ -12,6 +16,7 @@ Runs
      - overflow
      - DRC
      - instances
+     - cell area
      - utilization
      - record
    * - first-placement (4 lanes)
@@ -22,6 +27,7 @@ Runs
      - not routed
      - not routed
      - 47,641
+     - not recorded
      - 52.2%
      - first_placement.rst
    * - first-placement (2 lanes)
@@ -32,5 +38,39 @@ Runs
      - not routed
      - not routed
      - 43,622
+     - 798,639 um2
      - 52%
      - first_placement.rst
+   * - routed-1
+     - GDS, ECO, sign-off slack only
+     - -3.25 ns (shift -6.20 ns)
+     - not recorded (shift 3.2e4 ns)
+     - 0.078 ns
+     - 0
+     - not run
+     - 46,620
+     - 832,360 um2
+     - 52.9%
+     - first_full_pass.rst
+   * - clock-routing-trials
+     - detailed route, three variants
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - router: 0
+     - not counted
+     - not recorded
+     - not recorded
+     - first_full_pass.rst
+   * - rtl-freeze
+     - GDS, ECO, whole sign-off
+     - 0.71 ns (met)
+     - 0.00 ns
+     - 0.078 ns
+     - 0
+     - 0 (KLayout deck, 862 rules)
+     - 46,620
+     - 832,360 um2
+     - 52.9%
+     - first_full_pass.rst

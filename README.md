@@ -7,7 +7,7 @@ ring center, looks up every hit of the event, fills a 128-bin angle histogram
 and sends the peak's angle, photon count and quality to the result port. The
 track finder's 144-bit result bus passes through in exactly two cycles.
 
-![Layout of a routed trial run of the back end, whose scripts have not landed yet](runs/layout.png)
+![Routed layout of run rtl-freeze: map banks along the north and south edges, hit buffers on the west edge](runs/layout.png)
 
 The plan and floorplan are in [doc/specification.rst](doc/specification.rst)
 and [doc/floorplan.rst](doc/floorplan.rst), the ports, registers and results in
@@ -15,52 +15,85 @@ and [doc/floorplan.rst](doc/floorplan.rst), the ports, registers and results in
 [doc/design_review.rst](doc/design_review.rst). The tools that run each step,
 and their versions, are listed in [tools/README.rst](tools/README.rst).
 
-**Status: not signed off.** The block is taken through detailed placement in
-CI; clock tree, routing, GDS and the whole sign-off are open (see below).
+**Status: not signed off.** The whole sign-off command passes on the routed
+block (`SIGNOFF PASS`, run `rtl-freeze`), but the project's own clock routing
+check finds 89 violations, and the block has 41% more instances than the
+requirements' 33,000. Both stand in `signoff/pending`.
+
+**RTL freeze:** commit `98bb2ab`. The RTL was last changed in `db4e19f`
+(assertions only, which synthesis does not see). The outline is frozen with
+it: die 2,347.20 x 1,485.54 um, core 2,311.68 x 1,447.74 um. Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit `a2d6311` unless a row names a run in `runs/`.
+Figures come from commit `98bb2ab`, run `rtl-freeze` (record in
+[runs/first_full_pass.rst](runs/first_full_pass.rst)), unless a row names
+another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock | 8.3167 ns, slow corner, 5% OCV | setup WNS 0.00 ns, worst slack 0.57 ns at detailed placement (ideal clocks) | run `first-placement` |
-| track interval | at most 2,048 cycles, `LANES` x interval at most 4,096 | 2,048 cycles, `LANES` = 2 | bench `test=workload` |
-| instances as placed | about 33,000 | 43,622 at detailed placement, before the clock tree | run `first-placement`; open |
-| utilization | 52% at 1.6:1 | 52%, core 2,311.68 x 1,447.74 um | run `first-placement` |
-| hit to bin | at most 8 cycles | 7 cycles (design assertion, unit chain test) | RTL assertion |
-| pass-through | exactly 2 cycles | 2 cycles in every bench run | bench |
-| clock insertion, skew | 3.5 ns, 0.6 ns | not measured yet | open |
-| rule violations (clock routing, cell spacing, Metal5 tracks) | 0 each | not measured yet (no routed database in CI) | open |
-| static IR drop | 3% per rail | not measured yet | open |
+| core clock, setup | 8.3167 ns at slow, 1.08 V, 125 C, 5% OCV | worst slack +0.71 ns in `func`, +1.95 ns in `shift` | sign-off slack |
+| hold | slow and fast | worst slack +0.078 ns (fast), +0.274 ns (slow) | sign-off slack |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 1.775 ns, 0.437 ns at slow; 0.753 ns, 0.188 ns at fast | `make clock-tree-report` |
+| SRAM clock lead | about 0.3 ns | 0.28 to 0.36 ns at slow | `make clock-tree-report` |
+| fabric clock | 50 MHz, 8 ns port delays | met in every mode and corner | sign-off slack |
+| scan shift | 25 MHz | setup +1.95 ns, hold +0.078 ns; nine chains shift on the final netlist | sign-off slack, `make scan-shift` |
+| port delays | 3.3 ns south, 3.7 ns north, 4.2 ns west | met; port register skew at most 0.063 ns in `func` | sign-off slack, clocks |
+| track interval | at most 2,048 cycles, `LANES` x interval at most 4,096 | 2,048.1 cycles, `LANES` = 2 | bench `test=workload` |
+| pass-through | exactly 2 cycles | 2 flops on every bit of the final netlist, 2 cycles in every bench run | `make pass-through-check`, bench |
+| hit to bin | at most 8 cycles | 7 register stages on every path | `make hit-latency-check` |
+| instances as placed | about 33,000 | 46,620 (+41%) | `make instance-count`; open |
+| utilization, outline | 52% at 1.6:1, frozen at RTL freeze | 51.8% placed, 52.9% routed; core 1.597:1 | `make utilization-check` |
+| static IR drop | 3% per rail | 0.087% VDD, 0.096% VSS | sign-off ir |
+| clock routing rule | 0 violations | 89 | `make rule-clock-routing`; open |
+| cell spacing rule | 0 violations | 0 | `make rule-cell-spacing` |
+| Metal5 track rule | 0 violations | 0 | `make rule-metal5-tracks` |
+| DRC, LVS | clean, no waiver | clean | sign-off drc, lvs |
+
+This is the only level of the design, so no flat timing across a hierarchy is
+needed, and its IR-drop share is the whole 3%.
 
 ## Building
 
 You need the installed kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
-(`$FLOW_HOME`), Verilator, jq and the machine's `signoff` command, which is the
-project's sign-off.
+(`$FLOW_HOME`), Verilator, KLayout's Python module, jq and the machine's
+`signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of sources and bench, synthesis, flow through detailed placement, flow checks, equivalence, early sign-off and the floorplan check |
-| `make synth` | synthesis only (`LANES=4` for the other lane count) |
+| `make ci` | the test command: sign-off of the sources, the bench, coverage and mutants, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off and the floorplan check |
+| `make synth` | synthesis only |
 | `make flow` | floorplan to detailed placement |
+| `make cts`, `make grt`, `make route`, `make gds` | clock tree, global route, detailed route, GDS |
+| `make eco` | ECO on the routed design; its results are the final layout |
+| `make handoff` | GDS, netlist, LEF abstract, SDC, and Liberty and SPEF at slow, typical and fast, in `build/handoff` |
+| `make signoff` | synthesis to the hand-off views from a clean checkout, then the whole sign-off and the project's own checks |
+| `make checks`, `make check-cases` | the project's own checks, and each of them on a bad input |
+| `make bench-lanes2`, `make bench-lanes4` | the testbench at either lane count, outside sign-off |
+| `make power-sources` | the sign-off feed points, written to `signoff/power_sources.toml` |
+| `make picture` | the layout picture |
 
-`.ci/run` installs the packages that `make ci` uses and runs it.
+`.ci/run` installs the packages that `make ci` uses and runs it. From synthesis
+to the hand-off views takes about two minutes on eight threads; the whole
+sign-off takes about 31 minutes, most of it DRC.
 
 ## Open items
 
-Every item that sign-off does not pass yet stands in `signoff/pending` with its
-reason. The main ones:
-
-- The back end after placement (clock tree with the non-default rule, routing,
-  GDS, hand-off views) has not landed, so every layout, timing and final-netlist
-  check is open.
-- The placed instance count is about a third over the requirements' 33,000.
-  `LANES` was set to 2 by the size rule (run `first-placement`).
-- The locked limit `cells` is 66,000, twice the requirements' planned 33,000,
-  so sign-off's size check does not hold the design to the requirement; the
-  instance count is reported by the project's own count instead.
-- Coverage and mutants are not yet part of CI.
+- Clock routing rule: 89 violations. The router enters cell pins through via
+  stacks that step sideways on Metal2 and Metal3 (49), and narrows ruled clock
+  wires to the kit's width near pins (40). Three detailed-route variants left
+  88 to 95 (run `clock-routing-trials`).
+- Instances as placed: 46,620 against about 33,000, with `LANES` = 2, the
+  lowest value accepted (runs `first-placement` and `rtl-freeze`).
+- The locked limit `cells` is 66,000, twice the requirements' 33,000, so
+  sign-off's size check does not hold the design to the requirement; the
+  project's instance count reports it instead.
+- Three mutants survive sign-off's mutant check. Each is equivalent at the
+  ports, and an assertion in the RTL states the property that it rests on
+  (see [tb/README.rst](tb/README.rst)).
+- The ECO stage repairs on the flow's own extraction. On this run sign-off's
+  worst setup slack was 27 ps lower and its worst hold slack 8 ps lower than
+  the flow's; nothing checks that gap automatically.
 
 Runs and their records are in [runs/](runs/).
