@@ -39,10 +39,11 @@ the routed layout. Every clock net from the pins to the last buffer level
 carries the double-width rule and the Metal4 to Metal5 range, and no two
 shapes are closer than double spacing. The violations are of two kinds:
 
-- 49 Metal2 and Metal3 shapes of 0.3 to 1.9 um, where the router enters a cell
+- 48 Metal2 and Metal3 shapes of 0.3 to 1.9 um, where the router enters a cell
   pin through a via stack that steps sideways by one or two tracks instead of
-  going straight up. The check allows lower-layer shapes only within a pitch
-  or the minimum-area length of a pin.
+  going straight up, and one 3.3 um TopMetal1 shape near the east edge. The
+  check allows shapes off Metal4 and Metal5 only within a pitch or the
+  minimum-area length of a pin.
 - 40 Metal4 and Metal5 segments at the kit's 0.20 um, where the router narrows
   a ruled wire over 0.6 to 2.3 um before it reaches a pin (``TAPER`` in the
   DEF), including the wires that leave the ``core_clk`` and ``ahb_hclk`` pins.

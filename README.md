@@ -81,8 +81,9 @@ sign-off takes about 31 minutes, most of it DRC.
 ## Open items
 
 - Clock routing rule: 89 violations. The router enters cell pins through via
-  stacks that step sideways on Metal2 and Metal3 (49), and narrows ruled clock
-  wires to the kit's width near pins (40). Three detailed-route variants left
+  stacks that step sideways on Metal2 and Metal3 (48), narrows ruled clock
+  wires to the kit's width near pins (40), and leaves one 3.3 um clock shape
+  on TopMetal1. Three detailed-route variants left
   88 to 95 (run `clock-routing-trials`).
 - Instances as placed: 46,620 against about 33,000, with `LANES` = 2, the
   lowest value accepted (runs `first-placement` and `rtl-freeze`).
