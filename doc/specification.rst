@@ -562,7 +562,9 @@ Clocks and resets
 In the ``shift`` mode both clock pins run at 25 MHz (40 ns).
 
 Every clock net from the pin to the last buffer level routes on Metal4 and
-Metal5 only, at double width and spacing. The core tree has at most 3.5 ns of
+Metal5 only, at double width and spacing. Each clock buffer and gate keeps four
+free sites on each side, so that the router can stack the vias to its pins
+straight up to Metal4. The core tree has at most 3.5 ns of
 insertion delay and 0.6 ns of skew over all core registers and macro clock
 pins, measured by the project's own script at the slow and fast corners.
 

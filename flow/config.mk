@@ -70,6 +70,9 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
 # at its pins.
 export CTS_CLUSTER_SIZE = 8
 export SRAM_CLOCK_LEAD = 0.3
+
+# Free sites on each side of every clock buffer and gate, for straight via stacks to their pins
+export CLOCK_CELL_PADDING = 4
 export PRE_CTS_TCL = flow/scripts/pre_cts.tcl
 
 # Repair after the tree

@@ -13,6 +13,26 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 repair_timing_helper
+
+# Pad the clock tree's buffers and gates
+# Neighbours close to a clock cell's pins push its via stacks sideways onto
+# Metal2 and Metal3, which the clock routing rule forbids. The padding keeps
+# them away, and legalization then spreads the tree's cells.
+set clock_drivers {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      lappend clock_drivers [[$iterm getInst] getName]
+    }
+  }
+}
+set clock_drivers [lsort -unique $clock_drivers]
+set_placement_padding -instances [get_cells $clock_drivers] \
+  -left $::env(CLOCK_CELL_PADDING) -right $::env(CLOCK_CELL_PADDING)
+puts "Clock tree: [llength $clock_drivers] buffers and gates padded by $::env(CLOCK_CELL_PADDING) sites"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
