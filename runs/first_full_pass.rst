@@ -1,7 +1,8 @@
 First full pass: clock tree, routing, GDS and the whole sign-off
 ================================================================
 
-Runs ``routed-1``, ``clock-routing-trials`` and ``rtl-freeze``, 2026-12-22.
+Runs ``routed-1``, ``clock-routing-trials``, ``rtl-freeze`` and ``clock-padding``,
+2026-12-22.
 Each run took the two-lane netlist from synthesis through placement, the clock
 tree, global and detailed routing, the GDS, an ECO on the extracted routed
 design and the hand-off views (``make eco handoff``, about 90 s on eight
@@ -167,6 +168,102 @@ Before and after, slow corner, worst setup slack by mode:
 
 The block is therefore not signed off: the command passes, but the clock
 routing rule and the instance count stay open in ``signoff/pending``.
+
+Clock cell padding (run ``clock-padding``)
+------------------------------------------
+
+Most lower-layer shapes of the clock rule sit at clock buffers whose input
+pin lies between Metal4 tracks. The router then runs Metal2 or Metal3 sideways
+to the next free Metal4 track, and a neighbouring cell's pin access often
+takes the nearer track. Clock buffers and gates now keep four free sites on
+each side (``CLOCK_CELL_PADDING`` in ``flow/config.mk``, applied in the tree
+step's repair hook before legalization). Trials from the same tree, judged
+before the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - padding of clock cells
+     - lower-layer shapes
+     - narrow wires
+     - total
+   * - none
+     - 54
+     - 41
+     - 95
+   * - 2 sites
+     - 46
+     - 41
+     - 87
+   * - 4 sites
+     - 36
+     - 41
+     - 77
+   * - 8 sites
+     - 81
+     - 44
+     - 125
+
+At eight sites the legalizer moves the tree's cells far enough to lengthen
+their wires, and the count rises again. With four sites in the flow, the
+final layout has 79 violations: 35 Metal2 and Metal3 shapes, 4 TopMetal1
+shapes and 40 narrow Metal4 and Metal5 wires. Padding does not change the
+narrow wires, which the router makes near pins whatever the room beside the
+cell. Off-track routing on top of the padding gave 76. It was not taken up, since
+it gains four violations and its effect on the other checks was not measured.
+
+The whole sign-off was run again on this layout:
+
+``SIGNOFF PASS cherenkov_engine: 29 passed`` in 30 minutes, recorded in
+``runs/signoff.csv``. The padding moved the tree's cells by a few sites, and
+with them their loads' hold times at the fast corner:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C   0.6933 ns, u_hit_buffer1.u_sram/A_DOUT[63] to u_hit_replay.beat_hits[63]
+   setup/shift/slow_1p08V_125C  1.6198 ns, u_ahb_bridge.address[8] to u_config_registers.bridge_read_data[12]
+   hold/func/fast_1p32V_m40C    0.044786 ns, u_map_b_port0.q_half to u_angle_histogram.counters[28].count[5]/SCD
+   ir drop/VDD, VSS             0.087 %, 0.095 % (at most 3)
+   lvs top/cherenkov_engine     compared 173814 instances, 47422 nets and 676 ports
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rtl-freeze``
+     - ``clock-padding``
+   * - setup WNS, func, slow
+     - 0.713 ns
+     - 0.693 ns
+   * - setup WNS, shift, slow
+     - 1.949 ns
+     - 1.620 ns
+   * - hold WNS, fast
+     - 0.078 ns
+     - 0.045 ns
+   * - insertion delay and skew, slow
+     - 1.775 ns, 0.437 ns
+     - 1.785 ns, 0.443 ns
+   * - insertion delay and skew, fast
+     - 0.753 ns, 0.188 ns
+     - 0.759 ns, 0.192 ns
+   * - SRAM clock lead, slow
+     - 0.28 to 0.36 ns
+     - 0.28 to 0.36 ns
+   * - instances as placed
+     - 46,620
+     - 46,632
+   * - cell area, utilization
+     - 832,360 um2, 52.9%
+     - 832,692 um2, 52.9%
+   * - clock routing violations
+     - 89
+     - 79
+   * - cell spacing, Metal5 track violations
+     - 0, 0
+     - 0, 0
+
+Every other project check passed as before.
 
 Not run: flat timing across a hierarchy, since the block is the only level,
 and the kit's stricter antenna deck, which sign-off does not use.

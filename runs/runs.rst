@@ -74,3 +74,14 @@ without fill.
      - 832,360 um2
      - 52.9%
      - first_full_pass.rst
+   * - clock-padding
+     - GDS, ECO, whole sign-off
+     - 0.69 ns (met)
+     - 0.00 ns
+     - 0.045 ns
+     - 0
+     - 0 (KLayout deck, 862 rules)
+     - 46,632
+     - 832,692 um2
+     - 52.9%
+     - first_full_pass.rst

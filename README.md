@@ -7,7 +7,7 @@ ring center, looks up every hit of the event, fills a 128-bin angle histogram
 and sends the peak's angle, photon count and quality to the result port. The
 track finder's 144-bit result bus passes through in exactly two cycles.
 
-![Routed layout of run rtl-freeze: map banks along the north and south edges, hit buffers on the west edge](runs/layout.png)
+![Routed layout of run clock-padding: map banks along the north and south edges, hit buffers on the west edge](runs/layout.png)
 
 The plan and floorplan are in [doc/specification.rst](doc/specification.rst)
 and [doc/floorplan.rst](doc/floorplan.rst), the ports, registers and results in
@@ -16,8 +16,8 @@ and [doc/floorplan.rst](doc/floorplan.rst), the ports, registers and results in
 and their versions, are listed in [tools/README.rst](tools/README.rst).
 
 **Status: not signed off.** The whole sign-off command passes on the routed
-block (`SIGNOFF PASS`, run `rtl-freeze`), but the project's own clock routing
-check finds 89 violations, and the block has 41% more instances than the
+block (`SIGNOFF PASS`, run `clock-padding`), but the project's own clock
+routing check finds 79 violations, and the block has 41% more instances than the
 requirements' 33,000. Both stand in `signoff/pending`.
 
 **RTL freeze:** commit `98bb2ab`. The RTL was last changed in `db4e19f`
@@ -27,26 +27,26 @@ changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit `98bb2ab`, run `rtl-freeze` (record in
+Figures come from commit `eb58ab2`, run `clock-padding` (record in
 [runs/first_full_pass.rst](runs/first_full_pass.rst)), unless a row names
 another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 8.3167 ns at slow, 1.08 V, 125 C, 5% OCV | worst slack +0.71 ns in `func`, +1.95 ns in `shift` | sign-off slack |
-| hold | slow and fast | worst slack +0.078 ns (fast), +0.274 ns (slow) | sign-off slack |
-| core clock insertion, skew | 3.5 ns, 0.6 ns | 1.775 ns, 0.437 ns at slow; 0.753 ns, 0.188 ns at fast | `make clock-tree-report` |
+| core clock, setup | 8.3167 ns at slow, 1.08 V, 125 C, 5% OCV | worst slack +0.69 ns in `func`, +1.62 ns in `shift` | sign-off slack |
+| hold | slow and fast | worst slack +0.045 ns (fast), +0.288 ns (slow) | sign-off slack |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 1.785 ns, 0.443 ns at slow; 0.759 ns, 0.192 ns at fast | `make clock-tree-report` |
 | SRAM clock lead | about 0.3 ns | 0.28 to 0.36 ns at slow | `make clock-tree-report` |
 | fabric clock | 50 MHz, 8 ns port delays | met in every mode and corner | sign-off slack |
-| scan shift | 25 MHz | setup +1.95 ns, hold +0.078 ns; nine chains shift on the final netlist | sign-off slack, `make scan-shift` |
-| port delays | 3.3 ns south, 3.7 ns north, 4.2 ns west | met; port register skew at most 0.063 ns in `func` | sign-off slack, clocks |
+| scan shift | 25 MHz | setup +1.62 ns, hold +0.045 ns; nine chains shift on the final netlist | sign-off slack, `make scan-shift` |
+| port delays | 3.3 ns south, 3.7 ns north, 4.2 ns west | met; port register skew at most 0.076 ns in `func` | sign-off slack, clocks |
 | track interval | at most 2,048 cycles, `LANES` x interval at most 4,096 | 2,048.1 cycles, `LANES` = 2 | bench `test=workload` |
 | pass-through | exactly 2 cycles | 2 flops on every bit of the final netlist, 2 cycles in every bench run | `make pass-through-check`, bench |
 | hit to bin | at most 8 cycles | 7 register stages on every path | `make hit-latency-check` |
-| instances as placed | about 33,000 | 46,620 (+41%) | `make instance-count`; open |
+| instances as placed | about 33,000 | 46,632 (+41%) | `make instance-count`; open |
 | utilization, outline | 52% at 1.6:1, frozen at RTL freeze | 51.8% placed, 52.9% routed; core 1.597:1 | `make utilization-check` |
-| static IR drop | 3% per rail | 0.087% VDD, 0.096% VSS | sign-off ir |
-| clock routing rule | 0 violations | 89 | `make rule-clock-routing`; open |
+| static IR drop | 3% per rail | 0.087% VDD, 0.095% VSS | sign-off ir |
+| clock routing rule | 0 violations | 79 | `make rule-clock-routing`; open |
 | cell spacing rule | 0 violations | 0 | `make rule-cell-spacing` |
 | Metal5 track rule | 0 violations | 0 | `make rule-metal5-tracks` |
 | DRC, LVS | clean, no waiver | clean | sign-off drc, lvs |
@@ -76,25 +76,27 @@ You need the installed kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
 
 `.ci/run` installs the packages that `make ci` uses and runs it. From synthesis
 to the hand-off views takes about two minutes on eight threads; the whole
-sign-off takes about 31 minutes, most of it DRC.
+sign-off takes about 30 minutes, most of it DRC.
 
 ## Open items
 
-- Clock routing rule: 89 violations. The router enters cell pins through via
-  stacks that step sideways on Metal2 and Metal3 (48), narrows ruled clock
-  wires to the kit's width near pins (40), and leaves one 3.3 um clock shape
-  on TopMetal1. Three detailed-route variants left
-  88 to 95 (run `clock-routing-trials`).
-- Instances as placed: 46,620 against about 33,000, with `LANES` = 2, the
-  lowest value accepted (runs `first-placement` and `rtl-freeze`).
+- Clock routing rule: 79 violations. The router enters cell pins through via
+  stacks that step sideways on Metal2 and Metal3 (35), narrows ruled clock
+  wires to the kit's width near pins (40), and leaves four short clock shapes
+  on TopMetal1. Three detailed-route variants left 88 to 95 (run
+  `clock-routing-trials`); four free sites beside every clock cell brought
+  89 down to 79 (run `clock-padding`).
+- Instances as placed: 46,632 against about 33,000, with `LANES` = 2, the
+  lowest value accepted (runs `first-placement` and `clock-padding`).
 - The locked limit `cells` is 66,000, twice the requirements' 33,000, so
   sign-off's size check does not hold the design to the requirement; the
   project's instance count reports it instead.
 - Three mutants survive sign-off's mutant check. Each is equivalent at the
   ports, and an assertion in the RTL states the property that it rests on
   (see [tb/README.rst](tb/README.rst)).
-- The ECO stage repairs on the flow's own extraction. On this run sign-off's
-  worst setup slack was 27 ps lower and its worst hold slack 8 ps lower than
-  the flow's; nothing checks that gap automatically.
+- The ECO stage repairs on the flow's own extraction. On run `clock-padding`
+  sign-off's worst setup slack was 36 ps lower and its worst hold slack 41 ps
+  lower than the flow's, which leaves 45 ps of hold at the fast corner;
+  nothing checks that gap automatically.
 
 Runs and their records are in [runs/](runs/).
