@@ -193,9 +193,11 @@ $(ECO_GDS): $(ECO_ODB)
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views: GDS, netlist, abstract, constraints, and Liberty and parasitics for each corner in a session of its own
+# The abstract and the Liberty views then list their pins in the RTL's port order.
 handoff: $(HANDOFF)
 
-$(HANDOFF) &: $(ECO_GDS) flow/scripts/views.tcl flow/scripts/parasitics.tcl flow/scripts/rules_abstract.tcl $(FUNC_SDC)
+$(HANDOFF) &: $(ECO_GDS) flow/scripts/views.tcl flow/scripts/parasitics.tcl flow/scripts/rules_abstract.tcl \
+	flow/scripts/pin_order.py $(FUNC_SDC)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
@@ -205,6 +207,8 @@ $(HANDOFF) &: $(ECO_GDS) flow/scripts/views.tcl flow/scripts/parasitics.tcl flow
 		$(FLOW_MAKE) FLOW_VARIANT=eco VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_CORNER=$$corner \
 			run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner; \
 	done
+	python3 flow/scripts/pin_order.py --rtl rtl/$(TOP).v --top $(TOP) $(HANDOFF_DIR)/$(TOP).lef \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 	ls -l $(HANDOFF)
 
 # Feed points of the supplies for sign-off, checked against the final straps
@@ -215,7 +219,7 @@ power-sources: $(ECO_GDS)
 		RUN_LOG_NAME_STEM=7_power_sources
 
 # Whole sign-off of the final layout, then the project's own checks
-# Both run to the end, and the target fails if either failed.
+# Both run to the end, and the target fails if either failed. The three rule reports join the hand-off views.
 # The checks read the ECO's results, which are the final layout.
 FINAL_DEF = $(ECO_RESULTS)/6_final.def
 FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
@@ -227,6 +231,8 @@ signoff: eco handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
 	$(if $(PROJECT_CHECKS),$(MAKE) --no-print-directory $(PROJECT_CHECKS) || status=1;) \
+	cp build/checks/rules/clock_routing.rpt build/checks/rules/cell_spacing.rpt build/checks/rules/metal5_tracks.rpt \
+		$(HANDOFF_DIR)/ || status=1; \
 	exit $$status
 
 # Picture of the final layout, for the README and the run records

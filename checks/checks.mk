@@ -43,7 +43,7 @@ FROZEN_OUTLINE ?= 2347.20 1485.54
 
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
-	rule-metal5-tracks check-cases check-cases-netlist check-cases-layout
+	rule-metal5-tracks check-cases check-cases-netlist check-cases-layout check-cases-views
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count
@@ -166,7 +166,7 @@ CASES_PLACED_DEF ?= $(CHECKS_BUILD)/layout/3_place.def
 CASES_SDC ?= $(FUNC_SDC)
 EXPECT_FAIL = tests/cases/expect_fail.sh
 
-check-cases: check-cases-netlist check-cases-layout
+check-cases: check-cases-netlist check-cases-layout check-cases-views
 
 check-cases-netlist:
 	rm -rf $(CASES_BUILD)/synth $(CASES_BUILD)/flow
@@ -224,3 +224,11 @@ check-cases-layout: $(CASES_PLACED_DEF)
 		$(PYTHON) checks/instance_count.py --def $(CASES_BUILD)/layout/placed_no_srams.def --lef $(LAYOUT_LEFS) --lanes 0
 	$(EXPECT_FAIL) instances_truncated "no END DESIGN" -- \
 		$(PYTHON) checks/instance_count.py --def $(CASES_BUILD)/layout/truncated.def --lef $(LAYOUT_LEFS) --lanes 0
+
+# The pin order step of the hand-off views, on an abstract that lacks a port
+check-cases-views:
+	rm -rf $(CASES_BUILD)/views
+	$(PYTHON) tests/cases/view_cases.py $(HANDOFF_DIR)/$(TOP).lef $(CASES_BUILD)/views
+	$(EXPECT_FAIL) abstract_without_port "lacks the ports scan_en" -- \
+		$(PYTHON) flow/scripts/pin_order.py --rtl rtl/$(TOP).v --top $(TOP) \
+		$(CASES_BUILD)/views/abstract_without_scan_en.lef
