@@ -11,8 +11,9 @@ track finder's 144-bit result bus passes through in exactly two cycles.
 
 The plan and floorplan are in [doc/specification.rst](doc/specification.rst)
 and [doc/floorplan.rst](doc/floorplan.rst), the ports, registers and results in
-[doc/interface.rst](doc/interface.rst), and the review table in
-[doc/design_review.rst](doc/design_review.rst). The tools that run each step,
+[doc/interface.rst](doc/interface.rst), the review table in
+[doc/design_review.rst](doc/design_review.rst), and what the chip's top level
+needs to know in [doc/integration.rst](doc/integration.rst). The tools that run each step,
 and their versions, are listed in [tools/README.rst](tools/README.rst).
 
 **Status: not signed off.** The whole sign-off command passes on the routed
