@@ -9,8 +9,8 @@ carries the pass-through bus straight from the south pins to the north pins,
 with the core clock entering in the middle of the south gap. The scripts in
 ``flow/scripts`` build all of this by query on the netlist, so the numbers
 below follow from a few inputs and are recomputed on every run. They are
-those of the design's flow run through detailed placement with two lanes and
-``PLACED_CELL_AREA`` = 798,639 um2.
+those of run ``first-placement`` with two lanes and ``PLACED_CELL_AREA`` =
+798,639 um2, and the outline frozen at RTL freeze keeps them.
 
 Outline
 -------
@@ -181,11 +181,10 @@ the kit's 0.24 um wide-metal spacing, leaves 1.00 um. Three quarters of the
 Metal5 tracks over the SRAMs stay free for signals.
 
 The static drop must stay under 3% on each rail. Sign-off measures it with
-the feed points above. On the stand-in netlist (see Status), placed in the
-plan's outline with a clock tree, 0.39 W at the timer's default activity and
-fed along the whole length of the TopMetal1 straps, the analysis gave 1.36%
-on VDD and 1.67% on VSS. That is an estimate, and the feed points give the
-chip's real, somewhat sparser, feed.
+the feed points above, which ``make power-sources`` copies into
+``signoff/power_sources.toml`` after checking that each lies on a strap of its
+net. On the routed block, with the workload run's activity, it measured 0.087%
+on VDD and 0.095% on VSS (run ``clock-padding``).
 
 Manufacturability rules
 -----------------------
@@ -200,10 +199,16 @@ Clock routing
    values on the other layers. It goes to every clock net that drives no
    register clock pin, which is every net from the clock pin to the inputs of
    the last buffer level, clock gates included. The clock layer range is
-   Metal4 to Metal5; the global router applies it to the same nets, and lower
-   layers then carry only the via stacks at the cell pins. The timer's clock
-   nets are marked as clock nets before the rule is assigned, so the port
-   nets and nets that repair adds are counted too.
+   Metal4 to Metal5, and the global and detailed route hooks give the same
+   nets that range by name, so that lower layers should carry only the via
+   stacks at the cell pins. The timer's clock nets are marked as clock nets
+   before the rule is assigned, so the port nets and nets that repair adds
+   are counted too. Each clock buffer and gate also keeps four free sites on
+   each side (``CLOCK_CELL_PADDING``, set in the tree step's hook), so that
+   neighbouring pins leave the Metal4 tracks above its pins free. The router
+   still steps some via stacks sideways on Metal2 and Metal3 and narrows
+   some ruled wires near pins: the routed layout has 79 violations of this
+   rule (run ``clock-padding``).
 
 Cell spacing
    Every master that has a scan test cell in its Liberty, or five or more
@@ -264,11 +269,15 @@ The flow configuration must set:
      - ``flow/scripts/pin_place.tcl``
    * - ``PDN_TCL``
      - ``flow/scripts/pdn.tcl`` (the flow runs ``pdngen`` after it)
-   * - ``POST_PDN_TCL``, ``PRE_GLOBAL_PLACE_TCL``, ``PRE_DETAIL_PLACE_TCL``,
-       ``PRE_CTS_TCL``, ``POST_CTS_TCL``, ``PRE_GLOBAL_ROUTE_TCL``
+   * - ``POST_PDN_TCL``, ``PRE_GLOBAL_PLACE_TCL``, ``PRE_DETAIL_PLACE_TCL``
      - ``flow/scripts/rules.tcl``, and in
        ``PRE_REPAIR_TIMING_POST_PLACE_TCL`` too if that step runs, since it
        legalizes
+   * - ``PRE_CTS_TCL``, ``POST_CTS_TCL``, ``PRE_GLOBAL_ROUTE_TCL``,
+       ``PRE_DETAIL_ROUTE_TCL``
+     - ``flow/scripts/pre_cts.tcl``, ``post_cts.tcl``,
+       ``pre_global_route.tcl`` and ``pre_detail_route.tcl``, each of which
+       sources ``rules.tcl`` first
    * - ``MAX_ROUTING_LAYER``
      - Metal5 or TopMetal1, never TopMetal2
    * - ``FILL_CELLS``
@@ -288,13 +297,15 @@ this floorplan. Run it from the project root:
 
 .. code-block:: sh
 
-   CHECK_DESIGN=<results>/3_place.odb openroad -exit -no_init checks/floorplan_check.tcl
+   CHECK_DESIGN=<results>/3_5_place_dp.odb.def openroad -exit -no_init checks/floorplan_check.tcl
 
 It prints one line for each item and exits 1 if any item fails, and 2 if it
 cannot run. It reads the settings through the flow's Makefile
 (``CHECK_CONFIG``, default ``flow/config.mk``), so ``FLOW_HOME`` must be set.
-Give the ``.odb``: a DEF does not carry the clock layer range, which is then
-reported as not checked. The items are:
+``make floorplan-check`` gives it the placed DEF, since OpenROAD cannot read
+the router's database. A DEF does not carry the clock layer range, which is
+then reported as not checked; the clock routing check measures the layers of
+the routed clock nets instead. The items are:
 
 - utilization within 4 points of ``CORE_UTILIZATION``, the aspect ratio
   within 1%, the core inside the die
@@ -339,28 +350,19 @@ tracks). The inputs are generated under ``build/`` and never committed.
 Status
 ------
 
-The design's netlist (two lanes) was taken through the flow to detailed
-placement with the hooks above, and the check passed every item on its DEF;
-the clock layer range, the clock tree nets and the abstract were reported as
-not checked, since a DEF carries no layer range and neither a tree nor an
-abstract existed yet. A stand-in netlist (36,527 instances: the real ports,
-the ten SRAMs under their real names, 8,025 scan flops in nine stitched
-chains and random logic) was taken through the flow to detailed placement in
-the plan's outline, and once by hand through a clock tree and the abstract.
-On those databases the check passed every item, the clock rule reached all
-561 clock tree nets, and ``check_power_grid`` found every shape of VDD and
-VSS connected. The check failed all three bad cases as expected.
+The design's netlist (two lanes) is taken through the flow to detailed
+placement in CI, and the check passes every item on its DEF (70 passed, 3 not
+checked: the clock layer range, which a DEF does not carry, the clock tree
+nets, since no tree exists yet, and the abstract, which is not given). The full flow to GDS (run ``clock-padding``) gave a
+routed block with no router violations, no global route overflow and
+``SIGNOFF PASS`` from sign-off. Its abstract is written by
+``rules_abstract.tcl`` from the final database. The clock routing rule has 79
+violations there, and the other two rules none.
 
 Not yet done or known to be open:
 
-- The static drop has been estimated on the stand-in only, fed along the
-  straps rather than at the feed points.
-- Neither global nor detailed routing has been completed. Global routing of
-  the stand-in (random logic with unbuffered 8,000-pin nets) was stopped
-  after seven overflow iterations, so it says nothing about the design. The
-  router's handling of the clock rule next to the reservations, and the
-  clearance of routed wires, are measured by the check but not yet seen on a
-  routed database.
-- Metal fill on Metal5 must keep out of the reserved tracks; the fill step has
-  not been tried with the reservation in place.
-- ``rules_abstract.tcl`` was tried on a placed database only.
+- Metal density fill is not run (the flow's ``USE_FILL`` is not set), and sign-off's DRC
+  does not check density. A fill step must keep out of the reserved Metal5
+  tracks, and none has been tried with the reservation in place.
+- The floorplan check has not been run on the routed layout; the three rule
+  checks and sign-off cover its layout items there.

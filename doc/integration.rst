@@ -73,15 +73,16 @@ Clocks and timing
 
 ``core_clk`` enters in the middle of the south edge and ``ahb_hclk`` in the
 middle of the east edge. The two clocks are asynchronous. Inside the block,
-``core_clk`` reaches its registers after 1.34 to 1.79 ns at the slow corner
-and 0.57 to 0.76 ns at the fast corner, and ``ahb_hclk`` after about 0.30 ns
-at the slow corner (run ``clock-padding``). The timing models include these
+``core_clk`` reaches its registers after at most 1.79 ns at the slow corner
+and 0.76 ns at the fast corner in functional mode, and its SRAMs after 1.34 to
+1.42 ns and 0.57 to 0.61 ns. ``ahb_hclk`` reaches its registers after about
+0.30 ns at the slow corner (run ``clock-padding``). The timing models include these
 delays in their arcs, so balance the chip's tree against the models.
 
 The port budgets of the specification's timing table count from the mean
 arrival of each clock at the block's registers. An input delay of 3.3 ns on
-the south edge, for example, leaves the block 8.3167 - 3.3 - 0.25 ns after
-the clock edge at its registers.
+the south edge, for example, leaves the block 8.3167 - 3.3 - 0.25 = 4.77 ns
+after the clock edge at its registers.
 
 Resets and test
 ---------------
@@ -102,4 +103,4 @@ Open points
 
 The block is not signed off. The clock routing rule has 79 violations on the
 final layout, and the block has 46,632 instances against the planned 33,000.
-The README lists both with their figures.
+Both are listed with their figures in the README (Open items).

@@ -1,12 +1,14 @@
 First full pass: clock tree, routing, GDS and the whole sign-off
 ================================================================
 
-Runs ``routed-1``, ``clock-routing-trials``, ``rtl-freeze`` and ``clock-padding``,
-2026-12-22.
-Each run took the two-lane netlist from synthesis through placement, the clock
-tree, global and detailed routing, the GDS, an ECO on the extracted routed
-design and the hand-off views (``make eco handoff``, about 90 s on eight
-threads), and was then judged by sign-off and the project's own checks.
+Runs ``routed-1``, ``clock-routing-trials``, ``rtl-freeze`` and
+``clock-padding``, 2026-12-22. Runs ``routed-1``, ``rtl-freeze`` and
+``clock-padding`` took the two-lane netlist from synthesis through placement,
+the clock tree, global and detailed routing, the GDS, an ECO on the extracted
+routed design and the hand-off views (``make eco handoff``, 90 to 110 s with
+``THREADS=8``). ``routed-1`` was judged by sign-off's slack check alone, the
+last two by the whole sign-off and the project's own checks. The trials were
+detailed routes judged by the clock routing check alone.
 
 Constraints (run ``routed-1``)
 ------------------------------
@@ -125,7 +127,7 @@ The project's own checks on the same layout (``make checks``):
    * - hit to bin
      - pass, 7 register stages on every hit buffer to bank to bin path
    * - clock tree, slow corner
-     - insertion 1.775 ns (limit 3.5), skew 0.437 ns (limit 0.6), SRAM
+     - insertion 1.775 ns (limit 3.5 ns), skew 0.437 ns (limit 0.6 ns), SRAM
        clocks 0.28 to 0.36 ns ahead of the flops at their pins
    * - clock tree, fast corner
      - insertion 0.753 ns, skew 0.188 ns, SRAM clocks 0.12 to 0.16 ns ahead
@@ -141,7 +143,9 @@ The project's own checks on the same layout (``make checks``):
    * - Metal5 track rule
      - pass, 0 violations
 
-Every bad input of ``make check-cases`` made its check fail as expected. Both
+Every bad input of ``make check-cases`` made its check fail as expected (16
+cases, each printing ``case NAME: PASS, the check failed with ...``, on the
+``clock-padding`` layout). Both
 lane counts pass every bench run outside sign-off (``make bench-lanes2``,
 ``make bench-lanes4``).
 
@@ -204,13 +208,15 @@ before the ECO:
      - 44
      - 125
 
-At eight sites the legalizer moves the tree's cells far enough to lengthen
-their wires, and the count rises again. With four sites in the flow, the
+At eight sites the count rises again. That case was not analysed further;
+the legalizer then moves the tree's cells by up to eight sites more, which
+is the likely cause. With four sites in the flow, the
 final layout has 79 violations: 35 Metal2 and Metal3 shapes, 4 TopMetal1
-shapes and 40 narrow Metal4 and Metal5 wires. Padding does not change the
+shapes and 40 Metal4 and Metal5 wires of 0.10 to 0.20 um. Padding does not change the
 narrow wires, which the router makes near pins whatever the room beside the
-cell. Off-track routing on top of the padding gave 76. It was not taken up, since
-it gains four violations and its effect on the other checks was not measured.
+cell. Off-track routing on top of the padding gave 76 before the ECO, one fewer
+than the 77 of the padded trial. It was not taken up, since its effect on the
+other checks was not measured.
 
 The whole sign-off was run again on this layout:
 

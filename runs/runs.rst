@@ -2,8 +2,11 @@ Runs
 ====
 
 Setup WNS and TNS are at the slow corner in functional mode, hold at the fast
-corner. Instances and cell area count standard cells and SRAMs as placed,
-without fill.
+corner. Instances count standard cells and SRAMs without fill. Instances and
+cell area are those of the last stage reached: after detailed placement, or
+after the ECO for routed runs. Cell area counts standard cells alone, without
+the 937,964 um2 of SRAM. The record column names the run record by its
+title: "First synthesis and placement" or "First full pass".
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +32,7 @@ without fill.
      - 47,641
      - not recorded
      - 52.2%
-     - first_placement.rst
+     - First synthesis and placement
    * - first-placement (2 lanes)
      - detailed placement
      - 0.00 ns
@@ -40,7 +43,7 @@ without fill.
      - 43,622
      - 798,639 um2
      - 52%
-     - first_placement.rst
+     - First synthesis and placement
    * - routed-1
      - GDS, ECO, sign-off slack only
      - -3.25 ns (shift -6.20 ns)
@@ -51,7 +54,7 @@ without fill.
      - 46,620
      - 832,360 um2
      - 52.9%
-     - first_full_pass.rst
+     - First full pass
    * - clock-routing-trials
      - detailed route, three variants
      - not timed
@@ -62,7 +65,7 @@ without fill.
      - not counted
      - not recorded
      - not recorded
-     - first_full_pass.rst
+     - First full pass
    * - rtl-freeze
      - GDS, ECO, whole sign-off
      - 0.71 ns (met)
@@ -73,7 +76,7 @@ without fill.
      - 46,620
      - 832,360 um2
      - 52.9%
-     - first_full_pass.rst
+     - First full pass
    * - clock-padding
      - GDS, ECO, whole sign-off
      - 0.69 ns (met)
@@ -84,4 +87,4 @@ without fill.
      - 46,632
      - 832,692 um2
      - 52.9%
-     - first_full_pass.rst
+     - First full pass

@@ -34,14 +34,14 @@ another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 8.3167 ns at slow, 1.08 V, 125 C, 5% OCV | worst slack +0.69 ns in `func`, +1.62 ns in `shift` | sign-off slack |
+| core clock, setup | 8.3167 ns at slow, 1.08 V, 125 C, 5% OCV | worst slack +0.69 ns in `func`, +1.62 ns in `shift` (+1.04 ns recovery from `core_rst_n` in `shift`) | sign-off slack |
 | hold | slow and fast | worst slack +0.045 ns (fast), +0.288 ns (slow) | sign-off slack |
-| core clock insertion, skew | 3.5 ns, 0.6 ns | 1.785 ns, 0.443 ns at slow; 0.759 ns, 0.192 ns at fast | `make clock-tree-report` |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 1.785 ns, 0.443 ns at slow; 0.759 ns, 0.192 ns at fast (`func`; sign-off reads one register at 1.83 ns in `shift`) | `make clock-tree-report` |
 | SRAM clock lead | about 0.3 ns | 0.28 to 0.36 ns at slow | `make clock-tree-report` |
 | fabric clock | 50 MHz, 8 ns port delays | met in every mode and corner | sign-off slack |
 | scan shift | 25 MHz | setup +1.62 ns, hold +0.045 ns; nine chains shift on the final netlist | sign-off slack, `make scan-shift` |
-| port delays | 3.3 ns south, 3.7 ns north, 4.2 ns west | met; port register skew at most 0.076 ns in `func` | sign-off slack, clocks |
-| track interval | at most 2,048 cycles, `LANES` x interval at most 4,096 | 2,048.1 cycles, `LANES` = 2 | bench `test=workload` |
+| port delays | 3.3 ns south, 3.7 ns north, 4.2 ns west | met; port register skew at most 0.078 ns in `func` and 0.137 ns in `shift` | sign-off slack, clocks |
+| track interval | at most 2,048 cycles, `LANES` x interval at most 4,096 cycles | 2,048 cycles, `LANES` = 2 | bench `test=workload` |
 | pass-through | exactly 2 cycles | 2 flops on every bit of the final netlist, 2 cycles in every bench run | `make pass-through-check`, bench |
 | hit to bin | at most 8 cycles | 7 register stages on every path | `make hit-latency-check` |
 | instances as placed | about 33,000 | 46,632 (+41%) | `make instance-count`; open |
@@ -50,7 +50,7 @@ another run.
 | clock routing rule | 0 violations | 79 | `make rule-clock-routing`; open |
 | cell spacing rule | 0 violations | 0 | `make rule-cell-spacing` |
 | Metal5 track rule | 0 violations | 0 | `make rule-metal5-tracks` |
-| DRC, LVS | clean, no waiver | clean | sign-off drc, lvs |
+| DRC, LVS | clean, no waiver | clean, with the SRAMs as the kit's black boxes and density not checked | sign-off drc, lvs |
 
 This is the only level of the design, so no flat timing across a hierarchy is
 needed, and its IR-drop share is the whole 3%.
@@ -75,29 +75,38 @@ You need the installed kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
 | `make power-sources` | the sign-off feed points, written to `signoff/power_sources.toml` |
 | `make picture` | the layout picture |
 
-`.ci/run` installs the packages that `make ci` uses and runs it. From synthesis
-to the hand-off views takes about two minutes on eight threads; the whole
-sign-off takes about 30 minutes, most of it DRC.
+`.ci/run` installs the packages that `make ci` uses and runs it. Every target
+runs on four threads unless `THREADS` says otherwise. With `THREADS=8`, synthesis
+to the hand-off views takes 90 to 110 s. The whole sign-off takes about 30
+minutes, most of it DRC.
 
 ## Open items
 
 - Clock routing rule: 79 violations. The router enters cell pins through via
   stacks that step sideways on Metal2 and Metal3 (35), narrows ruled clock
-  wires to the kit's width near pins (40), and leaves four short clock shapes
-  on TopMetal1. Three detailed-route variants left 88 to 95 (run
-  `clock-routing-trials`); four free sites beside every clock cell brought
-  89 down to 79 (run `clock-padding`).
+  wires below the rule's width near pins (40), and leaves four short clock
+  shapes on TopMetal1. Three detailed-route variants left 88 to 95 (run
+  `clock-routing-trials`). Four free sites beside every clock cell brought 89
+  down to 79 (run `clock-padding`).
 - Instances as placed: 46,632 against about 33,000, with `LANES` = 2, the
   lowest value accepted (runs `first-placement` and `clock-padding`).
-- The locked limit `cells` is 66,000, twice the requirements' 33,000, so
-  sign-off's size check does not hold the design to the requirement; the
-  project's instance count reports it instead.
+- The locked limit `cells` is 66,000, twice the requirements' 33,000.
+  Sign-off's size check counts 35,393 logic cells, buffers and ties aside,
+  against at most 99,000, so it does not hold the design to the requirement.
+  The project's instance count reports the placed figure instead.
 - Three mutants survive sign-off's mutant check. Each is equivalent at the
   ports, and an assertion in the RTL states the property that it rests on
   (see [tb/README.rst](tb/README.rst)).
 - The ECO stage repairs on the flow's own extraction. On run `clock-padding`
   sign-off's worst setup slack was 36 ps lower and its worst hold slack 41 ps
-  lower than the flow's, which leaves 45 ps of hold at the fast corner;
-  nothing checks that gap automatically.
+  lower than the flow's, which leaves 45 ps of hold at the fast corner.
+  Nothing checks that gap automatically.
+- Sign-off states what it left out: equivalence was proved with `scan_en` at
+  0 only, and 62 of 24,138 compare points of the RTL check rest on 20,000
+  random cycles rather than a proof. The crossings listed as `other` (the
+  resets in test mode, and the fabric reset into the bridge's catch flop) rest
+  on their written reasons and are not verified. Power leaves out glitches. Its
+  routing check holds the clock nets to the kit's spacing, and only the
+  project's clock routing check measures double spacing.
 
 Runs and their records are in [runs/](runs/).
