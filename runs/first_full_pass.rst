@@ -216,7 +216,9 @@ shapes and 40 Metal4 and Metal5 wires of 0.10 to 0.20 um. Padding does not chang
 narrow wires, which the router makes near pins whatever the room beside the
 cell. Off-track routing on top of the padding gave 76 before the ECO, one fewer
 than the 77 of the padded trial. It was not taken up, since its effect on the
-other checks was not measured.
+other checks was not measured. Routing the 601 ruled clock nets ahead of all
+other nets, on the padded layout, gave 80 before the ECO, as the flow's order
+did.
 
 The whole sign-off was run again on this layout:
 
