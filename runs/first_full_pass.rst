@@ -273,5 +273,12 @@ with them their loads' hold times at the fast corner:
 
 Every other project check passed as before.
 
+``make signoff THREADS=4`` on a clean clone of commit ``29fb783`` rebuilt the
+block from synthesis and repeated this run in 39.5 minutes: ``SIGNOFF PASS``
+with 30 checks, the record check among them (every figure within its 2% of
+``runs/signoff.csv``), 46,632 instances and 79 clock rule violations. The
+command exited with an error, as it must while the clock routing check
+fails.
+
 Not run: flat timing across a hierarchy, since the block is the only level,
 and the kit's stricter antenna deck, which sign-off does not use.

@@ -75,6 +75,9 @@ You need the installed kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
 | `make power-sources` | the sign-off feed points, written to `signoff/power_sources.toml` |
 | `make picture` | the layout picture |
 
+`make signoff` on a clean clone of commit `29fb783` reproduced run
+`clock-padding`, recorded figures and all, in 39.5 minutes on four threads.
+
 `.ci/run` installs the packages that `make ci` uses and runs it. Every target
 runs on four threads unless `THREADS` says otherwise. With `THREADS=8`, synthesis
 to the hand-off views takes 90 to 110 s. The whole sign-off takes about 30
