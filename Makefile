@@ -101,6 +101,28 @@ ci:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
+# Content stamps
+# Each stage depends on a stamp of its own sources, which is rewritten only when their content changes, so a
+# checkout laid anew beside an earlier build reruns nothing whose sources are the same. Results of earlier stages
+# count by date, since only a rerun rewrites them.
+STAMP_DIR = build/stamps
+
+define content_stamp
+$(STAMP_DIR)/$(1).sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sum=$$$$(cat $(2) | sha256sum); [ "$$$$sum" = "$$$$(cat $$@ 2>/dev/null)" ] || echo "$$$$sum" > $$@
+endef
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk))
+$(eval $(call content_stamp,place,$(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS)))
+$(eval $(call content_stamp,cts,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl tools/layout.mk))
+$(eval $(call content_stamp,grt,flow/scripts/pre_global_route.tcl $(PNR_CLOCK_ROUTING)))
+$(eval $(call content_stamp,route,flow/scripts/pre_detail_route.tcl))
+$(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/parasitics.tcl))
+$(eval $(call content_stamp,handoff,flow/scripts/views.tcl flow/scripts/parasitics.tcl flow/scripts/rules_abstract.tcl \
+	flow/scripts/pin_order.py $(FUNC_SDC) rtl/$(TOP).v))
+$(eval $(call content_stamp,picture,flow/scripts/picture.py))
+
 # Synthesis
 # The lane count is a parameter, so a change of LANES alone makes synthesis run again.
 synth: $(SYNTH_NETLIST)
@@ -109,7 +131,7 @@ $(SYNTH_DIR)/lanes.txt: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(SYNTH_DIR)/lanes.txt
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha $(SYNTH_DIR)/lanes.txt
 	rm -rf $(SYNTH_DIR)/reports $(SYNTH_DIR)/stages
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_LOG)
 	$(COUNT_CELLS) -o $(SYNTH_DIR)/$(TOP).counts.txt $(SYNTH_NETLIST)
@@ -119,7 +141,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/
 # The flow starts from the synthesized netlist, so make is told that its own synthesis results are up to date.
 flow: $(PLACED_DEF) $(PLACED_NETLIST)
 
-$(PLACED_ODB): $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS)
+$(PLACED_ODB): $(SYNTH_NETLIST) $(STAMP_DIR)/place.sha
 	rm -rf $(FLOW_DIR)
 	mkdir -p $(FLOW_RESULTS)
 	cp -p $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -160,18 +182,18 @@ floorplan-check: $(PLACED_DEF)
 # Clock tree, with the timing repair that follows it
 cts: $(CTS_ODB)
 
-$(CTS_ODB): $(PLACED_ODB) flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl tools/layout.mk
+$(CTS_ODB): $(PLACED_ODB) $(STAMP_DIR)/cts.sha
 	$(FLOW_MAKE) do-3_place do-3_place.sdc do-cts
 
 # Global route with repair, then detailed route, antenna repair and fill cells
 grt: $(GRT_ODB)
 
-$(GRT_ODB): $(CTS_ODB) flow/scripts/pre_global_route.tcl $(PNR_CLOCK_ROUTING)
+$(GRT_ODB): $(CTS_ODB) $(STAMP_DIR)/grt.sha
 	$(FLOW_MAKE) do-5_1_grt
 
 route: $(ROUTED_ODB)
 
-$(ROUTED_ODB): $(GRT_ODB) flow/scripts/pre_detail_route.tcl
+$(ROUTED_ODB): $(GRT_ODB) $(STAMP_DIR)/route.sha
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final report and GDS of the routed design
@@ -183,7 +205,7 @@ $(FINAL_GDS): $(ROUTED_ODB)
 # ECO on the routed design, written as the fill result of the flow variant eco, then its final report and GDS
 eco: $(ECO_GDS)
 
-$(ECO_ODB): $(FINAL_GDS) flow/scripts/eco.tcl flow/scripts/parasitics.tcl
+$(ECO_ODB): $(FINAL_GDS) $(STAMP_DIR)/eco.sha
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE=$(FLOW_RESULTS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
@@ -196,8 +218,7 @@ $(ECO_GDS): $(ECO_ODB)
 # The abstract and the Liberty views then list their pins in the RTL's port order.
 handoff: $(HANDOFF)
 
-$(HANDOFF) &: $(ECO_GDS) flow/scripts/views.tcl flow/scripts/parasitics.tcl flow/scripts/rules_abstract.tcl \
-	flow/scripts/pin_order.py $(FUNC_SDC)
+$(HANDOFF) &: $(ECO_GDS) $(STAMP_DIR)/handoff.sha
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
@@ -240,13 +261,13 @@ PICTURE = build/picture/layout.png
 
 picture: $(PICTURE)
 
-$(PICTURE): $(ECO_GDS) flow/scripts/picture.py
+$(PICTURE): $(ECO_GDS) $(STAMP_DIR)/picture.sha
 	mkdir -p $(dir $@)
 	env PICTURE_GDS=$(ECO_GDS) PICTURE_LAYERS=$(PLATFORM_DIR)/sg13g2.lyp PICTURE_FILE=$@ PICTURE_WIDTH=800 \
 		$(if $(PYTHON_EXE),$(PYTHON_EXE),python3) flow/scripts/picture.py
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(HANDOFF_DIR) $(SIGNOFF_DIR) build/signoff_ci build/signoff_early \
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(HANDOFF_DIR) $(SIGNOFF_DIR) $(STAMP_DIR) build/signoff_ci build/signoff_early \
 		build/signoff_timing
 
 FORCE:
