@@ -78,6 +78,10 @@ You need the installed kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
 `make signoff` on a clean clone of commit `29fb783` reproduced run
 `clock-padding`, recorded figures and all, in 39.5 minutes on four threads.
 
+Each stage reruns when the content of its own sources changes, not their
+dates (checksums in `build/stamps`), so a fresh checkout beside an earlier
+build reruns nothing that is current.
+
 `.ci/run` installs the packages that `make ci` uses and runs it. Every target
 runs on four threads unless `THREADS` says otherwise. With `THREADS=8`, synthesis
 to the hand-off views takes 90 to 110 s. The whole sign-off takes about 30
