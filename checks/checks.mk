@@ -43,7 +43,7 @@ FROZEN_OUTLINE ?= 2347.20 1485.54
 
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
-	rule-metal5-tracks check-cases check-cases-netlist check-cases-layout check-cases-views
+	rule-metal5-tracks check-cases check-cases-netlist check-cases-layout check-cases-views bench-clock-ratio
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count
@@ -154,6 +154,29 @@ bench-lanes%:
 			echo "FAIL  LANES $* $$arguments, see $$log"; status=1; \
 		fi; \
 	done < <(jq -r '.bench.plusargs[]' $(DESIGN_JSON)); \
+	exit $$status
+
+# Register bridge against the ratio of the clocks
+# The bridge_reset run of the two-lane bench, with the fabric clock at 20 ns
+# and the core clock at each period below. A fabric reset that cuts a request
+# short must be over before the core acts on that request, so a core clock
+# slower than the fabric clock is the hard case.
+BRIDGE_PERIODS = 8.3167 20 30 40 48 50 55 60
+
+bench-clock-ratio:
+	test -x $(CHECKS_BUILD)/bench_lanes2/obj/bench || $(MAKE) --no-print-directory bench-lanes2
+	status=0; \
+	for period in $(BRIDGE_PERIODS); do \
+		log=$(CHECKS_BUILD)/bench_lanes2/ratio.$$period.log; \
+		run_status=0; \
+		$(CHECKS_BUILD)/bench_lanes2/obj/bench +test=bridge_reset +period_ns=$$period > $$log 2>&1 || run_status=$$?; \
+		verdict=$$(grep "^BENCH " $$log | tail -n 1); \
+		if [ $$run_status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -qi "BENCH FAIL\|assertion failed\|%Error" $$log; then \
+			echo "PASS  core clock $$period ns"; \
+		else \
+			echo "FAIL  core clock $$period ns: $$(grep -m 1 '^ERROR' $$log)"; status=1; \
+		fi; \
+	done; \
 	exit $$status
 
 # Bad inputs

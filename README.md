@@ -72,6 +72,7 @@ You need the installed kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
 | `make signoff` | synthesis to the hand-off views from a clean checkout, then the whole sign-off and the project's own checks |
 | `make checks`, `make check-cases` | the project's own checks, and each of them on a bad input |
 | `make bench-lanes2`, `make bench-lanes4` | the testbench at either lane count, outside sign-off |
+| `make bench-clock-ratio` | the bench's fabric reset run at eight core clock periods from 8.3167 to 60 ns |
 | `make power-sources` | the sign-off feed points, written to `signoff/power_sources.toml` |
 | `make picture` | the layout picture |
 
@@ -97,6 +98,12 @@ minutes, most of it DRC.
   down to 79 (run `clock-padding`).
 - Instances as placed: 46,632 against about 33,000, with `LANES` = 2, the
   lowest value accepted (runs `first-placement` and `clock-padding`).
+- Register bridge and clock ratio: a fabric reset that cuts a register
+  request short is safe only while the core clock is well above 20 MHz. The
+  bench's fabric reset run passes with the core clock at 8.3167 to 48 ns and
+  fails at 50 and 55 ns (`make bench-clock-ratio`). The specified core clock
+  is 120.24 MHz, so the block meets its specification, but the bridge is not
+  safe at any clock ratio.
 - The locked limit `cells` is 66,000, twice the requirements' 33,000.
   Sign-off's size check counts 35,393 logic cells, buffers and ties aside,
   against at most 99,000, so it does not hold the design to the requirement.
