@@ -164,12 +164,15 @@ bench-lanes%:
 BRIDGE_PERIODS = 8.3167 20 30 40 48 50 55 60
 
 bench-clock-ratio:
-	test -x $(CHECKS_BUILD)/bench_lanes2/obj/bench || $(MAKE) --no-print-directory bench-lanes2
+	rm -rf $(CHECKS_BUILD)/bench_ratio
+	mkdir -p $(CHECKS_BUILD)/bench_ratio
+	$(BENCH_SIM) +define+BENCH_LANES=2 --top-module cherenkov_engine_tb --Mdir $(CHECKS_BUILD)/bench_ratio/obj \
+		-o bench $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(CHECKS_BUILD)/bench_ratio/build.log 2>&1
 	status=0; \
 	for period in $(BRIDGE_PERIODS); do \
-		log=$(CHECKS_BUILD)/bench_lanes2/ratio.$$period.log; \
+		log=$(CHECKS_BUILD)/bench_ratio/run.$$period.log; \
 		run_status=0; \
-		$(CHECKS_BUILD)/bench_lanes2/obj/bench +test=bridge_reset +period_ns=$$period > $$log 2>&1 || run_status=$$?; \
+		$(CHECKS_BUILD)/bench_ratio/obj/bench +test=bridge_reset +period_ns=$$period > $$log 2>&1 || run_status=$$?; \
 		verdict=$$(grep "^BENCH " $$log | tail -n 1); \
 		if [ $$run_status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -qi "BENCH FAIL\|assertion failed\|%Error" $$log; then \
 			echo "PASS  core clock $$period ns"; \

@@ -191,3 +191,32 @@ Second reading
        routed database measures that clearance.
      - The Metal5 track check on the routed database, seen to fail on a
        wire placed beside a reserved track.
+
+Found in verification
+---------------------
+
+These faults were found by running the design, not by reading the plan. The
+specification and the interface document describe each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A fabric reset cuts short a read that the core has already taken. The
+       bridge comes out of reset, sees the acknowledge low because the core
+       has not answered yet, and accepts the next read. The core's late
+       acknowledge then completes the new read with the old register's
+       data. The bench's fabric reset run showed it with the core clock at
+       50 and 55 ns against the fabric's 20 ns.
+     - medium (the specified clocks have a wide margin)
+     - The core toggles a tick level in every cycle. After a fabric reset the
+       bridge counts 16 of its changes before it requests again, so the core
+       has finished any request that it took.
+     - ``make bench-clock-ratio``: the fabric reset run at eight core clock
+       periods from 8.3167 to 60 ns.

@@ -452,9 +452,12 @@ Resets
        had reached the core may or may not have taken effect. The core
        domain runs on and keeps its registers.
    * - ``ahb_hresetn`` released
-     - the bridge waits until the core's acknowledge from any abandoned
-       transfer has fallen before it starts a new request; a transfer
-       accepted meanwhile gets wait states.
+     - the bridge waits at least 16 ``core_clk`` cycles, counted by a
+       level that the core toggles in every cycle, and then until the core's
+       acknowledge from any abandoned transfer has fallen, before it starts a
+       new request. A transfer accepted meanwhile gets wait states. The wait
+       lets the core finish a request that the reset cut short, at any ratio
+       of the two clocks.
 
 No port accepts a transfer while the logic behind it is in reset: the stream
 ports hold ready low, the result port holds valid low, and the AHB port gives

@@ -586,13 +586,17 @@ and its acknowledge synchronizer resets to 1, so after a fabric reset it waits
 for a real low. The sixteen cycles exceed the fabric's synchronizer latency
 and one accepted transfer, so a short core reset is always seen.
 
-A fabric reset can cut a request short after the core has taken it. The
-bridge then relies on the core clock being fast enough to answer that request
-before the fabric, out of reset, starts the next one. With the fabric clock
-at 20 ns, the testbench's fabric reset run passes with the core clock at
-8.3167 to 48 ns, and fails at 50 and 55 ns, where a read after a fabric reset
-returns the data of the cut request (``make bench-clock-ratio``). The core
-clock must therefore stay well above 20 MHz, as its 120.24 MHz does.
+A fabric reset can cut a request short after the core has taken it, and the
+core then answers it late. The core therefore toggles a tick level in every
+cycle, which the fabric synchronizes. After a fabric reset the bridge counts
+16 changes of the tick, each at least one core cycle after the last, before
+it starts a request, and then waits for the acknowledge to be low as usual.
+By then the core has seen the request low and finished any request that it
+took, whatever the ratio of the clocks. Without this wait, the testbench's
+fabric reset run failed with the core clock at 50 and 55 ns against the
+fabric's 20 ns: a read after a fabric reset returned the data of the cut
+request. ``make bench-clock-ratio`` runs it at eight core clock periods from
+8.3167 to 60 ns.
 
 Test
 ----

@@ -27,7 +27,8 @@ module ahb_bridge (
     output reg  [15:0] write_data,
     input  wire        acknowledge,
     input  wire        ready,
-    input  wire [31:0] read_data
+    input  wire [31:0] read_data,
+    input  wire        tick
 );
 
     localparam IDLE = 3'd0;
@@ -63,6 +64,36 @@ module ahb_bridge (
         .d     (ready),
         .q     (ready_sync)
     );
+
+    // Count core cycles after a fabric reset
+    // A fabric reset can cut short a request that the core has already
+    // taken, and the core then answers it late. Sixteen changes of the core's
+    // tick, each at least one core cycle after the last, let the core finish
+    // that request and drop its acknowledge before the bridge requests again.
+    wire tick_sync;
+    reg  tick_seen;
+    reg  [4:0] core_cycles;
+    wire settled = core_cycles[4];
+
+    sync_2ff #(
+        .RESET_VALUE (1'b0)
+    ) u_tick_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (tick),
+        .q     (tick_sync)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tick_seen <= 1'b0;
+            core_cycles <= 5'd0;
+        end else begin
+            tick_seen <= tick_sync;
+            if (~settled & (tick_sync ^ tick_seen))
+                core_cycles <= core_cycles + 5'd1;
+        end
+    end
 
     wire accept = (state == IDLE) & hsel & hready & htrans_active;
     wire word_size = (hsize == 3'b010);
@@ -110,7 +141,7 @@ module ahb_bridge (
                     if (~ready_sync) begin
                         hresp <= 1'b1;
                         state <= ERROR;
-                    end else if (~acknowledge_sync) begin
+                    end else if (~acknowledge_sync & settled) begin
                         request <= 1'b1;
                         state <= REQUEST;
                     end else begin

@@ -88,6 +88,7 @@ module cherenkov_engine #(
     wire         bridge_acknowledge;
     wire         bridge_ready;
     wire [31:0]  bridge_read_data;
+    wire         bridge_tick;
 
     // Track queue
     wire         queue_valid;
@@ -227,7 +228,8 @@ module cherenkov_engine #(
         .write_data    (bridge_write_data),
         .acknowledge   (bridge_acknowledge),
         .ready         (bridge_ready),
-        .read_data     (bridge_read_data)
+        .read_data     (bridge_read_data),
+        .tick          (bridge_tick)
     );
 
     // Registers
@@ -244,6 +246,7 @@ module cherenkov_engine #(
         .bridge_acknowledge (bridge_acknowledge),
         .bridge_ready       (bridge_ready),
         .bridge_read_data   (bridge_read_data),
+        .bridge_tick        (bridge_tick),
         .segment_index      (queue_data[67:64]),
         .segment_fields     (segment_fields),
         .enable             (enable),

@@ -15,6 +15,7 @@ module config_registers #(
     output reg         bridge_acknowledge,
     output reg         bridge_ready,
     output reg  [31:0] bridge_read_data,
+    output reg         bridge_tick,
 
     // segment table read port
     input  wire [3:0]  segment_index,
@@ -81,6 +82,16 @@ module config_registers #(
             if (hold_count[4] & ~request_sync)
                 bridge_ready <= 1'b1;
         end
+    end
+
+    // Toggle the tick in every cycle out of reset
+    // The fabric counts its changes to know that enough core cycles have
+    // passed after a fabric reset, whatever the ratio of the clocks.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            bridge_tick <= 1'b0;
+        else
+            bridge_tick <= ~bridge_tick;
     end
 
     // Four-phase handshake

@@ -130,6 +130,11 @@ scheme = "synchroniser"
 from = ["u_config_registers.bridge_acknowledge", "u_config_registers.bridge_ready"]
 reason = "The acknowledge and ready levels cross to the fabric through two-flop synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_registers.bridge_tick"]
+reason = "The core's tick crosses to the fabric through a two-flop synchronizer, and the fabric only counts its changes, each of which stands for at least one core cycle"
+
 # Register bridge, held words
 [[crossing]]
 scheme = "qualified"

@@ -98,12 +98,6 @@ minutes, most of it DRC.
   down to 79 (run `clock-padding`).
 - Instances as placed: 46,632 against about 33,000, with `LANES` = 2, the
   lowest value accepted (runs `first-placement` and `clock-padding`).
-- Register bridge and clock ratio: a fabric reset that cuts a register
-  request short is safe only while the core clock is well above 20 MHz. The
-  bench's fabric reset run passes with the core clock at 8.3167 to 48 ns and
-  fails at 50 and 55 ns (`make bench-clock-ratio`). The specified core clock
-  is 120.24 MHz, so the block meets its specification, but the bridge is not
-  safe at any clock ratio.
 - The locked limit `cells` is 66,000, twice the requirements' 33,000.
   Sign-off's size check counts 35,393 logic cells, buffers and ties aside,
   against at most 99,000, so it does not hold the design to the requirement.
