@@ -183,8 +183,8 @@ Metal5 tracks over the SRAMs stay free for signals.
 The static drop must stay under 3% on each rail. Sign-off measures it with
 the feed points above, which ``make power-sources`` copies into
 ``signoff/power_sources.toml`` after checking that each lies on a strap of its
-net. On the routed block, with the workload run's activity, it measured 0.087%
-on VDD and 0.095% on VSS (run ``clock-padding``).
+net. On the routed block, with the workload run's activity, it measured 0.084%
+on VDD and 0.126% on VSS (run ``bridge-tick``).
 
 Manufacturability rules
 -----------------------
@@ -207,8 +207,8 @@ Clock routing
    each side (``CLOCK_CELL_PADDING``, set in the tree step's hook), so that
    neighbouring pins leave the Metal4 tracks above its pins free. The router
    still steps some via stacks sideways on Metal2 and Metal3 and narrows
-   some ruled wires near pins: the routed layout has 79 violations of this
-   rule (run ``clock-padding``).
+   some ruled wires near pins: the routed layout has 107 violations of this
+   rule (run ``bridge-tick``).
 
 Cell spacing
    Every master that has a scan test cell in its Liberty, or five or more
@@ -353,16 +353,17 @@ Status
 The design's netlist (two lanes) is taken through the flow to detailed
 placement in CI, and the check passes every item on its DEF (70 passed, 3 not
 checked: the clock layer range, which a DEF does not carry, the clock tree
-nets, since no tree exists yet, and the abstract, which is not given). The full flow to GDS (run ``clock-padding``) gave a
-routed block with no router violations, no global route overflow and
-``SIGNOFF PASS`` from sign-off. Its abstract is written by
-``rules_abstract.tcl`` from the final database. The clock routing rule has 79
-violations there, and the other two rules none.
+nets, since no tree exists yet, and the abstract, which is not given). The
+full flow to GDS (run ``bridge-tick``) gave a routed block with no router
+violations, one overflowed Metal3 edge at global route, and ``SIGNOFF PASS``
+from sign-off. Its abstract is written by ``rules_abstract.tcl`` from the
+final database. The clock routing rule has 107 violations there, and the
+other two rules none.
 
 Not yet done or known to be open:
 
-- Metal density fill is not run (the flow's ``USE_FILL`` is not set), and sign-off's DRC
-  does not check density. A fill step must keep out of the reserved Metal5
+- Metal density fill is not run (the flow's ``USE_FILL`` is not set), and
+  sign-off's DRC does not check density. A fill step must keep out of the reserved Metal5
   tracks, and none has been tried with the reservation in place.
 - The floorplan check has not been run on the routed layout; the three rule
   checks and sign-off cover its layout items there.

@@ -65,7 +65,7 @@ VDD and VSS are vertical TopMetal1 straps, 2.2 um wide and alternating every
 37.8 um. They are the block's supply pins. Connect them from TopMetal2 straps
 crossing them at the kit's 75.6 um pitch. Sign-off fed the grid at those
 crossings (``signoff/power_sources.toml``) and measured a static drop of
-0.087% on VDD and 0.095% on VSS (run ``clock-padding``). The 3% limit belongs
+0.084% on VDD and 0.126% on VSS (run ``bridge-tick``). The 3% limit belongs
 to this block alone, so the chip's own drop adds to these figures.
 
 Clocks and timing
@@ -73,10 +73,10 @@ Clocks and timing
 
 ``core_clk`` enters in the middle of the south edge and ``ahb_hclk`` in the
 middle of the east edge. The two clocks are asynchronous. Inside the block,
-``core_clk`` reaches its registers after at most 1.79 ns at the slow corner
-and 0.76 ns at the fast corner in functional mode, and its SRAMs after 1.34 to
-1.42 ns and 0.57 to 0.61 ns. ``ahb_hclk`` reaches its registers after about
-0.30 ns at the slow corner (run ``clock-padding``). The timing models include these
+``core_clk`` reaches its registers after at most 1.69 ns at the slow corner
+and 0.71 ns at the fast corner in functional mode, and its SRAMs after 1.27 to
+1.37 ns and 0.54 to 0.57 ns. ``ahb_hclk`` reaches its registers after about
+0.43 ns at the slow corner (run ``bridge-tick``). The timing models include these
 delays in their arcs, so balance the chip's tree against the models.
 
 The port budgets of the specification's timing table count from the mean
@@ -101,6 +101,6 @@ chain 8 on ``ahb_hclk``, 73 flops. Shift runs at 25 MHz on both clocks. Hold
 Open points
 -----------
 
-The block is not signed off. The clock routing rule has 79 violations on the
-final layout, and the block has 46,632 instances against the planned 33,000.
+The block is not signed off. The clock routing rule has 107 violations on the
+final layout, and the block has 45,271 instances against the planned 33,000.
 Both are listed with their figures in the README (Open items).

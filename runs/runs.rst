@@ -6,7 +6,8 @@ corner. Instances count standard cells and SRAMs without fill. Instances and
 cell area are those of the last stage reached: after detailed placement, or
 after the ECO for routed runs. Cell area counts standard cells alone, without
 the 937,964 um2 of SRAM. The record column names the run record by its
-title: "First synthesis and placement" or "First full pass".
+title: "First synthesis and placement", "First full pass" or "Register bridge
+after a fabric reset".
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +89,25 @@ title: "First synthesis and placement" or "First full pass".
      - 832,692 um2
      - 52.9%
      - First full pass
+   * - bridge-probe
+     - bench only, bridge_reset run at 18 core clock periods, 3 seeds
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not recorded
+     - not recorded
+     - Register bridge after a fabric reset
+   * - bridge-tick
+     - GDS, ECO, whole sign-off
+     - 0.92 ns (met)
+     - 0.00 ns
+     - 0.064 ns
+     - 1 edge (Metal3)
+     - 0 (KLayout deck, 862 rules)
+     - 45,271
+     - 822,050 um2
+     - 52.6%
+     - Register bridge after a fabric reset

@@ -7,7 +7,7 @@ ring center, looks up every hit of the event, fills a 128-bin angle histogram
 and sends the peak's angle, photon count and quality to the result port. The
 track finder's 144-bit result bus passes through in exactly two cycles.
 
-![Routed layout of run clock-padding: map banks along the north and south edges, hit buffers on the west edge](runs/layout.png)
+![Routed layout of run bridge-tick: map banks along the north and south edges, hit buffers on the west edge](runs/layout.png)
 
 The plan and floorplan are in [doc/specification.rst](doc/specification.rst)
 and [doc/floorplan.rst](doc/floorplan.rst), the ports, registers and results in
@@ -17,37 +17,39 @@ needs to know in [doc/integration.rst](doc/integration.rst). The tools that run 
 and their versions, are listed in [tools/README.rst](tools/README.rst).
 
 **Status: not signed off.** The whole sign-off command passes on the routed
-block (`SIGNOFF PASS`, run `clock-padding`), but the project's own clock
-routing check finds 79 violations, and the block has 41% more instances than the
-requirements' 33,000. Both stand in `signoff/pending`.
+block (`SIGNOFF PASS`, run `bridge-tick`), but the project's own clock
+routing check finds 107 violations, and the block has 37% more instances than
+the requirements' 33,000. Both stand in `signoff/pending`.
 
-**RTL freeze:** commit `98bb2ab`. The RTL was last changed in `db4e19f`
-(assertions only, which synthesis does not see). The outline is frozen with
-it: die 2,347.20 x 1,485.54 um, core 2,311.68 x 1,447.74 um. Later RTL
-changes need a reason from a report, a review or a failing test.
+**RTL freeze:** commit `98bb2ab`. The outline is frozen with it: die
+2,347.20 x 1,485.54 um, core 2,311.68 x 1,447.74 um. Later RTL changes need a
+reason from a report, a review or a failing test. One has been made since: in
+commit `f0e630b` the register bridge waits 16 core cycles after a fabric
+reset, for a failing bench run (record in
+[runs/bridge_tick.rst](runs/bridge_tick.rst)).
 
 ## Targets and results
 
-Figures come from commit `eb58ab2`, run `clock-padding` (record in
-[runs/first_full_pass.rst](runs/first_full_pass.rst)), unless a row names
-another run.
+Figures come from commit `f0e630b`, run `bridge-tick` (record in
+[runs/bridge_tick.rst](runs/bridge_tick.rst)), unless a row names another
+run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 8.3167 ns at slow, 1.08 V, 125 C, 5% OCV | worst slack +0.69 ns in `func`, +1.62 ns in `shift` (+1.04 ns recovery from `core_rst_n` in `shift`) | sign-off slack |
-| hold | slow and fast | worst slack +0.045 ns (fast), +0.288 ns (slow) | sign-off slack |
-| core clock insertion, skew | 3.5 ns, 0.6 ns | 1.785 ns, 0.443 ns at slow; 0.759 ns, 0.192 ns at fast (`func`; sign-off reads one register at 1.83 ns in `shift`) | `make clock-tree-report` |
-| SRAM clock lead | about 0.3 ns | 0.28 to 0.36 ns at slow | `make clock-tree-report` |
+| core clock, setup | 8.3167 ns at slow, 1.08 V, 125 C, 5% OCV | worst slack +0.92 ns in `func`, +1.59 ns in `shift` | sign-off slack |
+| hold | slow and fast | worst slack +0.064 ns (fast), +0.245 ns (slow) | sign-off slack |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 1.690 ns, 0.418 ns at slow; 0.713 ns, 0.171 ns at fast | `make clock-tree-report` |
+| SRAM clock lead | about 0.3 ns | 0.26 to 0.35 ns at slow | `make clock-tree-report` |
 | fabric clock | 50 MHz, 8 ns port delays | met in every mode and corner | sign-off slack |
-| scan shift | 25 MHz | setup +1.62 ns, hold +0.045 ns; nine chains shift on the final netlist | sign-off slack, `make scan-shift` |
-| port delays | 3.3 ns south, 3.7 ns north, 4.2 ns west | met; port register skew at most 0.078 ns in `func` and 0.137 ns in `shift` | sign-off slack, clocks |
+| scan shift | 25 MHz | setup +1.59 ns, hold +0.064 ns; nine chains shift on the final netlist | sign-off slack, `make scan-shift` |
+| port delays | 3.3 ns south, 3.7 ns north, 4.2 ns west | met; port register skew at most 0.074 ns in `func` and 0.081 ns in `shift` | sign-off slack, clocks |
 | track interval | at most 2,048 cycles, `LANES` x interval at most 4,096 cycles | 2,048 cycles, `LANES` = 2 | bench `test=workload` |
 | pass-through | exactly 2 cycles | 2 flops on every bit of the final netlist, 2 cycles in every bench run | `make pass-through-check`, bench |
 | hit to bin | at most 8 cycles | 7 register stages on every path | `make hit-latency-check` |
-| instances as placed | about 33,000 | 46,632 (+41%) | `make instance-count`; open |
-| utilization, outline | 52% at 1.6:1, frozen at RTL freeze | 51.8% placed, 52.9% routed; core 1.597:1 | `make utilization-check` |
-| static IR drop | 3% per rail | 0.087% VDD, 0.095% VSS | sign-off ir |
-| clock routing rule | 0 violations | 79 | `make rule-clock-routing`; open |
+| instances as placed | about 33,000 | 45,271 (+37%) | `make instance-count`; open |
+| utilization, outline | 52% at 1.6:1, frozen at RTL freeze | 51.8% placed, 52.6% routed; core 1.597:1 | `make utilization-check` |
+| static IR drop | 3% per rail | 0.084% VDD, 0.126% VSS | sign-off ir |
+| clock routing rule | 0 violations | 107 | `make rule-clock-routing`; open |
 | cell spacing rule | 0 violations | 0 | `make rule-cell-spacing` |
 | Metal5 track rule | 0 violations | 0 | `make rule-metal5-tracks` |
 | DRC, LVS | clean, no waiver | clean, with the SRAMs as the kit's black boxes and density not checked | sign-off drc, lvs |
@@ -90,27 +92,28 @@ minutes, most of it DRC.
 
 ## Open items
 
-- Clock routing rule: 79 violations. The router enters cell pins through via
-  stacks that step sideways on Metal2 and Metal3 (35), narrows ruled clock
-  wires below the rule's width near pins (40), and leaves four short clock
-  shapes on TopMetal1. Three detailed-route variants left 88 to 95 (run
+- Clock routing rule: 107 violations. The router enters cell pins through
+  via stacks that step sideways on Metal2 and Metal3 (61), narrows ruled
+  clock wires below the rule's width near pins (45), and leaves one short
+  clock shape on TopMetal1. Three detailed-route variants left 88 to 95 (run
   `clock-routing-trials`). Four free sites beside every clock cell brought 89
-  down to 79 (run `clock-padding`).
-- Instances as placed: 46,632 against about 33,000, with `LANES` = 2, the
-  lowest value accepted (runs `first-placement` and `clock-padding`).
+  down to 79 on one tree (run `clock-padding`), but the count moves by a
+  third from one netlist draw to the next (run `bridge-tick`).
+- Instances as placed: 45,271 against about 33,000, with `LANES` = 2, the
+  lowest value accepted (runs `first-placement` and `bridge-tick`).
 - The locked limit `cells` is 66,000, twice the requirements' 33,000.
-  Sign-off's size check counts 35,393 logic cells, buffers and ties aside,
+  Sign-off's size check counts 35,035 logic cells, buffers and ties aside,
   against at most 99,000, so it does not hold the design to the requirement.
   The project's instance count reports the placed figure instead.
 - Three mutants survive sign-off's mutant check. Each is equivalent at the
   ports, and an assertion in the RTL states the property that it rests on
   (see [tb/README.rst](tb/README.rst)).
-- The ECO stage repairs on the flow's own extraction. On run `clock-padding`
-  sign-off's worst setup slack was 36 ps lower and its worst hold slack 41 ps
-  lower than the flow's, which leaves 45 ps of hold at the fast corner.
+- The ECO stage repairs on the flow's own extraction. On run `bridge-tick`
+  sign-off's worst setup slack was 24 ps higher and its worst hold slack 11 ps
+  lower than the flow's (36 and 41 ps lower on run `clock-padding`).
   Nothing checks that gap automatically.
 - Sign-off states what it left out: equivalence was proved with `scan_en` at
-  0 only, and 62 of 24,138 compare points of the RTL check rest on 20,000
+  0 only, and 62 of 24,165 compare points of the RTL check rest on 20,000
   random cycles rather than a proof. The crossings listed as `other` (the
   resets in test mode, and the fabric reset into the bridge's catch flop) rest
   on their written reasons and are not verified. Power leaves out glitches. Its
