@@ -652,7 +652,9 @@ holds the frozen netlist, as placed, at 52% utilization:
 - With the platform's 17.5 um margin rounded to the site and row grids, the
   die is 2,347.20 x 1,485.54 um.
 - The frozen netlist as placed holds 796,153 um2 of standard cells, so
-  (796,153 + 937,964) / 3,346,712 = 51.8% of the core is used.
+  (796,153 + 937,964) / 3,346,712 = 51.8% of the core is used. With the
+  register bridge change made after the freeze it holds 795,509 um2, again
+  51.8%.
 
 The floorplan document gives the coordinates that follow from this outline.
 
