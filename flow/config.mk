@@ -25,6 +25,9 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Floorplan
+# Synthesis buffers are taken out, and the repairs after placement buffer the nets that need it.
+export REMOVE_ABC_BUFFERS = 1
+
 # The outline is frozen with the RTL: these three values give the die of 2,347.20 x 1,485.54 um, and they stay as
 # they are. The cell area is that of the detailed placement that decided the lane count (two lanes, scan flops, port
 # buffers and ties, 43,622 instances), since the netlist lacks about a fifth of it.
@@ -61,9 +64,10 @@ export PRE_DETAIL_PLACE_TCL = flow/scripts/rules.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # Placement
-# Every pin is placed in the floorplan, so the first global placement is the one with pins, and the chains are stitched after it.
+# Every pin is placed in the floorplan, so the first global placement is the one with pins. The chains are stitched
+# after it, and loads lying together then share one tie cell.
 export PLACE_DENSITY ?= 0.60
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 
 # Clock tree
 # Leaves drive at most 8 sinks, the fanout limit of the cell library. Each SRAM is clocked 0.3 ns ahead of the flops

@@ -15,3 +15,10 @@ if { [info exists ::env(CLOCK_ROUTING_TCL)] && $::env(CLOCK_ROUTING_TCL) != "" }
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# Narrow the setup moves on global routes
+# Timing meets by a wide margin here, and a full repair adds buffers on paths
+# that already meet. The tool settings name the moves that remain.
+if { [info exists ::env(GRT_SETUP_MOVE_SEQUENCE)] && $::env(GRT_SETUP_MOVE_SEQUENCE) != "" } {
+  set ::env(SETUP_MOVE_SEQUENCE) $::env(GRT_SETUP_MOVE_SEQUENCE)
+}
