@@ -9,4 +9,10 @@ PNR_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.25 -latency_as_skew -apply_nd
 # Layers of the clock nets, set by name in the router's own command
 PNR_CLOCK_ROUTING = tools/clock_routing.tcl
 
-PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" CLOCK_ROUTING_TCL=$(PNR_CLOCK_ROUTING)
+# Setup moves of the repair on global routes
+# Sizing, pin swaps and buffer removal only. The full repair there added about 900 buffers on paths that already met
+# by 0.9 ns, and the routed layout came out with the same slack without them.
+PNR_GRT_SETUP_MOVES = unbuffer,size,swap
+
+PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" CLOCK_ROUTING_TCL=$(PNR_CLOCK_ROUTING) \
+	GRT_SETUP_MOVE_SEQUENCE=$(PNR_GRT_SETUP_MOVES)
