@@ -241,6 +241,7 @@ power-sources: $(ECO_GDS)
 
 # Whole sign-off of the final layout, then the project's own checks
 # Both run to the end, and the target fails if either failed. The three rule reports join the hand-off views.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, after a change that moves its figures.
 # The checks read the ECO's results, which are the final layout.
 FINAL_DEF = $(ECO_RESULTS)/6_final.def
 FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
@@ -250,7 +251,7 @@ PROJECT_CHECKS ?= $(if $(wildcard checks/checks.mk),checks)
 
 signoff: eco handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(if $(PROJECT_CHECKS),$(MAKE) --no-print-directory $(PROJECT_CHECKS) || status=1;) \
 	cp build/checks/rules/clock_routing.rpt build/checks/rules/cell_spacing.rpt build/checks/rules/metal5_tracks.rpt \
 		$(HANDOFF_DIR)/ || status=1; \
