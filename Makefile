@@ -43,7 +43,7 @@ EQUIV_DIR = build/equiv
 # Stages after placement
 # Each stage has its own scripts, so a change to them reruns that stage and the ones after it, not the placement.
 LATER_SCRIPTS = $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl pre_global_route.tcl pre_detail_route.tcl \
-	parasitics.tcl eco.tcl views.tcl power_sources.tcl)
+	parasitics.tcl eco.tcl read_layout.tcl views.tcl power_sources.tcl)
 PLACE_SCRIPTS = $(filter-out $(LATER_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB = $(FLOW_RESULTS)/5_1_grt.odb
@@ -118,7 +118,8 @@ $(eval $(call content_stamp,place,$(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS)))
 $(eval $(call content_stamp,cts,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl tools/layout.mk))
 $(eval $(call content_stamp,grt,flow/scripts/pre_global_route.tcl $(PNR_CLOCK_ROUTING)))
 $(eval $(call content_stamp,route,flow/scripts/pre_detail_route.tcl))
-$(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/parasitics.tcl))
+$(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/parasitics.tcl flow/scripts/widen_clock_wires.py \
+	flow/scripts/read_layout.tcl))
 $(eval $(call content_stamp,handoff,flow/scripts/views.tcl flow/scripts/parasitics.tcl flow/scripts/rules_abstract.tcl \
 	flow/scripts/pin_order.py $(FUNC_SDC) rtl/$(TOP).v))
 $(eval $(call content_stamp,picture,flow/scripts/picture.py))
@@ -203,11 +204,18 @@ $(FINAL_GDS): $(ROUTED_ODB)
 	$(FLOW_MAKE) do-finish do-gds
 
 # ECO on the routed design, written as the fill result of the flow variant eco, then its final report and GDS
+# After the repair, tapered clock wires are widened to the clock rule where its spacing is free, in the DEF, which
+# then becomes the database again.
 eco: $(ECO_GDS)
 
 $(ECO_ODB): $(FINAL_GDS) $(STAMP_DIR)/eco.sha
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE=$(FLOW_RESULTS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(KLAYOUT_PYTHON) flow/scripts/widen_clock_wires.py --def $(ECO_RESULTS)/6_0_eco.def --lef $(LAYOUT_LEFS) \
+		--out $(ECO_RESULTS)/6_0_clock_wires.def | tee $(ECO_LOGS)/6_0_clock_wires.log
+	rm $@
+	$(FLOW_MAKE) FLOW_VARIANT=eco LAYOUT_DEF=$(abspath $(ECO_RESULTS))/6_0_clock_wires.def LAYOUT_DB=$(abspath $@) \
+		run RUN_SCRIPT=flow/scripts/read_layout.tcl RUN_LOG_NAME_STEM=6_0_read_layout
 	test -f $@
 
 $(ECO_GDS): $(ECO_ODB)

@@ -121,3 +121,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Write the layout for the clock wire step
+write_def $::env(RESULTS_DIR)/6_0_eco.def
