@@ -67,11 +67,6 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Every pin is placed in the floorplan, so the first global placement is the one with pins. The chains are stitched
 # after it, and loads lying together then share one tie cell.
 export PLACE_DENSITY ?= 0.60
-
-# Keep no repairs from inside timing-driven placement
-# They are made on a half-spread placement, and the repair after placement buffers the same nets again. Without them
-# the routed layout had 334 fewer instances and 0.08 ns more setup slack.
-export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = flow/scripts/post_global_place.tcl
 
 # Clock tree
