@@ -116,6 +116,8 @@ First review
        shared; the outline is recomputed from the first placement; ``LANES``
        is set by the size rule.
      - Cell counts at the first synthesis and placement, in a run record.
+       Ties are shared from run ``tie-share`` on (172 in place of 1,124),
+       and the count stays open at 44,389 (``make instance-count``).
    * - R12
      - SRAM data and mask hold is 0.91 to 1.11 ns at the slow corner, not
        0.85. The 512 x 64 read margin is 0.94 ns, and 0.6 ns of skew at a

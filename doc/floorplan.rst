@@ -183,8 +183,8 @@ Metal5 tracks over the SRAMs stay free for signals.
 The static drop must stay under 3% on each rail. Sign-off measures it with
 the feed points above, which ``make power-sources`` copies into
 ``signoff/power_sources.toml`` after checking that each lies on a strap of its
-net. On the routed block, with the workload run's activity, it measured 0.084%
-on VDD and 0.126% on VSS (run ``bridge-tick``).
+net. On the routed block, with the workload run's activity, it measured 0.130%
+on VDD and 0.127% on VSS (run ``clock-wires``).
 
 Manufacturability rules
 -----------------------
@@ -206,9 +206,13 @@ Clock routing
    are counted too. Each clock buffer and gate also keeps four free sites on
    each side (``CLOCK_CELL_PADDING``, set in the tree step's hook), so that
    neighbouring pins leave the Metal4 tracks above its pins free. The router
-   still steps some via stacks sideways on Metal2 and Metal3 and narrows
-   some ruled wires near pins: the routed layout has 107 violations of this
-   rule (run ``bridge-tick``).
+   narrows ruled wires to the default width where they cross a pin's cell,
+   so the ECO stage widens each such Metal4 and Metal5 segment back to
+   0.40 um wherever the widened shape keeps 0.42 um from every other shape
+   (``flow/scripts/widen_clock_wires.py``). The router still steps some via
+   stacks sideways on Metal2 and Metal3, and a few narrow pieces have no room
+   to widen: the routed layout has 65 violations of this rule (run
+   ``clock-wires``).
 
 Cell spacing
    Every master that has a scan test cell in its Liberty, or five or more
@@ -263,6 +267,10 @@ The flow configuration must set:
      - the cell area of the last detailed placement, in um2
    * - ``POST_FLOORPLAN_TCL``
      - ``flow/scripts/floorplan.tcl``
+   * - ``POST_GLOBAL_PLACE_TCL``
+     - ``flow/scripts/post_global_place.tcl``, which stitches the scan
+       chains and then gives each group of up to eight constant loads that
+       lie together one shared tie cell
    * - ``MACRO_PLACEMENT_TCL``
      - ``flow/scripts/macro_place.tcl``
    * - ``POST_MACRO_PLACE_TCL``
@@ -354,10 +362,10 @@ The design's netlist (two lanes) is taken through the flow to detailed
 placement in CI, and the check passes every item on its DEF (70 passed, 3 not
 checked: the clock layer range, which a DEF does not carry, the clock tree
 nets, since no tree exists yet, and the abstract, which is not given). The
-full flow to GDS (run ``bridge-tick``) gave a routed block with no router
-violations, one overflowed Metal3 edge at global route, and ``SIGNOFF PASS``
+full flow to GDS (run ``clock-wires``) gave a routed block with no router
+violations, no overflow at the end of global route, and ``SIGNOFF PASS``
 from sign-off. Its abstract is written by ``rules_abstract.tcl`` from the
-final database. The clock routing rule has 107 violations there, and the
+final database. The clock routing rule has 65 violations there, and the
 other two rules none.
 
 Not yet done or known to be open:
@@ -367,3 +375,6 @@ Not yet done or known to be open:
   tracks, and none has been tried with the reservation in place.
 - The floorplan check has not been run on the routed layout; the three rule
   checks and sign-off cover its layout items there.
+- The router keeps only the kit's spacing from the Metal5 reservations, not
+  the clock's doubled spacing. One draw (run ``tie-share``) put a clock via
+  0.30 um from a reserved track, which only the Metal5 track check found.

@@ -65,7 +65,7 @@ VDD and VSS are vertical TopMetal1 straps, 2.2 um wide and alternating every
 37.8 um. They are the block's supply pins. Connect them from TopMetal2 straps
 crossing them at the kit's 75.6 um pitch. Sign-off fed the grid at those
 crossings (``signoff/power_sources.toml``) and measured a static drop of
-0.084% on VDD and 0.126% on VSS (run ``bridge-tick``). The 3% limit belongs
+0.130% on VDD and 0.127% on VSS (run ``clock-wires``). The 3% limit belongs
 to this block alone, so the chip's own drop adds to these figures.
 
 Clocks and timing
@@ -73,10 +73,10 @@ Clocks and timing
 
 ``core_clk`` enters in the middle of the south edge and ``ahb_hclk`` in the
 middle of the east edge. The two clocks are asynchronous. Inside the block,
-``core_clk`` reaches its registers after at most 1.69 ns at the slow corner
-and 0.71 ns at the fast corner in functional mode, and its SRAMs after 1.27 to
-1.37 ns and 0.54 to 0.57 ns. ``ahb_hclk`` reaches its registers after about
-0.43 ns at the slow corner (run ``bridge-tick``). The timing models include these
+``core_clk`` reaches its registers after at most 1.87 ns at the slow corner
+and 0.78 ns at the fast corner in functional mode, and its SRAMs after 1.40 to
+1.47 ns and 0.60 to 0.63 ns. ``ahb_hclk`` reaches its registers after about
+0.36 ns at the slow corner (run ``clock-wires``). The timing models include these
 delays in their arcs, so balance the chip's tree against the models.
 
 The port budgets of the specification's timing table count from the mean
@@ -95,12 +95,12 @@ specification says what a reset of each domain alone does.
 ``test_mode`` takes the resets straight from their pins, and ``scan_en``
 opens every clock gate and selects the scan path. Nine scan chains run from ``scan_in[8:0]`` to
 ``scan_out[8:0]``: chains 0 to 7 on ``core_clk``, 910 or 911 flops each, and
-chain 8 on ``ahb_hclk``, 73 flops. Shift runs at 25 MHz on both clocks. Hold
+chain 8 on ``ahb_hclk``, 81 flops. Shift runs at 25 MHz on both clocks. Hold
 ``test_mode`` and ``scan_en`` low in functional operation.
 
 Open points
 -----------
 
-The block is not signed off. The clock routing rule has 107 violations on the
-final layout, and the block has 45,271 instances against the planned 33,000.
+The block is not signed off. The clock routing rule has 65 violations on the
+final layout, and the block has 44,389 instances against the planned 33,000.
 Both are listed with their figures in the README (Open items).

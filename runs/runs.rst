@@ -6,8 +6,8 @@ corner. Instances count standard cells and SRAMs without fill. Instances and
 cell area are those of the last stage reached: after detailed placement, or
 after the ECO for routed runs. Cell area counts standard cells alone, without
 the 937,964 um2 of SRAM. The record column names the run record by its
-title: "First synthesis and placement", "First full pass" or "Register bridge
-after a fabric reset".
+title: "First synthesis and placement", "First full pass", "Register bridge
+after a fabric reset" or "Tie sharing, repair buffers and clock wire widening".
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +111,124 @@ after a fabric reset".
      - 822,050 um2
      - 52.6%
      - Register bridge after a fabric reset
+   * - tie-share-0
+     - ECO, own checks
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 44,979
+     - not recorded
+     - not recorded
+     - Tie sharing, repair buffers and clock wire widening
+   * - tie-share
+     - ECO, sign-off slack and electrical
+     - 0.87 ns (met)
+     - 0.00 ns
+     - 0.071 ns
+     - not recorded
+     - not recorded
+     - 45,679
+     - not recorded
+     - not recorded
+     - Tie sharing, repair buffers and clock wire widening
+   * - abc-buffers
+     - ECO, own checks
+     - 0.92 ns (flow)
+     - 0.00 ns
+     - not recorded
+     - not recorded
+     - not recorded
+     - 45,317
+     - not recorded
+     - not recorded
+     - Tie sharing, repair buffers and clock wire widening
+   * - last-gasp
+     - ECO, own checks
+     - 0.93 ns (flow)
+     - 0.00 ns
+     - not recorded
+     - not recorded
+     - not recorded
+     - 45,323
+     - not recorded
+     - not recorded
+     - Tie sharing, repair buffers and clock wire widening
+   * - grt-moves
+     - ECO, own checks
+     - 0.93 ns (flow)
+     - 0.00 ns
+     - not recorded
+     - 0
+     - not recorded
+     - 44,389
+     - not recorded
+     - not recorded
+     - Tie sharing, repair buffers and clock wire widening
+   * - port-buffers
+     - ECO, own checks
+     - 0.88 ns (flow)
+     - 0.00 ns
+     - not recorded
+     - not recorded
+     - not recorded
+     - 45,076
+     - not recorded
+     - not recorded
+     - Tie sharing, repair buffers and clock wire widening
+   * - placer-repairs
+     - ECO, own checks
+     - 1.01 ns (flow)
+     - 0.00 ns
+     - not recorded
+     - 12 edges
+     - not recorded
+     - 44,055
+     - not recorded
+     - not recorded
+     - Tie sharing, repair buffers and clock wire widening
+   * - padding-8
+     - ECO, own checks
+     - 1.01 ns (flow)
+     - 0.00 ns
+     - not recorded
+     - not recorded
+     - not recorded
+     - 44,071
+     - not recorded
+     - not recorded
+     - Tie sharing, repair buffers and clock wire widening
+   * - pin-keepouts
+     - ECO, own checks
+     - 1.01 ns (flow)
+     - 0.00 ns
+     - not recorded
+     - not recorded
+     - not recorded
+     - 44,055
+     - not recorded
+     - not recorded
+     - Tie sharing, repair buffers and clock wire widening
+   * - clock-wires-1
+     - GDS, ECO, clock wires, whole sign-off
+     - 0.99 ns (met)
+     - 0.00 ns
+     - 0.065 ns
+     - 12 edges
+     - 0 (KLayout deck, 862 rules)
+     - 44,055
+     - 814,012 um2
+     - 52.3%
+     - Tie sharing, repair buffers and clock wire widening
+   * - clock-wires
+     - GDS, ECO, clock wires, whole sign-off
+     - 0.88 ns (met)
+     - 0.00 ns
+     - 0.077 ns
+     - 0
+     - 0 (KLayout deck, 862 rules)
+     - 44,389
+     - 814,582 um2
+     - 52.4%
+     - Tie sharing, repair buffers and clock wire widening

@@ -7,7 +7,7 @@ ring center, looks up every hit of the event, fills a 128-bin angle histogram
 and sends the peak's angle, photon count and quality to the result port. The
 track finder's 144-bit result bus passes through in exactly two cycles.
 
-![Routed layout of run bridge-tick: map banks along the north and south edges, hit buffers on the west edge](runs/layout.png)
+![Routed layout of run clock-wires: map banks along the north and south edges, hit buffers on the west edge](runs/layout.png)
 
 The plan and floorplan are in [doc/specification.rst](doc/specification.rst)
 and [doc/floorplan.rst](doc/floorplan.rst), the ports, registers and results in
@@ -17,8 +17,8 @@ needs to know in [doc/integration.rst](doc/integration.rst). The tools that run 
 and their versions, are listed in [tools/README.rst](tools/README.rst).
 
 **Status: not signed off.** The whole sign-off command passes on the routed
-block (`SIGNOFF PASS`, run `bridge-tick`), but the project's own clock
-routing check finds 107 violations, and the block has 37% more instances than
+block (`SIGNOFF PASS`, run `clock-wires`), but the project's own clock
+routing check finds 65 violations, and the block has 35% more instances than
 the requirements' 33,000. Both stand in `signoff/pending`.
 
 **RTL freeze:** commit `98bb2ab`. The outline is frozen with it: die
@@ -30,26 +30,26 @@ reset, for a failing bench run (record in
 
 ## Targets and results
 
-Figures come from commit `f0e630b`, run `bridge-tick` (record in
-[runs/bridge_tick.rst](runs/bridge_tick.rst)), unless a row names another
-run.
+Figures come from commit `6305302`, run `clock-wires` (record in
+[runs/ties_and_clock_wires.rst](runs/ties_and_clock_wires.rst)), unless a row
+names another run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup | 8.3167 ns at slow, 1.08 V, 125 C, 5% OCV | worst slack +0.92 ns in `func`, +1.59 ns in `shift` | sign-off slack |
-| hold | slow and fast | worst slack +0.064 ns (fast), +0.245 ns (slow) | sign-off slack |
-| core clock insertion, skew | 3.5 ns, 0.6 ns | 1.690 ns, 0.418 ns at slow; 0.713 ns, 0.171 ns at fast | `make clock-tree-report` |
-| SRAM clock lead | about 0.3 ns | 0.26 to 0.35 ns at slow | `make clock-tree-report` |
+| core clock, setup | 8.3167 ns at slow, 1.08 V, 125 C, 5% OCV | worst slack +0.88 ns in `func`, +1.66 ns in `shift` | sign-off slack |
+| hold | slow and fast | worst slack +0.077 ns (fast), +0.243 ns (slow) | sign-off slack |
+| core clock insertion, skew | 3.5 ns, 0.6 ns | 1.869 ns, 0.470 ns at slow; 0.784 ns, 0.184 ns at fast | `make clock-tree-report` |
+| SRAM clock lead | about 0.3 ns | 0.33 to 0.39 ns at slow | `make clock-tree-report` |
 | fabric clock | 50 MHz, 8 ns port delays | met in every mode and corner | sign-off slack |
-| scan shift | 25 MHz | setup +1.59 ns, hold +0.064 ns; nine chains shift on the final netlist | sign-off slack, `make scan-shift` |
-| port delays | 3.3 ns south, 3.7 ns north, 4.2 ns west | met; port register skew at most 0.074 ns in `func` and 0.081 ns in `shift` | sign-off slack, clocks |
+| scan shift | 25 MHz | setup +1.66 ns, hold +0.077 ns; nine chains shift on the final netlist | sign-off slack, `make scan-shift` |
+| port delays | 3.3 ns south, 3.7 ns north, 4.2 ns west | met; port register skew at most 0.059 ns in `func` and 0.071 ns in `shift` | sign-off slack, clocks |
 | track interval | at most 2,048 cycles, `LANES` x interval at most 4,096 cycles | 2,048 cycles, `LANES` = 2 | bench `test=workload` |
 | pass-through | exactly 2 cycles | 2 flops on every bit of the final netlist, 2 cycles in every bench run | `make pass-through-check`, bench |
 | hit to bin | at most 8 cycles | 7 register stages on every path | `make hit-latency-check` |
-| instances as placed | about 33,000 | 45,271 (+37%) | `make instance-count`; open |
-| utilization, outline | 52% at 1.6:1, frozen at RTL freeze | 51.8% placed, 52.6% routed; core 1.597:1 | `make utilization-check` |
-| static IR drop | 3% per rail | 0.084% VDD, 0.126% VSS | sign-off ir |
-| clock routing rule | 0 violations | 107 | `make rule-clock-routing`; open |
+| instances as placed | about 33,000 | 44,389 (+35%) | `make instance-count`; open |
+| utilization, outline | 52% at 1.6:1, frozen at RTL freeze | 52.4% routed; core 1.597:1 | `make utilization-check` |
+| static IR drop | 3% per rail | 0.130% VDD, 0.127% VSS | sign-off ir |
+| clock routing rule | 0 violations | 65 | `make rule-clock-routing`; open |
 | cell spacing rule | 0 violations | 0 | `make rule-cell-spacing` |
 | Metal5 track rule | 0 violations | 0 | `make rule-metal5-tracks` |
 | DRC, LVS | clean, no waiver | clean, with the SRAMs as the kit's black boxes and density not checked | sign-off drc, lvs |
@@ -69,9 +69,9 @@ You need the installed kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
 | `make synth` | synthesis only |
 | `make flow` | floorplan to detailed placement |
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global route, detailed route, GDS |
-| `make eco` | ECO on the routed design; its results are the final layout |
+| `make eco` | ECO on the routed design, then the widening of tapered clock wires; its results are the final layout |
 | `make handoff` | GDS, netlist, LEF abstract, SDC, and Liberty and SPEF at slow, typical and fast, in `build/handoff` |
-| `make signoff` | synthesis to the hand-off views from a clean checkout, then the whole sign-off and the project's own checks |
+| `make signoff` | synthesis to the hand-off views from a clean checkout, then the whole sign-off and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks`, `make check-cases` | the project's own checks, and each of them on a bad input |
 | `make bench-lanes2`, `make bench-lanes4` | the testbench at either lane count, outside sign-off |
 | `make bench-clock-ratio` | the bench's fabric reset run at eight core clock periods from 8.3167 to 60 ns |
@@ -87,20 +87,26 @@ build reruns nothing that is current.
 
 `.ci/run` installs the packages that `make ci` uses and runs it. Every target
 runs on four threads unless `THREADS` says otherwise. With `THREADS=8`, synthesis
-to the hand-off views takes 90 to 110 s. The whole sign-off takes about 30
+to the hand-off views takes about two minutes. The whole sign-off takes about 30
 minutes, most of it DRC.
 
 ## Open items
 
-- Clock routing rule: 107 violations. The router enters cell pins through
-  via stacks that step sideways on Metal2 and Metal3 (61), narrows ruled
-  clock wires below the rule's width near pins (45), and leaves one short
-  clock shape on TopMetal1. Three detailed-route variants left 88 to 95 (run
-  `clock-routing-trials`). Four free sites beside every clock cell brought 89
-  down to 79 on one tree (run `clock-padding`), but the count moves by a
-  third from one netlist draw to the next (run `bridge-tick`).
-- Instances as placed: 45,271 against about 33,000, with `LANES` = 2, the
-  lowest value accepted (runs `first-placement` and `bridge-tick`).
+- Clock routing rule: 65 violations. The router enters cell pins through
+  via stacks that step sideways on Metal2 and Metal3 (51, of them 18 at the
+  histogram's bin clock gates under the pass-through bus), and leaves one
+  short clock shape on TopMetal1. It also narrows ruled clock wires where
+  they cross a pin's cell. The ECO stage widens those again, but 13 have no
+  room. Detailed-route variants, more free sites beside clock cells and
+  keep-outs beside clock pins did not remove the steps (runs
+  `clock-routing-trials`, `clock-padding`, `padding-8` and `pin-keepouts`),
+  and the count moves by up to a third from one netlist draw to the next.
+- Instances as placed: 44,389 against about 33,000, with `LANES` = 2, the
+  lowest value accepted. The synthesized logic and flops alone are 34,714
+  cells, and the `scan_en` and core reset trees at the library's fanout
+  limit of 8 take 2,694 buffers (record in
+  [runs/ties_and_clock_wires.rst](runs/ties_and_clock_wires.rst)). Only a
+  change of the architecture can reach 33,000.
 - The locked limit `cells` is 66,000, twice the requirements' 33,000.
   Sign-off's size check counts 35,035 logic cells, buffers and ties aside,
   against at most 99,000, so it does not hold the design to the requirement.
@@ -108,10 +114,14 @@ minutes, most of it DRC.
 - Three mutants survive sign-off's mutant check. Each is equivalent at the
   ports, and an assertion in the RTL states the property that it rests on
   (see [tb/README.rst](tb/README.rst)).
-- The ECO stage repairs on the flow's own extraction. On run `bridge-tick`
-  sign-off's worst setup slack was 24 ps higher and its worst hold slack 11 ps
-  lower than the flow's (36 and 41 ps lower on run `clock-padding`).
-  Nothing checks that gap automatically.
+- The ECO stage repairs on the flow's own extraction. On run `clock-wires`
+  sign-off's worst setup slack was 42 ps and its worst hold slack 19 ps lower
+  than the flow's (on run `bridge-tick` setup was 24 ps higher and hold
+  11 ps lower). Nothing checks that gap automatically.
+- The router keeps only the kit's spacing from the reserved Metal5 tracks,
+  not the clock's doubled spacing. Run `tie-share` had a clock via 0.30 um
+  from a reserved track, which only the project's Metal5 track check found.
+  The final layout has none.
 - Sign-off states what it left out: equivalence was proved with `scan_en` at
   0 only, and 62 of 24,165 compare points of the RTL check rest on 20,000
   random cycles rather than a proof. The crossings listed as `other` (the
