@@ -232,3 +232,14 @@ after a fabric reset" or "Tie sharing, repair buffers and clock wire widening".
      - 814,582 um2
      - 52.4%
      - Tie sharing, repair buffers and clock wire widening
+   * - first-nets
+     - ECO, own checks
+     - 0.93 ns (flow)
+     - 0.00 ns
+     - not recorded
+     - 0
+     - not recorded
+     - 44,389
+     - not recorded
+     - not recorded
+     - Tie sharing, repair buffers and clock wire widening

@@ -146,7 +146,8 @@ four gave 72 violations against 77 (run ``padding-8``), within what one
 netlist draw moves. Thin Metal4 obstructions beside each narrow clock pin
 during detailed routing, meant to keep other nets off the neighbouring
 tracks, blocked the clock's own via stacks and gave 2,456 violations (run
-``pin-keepouts``).
+``pin-keepouts``). Routing the ruled clock nets first in detailed routing
+left the same 65 violations as run ``clock-wires`` (run ``first-nets``).
 
 The 65 violations left in run ``clock-wires``:
 
