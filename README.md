@@ -78,8 +78,10 @@ You need the installed kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
 | `make power-sources` | the sign-off feed points, written to `signoff/power_sources.toml` |
 | `make picture` | the layout picture |
 
-`make signoff` on a clean clone of commit `29fb783` reproduced run
-`clock-padding`, recorded figures and all, in 39.5 minutes on four threads.
+`make signoff THREADS=8` on a clean clone of commit `deac534` reproduced run
+`clock-wires`, recorded figures and all (sign-off's record check passed), in
+31.5 minutes. It exits with an error because the clock routing check fails,
+as listed below.
 
 Each stage reruns when the content of its own sources changes, not their
 dates (checksums in `build/stamps`), so a fresh checkout beside an earlier
