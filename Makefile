@@ -83,7 +83,7 @@ define timed
 	@start=$$(date +%s); $(MAKE) --no-print-directory $(2); echo "== $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all ci synth flow flow-check equiv early floorplan-check signoff-ci cts grt route gds eco handoff \
+.PHONY: all ci synth flow flow-check equiv early floorplan-check floorplan-cases signoff-ci cts grt route gds eco handoff \
 	power-sources signoff picture clean
 
 all: flow
@@ -96,6 +96,7 @@ ci:
 	$(call timed,equivalence,equiv)
 	$(call timed,early sign-off,early)
 	$(call timed,floorplan check,floorplan-check)
+	$(call timed,floorplan check on bad inputs,floorplan-cases)
 
 # Sign-off of the sources, the bench, its coverage and its mutants
 signoff-ci:
@@ -179,6 +180,10 @@ early: $(PLACED_DEF)
 # The check reads the DEF in OpenROAD, which knows the scan cells' test views.
 floorplan-check: $(PLACED_DEF)
 	env CHECK_DESIGN=$(PLACED_DEF) openroad -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
+
+# The floorplan check on three bad copies of the placed design, each of which it must fail
+floorplan-cases: $(PLACED_DEF)
+	env CASE_LEFS="$(LAYOUT_LEFS)" sh tests/cases/floorplan_cases.sh $(PLACED_DEF)
 
 # Clock tree, with the timing repair that follows it
 cts: $(CTS_ODB)

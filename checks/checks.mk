@@ -192,7 +192,7 @@ CASES_PLACED_DEF ?= $(CHECKS_BUILD)/layout/3_place.def
 CASES_SDC ?= $(FUNC_SDC)
 EXPECT_FAIL = tests/cases/expect_fail.sh
 
-check-cases: check-cases-netlist check-cases-layout check-cases-views
+check-cases: check-cases-netlist check-cases-layout check-cases-views floorplan-cases
 
 check-cases-netlist:
 	rm -rf $(CASES_BUILD)/synth $(CASES_BUILD)/flow

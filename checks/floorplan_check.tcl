@@ -49,6 +49,9 @@ set hit_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set separator "."
 set clock_ports {core_clk ahb_hclk}
 set clock_rule clock_double
+set tie_masters {sg13g2_tielo sg13g2_tiehi}
+set tie_fanout 8
+set tie_mean_min 4.0
 
 # Read the flow settings
 # openroad passes no arguments to a script, so the inputs come from the
@@ -977,6 +980,45 @@ if { $feed_file == "none" } {
   close $stream
   ::report feed_points [expr { $points > 0 && $off == {} }] \
     "$points points in [file tail $feed_file], [llength $off] off their net's TopMetal1 pins[expr { $off == {} ? "" : ": [lrange $off 0 2]" }]"
+}
+
+# Tie cells
+# Ties are shared by loads that lie together, up to the fanout limit. Grouping
+# by place leaves some groups short, so the mean must reach half the limit.
+
+puts "Ties"
+set ties 0
+set tie_loads 0
+set over {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $tie_masters [[$inst getMaster] getName]] < 0 } {
+    continue
+  }
+  incr ties
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach load [$net getITerms] {
+      if { [$load isInputSignal] } {
+        incr loads
+      }
+    }
+    incr loads [llength [$net getBTerms]]
+  }
+  incr tie_loads $loads
+  if { $loads > $tie_fanout } {
+    lappend over "[$inst getName] ($loads)"
+  }
+}
+if { $ties == 0 } {
+  ::not_checked tie_sharing "no tie cell in the design"
+} else {
+  set mean [expr { double($tie_loads) / $ties }]
+  ::report tie_sharing [expr { $over == {} && $mean >= $tie_mean_min }] \
+    "$ties ties for $tie_loads pins, [format %.1f $mean] each (at least $tie_mean_min), [llength $over] over $tie_fanout[expr { $over == {} ? "" : ": [lrange $over 0 2]" }]"
 }
 
 # Scan chains

@@ -339,6 +339,8 @@ the routed clock nets instead. The items are:
   ``CHECK_ABSTRACT`` names the abstract
 - every feed point on a TopMetal1 pin of its net (``CHECK_FEEDS`` names the
   list, default ``feed_points.toml`` in the results folder)
+- shared tie cells: none drives more than eight pins, and they drive at least
+  four on average, since grouping by place leaves some groups short
 - nine scan chains from ``scan_in[k]`` to ``scan_out[k]``, each on one clock
   (chains 0 to 7 on ``core_clk``, chain 8 on ``ahb_hclk``), and no scan flop
   outside a chain
@@ -347,19 +349,21 @@ Before the chains are stitched, set ``CHECK_SCAN=none``; without a feed point
 list, ``CHECK_FEEDS=none``. Those items are then printed as not checked, never
 passed.
 
-``tests/cases/floorplan_cases.sh <placed .odb> [config]`` makes three bad
-inputs from a good placed design and expects the check to fail each one on
+``make floorplan-cases`` (part of ``make ci`` and ``make check-cases``) runs
+``tests/cases/floorplan_cases.sh`` on the placed DEF. It makes four bad
+inputs from the good placed design and expects the check to fail each one on
 its item: bank A2 mirrored (``flipped_macro.tcl``, orientation),
 ``ahb_hclk`` moved next to a reserved track
 (``clock_beside_reserved_track.tcl``, Metal5 clearance at 0.12 um against
-0.42 um) and the flow's stock abstract (``stock_abstract.tcl``, abstract
-tracks). The inputs are generated under ``build/`` and never committed.
+0.42 um), the flow's stock abstract (``stock_abstract.tcl``, abstract
+tracks) and a tie cell for every tied pin (``unshared_ties.tcl``, tie
+sharing). The inputs are generated under ``build/`` and never committed.
 
 Status
 ------
 
 The design's netlist (two lanes) is taken through the flow to detailed
-placement in CI, and the check passes every item on its DEF (70 passed, 3 not
+placement in CI, and the check passes every item on its DEF (71 passed, 3 not
 checked: the clock layer range, which a DEF does not carry, the clock tree
 nets, since no tree exists yet, and the abstract, which is not given). The
 full flow to GDS (run ``clock-wires``) gave a routed block with no router

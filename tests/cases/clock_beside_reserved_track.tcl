@@ -5,7 +5,14 @@
 # there keeps 0.12 um to a chip wire on the reserved track where it needs
 # 0.42, so the floorplan check must fail the Metal5 clearance. Generated,
 # not committed.
-read_db $::env(CASE_INPUT)
+if { [file extension $::env(CASE_INPUT)] == ".odb" } {
+  read_db $::env(CASE_INPUT)
+} else {
+  foreach lef $::env(CASE_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CASE_INPUT)
+}
 set block [ord::get_db_block]
 set bterm [$block findBTerm ahb_hclk]
 set bpin [lindex [$bterm getBPins] 0]

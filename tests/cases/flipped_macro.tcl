@@ -3,7 +3,14 @@
 # Write a copy of a placed design in which bank A2 is mirrored (MX) in its
 # place, so its pins face the north die edge instead of the core. The
 # floorplan check must fail it on orientation. Generated, not committed.
-read_db $::env(CASE_INPUT)
+if { [file extension $::env(CASE_INPUT)] == ".odb" } {
+  read_db $::env(CASE_INPUT)
+} else {
+  foreach lef $::env(CASE_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(CASE_INPUT)
+}
 set block [ord::get_db_block]
 
 # Find the bank by master and name

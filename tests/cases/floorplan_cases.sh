@@ -1,10 +1,10 @@
 #!/bin/sh
 # Floorplan check against generated bad inputs
 
-# Take a good placed database and the flow configuration
+# Take a good placed design (.odb, or .def with CASE_LEFS naming the views) and the flow configuration
 good=$1
 if [ ! -f "$good" ]; then
-  echo "No placed database: $good"
+  echo "No placed design: $good"
   exit 2
 fi
 config=${2:-flow/config.mk}
@@ -19,7 +19,7 @@ run_case() {
   expected=$2
   kind=$3
   echo "Case $name: expecting FAIL on $expected"
-  if ! CASE_INPUT="$good" CASE_OUTPUT="$out/$name.$kind" \
+  if ! CASE_INPUT="$good" CASE_OUTPUT="$out/$name.$kind" CASE_LEFS="$CASE_LEFS" \
       openroad -exit -no_init -threads 4 "tests/cases/$name.tcl" > "$out/$name.make.log" 2>&1; then
     echo "  could not make the case, see $out/$name.make.log"
     status=1
@@ -47,4 +47,5 @@ run_case() {
 run_case flipped_macro "orientation map_a_bank2" def
 run_case clock_beside_reserved_track "metal5_clearance" def
 run_case stock_abstract "abstract_tracks" lef
+run_case unshared_ties "tie_sharing" def
 exit $status

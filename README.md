@@ -65,7 +65,7 @@ You need the installed kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources, the bench, coverage and mutants, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: sign-off of the sources, the bench, coverage and mutants, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off, and the floorplan check on the placed design and on four bad copies of it |
 | `make synth` | synthesis only |
 | `make flow` | floorplan to detailed placement |
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global route, detailed route, GDS |
