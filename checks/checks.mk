@@ -43,11 +43,12 @@ FROZEN_OUTLINE ?= 2347.20 1485.54
 
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
-	rule-metal5-tracks check-cases check-cases-netlist check-cases-layout check-cases-views bench-clock-ratio
+	rule-metal5-tracks floorplan-check-final check-cases check-cases-netlist check-cases-layout check-cases-views \
+	bench-clock-ratio
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count
-LAYOUT_CHECKS = clock-tree-report rule-clock-routing rule-cell-spacing rule-metal5-tracks
+LAYOUT_CHECKS = clock-tree-report rule-clock-routing rule-cell-spacing rule-metal5-tracks floorplan-check-final
 
 define run_all
 	status=0; \
@@ -127,6 +128,12 @@ rule-cell-spacing:
 rule-metal5-tracks:
 	$(KLAYOUT_PYTHON) checks/rule_metal5_tracks.py --def $(ROUTED_DEF) --lef $(LAYOUT_LEFS) --liberty $(SLOW_LIBS) \
 		--report $(RULES_DIR)/metal5_tracks.rpt
+
+# Floorplan check on the final layout, with the hand-off abstract and the grid's feed points
+floorplan-check-final:
+	env CHECK_DESIGN=$(FINAL_DEF) CHECK_FINAL=1 CHECK_ABSTRACT=$(HANDOFF_DIR)/$(TOP).lef \
+		CHECK_FEEDS=$(FLOW_RESULTS)/feed_points.toml \
+		$(OPENROAD) -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
 
 rule-checks:
 	$(call run_all,rule-clock-routing rule-cell-spacing rule-metal5-tracks)

@@ -56,7 +56,7 @@ set tie_mean_min 4.0
 # Read the flow settings
 # openroad passes no arguments to a script, so the inputs come from the
 # environment: CHECK_DESIGN (placed .odb or .def), CHECK_CONFIG (default
-# flow/config.mk), and CHECK_SCAN, CHECK_FEEDS and CHECK_ABSTRACT as the
+# flow/config.mk), and CHECK_SCAN, CHECK_FEEDS, CHECK_ABSTRACT and CHECK_FINAL as the
 # floorplan document describes.
 puts "Floorplan check"
 if { ![info exists ::env(FLOW_HOME)] } {
@@ -818,8 +818,13 @@ for { set i 0 } { $i < $count } { incr i 4 } {
     lappend incomplete $i
   }
 }
-::report metal5_reservation [expr { $expected_tracks > 0 && $incomplete == {} && $misshapen == 0 && $under_strap == 0 }] \
-  "[dict size $reservations] of $expected_tracks tracks reserved (every fourth), $misshapen misshapen, $under_strap under a strap, [llength $incomplete] incomplete"
+# The flow's last report deletes routing obstructions, so a final layout has none
+if { [info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL) == 1 && [dict size $reservations] == 0 && $misshapen == 0 } {
+  ::not_checked metal5_reservation "final layout, whose routing obstructions the flow removes; metal5_clearance and abstract_tracks hold the reserved tracks"
+} else {
+  ::report metal5_reservation [expr { $expected_tracks > 0 && $incomplete == {} && $misshapen == 0 && $under_strap == 0 }] \
+    "[dict size $reservations] of $expected_tracks tracks reserved (every fourth), $misshapen misshapen, $under_strap under a strap, [llength $incomplete] incomplete"
+}
 
 # Measure each shape's clearance to the chip wires on reserved tracks
 # A chip wire is taken at the kit's default width. Block shapes need the

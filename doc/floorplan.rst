@@ -347,7 +347,9 @@ the routed clock nets instead. The items are:
 
 Before the chains are stitched, set ``CHECK_SCAN=none``; without a feed point
 list, ``CHECK_FEEDS=none``. Those items are then printed as not checked, never
-passed.
+passed. ``CHECK_FINAL=1`` marks the final layout, on which the reservation's
+obstructions are gone, and prints the reservation item as not checked when no
+Metal5 obstruction is left.
 
 ``make floorplan-cases`` (part of ``make ci`` and ``make check-cases``) runs
 ``tests/cases/floorplan_cases.sh`` on the placed DEF. It makes four bad
@@ -377,8 +379,11 @@ Not yet done or known to be open:
 - Metal density fill is not run (the flow's ``USE_FILL`` is not set), and
   sign-off's DRC does not check density. A fill step must keep out of the reserved Metal5
   tracks, and none has been tried with the reservation in place.
-- The floorplan check has not been run on the routed layout; the three rule
-  checks and sign-off cover its layout items there.
+- On the final layout (``make floorplan-check-final``, part of
+  ``make checks``) the check cannot see the Metal5 reservation itself, because
+  the flow's last report deletes routing obstructions. It reports that item
+  as not checked, and the clearance of every routed Metal5 shape and the
+  hand-off abstract's corridors hold the reserved tracks there.
 - The router keeps only the kit's spacing from the Metal5 reservations, not
   the clock's doubled spacing. One draw (run ``tie-share``) put a clock via
   0.30 um from a reserved track, which only the Metal5 track check found.
