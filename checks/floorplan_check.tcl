@@ -40,8 +40,10 @@ proc ::abort { message } {
 set halo_um 40.0
 set gap_um {240.0 260.0}
 set row_end_min_um 150.0
+set utilization_target 52.0
 set utilization_tolerance 4.0
-set aspect_tolerance 0.01
+set die_aspect 1.6
+set die_aspect_tolerance 0.001
 set pin_pitch_tracks 2
 set chain_count 9
 set map_master RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -81,7 +83,7 @@ set hooks {POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL PRE_TAPCE
   PRE_DETAIL_PLACE_TCL PRE_REPAIR_TIMING_POST_PLACE_TCL PRE_CTS_TCL POST_CTS_TCL
   PRE_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL}
 set names [concat {TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS RESULTS_DIR
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORE_UTILIZATION CORE_ASPECT_RATIO FILL_CELLS} $hooks]
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS} $hooks]
 set targets {}
 foreach name $names {
   lappend targets print-$name
@@ -140,16 +142,21 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr { double([$core dx]) * [$core dy] }]
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-set target [dict get $config CORE_UTILIZATION]
-::report utilization [expr { abs($utilization - $target) <= $utilization_tolerance }] \
-  [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), target %s%% +/- %.0f" \
-    $utilization [expr { $cell_area * $um * $um }] [expr { $macro_area * $um * $um }] $target $utilization_tolerance]
-set aspect [expr { double([$core dx]) / [$core dy] }]
-set target_aspect [expr { 1.0 / [dict get $config CORE_ASPECT_RATIO] }]
-::report aspect [expr { abs($aspect / $target_aspect - 1) <= $aspect_tolerance }] \
-  [format "core %.2f x %.2f um, %.3f:1, target %.3f:1" [expr { [$core dx] * $um }] [expr { [$core dy] * $um }] $aspect $target_aspect]
+::report utilization [expr { abs($utilization - $utilization_target) <= $utilization_tolerance }] \
+  [format "%.1f%% of the core (cells %.0f um2, macros %.0f um2), target %.0f%% +/- %.0f" \
+    $utilization [expr { $cell_area * $um * $um }] [expr { $macro_area * $um * $um }] $utilization_target \
+    $utilization_tolerance]
+set aspect [expr { double([$die dx]) / [$die dy] }]
+::report die_aspect [expr { abs($aspect / $die_aspect - 1) <= $die_aspect_tolerance }] \
+  [format "die %.2f x %.2f um, %.4f:1, target %.1f:1 +/- %.1f%%" [expr { [$die dx] * $um }] [expr { [$die dy] * $um }] \
+    $aspect $die_aspect [expr { 100 * $die_aspect_tolerance }]]
+set x_pitch [[$tech findLayer Metal2] getPitch]
+set y_pitch [[$tech findLayer Metal1] getPitch]
+::report die_on_tracks [expr { [$die xMin] == 0 && [$die yMin] == 0 && [$die dx] % $x_pitch == 0 && [$die dy] % $y_pitch == 0 }] \
+  [format "die from the origin in %.2f x %.2f um track steps" [expr { $x_pitch * $um }] [expr { $y_pitch * $um }]]
 ::report core_in_die [expr { [$core xMin] >= [$die xMin] && [$core yMin] >= [$die yMin] && [$core xMax] <= [$die xMax] && [$core yMax] <= [$die yMax] }] \
-  [format "die %.2f x %.2f um" [expr { [$die dx] * $um }] [expr { [$die dy] * $um }]]
+  [format "core %.2f x %.2f um at (%.2f, %.2f), %.3f:1" [expr { [$core dx] * $um }] [expr { [$core dy] * $um }] \
+    [expr { [$core xMin] * $um }] [expr { [$core yMin] * $um }] [expr { double([$core dx]) / [$core dy] }]]
 
 # Macros
 

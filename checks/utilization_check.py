@@ -11,7 +11,7 @@ import layout  # noqa: E402
 TARGET = 52.0
 TOLERANCE = 4.0
 ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.001
 
 
 def main():
@@ -23,7 +23,7 @@ def main():
     args = parser.parse_args()
 
     print(f"Utilization: core utilization {TARGET:.0f}% +/- {TOLERANCE:.0f} points, "
-          f"aspect {ASPECT}:1, outline as frozen")
+          f"die at {ASPECT}:1, outline as frozen")
     for path in [args.def_file] + args.lef:
         if not os.path.isfile(path):
             sys.exit(f"Utilization: FAIL, {path} not found")
@@ -71,7 +71,7 @@ def main():
         else:
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
+    aspect = die_width / die_height
     failures = []
 
     ok = abs(utilization - TARGET) <= TOLERANCE
@@ -80,8 +80,8 @@ def main():
           f"SRAMs {macro_area:.0f} um2, core {core_area:.0f} um2)")
     ok = abs(aspect / ASPECT - 1.0) <= ASPECT_TOLERANCE
     failures += [] if ok else ["aspect"]
-    print(f"  {'PASS' if ok else 'FAIL'}  core {(core_x1 - core_x0) / units:.2f} x {(core_y1 - core_y0) / units:.2f} um, "
-          f"aspect {aspect:.3f}")
+    print(f"  {'PASS' if ok else 'FAIL'}  die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.4f}; "
+          f"core {(core_x1 - core_x0) / units:.2f} x {(core_y1 - core_y0) / units:.2f} um")
     if args.frozen_outline == "none":
         print(f"  ----  outline {die_width:.2f} x {die_height:.2f} um not checked: no frozen outline given")
     else:

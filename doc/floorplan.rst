@@ -1,44 +1,54 @@
 Floorplan
 =========
 
-``cherenkov_engine`` is a rectangle whose core is sized for 52% utilization
-at 1.6:1. The eight map banks stand in two rows along the north and south
-core edges, the two hit buffers on the west edge between them, and every SRAM
-turns its pin edge toward the core. A gap in the middle of each map row
-carries the pass-through bus straight from the south pins to the north pins,
-with the core clock entering in the middle of the south gap. The scripts in
-``flow/scripts`` build all of this by query on the netlist, so the numbers
-below follow from a few inputs and are recomputed on every run. They are
-those of run ``first-placement`` with two lanes and ``PLACED_CELL_AREA`` =
-798,639 um2, and the outline frozen at RTL freeze keeps them.
+``cherenkov_engine`` is a rectangle of 1.6:1 whose core holds the frozen
+netlist, as placed, at 52% utilization. The eight map banks stand in two rows
+along the north and south core edges, the two hit buffers on the west edge
+between them, and every SRAM turns its pin edge toward the core. A gap in the
+middle of each map row carries the pass-through bus straight from the south
+pins to the north pins, with the core clock entering in the middle of the
+south gap. The scripts in ``flow/scripts`` place all of this by query on the
+netlist from the die and core boxes that the flow configuration gives, so the
+coordinates below follow from those two boxes.
 
 Outline
 -------
 
-The core is sized for ``CORE_UTILIZATION`` = 52 at ``CORE_ASPECT_RATIO`` =
-0.625 (height over width). The standard-cell area is the area after
-placement, clock tree, scan and repair, which the netlist does not show, so
-``floorplan.tcl`` takes it from ``PLACED_CELL_AREA`` and falls back to the
-netlist's area only when that is unset. Set ``PLACED_CELL_AREA`` from the
-cell area that the last detailed placement reports, and the outline follows.
+The die is the outline that the chip sees, so it is the die that is 1.6:1.
+Its area is the one frozen with the RTL, 3,486,860 um2 (the first die,
+2,347.20 x 1,485.54 um), and its edges lie on the routing tracks, which are
+0.48 um apart in x and 0.42 um in y from the die origin:
 
-With 798,639 um2 of cells and 937,964 um2 of SRAM (eight 416.64 x 191.34 um
-and two 784.48 x 191.34 um macros):
+- width sqrt(3,486,860 x 1.6) = 2,362.0 um, rounded to 4,921 tracks of
+  0.48 um, is 2,362.08 um
+- height 2,362.08 / 1.6 = 1,476.30 um, which is exactly 3,515 tracks of
+  0.42 um
+- the die is 2,362.08 x 1,476.30 um (``DIE_AREA``), 3,487,139 um2 at
+  1.6000:1
 
-- core area = (798,639 + 937,964) / 0.52 = 3,339,621 um2
-- width = sqrt(3,339,621 x 1.6) = 2,311.6 um, rounded up to an even number
-  of 0.48 um sites: 4,816 sites, 2,311.68 um
-- height = 2,311.6 / 1.6 = 1,444.7 um, rounded up to whole 3.78 um rows:
-  383 rows, 1,447.74 um
-- margin ``CORE_MARGIN`` = 17.5 um (the platform's), rounded up to the site
-  grid in x (17.76 um) and the row grid in y (18.90 um)
-- die 2,347.20 x 1,485.54 um
+The core holds the frozen netlist as placed at 52% utilization. In run
+``clock-wires`` the placed and routed netlist held 814,582 um2 of standard
+cells (fill cells aside), and the ten SRAMs take 937,964 um2 (eight
+416.64 x 191.34 um and two 784.48 x 191.34 um macros):
 
-The plan's 900,000 um2 gives 2,378.88 x 1,489.32 um in the same way. The even
-site count puts the core's middle (x = 1,173.60 um) on a site and on a Metal4
-track, which is where the clock pin goes. Routing tracks on Metal1 to Metal5
-use 0.48 um in x and 0.42 um in y from the die origin, so rows, pins and
-tracks share one grid.
+- core area = (814,582 + 937,964) / 0.52 = 3,370,281 um2
+- height: 385 rows of 3.78 um, 1,455.30 um, the most whole rows that leave
+  about 10 um above and below the core for the pins' wiring
+- width 3,370,281 / 1,455.30 = 2,315.9 um, rounded to an even number of
+  0.48 um sites: 4,826 sites, 2,316.48 um
+- the core is 3,371,173 um2 at 1.592:1, and (814,582 + 937,964) /
+  3,371,173 = 51.99% of it is used
+
+The floorplan lays rows in whole rows and sites from the die origin, so the
+core's lower-left corner is 3 rows (11.34 um) and 47 sites (22.56 um) from
+the die's. The margins are then 22.56 um west, 23.04 um east, 11.34 um south
+and 9.66 um north, and the core is 22.56, 11.34 to 2,339.04, 1,466.64 um
+(``CORE_AREA``). The even site count puts the core's middle (x = 1,180.80 um)
+on a site boundary and on a Metal4 track, which is where the clock pin goes.
+``floorplan.tcl`` stops the flow if either box is off its grid, if the die is
+not 1.6:1 within 0.1%, or if the core is not laid where ``CORE_AREA`` puts
+it. Routing tracks on Metal1 to Metal5 use 0.48 um in x and 0.42 um in y from
+the die origin, so rows, pins and tracks share one grid.
 
 SRAM placement
 --------------
@@ -56,35 +66,34 @@ bottom edge: R0 leaves the pins facing south, MX turns them north.
      - orient
      - pins face
    * - ``u_map_a_bank0.u_sram`` .. ``bank3``
-     - 212.64, 632.16, 1,298.40, 1,717.92
+     - 219.84, 639.36, 1,305.60, 1,725.12
      - 1,275.30
      - R0
      - south
    * - ``u_map_b_bank0.u_sram`` .. ``bank3``
-     - 212.64, 632.16, 1,298.40, 1,717.92
-     - 18.90
+     - 219.84, 639.36, 1,305.60, 1,725.12
+     - 11.34
      - MX
      - north
    * - ``u_hit_buffer0.u_sram``
-     - 17.76
-     - 842.94
+     - 22.56
+     - 839.16
      - R0
      - south
    * - ``u_hit_buffer1.u_sram``
-     - 17.76
-     - 451.26
+     - 22.56
+     - 447.48
      - MX
      - north
 
 Each map row is flush with its core edge. Its gap is 520 sites (249.60 um)
-wide and centered on the core, so the south gap spans 1,048.80 to 1,298.40
-um and the core clock pin at 1,173.60 um cannot land on a macro. Banks 0 and 1
+wide and centered on the core, so the south gap spans 1,056.00 to 1,305.60
+um and the core clock pin at 1,180.80 um cannot land on a macro. Banks 0 and 1
 (and 2 and 3) stand 2.88 um apart instead of abutting, because the SRAM
 layout has Metal3 and NWell shapes on its side edges. What is left of the
-core's width goes equally to the two row ends, 194.88 um each here (228.48
-um with the plan's cell area). The hit buffers sit flush with the west core
+core's width goes equally to the two row ends, 197.28 um each. The hit buffers sit flush with the west core
 edge, and the channel between their pin edges is at least 200 um high,
-centered on the core, with its edges on row boundaries (642.60 to 842.94 um).
+centered on the core, with its edges on row boundaries (638.82 to 839.16 um).
 It holds the hit input, the replay and the bank queues.
 
 Each SRAM keeps a 40 um halo on its pin side and 4.80 um on its other sides.
@@ -111,40 +120,40 @@ centers in die coordinates.
      - place (um)
    * - ``core_clk``
      - south
-     - x = 1,173.60, the core's middle, with an empty slot each side
+     - x = 1,180.80, the core's middle, with an empty slot each side
    * - ``core_rst_n``
      - south
-     - x = 1,175.52
+     - x = 1,182.72
    * - ``pass_in[71:0]``, ``pass_in[143:72]``
      - south
-     - x = 1,103.52 to 1,171.68 and 1,177.44 to 1,245.60, bit 0 westmost
+     - x = 1,110.72 to 1,178.88 and 1,184.64 to 1,252.80, bit 0 westmost
    * - ``pass_out[143:0]``
      - north
      - the same x as ``pass_in``, bit for bit
    * - ``result_valid``, ``result_ready``, ``result_data[30:0]``
      - north
-     - x = 1,101.60 down to 1,070.88
+     - x = 1,108.80 down to 1,078.08
    * - ``result_data[63:31]``
      - north
-     - x = 1,247.52 to 1,278.24
+     - x = 1,254.72 to 1,285.44
    * - ``track_valid``, ``track_ready``, ``track_data[127:0]``
      - south
-     - x = 2,170.08 to 2,293.92, centered east of bank B3
+     - x = 2,178.72 to 2,302.56, centered east of bank B3
    * - ``hit_*`` (80 ports)
      - west
-     - y = 693.00 to 792.54, centered on the hit buffers' channel
+     - y = 689.22 to 788.76, centered on the hit buffers' channel
    * - ``ahb_hclk``
      - east
-     - y = 743.82, Metal5, the middle track of its group
+     - y = 738.78, Metal5, the middle track of its group
    * - AHB inputs (53 ports)
      - east
-     - below ``ahb_hclk``, from y = 741.30 down
+     - below ``ahb_hclk``, from y = 736.26 down
    * - AHB outputs (34 ports)
      - east
-     - above ``ahb_hclk``, from y = 746.34 up
+     - above ``ahb_hclk``, from y = 741.30 up
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - east
-     - y = 809.34 to 833.28
+     - y = 804.30 to 828.24
 
 The south gap carries 146 pins in 142 um of its 249.60 um, and every pin
 stays more than 10 um from a bank, so the wiring can turn. ``pin_place.tcl``
@@ -161,13 +170,13 @@ to the chip.
 
 The TopMetal1 straps are 2.2 um wide. VDD and VSS alternate every 37.8 um,
 so each net repeats at the platform grid's 75.6 um pitch. The first VDD strap
-is centered 13.6 um from the core's west edge (x = 31.36 um), the first VSS
+is centered 13.6 um from the core's west edge (x = 36.16 um), the first VSS
 strap 37.8 um further east. The chip's TopMetal2 straps run across them at
 the same 75.6 um pitch. ``pdn.tcl`` assumes the chip's first VDD strap 13.6
-um above the core's south edge (y = 32.50 um) and its first VSS strap 37.8 um
+um above the core's south edge (y = 24.94 um) and its first VSS strap 37.8 um
 higher, and writes every crossing of a strap with a chip strap of its own net
 to ``feed_points.toml`` in the results folder, as a ``[power]`` table for the
-sign-off configuration. With this outline there are 589 VDD and 570 VSS feed
+sign-off configuration. With this outline there are 620 VDD and 570 VSS feed
 points. If the chip places its straps differently, move ``::strap_offset`` in
 ``pdn.tcl``.
 
@@ -259,12 +268,8 @@ The flow configuration must set:
 
    * - variable
      - value
-   * - ``CORE_UTILIZATION``, ``CORE_ASPECT_RATIO``
-     - 52, 0.625
-   * - ``CORE_MARGIN``
-     - optional, 17.5 um by default
-   * - ``PLACED_CELL_AREA``
-     - the cell area of the last detailed placement, in um2
+   * - ``DIE_AREA``, ``CORE_AREA``
+     - ``0 0 2362.08 1476.30`` and ``22.56 11.34 2339.04 1466.64``
    * - ``POST_FLOORPLAN_TCL``
      - ``flow/scripts/floorplan.tcl``
    * - ``POST_GLOBAL_PLACE_TCL``
@@ -315,8 +320,8 @@ the router's database. A DEF does not carry the clock layer range, which is
 then reported as not checked; the clock routing check measures the layers of
 the routed clock nets instead. The items are:
 
-- utilization within 4 points of ``CORE_UTILIZATION``, the aspect ratio
-  within 1%, the core inside the die
+- utilization within 4 points of 52%, the die at 1.6:1 within 0.1%, the
+  die on the track grid from the origin, the core inside the die
 - ten SRAMs of the right masters, their orientation and the edge their pins
   face, placement on the site grid, no overlap, rows flush with their edges
 - both gaps 240 to 260 um wide and centered within a site, the row ends
@@ -352,14 +357,15 @@ obstructions are gone, and prints the reservation item as not checked when no
 Metal5 obstruction is left.
 
 ``make floorplan-cases`` (part of ``make ci`` and ``make check-cases``) runs
-``tests/cases/floorplan_cases.sh`` on the placed DEF. It makes four bad
+``tests/cases/floorplan_cases.sh`` on the placed DEF. It makes five bad
 inputs from the good placed design and expects the check to fail each one on
 its item: bank A2 mirrored (``flipped_macro.tcl``, orientation),
 ``ahb_hclk`` moved next to a reserved track
 (``clock_beside_reserved_track.tcl``, Metal5 clearance at 0.12 um against
 0.42 um), the flow's stock abstract (``stock_abstract.tcl``, abstract
-tracks) and a tie cell for every tied pin (``unshared_ties.tcl``, tie
-sharing). The inputs are generated under ``build/`` and never committed.
+tracks), a tie cell for every tied pin (``unshared_ties.tcl``, tie
+sharing) and a die 42 um taller (``tall_die.tcl``, die aspect). The inputs
+are generated under ``build/`` and never committed.
 
 Status
 ------

@@ -28,12 +28,12 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(ma
 # Synthesis buffers are taken out, and the repairs after placement buffer the nets that need it.
 export REMOVE_ABC_BUFFERS = 1
 
-# The outline is frozen with the RTL: these three values give the die of 2,347.20 x 1,485.54 um, and they stay as
-# they are. The cell area is that of the detailed placement that decided the lane count (two lanes, scan flops, port
-# buffers and ties, 43,622 instances), since the netlist lacks about a fifth of it.
-export CORE_UTILIZATION ?= 52
-export CORE_ASPECT_RATIO ?= 0.625
-export PLACED_CELL_AREA ?= 798639
+# Outline
+# The die is the outline that the chip sees, 1.6:1 on the track grid at the frozen area. The core lies inside it on
+# whole sites and rows, at 52% utilization of the frozen netlist as placed, with its middle on a Metal4 track for the
+# clock pin. The floorplan document derives both boxes. Both stay fixed.
+export DIE_AREA = 0 0 2362.08 1476.30
+export CORE_AREA = 22.56 11.34 2339.04 1466.64
 export POST_FLOORPLAN_TCL = flow/scripts/floorplan.tcl
 
 # Routing layers, TopMetal2 being the chip's

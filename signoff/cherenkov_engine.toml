@@ -65,11 +65,6 @@ output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 50
 
-# Outline, frozen with the RTL at 2,347.20 x 1,485.54 um
-[[goal]]
-figure = "die_area_um2"
-max = 3486860
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

@@ -22,61 +22,34 @@ if { $site == "NULL" } {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# Add up macro and standard-cell area
-set macro_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
-  if { [$master isBlock] } {
-    set macro_area [expr { $macro_area + $area }]
-  } elseif { [$master isCore] } {
-    set cell_area [expr { $cell_area + $area }]
-  }
-}
-
-# The outline is sized for the placed cell area (tree, repair and scan
-# included), which the netlist does not show yet. PLACED_CELL_AREA carries
-# that figure from the last placement; the netlist's own area is the fallback.
-if { [info exists ::env(PLACED_CELL_AREA)] && $::env(PLACED_CELL_AREA) != "" } {
-  set cell_area $::env(PLACED_CELL_AREA)
-  set area_source "PLACED_CELL_AREA"
-} else {
-  set area_source "netlist"
-}
-foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN} {
-  if { ![info exists ::env($name)] } {
-    utl::error FLW 802 "The outline needs $name."
-  }
-}
-set utilization [expr { $::env(CORE_UTILIZATION) / 100.0 }]
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr { ($cell_area + $macro_area) / $utilization }]
-puts [format "Floorplan: cells %.0f um2 (%s), macros %.0f um2, utilization %.2f, core %.0f um2" \
-  $cell_area $area_source $macro_area $utilization $core_area]
-
-# Round the core up to an even number of sites and whole rows
-set width [expr { sqrt($core_area / $aspect) * $dbu }]
-set height [expr { $width * $aspect }]
-set core_width [expr { 2 * $site_width * int(ceil($width / (2.0 * $site_width))) }]
-set core_height [expr { $row_height * int(ceil($height / $row_height)) }]
-
-# Round the margin up to the site grid in x and the row grid in y
-set margin [expr { $::env(CORE_MARGIN) * $dbu }]
-set margin_x [expr { $site_width * int(ceil($margin / $site_width)) }]
-set margin_y [expr { $row_height * int(ceil($margin / $row_height)) }]
-
-set die_width [expr { $core_width + 2 * $margin_x }]
-set die_height [expr { $core_height + 2 * $margin_y }]
+# Hold the outline to the grids
+# The die and core come from DIE_AREA and CORE_AREA. The die must fall on the
+# routing tracks and be 1.6:1, and the core must be whole sites and rows from
+# the origin, since the floorplan snaps a core that is not. A mistyped box
+# then stops the flow here rather than in the checks.
 set um [expr { 1.0 / $dbu }]
-initialize_floorplan -site $site_name \
-  -die_area [list 0 0 [expr { $die_width * $um }] [expr { $die_height * $um }]] \
-  -core_area [list [expr { $margin_x * $um }] [expr { $margin_y * $um }] \
-    [expr { ($margin_x + $core_width) * $um }] [expr { ($margin_y + $core_height) * $um }]]
-puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f" \
-  [expr { $core_width * $um }] [expr { $core_height * $um }] \
-  [expr { $die_width * $um }] [expr { $die_height * $um }] \
-  [expr { double($core_width) / $core_height }]]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set x_pitch [[$tech findLayer Metal2] getPitch]
+set y_pitch [[$tech findLayer Metal1] getPitch]
+foreach { name value pitch } [list "die width" [$die dx] $x_pitch "die height" [$die dy] $y_pitch \
+    "core x" [$core xMin] $site_width "core width" [$core dx] $site_width \
+    "core y" [$core yMin] $y_pitch "core height" [$core dy] $row_height] {
+  if { $value % $pitch != 0 } {
+    utl::error FLW 802 [format "The %s of %.3f um is off its %.3f um grid." $name [expr { $value * $um }] [expr { $pitch * $um }]]
+  }
+}
+set given [lmap value $::env(CORE_AREA) { expr { round($value * $dbu) } }]
+if { $given != [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] } {
+  utl::error FLW 804 "The core was laid at [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr { $value * $um } }], not at CORE_AREA."
+}
+set aspect [expr { double([$die dx]) / [$die dy] }]
+if { abs($aspect / 1.6 - 1) > 0.001 } {
+  utl::error FLW 803 [format "The die is %.4f:1, not 1.6:1." $aspect]
+}
+puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um, die %.4f:1" \
+  [expr { [$core dx] * $um }] [expr { [$core dy] * $um }] \
+  [expr { [$die dx] * $um }] [expr { [$die dy] * $um }] $aspect]
 
 # Lay tracks on the cells' grid
 # Every layer up to Metal5 gets the vertical layers' pitch in x and the
@@ -85,8 +58,8 @@ puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f" \
 foreach grid [$block getTrackGrids] {
   odb::dbTrackGrid_destroy $grid
 }
-set x_pitch [expr { [[$tech findLayer Metal2] getPitch] * $um }]
-set y_pitch [expr { [[$tech findLayer Metal1] getPitch] * $um }]
+set x_pitch [expr { $x_pitch * $um }]
+set y_pitch [expr { $y_pitch * $um }]
 foreach layer [$tech getLayers] {
   if { [$layer getType] != "ROUTING" } {
     continue

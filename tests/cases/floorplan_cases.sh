@@ -48,4 +48,5 @@ run_case flipped_macro "orientation map_a_bank2" def
 run_case clock_beside_reserved_track "metal5_clearance" def
 run_case stock_abstract "abstract_tracks" lef
 run_case unshared_ties "tie_sharing" def
+run_case tall_die "die_aspect" def
 exit $status
