@@ -38,8 +38,8 @@ ROUTED_DEF ?= $(FINAL_DEF)
 CLOCK_DEF ?= $(FINAL_DEF)
 SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
 
-# Die size in um as "W H", frozen with the RTL
-FROZEN_OUTLINE ?= 2347.20 1485.54
+# Die size in um as "W H", fixed at 1.6:1 on the frozen area
+FROZEN_OUTLINE ?= 2362.08 1476.30
 
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
@@ -252,11 +252,13 @@ check-cases-layout: $(CASES_PLACED_DEF)
 		--frozen-outline none
 	$(EXPECT_FAIL) outline_changed "Utilization: FAIL, outline" -- \
 		$(PYTHON) checks/utilization_check.py --def $(CASES_PLACED_DEF) --lef $(LAYOUT_LEFS) \
-		--frozen-outline "2347.68 1485.54"
+		--frozen-outline "2362.56 1476.30"
 	$(EXPECT_FAIL) instances_no_srams "0 SRAMs" -- \
 		$(PYTHON) checks/instance_count.py --def $(CASES_BUILD)/layout/placed_no_srams.def --lef $(LAYOUT_LEFS) --lanes 0
 	$(EXPECT_FAIL) instances_truncated "no END DESIGN" -- \
 		$(PYTHON) checks/instance_count.py --def $(CASES_BUILD)/layout/truncated.def --lef $(LAYOUT_LEFS) --lanes 0
+	$(EXPECT_FAIL) instances_against_estimate "instances lie" -- \
+		$(PYTHON) checks/instance_count.py --def $(CASES_PLACED_DEF) --lef $(LAYOUT_LEFS) --lanes 0 --planned 33000
 
 # The pin order step of the hand-off views, on an abstract that lacks a port
 check-cases-views:

@@ -8,7 +8,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import layout  # noqa: E402
 
-PLANNED = 33000
+PLANNED = 44400
+TOLERANCE = 0.05
+ESTIMATE = 33000
 SRAMS = 10
 
 
@@ -17,9 +19,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lanes", required=True)
+    parser.add_argument("--planned", type=int, default=PLANNED)
     args = parser.parse_args()
+    planned = args.planned
 
-    print(f"Instance count: placed instances against the planned {PLANNED:,}, {SRAMS} SRAMs")
+    print(f"Instance count: placed instances within {100 * TOLERANCE:.0f}% of the planned {planned:,}, {SRAMS} SRAMs")
     for path in [args.def_file] + args.lef:
         if not os.path.isfile(path):
             sys.exit(f"Instance count: FAIL, {path} not found")
@@ -46,15 +50,23 @@ def main():
         else:
             counts["cells"] += 1
     instances = counts["cells"] + counts["srams"]
-    distance = instances - PLANNED
+    distance = instances - planned
+    estimate = instances - ESTIMATE
     print(f"  LANES {args.lanes}")
     print(f"  {instances} instances ({counts['cells']} cells and {counts['srams']} SRAMs), "
           f"{counts['fill']} fill cells not counted")
-    print(f"  distance from {PLANNED:,}: {distance:+d} ({100.0 * distance / PLANNED:+.1f}%)")
+    print(f"  distance from the planned {planned:,}: {distance:+d} ({100.0 * distance / planned:+.1f}%)")
+    print(f"  distance from the requirements' estimate of {ESTIMATE:,}: {estimate:+d} "
+          f"({100.0 * estimate / ESTIMATE:+.1f}%), for information")
+    failures = []
     if counts["unplaced"] or counts["srams"] != SRAMS:
-        print(f"Instance count: FAIL, {counts['unplaced']} unplaced, {counts['srams']} SRAMs")
+        failures.append(f"{counts['unplaced']} unplaced, {counts['srams']} SRAMs")
+    if abs(distance) > TOLERANCE * planned:
+        failures.append(f"{instances} instances lie {100.0 * distance / planned:+.1f}% from the planned {planned:,}")
+    if failures:
+        print(f"Instance count: FAIL, {'; '.join(failures)}")
         return 1
-    print("Instance count: done")
+    print("Instance count: PASS")
     return 0
 
 

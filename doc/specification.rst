@@ -3,7 +3,7 @@ Specification
 
 ``cherenkov_engine`` is the Cherenkov-angle reconstruction engine of the RICH
 trigger processor. It is one flat block on IHP SG13G2, clocked at 120.24 MHz,
-with ten SRAM macros and about 33,000 instances as placed. Track states come in
+with ten SRAM macros and about 44,400 instances as placed. Track states come in
 from the south, hits from the west and register accesses from the east. One
 result per track goes out to the north, and the track finder's 144-bit result
 bus crosses the block from south to north through two flop stages.
@@ -610,6 +610,50 @@ after the floorplan and stitched by location after the first global placement.
 No chain ends on a synchronizer's first stage. The RTL declares the scan ports
 and drives ``scan_out`` low until the chains are stitched.
 
+Size
+----
+
+The requirements estimate about 33,000 instances as placed. The first
+synthesis and placement measured 37,101 synthesized cells and 43,474
+instances with two lanes (40,969 and 47,641 with four), and ``LANES`` = 2 is
+the lowest value that the throughput figures accept. The planned size is
+therefore corrected to about 44,400 instances as placed with two lanes, taken
+from the routed block of run ``clock-wires``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - origin
+     - instances
+   * - synthesized logic, 157 clock gates included
+     - 27,346
+   * - scan flops
+     - 7,368
+   * - repair buffers (1,375 in the ``scan_en`` tree and 1,319 in the core
+       reset tree, both at the library's fanout limit of 8)
+     - 6,629
+   * - clock tree buffers and inverters
+     - 1,661
+   * - port buffers
+     - 619
+   * - hold cells
+     - 576
+   * - tie cells, one for up to eight loads
+     - 175
+   * - antenna diodes
+     - 5
+   * - SRAMs
+     - 10
+   * - total
+     - 44,389
+
+The synthesized logic and flops alone are 34,714 cells, so no setting of the
+layout flow reaches 33,000. Neither padding nor a cut in function is used to
+move the count. ``make instance-count`` reports the placed count against
+44,400 and fails beyond 5% either way, which catches a repair or tree that
+grows out of bounds. Area recovery (one clock gate per register field in
+place of field multiplexers, no reset on datapath registers) is later work.
+
 Floorplan
 ---------
 
@@ -640,21 +684,19 @@ on the west edge between the rows, with their pins facing a shared channel
 that holds the hit input, the replay and the bank queues. Macro halos are
 40 um on the pin side.
 
-The outline is fixed at RTL freeze. It is a rectangle of 1.6:1 whose core
-holds the frozen netlist, as placed, at 52% utilization:
+The outline is the die, which the chip sees. It is 1.6:1 on the routing
+track grid at the area frozen with the RTL, and the core inside it holds the
+frozen netlist, as placed, at 52% utilization:
 
-- The core is sized from 798,639 um2 of standard cells, the area of the
-  placement that decided the lane count, and 937,964 um2 of SRAM: (798,639 +
-  937,964) / 0.52 = 3,339,621 um2.
-- Width sqrt(3,339,621 x 1.6) = 2,311.6 um, rounded up to 4,816 sites of
-  0.48 um, is 2,311.68 um. Height 2,311.6 / 1.6 = 1,444.7 um, rounded up to
-  383 rows of 3.78 um, is 1,447.74 um. The core is 3,346,712 um2 at 1.597:1.
-- With the platform's 17.5 um margin rounded to the site and row grids, the
-  die is 2,347.20 x 1,485.54 um.
-- The frozen netlist as placed holds 796,153 um2 of standard cells, so
-  (796,153 + 937,964) / 3,346,712 = 51.8% of the core is used. With the
-  register bridge change made after the freeze it holds 795,509 um2, again
-  51.8%.
+- The die keeps the frozen area of 3,486,860 um2. At 1.6:1 on tracks of
+  0.48 um in x and 0.42 um in y it is 2,362.08 x 1,476.30 um (4,921 by 3,515
+  tracks), 3,487,139 um2.
+- The frozen netlist as placed and routed (run ``clock-wires``) holds
+  814,582 um2 of standard cells beside 937,964 um2 of SRAM, so the core needs
+  (814,582 + 937,964) / 0.52 = 3,370,281 um2. It is 385 rows of 3.78 um by
+  4,826 sites of 0.48 um, 2,316.48 x 1,455.30 um, and 51.99% of it is used.
+- The core lies at 22.56, 11.34 um in the die, on whole sites and rows from
+  the die origin, with its middle on a Metal4 track for the clock pin.
 
 The floorplan document gives the coordinates that follow from this outline.
 

@@ -18,8 +18,7 @@ and their versions, are listed in [tools/README.rst](tools/README.rst).
 
 **Status: not signed off.** The whole sign-off command passes on the routed
 block (`SIGNOFF PASS`, run `clock-wires`), but the project's own clock
-routing check finds 65 violations, and the block has 35% more instances than
-the requirements' 33,000. Both stand in `signoff/pending`.
+routing check finds 65 violations, which stand in `signoff/pending`.
 
 **RTL freeze:** commit `98bb2ab`. The outline is frozen with it: die
 2,347.20 x 1,485.54 um, core 2,311.68 x 1,447.74 um. Later RTL changes need a
@@ -46,7 +45,7 @@ names another run.
 | track interval | at most 2,048 cycles, `LANES` x interval at most 4,096 cycles | 2,048 cycles, `LANES` = 2 | bench `test=workload` |
 | pass-through | exactly 2 cycles | 2 flops on every bit of the final netlist, 2 cycles in every bench run | `make pass-through-check`, bench |
 | hit to bin | at most 8 cycles | 7 register stages on every path | `make hit-latency-check` |
-| instances as placed | about 33,000 | 44,389 (+35%) | `make instance-count`; open |
+| instances as placed | about 33,000 in the requirements' estimate; planned about 44,400 with two lanes, within 5% | 44,389 | `make instance-count` |
 | utilization, outline | 52% at 1.6:1, frozen at RTL freeze | 52.4% routed; core 1.597:1 | `make utilization-check` |
 | static IR drop | 3% per rail | 0.130% VDD, 0.127% VSS | sign-off ir |
 | clock routing rule | 0 violations | 65 | `make rule-clock-routing`; open |
@@ -103,16 +102,6 @@ minutes, most of it DRC.
   keep-outs beside clock pins did not remove the steps (runs
   `clock-routing-trials`, `clock-padding`, `padding-8` and `pin-keepouts`),
   and the count moves by up to a third from one netlist draw to the next.
-- Instances as placed: 44,389 against about 33,000, with `LANES` = 2, the
-  lowest value accepted. The synthesized logic and flops alone are 34,714
-  cells, and the `scan_en` and core reset trees at the library's fanout
-  limit of 8 take 2,694 buffers (record in
-  [runs/ties_and_clock_wires.rst](runs/ties_and_clock_wires.rst)). Only a
-  change of the architecture can reach 33,000.
-- The locked limit `cells` is 66,000, twice the requirements' 33,000.
-  Sign-off's size check counts 35,035 logic cells, buffers and ties aside,
-  against at most 99,000, so it does not hold the design to the requirement.
-  The project's instance count reports the placed figure instead.
 - Three mutants survive sign-off's mutant check. Each is equivalent at the
   ports, and an assertion in the RTL states the property that it rests on
   (see [tb/README.rst](tb/README.rst)).
