@@ -14,3 +14,6 @@ DB_TO_DEF = $(PNR_RUN)
 # The kit's SRAM models are read with FUNCTIONAL defined, and its cell model
 # gives the clock gate cell.
 BENCH_SIM = poppy verilate --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) +define+FUNCTIONAL
+
+# Router session on a stored database, such as the pin access query of the clock violation table
+ROUTER_SESSION = $(PNR_RUN)
