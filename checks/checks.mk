@@ -43,7 +43,7 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
-	rule-metal5-tracks floorplan-check-final check-cases check-cases-netlist check-cases-layout check-cases-views \
+	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout check-cases-views \
 	bench-clock-ratio
 
 # Each group runs every check to the end and fails if any failed
@@ -137,6 +137,23 @@ floorplan-check-final:
 
 rule-checks:
 	$(call run_all,rule-clock-routing rule-cell-spacing rule-metal5-tracks)
+
+# Clock routing violations explained by the shapes around them
+# The router finds the pin access points on the final database, and the table
+# takes the Metal5 reservations from the ECO's layout before they were removed.
+CLOCK_DB ?= $(ECO_RESULTS)/6_final.odb
+RESERVATIONS_DEF ?= $(ECO_RESULTS)/6_0_clock_wires.def
+CLOCK_TABLE_DIR = $(CHECKS_BUILD)/clock_violations
+CLOCK_TABLE_RUN ?=
+
+clock-violation-table:
+	test -f $(CLOCK_DB)
+	mkdir -p $(CLOCK_TABLE_DIR)
+	env CHECK_DB=$(CLOCK_DB) CHECK_ACCESS_OUT=$(CLOCK_TABLE_DIR)/access_points.txt \
+		$(ROUTER_SESSION) checks/pin_access_points.tcl
+	$(KLAYOUT_PYTHON) checks/clock_violation_geometry.py --def $(ROUTED_DEF) --reservations $(RESERVATIONS_DEF) \
+		--lef $(LAYOUT_LEFS) --report $(RULES_DIR)/clock_routing.rpt \
+		--access-points $(CLOCK_TABLE_DIR)/access_points.txt --out $(CLOCK_TABLE_DIR) --run "$(CLOCK_TABLE_RUN)"
 
 # Testbench at a given lane count, outside sign-off's bench
 # make bench-lanes2 or bench-lanes4 builds the design with that LANES and runs
