@@ -84,7 +84,7 @@ define timed
 endef
 
 .PHONY: all ci synth flow flow-check equiv early floorplan-check floorplan-cases signoff-ci cts grt route gds eco handoff \
-	power-sources signoff picture clean
+	power-sources signoff picture placement-picture clean
 
 all: flow
 
@@ -124,6 +124,8 @@ $(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/parasitics.tcl
 $(eval $(call content_stamp,handoff,flow/scripts/views.tcl flow/scripts/parasitics.tcl flow/scripts/rules_abstract.tcl \
 	flow/scripts/pin_order.py $(FUNC_SDC) rtl/$(TOP).v))
 $(eval $(call content_stamp,picture,flow/scripts/picture.py))
+$(eval $(call content_stamp,placement-picture,flow/scripts/placement_picture.py checks/layout.py checks/layout_geometry.py \
+	checks/netlist.py checks/clock_network.py))
 
 # Synthesis
 # The lane count is a parameter, so a change of LANES alone makes synthesis run again.
@@ -279,6 +281,20 @@ $(PICTURE): $(ECO_GDS) $(STAMP_DIR)/picture.sha
 	mkdir -p $(dir $@)
 	env PICTURE_GDS=$(ECO_GDS) PICTURE_LAYERS=$(PLATFORM_DIR)/sg13g2.lyp PICTURE_FILE=$@ PICTURE_WIDTH=800 \
 		$(if $(PYTHON_EXE),$(PYTHON_EXE),python3) flow/scripts/picture.py
+
+# Placement picture of the final layout: cells by RTL unit, SRAMs, pins and the clock trunk
+# One run draws the large picture for the run records and the small one for the README.
+PLACEMENT_DEF ?= $(FINAL_DEF)
+PLACEMENT_PICTURE = build/picture/placement.png
+PLACEMENT_PICTURE_SMALL = build/picture/placement_small.png
+
+placement-picture: $(PLACEMENT_PICTURE)
+
+$(PLACEMENT_PICTURE) $(PLACEMENT_PICTURE_SMALL) &: $(ECO_GDS) $(STAMP_DIR)/placement-picture.sha
+	mkdir -p $(dir $@)
+	$(if $(PYTHON_EXE),$(PYTHON_EXE),python3) flow/scripts/placement_picture.py --def $(PLACEMENT_DEF) \
+		--lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIBS) \
+		--image $(PLACEMENT_PICTURE) 1600 --image $(PLACEMENT_PICTURE_SMALL) 800
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(HANDOFF_DIR) $(SIGNOFF_DIR) $(STAMP_DIR) build/signoff_ci build/signoff_early \

@@ -7,7 +7,16 @@ ring center, looks up every hit of the event, fills a 128-bin angle histogram
 and sends the peak's angle, photon count and quality to the result port. The
 track finder's 144-bit result bus passes through in exactly two cycles.
 
-![Routed layout of run clock-wires: map banks along the north and south edges, hit buffers on the west edge](runs/layout.png)
+<p>
+<img src="runs/layout.png" width="49%" alt="Routed layout of run clock-wires: map banks along the north and south edges, hit buffers on the west edge">
+<img src="runs/placement_small.png" width="49%" alt="Placement of run clock-wires: cells colored by RTL unit, SRAMs, pins and the clock trunk">
+</p>
+
+Run `clock-wires` (commit `6305302`): the routed layout on the left
+(`make picture`), and on the right its placement with cells colored by RTL
+unit, the pins, the clock trunk and the data flow (`make placement-picture`,
+[larger](runs/placement.png)). Cells that synthesis left without a
+hierarchical name take the unit of their neighbours in the netlist.
 
 The plan and floorplan are in [doc/specification.rst](doc/specification.rst)
 and [doc/floorplan.rst](doc/floorplan.rst), the ports, registers and results in
