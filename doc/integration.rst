@@ -1,10 +1,19 @@
 Integration notes
 =================
 
-``cherenkov_engine`` is delivered as a hardened block for the chip's top
-level. ``make handoff`` writes the views into ``build/handoff``, and
-``make signoff`` adds the three rule reports there. Every view comes from the
-ECO stage's final layout.
+``cherenkov_engine`` is a hardened block for the RICH trigger processor's
+chip: one flat macro on IHP SG13G2 with ten SRAMs, a core clock of
+120.24 MHz and a 50 MHz register port. You place it as a macro, feed its
+supply straps from TopMetal2, drive its two clocks and two resets, load its
+registers and set ``ENABLE``. This document gives what the views do not
+carry. ``make handoff`` writes the views into ``build/handoff`` from the ECO
+stage's final layout, and ``make signoff`` adds the three rule reports there.
+
+Figures come from run ``clock-wires`` (commit ``6305302``) unless a row names
+another run. In that run the die is 2,347.20 x 1,485.54 um, as the
+abstract's ``SIZE`` gives it. Read the size from the abstract of the run that
+you take, since every other place in this document is given relative to the
+die or core edges.
 
 Views
 -----
@@ -37,70 +46,453 @@ written in a session with only its own corner loaded, so its clock-to-output
 times are that corner's. The models leave out the block's input driving
 cells, since the chip gives its own drivers.
 
-Placement and pins
-------------------
+Outline and pins
+----------------
 
-The die is 2,347.20 x 1,485.54 um. North and south pins are on Metal4, east
-and west pins on Metal3, and ``ahb_hclk`` on Metal5. The track port and the
-incoming pass-through bus are on the south edge, results and the outgoing
-pass-through bus on the north edge, hits on the west edge, and the AHB-Lite
-and test ports on the east edge. The floorplan document lists every pin's
-place. Each ``pass_out[i]`` stands exactly above ``pass_in[i]``.
+Pins stand at least two tracks apart, and the clock pins are drawn at twice
+the minimum width. The floorplan document (Pins) gives each pin's coordinates
+for the outline of its run.
 
-Layers and reserved tracks
---------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
 
-The block uses Metal1 to Metal5 and TopMetal1. TopMetal2 is free for the
-chip. Every fourth Metal5 track (from y = 0.42 um at a 0.42 um pitch, one
-every 1.68 um) carries no block wiring outside the power straps, and the
-abstract leaves a corridor of 0.62 um open along each of these tracks. A chip
-wire on a reserved track must be of the kit's default width (0.20 um). Every
-block shape keeps the kit's spacing to such a wire, and twice that spacing
-where the block shape is a clock wire.
+   * - ports
+     - place
+     - layer
+   * - ``core_clk``, ``core_rst_n``, ``pass_in[143:0]``
+     - south edge, in the gap between map banks B1 and B2, with
+       ``core_clk`` at the core's middle and ``pass_in[71:0]`` west of it
+     - Metal4
+   * - ``track_valid``, ``track_ready``, ``track_data[127:0]``
+     - south edge, east of bank B3
+     - Metal4
+   * - ``pass_out[143:0]``, ``result_*``
+     - north edge, in the gap between banks A1 and A2, with ``pass_out[i]``
+       exactly above ``pass_in[i]``, ``result_data[63:31]`` east of the bus
+       and the rest of the result port west of it
+     - Metal4
+   * - ``hit_*``
+     - west edge, between the two hit buffers
+     - Metal3
+   * - ``ahb_hclk``
+     - east edge, middle, on a middle track between reserved Metal5 tracks
+     - Metal5
+   * - AHB-Lite inputs and outputs
+     - east edge, inputs below ``ahb_hclk``, outputs above it
+     - Metal3
+   * - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - east edge, above the AHB-Lite port
+     - Metal3
+   * - ``VDD``, ``VSS``
+     - vertical straps over the whole core (see Power)
+     - TopMetal1
+
+Clocks
+------
+
+``core_clk`` and ``ahb_hclk`` are asynchronous to each other, and the
+register bridge is the only crossing between them. The abstract declares both
+clock pins ``USE SIGNAL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (run ``clock-wires``)
+     - ``core_clk``
+     - ``ahb_hclk``
+   * - period in operation
+     - 8.3167 ns
+     - 20 ns
+   * - period in scan shift and capture
+     - 40 ns
+     - 40 ns
+   * - uncertainty, setup and hold
+     - 0.25 ns, 0.05 ns
+     - 0.6 ns, 0.05 ns
+   * - mean arrival at the registers, slow, typical, fast
+     - 1.736, 1.101, 0.740 ns
+     - 0.358, 0.229, 0.155 ns
+   * - latest register and skew over all clock pins, slow
+     - 1.869 ns, 0.470 ns
+     - not reported
+   * - latest register and skew over all clock pins, fast
+     - 0.784 ns, 0.184 ns
+     - not reported
+   * - SRAM clock pins, slow and fast
+     - 1.399 to 1.466 ns, 0.599 to 0.628 ns
+     - none
+   * - port registers, furthest from the mean, slow
+     - 0.059 ns (sign-off allows 0.5 ns)
+     - 0.004 ns (sign-off allows 0.6 ns)
+
+The SRAM clock pins are clocked about 0.3 ns ahead of the flops at their pins
+on purpose, which is most of the core clock's skew. The mean arrivals are
+sign-off's, the rest come from ``make clock-tree-report`` and sign-off's port
+skew check.
+
+The constraints set no source latency. Every port delay counts from the
+block's mean register arrival: the constraints take the register nearest that
+mean as the reference pin of each input and output delay. The port budgets
+therefore assume that the flops at your end of each port are clocked at the
+same moment as the block's registers, so your clock must reach ``core_clk``
+earlier than those flops by the mean arrival in the table. The budgets leave
+no allowance for skew between your flops and the block beyond the clock
+uncertainty. The timing models were written with propagated clocks, so their
+arcs include the block's insertion delay, and you can balance your tree
+against them.
+
+Port budgets
+------------
+
+An input delay is the time that your side takes from the clock edge at its
+flop to the block's pin, and an output delay the time that your side needs
+from the pin to its capturing flop. Every minimum delay is 0 ns. Sign-off
+drives every input from ``sg13g2_buf_4`` and loads every output with 50 fF.
+The slacks are the block's own, at the slow corner for setup and the fast
+corner for hold, in operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 20 20
+
+   * - ports
+     - clock
+     - delay
+     - worst setup slack
+     - worst hold slack
+   * - ``track_valid``, ``track_data``, ``pass_in`` (in), ``track_ready``
+       (out)
+     - core
+     - 3.3 ns
+     - 1.82 ns in, 2.71 ns out
+     - 0.113 ns in, 0.538 ns out
+   * - ``result_ready`` (in), ``result_valid``, ``result_data``,
+       ``pass_out`` (out)
+     - core
+     - 3.7 ns
+     - 1.78 ns in, 2.82 ns out
+     - 0.176 ns in, 0.173 ns out
+   * - ``hit_*`` (in), ``hit_ready`` (out)
+     - core
+     - 4.2 ns
+     - 1.80 ns in, 2.64 ns out
+     - 0.085 ns in, 0.355 ns out
+   * - AHB-Lite inputs and outputs
+     - fabric
+     - 8.0 ns
+     - 9.30 ns in, 10.44 ns out
+     - 0.134 ns in, 0.203 ns out
+   * - ``scan_in``, ``scan_out``, chains 0 to 7 on the core clock and chain 8
+       on the fabric clock
+     - own chain's
+     - 2.0 ns in operation, 10.0 ns in shift
+     - 25.8 ns in shift
+     - 0.110 ns in shift
+   * - ``core_rst_n``, ``ahb_hresetn``
+     - none
+     - at most 8.3167 ns from the pin, no hold check
+     - 5.30 ns, 7.46 ns
+     - not checked
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - pin
+     - clears
+     - release
+   * - ``core_rst_n``
+     - everything but the register bridge, ``ENABLE`` included
+     - two ``core_clk`` edges after the pin rises. The bridge then answers
+       ERROR for at least 16 more core cycles.
+   * - ``ahb_hresetn``
+     - the register bridge only
+     - two ``ahb_hclk`` edges after the pin rises. The bridge then waits 16
+       core cycles, counted on a level that the core toggles, before it starts
+       a request, and gives wait states meanwhile.
+
+Both resets are active low and assert at once, without a clock. Either may
+come straight from your reset logic, since each is released through a
+two-flop synchronizer in its own domain. No order of release is needed: each
+side waits for the other's handshake levels, as the interface document
+(Resets) describes. Keep both clocks running while you release the resets,
+because the synchronizers and the waits count their edges. No minimum reset
+pulse width is specified.
+
+Start-up
+--------
+
+After the resets, the streams stay closed until software sets ``ENABLE``.
+Every register access must be a word transfer (``ahb_hsize`` 010), or the
+block answers ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - step
+     - access
+     - what the block does
+   * - 1
+     - release ``core_rst_n`` and ``ahb_hresetn`` with both clocks running
+     - ``track_ready`` and ``hit_ready`` stay low
+   * - 2
+     - read ``CAPABILITY`` (0x220) until the answer is OKAY
+     - ERROR while the core side is not ready, then ``LANES`` in bits 3:0
+   * - 3
+     - write bits 15:0 of ``SEGMENT[s].FIELD[f]`` (0x000 + 0x20 s + 4 f) for
+       every segment that your tracks name, six fields each
+     - segments not written keep the defaults of the interface document
+       (Registers)
+   * - 4
+     - write 1 to ``CONTROL`` (0x200)
+     - ``ENABLE`` opens both streams, and the hit port discards beats up to
+       the next ``hit_first``
+
+To change the table under traffic, clear ``ENABLE``, wait for ``IDLE`` in
+``STATUS`` (0x204), write, and set ``ENABLE`` again.
+
+Test
+----
+
+Hold ``test_mode`` and ``scan_en`` low in operation, and tie ``scan_in`` low.
+The ``scan_out`` pins then carry the last flop of each chain, which nothing
+reads.
+
+Scan is full in both domains, with nine chains that never cross a clock.
+Drive both clock pins at 25 MHz in shift and capture. The scan input and
+output budgets are a quarter of the shift period on each side, and
+``scan_en`` is timed against both clocks with the same budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - phase
+     - ``test_mode``
+     - ``scan_en``
+     - notes
+   * - shift
+     - 1
+     - 1
+     - every clock gate is open and every flop takes its scan input
+   * - capture
+     - 1
+     - 0
+     - every flop takes its functional input, and the resets act straight
+       from their pins, past the synchronizers
+   * - operation
+     - 0
+     - 0
+     - the constraints hold both low by case analysis
+
+Change ``test_mode`` and the resets only with both clocks stopped, since the
+constraints bound them like static inputs and check no hold on them.
+
+The chains were stitched by location after the first global placement. None
+inverts from end to end. The flow writes the order of every chain to
+``scan_chains.txt`` in its report folder, which is not among the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 8 37 37
+
+   * - chain
+     - clock
+     - flops
+     - first flop, at ``scan_in``
+     - last flop, at ``scan_out``
+   * - 0
+     - core
+     - 911
+     - ``u_track_input.pin_data[58]``
+     - ``u_track_input.entry[1][58]``
+   * - 1
+     - core
+     - 911
+     - ``u_ring_setup.slope_y[11]``
+     - ``u_track_input.entry[1][55]``
+   * - 2
+     - core
+     - 911
+     - ``u_track_input.entry[1][6]``
+     - ``u_config_registers.enabled_cycles[16]``
+   * - 3
+     - core
+     - 911
+     - ``u_config_registers.hold_count[0]``
+     - ``u_config_registers.segment[15].fields[81]``
+   * - 4
+     - core
+     - 911
+     - ``u_config_registers.bridge_read_data[16]``
+     - ``u_config_registers.bridge_read_data[21]``
+   * - 5
+     - core
+     - 911
+     - ``u_config_registers.bridge_read_data[24]``
+     - ``u_config_registers.segment[6].fields[65]``
+   * - 6
+     - core
+     - 911
+     - ``u_config_registers.segment[5].fields[38]``
+     - ``u_engine_control.order[7][10]``
+   * - 7
+     - core
+     - 910
+     - ``u_engine_control.order[6][10]``
+     - ``u_result_output.result_data[60]``
+   * - 8
+     - fabric
+     - 81
+     - ``u_ahb_reset_sync.stage1``
+     - ``u_ahb_bridge.core_cycles[0]``
+
+In the netlist each flop name carries the suffix that synthesis gave it, such
+as ``$_DFFE_PP0P_``. ``make scan-shift`` traced these chains on the final
+netlist of run ``clock-wires`` and shifted a pattern through each of them in
+a zero-delay simulation, with no mismatch. Shift timing met at sign-off with
+1.663 ns of setup slack at the slow corner and 0.077 ns of hold slack at the
+fast corner.
 
 Power
 -----
 
-VDD and VSS are vertical TopMetal1 straps, 2.2 um wide and alternating every
-37.8 um. They are the block's supply pins. Connect them from TopMetal2 straps
-crossing them at the kit's 75.6 um pitch. Sign-off fed the grid at those
-crossings (``signoff/power_sources.toml``) and measured a static drop of
-0.130% on VDD and 0.127% on VSS (run ``clock-wires``). The 3% limit belongs
-to this block alone, so the chip's own drop adds to these figures.
+``VDD`` and ``VSS`` are the block's only supply pins. The SRAMs' own supply
+pins are joined to them inside. The pins are vertical TopMetal1 straps,
+2.2 um wide, over the whole core height. ``VDD`` and ``VSS`` alternate every
+37.8 um, so each net repeats every 75.6 um, and the first ``VDD`` strap is
+centered 13.6 um east of the core's west edge.
 
-Clocks and timing
------------------
+Sign-off assumes that your TopMetal2 straps run horizontally across the block
+at the same 75.6 um pitch, with the first ``VDD`` strap centered 13.6 um
+above the core's south edge and the first ``VSS`` strap 37.8 um above that.
+It feeds each net at every crossing of one of its straps with one of yours:
+589 ``VDD`` and 570 ``VSS`` points in run ``clock-wires``, listed in
+``signoff/power_sources.toml``, which ``make power-sources`` checks against
+the final straps. If your straps lie elsewhere, the IR figures below do not
+apply until the block is rerun with its strap offset moved to match.
 
-``core_clk`` enters in the middle of the south edge and ``ahb_hclk`` in the
-middle of the east edge. The two clocks are asynchronous. Inside the block,
-``core_clk`` reaches its registers after at most 1.87 ns at the slow corner
-and 0.78 ns at the fast corner in functional mode, and its SRAMs after 1.40 to
-1.47 ns and 0.60 to 0.63 ns. ``ahb_hclk`` reaches its registers after about
-0.36 ns at the slow corner (run ``clock-wires``). The timing models include these
-delays in their arcs, so balance the chip's tree against the models.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-The port budgets of the specification's timing table count from the mean
-arrival of each clock at the block's registers. An input delay of 3.3 ns on
-the south edge, for example, leaves the block 8.3167 - 3.3 - 0.25 = 4.77 ns
-after the clock edge at its registers.
+   * - figure (run ``clock-wires``)
+     - value
+   * - static IR drop, ``VDD`` and ``VSS``
+     - 0.130% (1.56 mV) and 0.127% (1.53 mV) of 1.2 V, limit 3% per rail
+   * - power, typical corner, bench workload run
+     - 40.21 mW, of it 9.10 mW in the SRAMs, 9.57 mW in the clock network
+       and 0.012 mW of leakage
 
-Resets and test
----------------
+The limit of 3% per rail belongs to this block alone. It is measured from
+ideal sources at the feed points, so the drop of your grid up to the feed
+points comes on top of it and is not part of the block's budget. The block
+holds no decoupling cells: its fill leaves out the kit's decap cells, which
+break rule M1.b.
 
-``core_rst_n`` and ``ahb_hresetn`` are active-low asynchronous inputs. Each
-asserts at once and is released through a two-flop synchronizer inside the
-block, so either may be driven straight from the chip's reset logic. The
-specification says what a reset of each domain alone does.
+Routing over the block
+----------------------
 
-``test_mode`` takes the resets straight from their pins, and ``scan_en``
-opens every clock gate and selects the scan path. Nine scan chains run from ``scan_in[8:0]`` to
-``scan_out[8:0]``: chains 0 to 7 on ``core_clk``, 910 or 911 flops each, and
-chain 8 on ``ahb_hclk``, 81 flops. Shift runs at 25 MHz on both clocks. Hold
-``test_mode`` and ``scan_en`` low in functional operation.
+The block uses Metal1 to Metal5 and TopMetal1. TopMetal2 is free for you.
+The abstract blocks Metal1 to Metal4 and TopMetal1 over the whole die, and
+Metal5 everywhere except along the reserved tracks.
 
-Open points
------------
+Every fourth Metal5 track is reserved for your wires, counted from the first
+track of the grid (y = 0.42 um, pitch 0.42 um), so one in every 1.68 um. The
+abstract leaves a corridor of 0.62 um open along each: a wire of the kit's
+default width (0.20 um) and the kit's spacing on either side. Use only
+default-width wires there. The block's shapes keep the kit's spacing from such
+a wire, and its clock wires keep twice that spacing (0.42 um). Under each
+TopMetal1 strap the abstract blocks Metal5 over a band of 2.62 um, where the
+grid's via stacks land. A wire on a reserved track therefore runs only between
+two neighbouring straps, about 35 um, and no reserved track crosses the block.
 
-The block is not signed off. The clock routing rule has 65 violations on the
-final layout, and the block has 44,389 instances against the planned 33,000.
-Both are listed with their figures in the README (Open items).
+The block's clock rule holds its own clock nets, from each clock pin to the
+last buffer level, to Metal4 and Metal5 at twice the kit's width (0.40 um) and
+spacing (0.42 um). A clock net of yours held to the same rule does not fit a
+corridor (0.40 + 2 x 0.42 = 1.24 um against 0.62 um), so route your clocks
+over the block on TopMetal2. The Metal5 track rule found no violation in run
+``clock-wires``, and the floorplan check on the final layout held the
+abstract's corridors to the reserved tracks.
+
+Pass-through
+------------
+
+``pass_out`` gives ``pass_in`` two ``core_clk`` edges later, through two flop
+stages that are never gated or stalled. Core reset clears both stages, so
+``pass_out`` is 0 until two edges after the reset ends. Both stages are in
+the scan chains, so ``pass_out`` carries shift data in test mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - path (run ``clock-wires``)
+     - budget
+     - worst slack, setup at slow, hold at fast
+   * - ``pass_in`` to stage 1
+     - 3.3 ns input delay
+     - 3.68 ns, 0.113 ns
+   * - stage 1 to stage 2
+     - one core cycle
+     - 6.91 ns
+   * - stage 2 to ``pass_out``
+     - 3.7 ns output delay
+     - 2.84 ns, 0.254 ns
+
+The specification plans stage 1 at the south pins and stage 2 at the north
+pins, but the placer put both stages in the southern half of the block: stage
+1 lies 147 to 593 um and stage 2 219 to 677 um above the die's south edge.
+The long wire therefore lies between stage 2 and the north pins, inside the
+output budget, rather than between the stages. ``make pass-through-check``
+found two flops, cleared in reset and never gated, on every bit of the final
+netlist, and the bench run ``test=pass_through`` passed on the RTL and on the
+final netlist.
+
+Figures that rest on the SRAM models
+------------------------------------
+
+The kit's SRAM views were taken as they are. Nothing in the project checks
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - figure
+     - kit view
+   * - setup and hold slack, the timing models, the SRAM clock lead
+     - the SRAM Liberty views, whose fast view is at 1.32 V and -55 C while
+       the cells' fast corner is at -40 C, since the kit has no other
+   * - power and static IR drop
+     - the SRAM Liberty views' power data
+   * - DRC and LVS
+     - the SRAM GDS, checked as black boxes: only their edges and their
+       identity with the kit's files
+   * - the bench, the gate-level runs, the scan shift and reset checks
+     - the kit's behavioural Verilog models of the SRAMs
+   * - routing and the abstract
+     - the SRAM LEF views
+
+Not verified
+------------
+
+- The block is not signed off. The clock routing rule has 65 violations on
+  the final layout, and the block has 44,389 instances against the planned
+  33,000. The README lists both under Open items.
+- Metal density and fill were not checked, and no fill step has been tried
+  with the Metal5 reservation in place.
+- Equivalence was proved with ``scan_en`` at 0 only. No test patterns were
+  generated and no fault coverage was measured.
+- The power figure leaves out glitches. Dynamic IR drop and electromigration
+  were not analysed.
+- The timing models were not read back and compared with the block's own
+  port slacks.
+- The resets in test mode, and the fabric reset into the bridge's catch flop,
+  rest on their written reasons, not on a check.
