@@ -55,7 +55,10 @@ ECO_ODB = $(ECO_RESULTS)/6_1_fill.odb
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
 HANDOFF_DIR = build/handoff
 HANDOFF_CORNERS = slow typ fast
-HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef .sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+HANDOFF_RESETS = core_rst_n ahb_hresetn
+HANDOFF_RULES = clock_routing cell_spacing metal5_tracks
+HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _func.sdc _shift.sdc _model.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) $(HANDOFF_RULES:%=$(HANDOFF_DIR)/%.rpt)
 POWER_SOURCES = signoff/power_sources.toml
 SIGNOFF_DIR = build/signoff
 
@@ -122,7 +125,8 @@ $(eval $(call content_stamp,route,flow/scripts/pre_detail_route.tcl))
 $(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/parasitics.tcl flow/scripts/widen_clock_wires.py \
 	flow/scripts/read_layout.tcl))
 $(eval $(call content_stamp,handoff,flow/scripts/views.tcl flow/scripts/parasitics.tcl flow/scripts/rules_abstract.tcl \
-	flow/scripts/pin_order.py $(FUNC_SDC) rtl/$(TOP).v))
+	flow/scripts/pin_order.py flow/scripts/finish_views.py $(FUNC_SDC) $(SHIFT_SDC) rtl/$(TOP).v \
+	$(wildcard checks/rule_*.py) checks/layout.py checks/netlist.py checks/clock_network.py))
 $(eval $(call content_stamp,picture,flow/scripts/picture.py))
 $(eval $(call content_stamp,placement-picture,flow/scripts/placement_picture.py checks/layout.py checks/layout_geometry.py \
 	checks/netlist.py checks/clock_network.py))
@@ -230,21 +234,29 @@ $(ECO_GDS): $(ECO_ODB)
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views: GDS, netlist, abstract, constraints, and Liberty and parasitics for each corner in a session of its own
-# The abstract and the Liberty views then list their pins in the RTL's port order.
+# The abstract and the Liberty views then list their pins in the RTL's port order, and the three rule reports of the
+# final layout join them. A rule report that finds violations is copied as it stands; a missing one stops the step.
 handoff: $(HANDOFF)
 
 $(HANDOFF) &: $(ECO_GDS) $(STAMP_DIR)/handoff.sha
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	cp $(ECO_GDS) $(HANDOFF_DIR)/$(TOP).gds
-	$(FLOW_MAKE) FLOW_VARIANT=eco VIEW_DIR=$(abspath $(HANDOFF_DIR)) run RUN_SCRIPT=flow/scripts/views.tcl \
-		RUN_LOG_NAME_STEM=7_views_abstract
+	$(FLOW_MAKE) FLOW_VARIANT=eco VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+		run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_abstract
 	for corner in $(HANDOFF_CORNERS); do \
-		$(FLOW_MAKE) FLOW_VARIANT=eco VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_CORNER=$$corner \
+		$(FLOW_MAKE) FLOW_VARIANT=eco VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_CORNER=$$corner VIEW_RESETS="$(HANDOFF_RESETS)" \
 			run RUN_SCRIPT=flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner; \
 	done
 	python3 flow/scripts/pin_order.py --rtl rtl/$(TOP).v --top $(TOP) $(HANDOFF_DIR)/$(TOP).lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+	python3 flow/scripts/finish_views.py --abstract $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_RESETS:%=--reset %) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+	rm -f $(HANDOFF_RULES:%=$(RULES_DIR)/%.rpt)
+	for rule in $(HANDOFF_RULES); do \
+		$(MAKE) --no-print-directory rule-$${rule//_/-} || echo "Hand-off: the $$rule check failed, its report goes as it stands"; \
+	done
+	cp $(HANDOFF_RULES:%=$(RULES_DIR)/%.rpt) $(HANDOFF_DIR)/
 	ls -l $(HANDOFF)
 
 # Feed points of the supplies for sign-off, checked against the final straps
