@@ -17,3 +17,6 @@ BENCH_SIM = poppy verilate --binary --timing -Wno-fatal --timescale 1ns/1ps -j $
 
 # Router session on a stored database, such as the pin access query of the clock violation table
 ROUTER_SESSION = $(PNR_RUN)
+
+# Timing of the router's database, against which the hand-off timing models are compared
+DB_TIMER = $(PNR_RUN)
