@@ -43,12 +43,13 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
-	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout check-cases-views \
-	bench-clock-ratio
+	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout \
+	check-cases-views bench-clock-ratio abstract-check view-compare
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count
-LAYOUT_CHECKS = clock-tree-report rule-clock-routing rule-cell-spacing rule-metal5-tracks floorplan-check-final
+LAYOUT_CHECKS = clock-tree-report rule-clock-routing rule-cell-spacing rule-metal5-tracks floorplan-check-final \
+	abstract-check view-compare
 
 define run_all
 	status=0; \
@@ -154,6 +155,45 @@ clock-violation-table:
 	$(KLAYOUT_PYTHON) checks/clock_violation_geometry.py --def $(ROUTED_DEF) --reservations $(RESERVATIONS_DEF) \
 		--lef $(LAYOUT_LEFS) --report $(RULES_DIR)/clock_routing.rpt \
 		--access-points $(CLOCK_TABLE_DIR)/access_points.txt --out $(CLOCK_TABLE_DIR) --run "$(CLOCK_TABLE_RUN)"
+
+# Hand-off abstract against the final layout
+# Size, pins, supply pins, antenna data and obstructions: the blocked layers whole, corridors along the reserved
+# tracks, and the supply layer open over the straps.
+ABSTRACT_BLOCKED = Metal1 Metal2 Metal3 Metal4
+ABSTRACT_TRACKS = Metal5
+ABSTRACT_SUPPLY = TopMetal1
+ABSTRACT_CHECK = $(KLAYOUT_PYTHON) checks/abstract_check.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
+	--blocked $(ABSTRACT_BLOCKED) --tracks $(ABSTRACT_TRACKS) --supply $(ABSTRACT_SUPPLY)
+
+abstract-check:
+	$(ABSTRACT_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef
+
+# Timing models against the block
+# Each corner's Liberty view is timed in OpenSTA as one instance in a wrapper, and the block in the router from its
+# final database with that corner's parasitics, both under the model constraints of the hand-off. Every input's
+# worst setup and hold slack, and every output's worst late and early slack, must agree within VIEW_TOLERANCE_PS.
+VIEW_CORNERS = slow typ fast
+TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typ = $(TYP_LIBS)
+VIEW_LIBS_fast = $(FAST_LIBS)
+VIEW_TOLERANCE_PS ?= 10
+STA ?= sta
+FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_BUILD = $(CHECKS_BUILD)/views
+
+# The comparison at one corner, given as the first argument
+VIEW_COMPARE = $(PYTHON) checks/view_compare.py --netlist $(HANDOFF_DIR)/$(TOP).v --database $(FINAL_ODB) \
+	--sdc $(HANDOFF_DIR)/$(TOP)_model.sdc --top $(TOP) --tolerance-ps $(VIEW_TOLERANCE_PS) \
+	--model-timer "$(STA) -no_init -no_splash -threads $(THREADS) -exit" --block-timer "$(DB_TIMER)" \
+	--corner $(1) --liberty $(VIEW_LIBS_$(1)) --spef $(HANDOFF_DIR)/$(TOP)_$(1).spef
+
+view-compare:
+	status=0; \
+	$(foreach corner,$(VIEW_CORNERS),$(call VIEW_COMPARE,$(corner)) --model $(HANDOFF_DIR)/$(TOP)_$(corner).lib \
+		--work $(VIEWS_BUILD)/work --report $(VIEWS_BUILD)/compare_$(corner).rpt || status=1;) \
+	exit $$status
 
 # Testbench at a given lane count, outside sign-off's bench
 # make bench-lanes2 or bench-lanes4 builds the design with that LANES and runs
@@ -277,10 +317,22 @@ check-cases-layout: $(CASES_PLACED_DEF)
 	$(EXPECT_FAIL) instances_against_estimate "instances lie" -- \
 		$(PYTHON) checks/instance_count.py --def $(CASES_PLACED_DEF) --lef $(LAYOUT_LEFS) --lanes 0 --planned 33000
 
-# The pin order step of the hand-off views, on an abstract that lacks a port
+# The pin order step of the hand-off views, on an abstract that lacks a port, the abstract check, on one with a pin
+# moved and one with its supply straps blocked, and the comparison of the timing models with the block, on a slow
+# model with one setup arc 0.5 ns longer and on one that lacks a port
 check-cases-views:
 	rm -rf $(CASES_BUILD)/views
-	$(PYTHON) tests/cases/view_cases.py $(HANDOFF_DIR)/$(TOP).lef $(CASES_BUILD)/views
+	$(PYTHON) tests/cases/view_cases.py abstract $(HANDOFF_DIR)/$(TOP).lef $(CASES_BUILD)/views
 	$(EXPECT_FAIL) abstract_without_port "lacks the ports scan_en" -- \
 		$(PYTHON) flow/scripts/pin_order.py --rtl rtl/$(TOP).v --top $(TOP) \
 		$(CASES_BUILD)/views/abstract_without_scan_en.lef
+	$(EXPECT_FAIL) abstract_pin_moved "hit_valid on Metal3" -- $(ABSTRACT_CHECK) --lef $(CASES_BUILD)/views/abstract_pin_moved.lef
+	$(EXPECT_FAIL) abstract_straps_blocked "FAIL  obs_TopMetal1" -- \
+		$(ABSTRACT_CHECK) --lef $(CASES_BUILD)/views/abstract_straps_blocked.lef
+	$(PYTHON) tests/cases/view_cases.py liberty $(HANDOFF_DIR)/$(TOP)_slow.lib $(CASES_BUILD)/views
+	$(EXPECT_FAIL) model_setup_edited "problem hit_data[3] setup: block" -- \
+		$(call VIEW_COMPARE,slow) --model $(CASES_BUILD)/views/model_setup_edited.lib \
+		--work $(CASES_BUILD)/views/work --report $(CASES_BUILD)/views/compare_setup_edited.rpt
+	$(EXPECT_FAIL) model_without_port "problem scan_en: no pin in the model" -- \
+		$(call VIEW_COMPARE,slow) --model $(CASES_BUILD)/views/model_without_scan_en.lib \
+		--work $(CASES_BUILD)/views/work --report $(CASES_BUILD)/views/compare_without_scan_en.rpt
