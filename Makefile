@@ -86,7 +86,7 @@ define timed
 	@start=$$(date +%s); $(MAKE) --no-print-directory $(2); echo "== $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all ci synth flow flow-check equiv early floorplan-check floorplan-cases signoff-ci cts grt route gds eco handoff \
+.PHONY: all ci synth flow flow-check equiv early floorplan-check floorplan-cases signoff-ci cts grt route gds eco handoff views \
 	power-sources signoff picture placement-picture clean
 
 all: flow
@@ -258,6 +258,17 @@ $(HANDOFF) &: $(ECO_GDS) $(STAMP_DIR)/handoff.sha
 	done
 	cp $(HANDOFF_RULES:%=$(RULES_DIR)/%.rpt) $(HANDOFF_DIR)/
 	ls -l $(HANDOFF)
+
+# Committed views: the abstract and the timing models, copied from the hand-off
+# They are generated files. Sign-off compares them with the hand-off just built, so after a new layout run make views
+# and commit the result.
+VIEWS_DIR = views
+VIEWS = $(addprefix $(VIEWS_DIR)/$(TOP),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+
+views: $(HANDOFF)
+	mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS:$(VIEWS_DIR)/%=$(HANDOFF_DIR)/%) $(VIEWS_DIR)/
+	ls -l $(VIEWS)
 
 # Feed points of the supplies for sign-off, checked against the final straps
 # The result is committed, since sign-off reads it where no build exists.

@@ -140,3 +140,12 @@ reason = "Address, direction and write data are held from before the request ris
 scheme = "qualified"
 from = ["u_config_registers.bridge_read_data"]
 reason = "Read data is held from before the acknowledge rises until the next request, and the bridge takes it only on the synchronized acknowledge"
+
+# Committed hand-off views, against those that make handoff has just built
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
