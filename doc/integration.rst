@@ -27,18 +27,32 @@ Views
    * - ``cherenkov_engine.gds``
      - the block with its SRAMs and standard cells merged in
    * - ``cherenkov_engine.v``
-     - the final netlist, without physical-only cells such as fill and taps
+     - the final netlist, without physical-only cells such as fill and taps;
+       the antenna diodes stay, since the parasitics name them
    * - ``cherenkov_engine.lef``
-     - the abstract, with antenna figures on its signal pins
+     - the abstract, also committed as ``views/cherenkov_engine.lef``: the
+       die as its size, every pin on its layer and place as placed, antenna
+       figures on every signal pin that reaches a cell, VDD and VSS as
+       TopMetal1 pins on the straps, and obstructions over Metal1 to Metal5
+       and TopMetal1 that leave the reserved Metal5 tracks open and keep the
+       TopMetal1 spacing clear around each strap
    * - ``cherenkov_engine_{slow,typ,fast}.lib``
      - timing models at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-       (1.32 V, -40 C)
+       (1.32 V, -40 C), also committed in ``views/``, with the die as their
+       area, recovery and removal arcs on ``core_rst_n`` and ``ahb_hresetn``,
+       and ``scan_en`` timed against both clocks; ``test_mode`` has no arcs
    * - ``cherenkov_engine_{slow,typ,fast}.spef``
      - extracted parasitics at the same corners
-   * - ``cherenkov_engine.sdc``
-     - the functional constraints as the block was signed off with them
+   * - ``cherenkov_engine_func.sdc``, ``cherenkov_engine_shift.sdc``
+     - the functional and shift constraints as the block was signed off with
+       them
+   * - ``cherenkov_engine_model.sdc``
+     - the constraints that the timing models were written from and are
+       checked with: functional, ``scan_en`` free and ``test_mode`` low, port
+       delays from the clock pins, no input drivers and no exceptions on ports
    * - ``clock_routing.rpt``, ``cell_spacing.rpt``, ``metal5_tracks.rpt``
-     - the three rule reports on the final layout
+     - the three rule reports on the final layout, copied as they stand when
+       a rule has violations
 
 The pins of the abstract and of the timing models follow the RTL's port list,
 with the bits of a bus from the most significant down. Each timing model was
