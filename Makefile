@@ -43,6 +43,7 @@ EQUIV_DIR = build/equiv
 # Stages after placement
 # Each stage has its own scripts, so a change to them reruns that stage and the ones after it, not the placement.
 LATER_SCRIPTS = $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl pre_global_route.tcl pre_detail_route.tcl \
+	clock_first.tcl post_detail_route.tcl rules_abstract.tcl \
 	parasitics.tcl eco.tcl read_layout.tcl views.tcl power_sources.tcl)
 PLACE_SCRIPTS = $(filter-out $(LATER_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
@@ -119,10 +120,12 @@ endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk))
 $(eval $(call content_stamp,place,$(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS)))
-$(eval $(call content_stamp,cts,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl tools/layout.mk))
+$(eval $(call content_stamp,cts,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_first.tcl tools/layout.mk))
 $(eval $(call content_stamp,grt,flow/scripts/pre_global_route.tcl $(PNR_CLOCK_ROUTING)))
-$(eval $(call content_stamp,route,flow/scripts/pre_detail_route.tcl))
+$(eval $(call content_stamp,route,flow/scripts/pre_detail_route.tcl flow/scripts/clock_first.tcl \
+	flow/scripts/post_detail_route.tcl))
 $(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/parasitics.tcl flow/scripts/widen_clock_wires.py \
+	flow/scripts/clock_first.tcl \
 	flow/scripts/read_layout.tcl))
 $(eval $(call content_stamp,handoff,flow/scripts/views.tcl flow/scripts/parasitics.tcl flow/scripts/rules_abstract.tcl \
 	flow/scripts/pin_order.py flow/scripts/finish_views.py $(FUNC_SDC) $(SHIFT_SDC) rtl/$(TOP).v \

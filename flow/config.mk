@@ -91,7 +91,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/pre_global_route.tcl
 
 # Detailed route
+# The ruled clock nets are routed alone first and held while the other nets are routed.
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/pre_detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/scripts/post_detail_route.tcl
 
 # ECO on the routed design
 # Hold is repaired 0.05 ns past zero on extracted wires, so a few tens of picoseconds between the flow's extraction and

@@ -101,8 +101,12 @@ if { [info exists ::env(CLOCK_ROUTING_TCL)] && $::env(CLOCK_ROUTING_TCL) != "" }
   source $::env(CLOCK_ROUTING_TCL)
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Hold the untouched clock nets, so the router cannot move them
 if { [dict size $touched] > 0 } {
+  source flow/scripts/clock_first.tcl
+  ::hold_ruled_nets
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  ::release_ruled_nets
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

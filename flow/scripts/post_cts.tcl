@@ -34,6 +34,10 @@ set_placement_padding -instances [get_cells $clock_drivers] \
   -left $::env(CLOCK_CELL_PADDING) -right $::env(CLOCK_CELL_PADDING)
 puts "Clock tree: [llength $clock_drivers] buffers and gates padded by $::env(CLOCK_CELL_PADDING) sites"
 detailed_placement
+
+# Keep the clock cells' pin columns clear of the supply straps
+source flow/scripts/clock_first.tcl
+::clear_strap_columns
 check_placement -verbose
 estimate_parasitics -placement
 
