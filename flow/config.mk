@@ -96,9 +96,10 @@ export PRE_DETAIL_ROUTE_TCL = flow/scripts/pre_detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/scripts/post_detail_route.tcl
 
 # ECO on the routed design
-# Hold is repaired 0.05 ns past zero on extracted wires, so a few tens of picoseconds between the flow's extraction and
-# sign-off's leave it met.
-export ECO_SETUP_MARGIN = 0
+# The ECO repairs on the flow's own extraction, which read 42 ps more setup slack and 19 ps more hold slack than
+# sign-off on the same layout (run clock-wires). Both targets therefore lie 0.05 ns past zero, so a gap of that size
+# still leaves sign-off's slack positive.
+export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 
 # Hand-off views
