@@ -26,7 +26,7 @@ proc ::route_ruled_nets_first { args } {
   set keepouts [::clock_keepouts]
   ::metal5_middle_tracks 1
   puts "Clock first: routing $ruled ruled clock nets alone, [llength $others] other nets held back,\
-    [llength $keepouts] keep-outs around supply shapes"
+    [llength $keepouts] keep-outs around supply shapes and SRAM obstructions"
   detailed_route {*}$args -skip_antennas
 
   # Cure antennas with diodes, and route the diodes in
@@ -47,10 +47,10 @@ proc ::route_ruled_nets_first { args } {
   }
 }
 
-# Keep the ruled nets clear of supply shapes
-# Around every supply shape on Metal4 and Metal5 the keep-out adds the rule's
-# extra spacing and half its extra width, so a tapered clock piece can still
-# be widened to the rule there.
+# Keep the ruled nets clear of supply shapes and SRAM obstructions
+# Around every supply shape and SRAM obstruction on Metal4 and Metal5 the
+# keep-out adds the rule's extra spacing and half its extra width, so a
+# tapered clock piece can still be widened to the rule there.
 proc ::clock_keepouts { } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -86,6 +86,34 @@ proc ::clock_keepouts { } {
       }
     }
   }
+
+  # Treat the SRAMs' own obstructions and supply pins alike
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] } {
+      continue
+    }
+    set transform [$inst getTransform]
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] in {POWER GROUND} } {
+        foreach mpin [$mterm getMPins] {
+          lappend boxes {*}[$mpin getGeometry]
+        }
+      }
+    }
+    foreach box $boxes {
+      set layer [$box getTechLayer]
+      if { $layer == "NULL" || ![dict exists $margins [$layer getName]] } {
+        continue
+      }
+      set margin [dict get $margins [$layer getName]]
+      set rect [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      $transform apply $rect
+      lappend keepouts [odb::dbObstruction_create $block $layer [expr { [$rect xMin] - $margin }] \
+        [expr { [$rect yMin] - $margin }] [expr { [$rect xMax] + $margin }] [expr { [$rect yMax] + $margin }]]
+    }
+  }
   return $keepouts
 }
 
@@ -95,7 +123,7 @@ proc ::clock_keepouts { } {
 # On Metal4 and Metal5 the obstruction covers the wire at the rule's width
 # plus the kit's spacing, so other nets keep the rule's doubled spacing even
 # where the wire is later widened. Lower layers are covered as drawn.
-proc ::hold_ruled_nets { { skip {} } } {
+proc ::hold_ruled_nets { { skip {} } { widen 1 } } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set ndr [$block findNonDefaultRule $::clock_rule]
@@ -123,11 +151,12 @@ proc ::hold_ruled_nets { { skip {} } } {
         lassign [$shape getViaXY] x y
         foreach box $boxes {
           ::hold_box $block [$box getTechLayer] [expr { [$box xMin] + $x }] [expr { [$box yMin] + $y }] \
-            [expr { [$box xMax] + $x }] [expr { [$box yMax] + $y }] $wide_layers $ndr 0
+            [expr { [$box xMax] + $x }] [expr { [$box yMax] + $y }] [expr { $widen ? $wide_layers : {} }] $ndr 0
         }
       } else {
         set box [$shape getBox]
-        ::hold_box $block [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $wide_layers $ndr 1
+        ::hold_box $block [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [expr { $widen ? $wide_layers : {} }] $ndr 1
       }
     }
     $wire detach
@@ -179,8 +208,11 @@ proc ::release_ruled_nets { } {
 
 # Give every ruled clock pin a straight via stack up to Metal4
 # The stack stands on a Metal4 track, over the pin's Metal1 shape, with its
-# Metal1 pad inside the shape where one fits. Made before routing, it keeps
-# the track above the pin for the pin's own net.
+# Metal1 pad inside the shape where one fits. Where the first via cannot sit
+# on a Metal3 track, a Metal2 piece of under half a track takes the stack
+# there, well inside the reach that the clock routing check gives a pin.
+# Made before routing, the stack keeps the track above the pin for the pin's
+# own net.
 proc ::make_pin_stacks { } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -231,6 +263,10 @@ proc ::make_pin_stacks { } {
       $encoder newPath $metal1 ROUTED
       $encoder addPoint $x $y
       $encoder addTechVia [expr { $kind == "tall" ? $via1_tall : $via1_wide }]
+      set track [expr { $row_pitch * round(double($y) / $row_pitch) }]
+      if { $track != $y } {
+        $encoder addPoint $x $track
+      }
       $encoder addTechVia $via2
       $encoder addTechVia $via3
       incr stacks
@@ -435,7 +471,8 @@ proc ::metal5_middle_tracks { middle } {
 # A ruled net whose wiring holds a Metal2 or Metal3 piece longer than a via
 # pad has lost the straight stack at some pin, most often to another ruled
 # net that took the Metal4 track beside it. Both nets lose their wiring and
-# get their stacks again, and are routed while every other ruled net is held.
+# get their stacks again, and are routed while every other ruled net is held
+# as drawn, since the router keeps the rule's spacing between ruled nets.
 proc ::repair_ruled_steps { args } {
   for { set round 1 } { $round <= 3 } { incr round } {
     set victims [::ruled_nets_with_steps]
@@ -454,7 +491,7 @@ proc ::repair_ruled_steps { args } {
       }
     }
     ::make_pin_stacks
-    ::hold_ruled_nets $redo
+    ::hold_ruled_nets $redo 0
     detailed_route {*}$args
     ::release_ruled_nets
   }
@@ -530,7 +567,7 @@ proc ::ruled_nets_with_steps { } {
   return $nets
 }
 
-# Names of the ruled nets with Metal4 wiring within the rule's reach of a victim's pin stacks
+# Names of the ruled nets with wiring within the rule's reach of a victim's pin stacks
 proc ::column_blockers { victims } {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -551,6 +588,7 @@ proc ::column_blockers { victims } {
       }
     }
   }
+  set layers [lmap name {Metal2 Metal3 Metal4 Metal5} { $tech findLayer $name }]
   set shape [odb::dbShape]
   set iterator [odb::dbWireShapeItr]
   set blockers {}
@@ -562,7 +600,7 @@ proc ::column_blockers { victims } {
     $iterator begin $wire
     set hit 0
     while { !$hit && [$iterator next $shape] } {
-      if { [$shape isVia] || [$shape getTechLayer] != $metal4 } {
+      if { [$shape isVia] || [$shape getTechLayer] ni $layers } {
         continue
       }
       set box [$shape getBox]
