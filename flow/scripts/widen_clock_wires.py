@@ -11,6 +11,7 @@ import layout  # noqa: E402
 
 BIN = 5000
 SEGMENT = re.compile(r"(ROUTED|NEW) (\S+) TAPER ((?:\( [^)]* \) ?)+)$")
+PATCH = re.compile(r"(ROUTED|NEW) (\S+) TAPER \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
 POINT = re.compile(r"\( (\S+) (\S+)(?: \S+)? \)")
 BLOCKAGE = re.compile(r"- LAYER (\S+)(?: \+ [A-Z]+)* RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
 
@@ -163,9 +164,57 @@ def main():
                     kept += 1
         output.append(line)
 
+    # Drop tapered patches that lie inside a wide wire of their net
+    # The router leaves narrow patches at the ends of tapered wires. Once the wire is widened they add no metal,
+    # but a check that measures each shape would read them as narrow wires.
+    wide = {layer: {} for layer in args.layers}
+    for layer in args.layers:
+        for entries in obstacles[layer].squares.values():
+            for box, owner in entries:
+                record = design.nets.get(owner) if owner else None
+                if record is None or record.rule not in rules or layer not in rules[record.rule]:
+                    continue
+                if min(box[2] - box[0], box[3] - box[1]) >= rules[record.rule][layer][0]:
+                    wide[layer].setdefault(owner, set()).add(box)
+    dropped = 0
+    result = []
+    promote = False
+    net = None
+    rule = None
+    inside = False
+    for line in output:
+        text = line.strip()
+        if text.startswith("NETS"):
+            inside = True
+        elif text.startswith("END NETS"):
+            inside = False
+        if inside and text.startswith("- "):
+            net = text.split()[1]
+            rule = design.nets[net].rule if net in design.nets else None
+            promote = False
+        match = PATCH.search(text) if inside and rule in rules else None
+        if match and match.group(2) in wide:
+            layer = match.group(2)
+            x, y = int(match.group(3)), int(match.group(4))
+            dx0, dy0, dx1, dy1 = (int(value) for value in match.group(5, 6, 7, 8))
+            box = (x + min(dx0, dx1), y + min(dy0, dy1), x + max(dx0, dx1), y + max(dy0, dy1))
+            if any(other[0] <= box[0] and other[1] <= box[1] and other[2] >= box[2] and other[3] >= box[3]
+                   for other in wide[layer].get(net, ())):
+                dropped += 1
+                promote = promote or match.group(1) == "ROUTED"
+                if text.endswith(";"):
+                    result.append(" " * (len(line) - len(line.lstrip())) + ";\n")
+                continue
+        if promote and text.startswith("NEW "):
+            line = line.replace("NEW ", "+ ROUTED ", 1)
+            promote = False
+        result.append(line)
+    output = result
+
     with open(args.out, "w") as stream:
         stream.writelines(output)
     print(f"  {widened} tapered clock wires widened, {kept} left narrow for want of space")
+    print(f"  {dropped} tapered patches inside a wide wire of their net dropped")
     print(f"  wrote {args.out}")
     print("Clock wires: done")
     return 0
