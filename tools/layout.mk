@@ -16,3 +16,9 @@ PNR_GRT_SETUP_MOVES = unbuffer,size,swap
 
 PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" CLOCK_ROUTING_TCL=$(PNR_CLOCK_ROUTING) \
 	GRT_SETUP_MOVE_SEQUENCE=$(PNR_GRT_SETUP_MOVES)
+
+# Draw of the global placement
+# PLACE_SEED=N on make's command line places the design anew with the placer's seed N, for a second draw of a change.
+# Without it the placer keeps its default seed.
+PLACE_SEED ?=
+PNR_FLOW_VARS += $(if $(PLACE_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)")
