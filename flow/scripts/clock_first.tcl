@@ -28,15 +28,43 @@ proc ::route_ruled_nets_first { args } {
   puts "Clock first: routing $ruled ruled clock nets alone, [llength $others] other nets held back,\
     [llength $keepouts] keep-outs around supply shapes and SRAM obstructions"
   detailed_route {*}$args -skip_antennas
+  ::repair_ruled_steps {*}$args -skip_antennas
 
-  # Cure antennas with diodes, and route the diodes in
-  set diodes [repair_antennas -diode_only]
-  if { $diodes != {} && $diodes != 0 } {
+  # Cure antennas with diodes, route the diodes in, and mend the steps that this leaves
+  # The cure returns the count of diodes that it has added so far.
+  set before 0
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set result [repair_antennas -diode_only]
+    set diodes [expr { [string is integer -strict $result] ? $result : [llength $result] }]
+    puts "Clock first: antenna round $round, $diodes diodes on ruled nets so far"
+    if { $diodes <= $before } {
+      break
+    }
+    set before $diodes
     ::make_pin_stacks
     detailed_route {*}$args -skip_antennas
+    ::repair_ruled_steps {*}$args -skip_antennas
   }
-  puts "Clock first: antenna diodes on ruled nets: $diodes"
-  ::repair_ruled_steps {*}$args -skip_antennas
+
+  # Bridge what diodes could not cure
+  # A diode goes to one pin of a net, so a second gate far along a long
+  # Metal4 trunk can stay over the ratio. A bridge lifts the trunk to Metal5
+  # there, which the clock rule allows.
+  set left [check_antennas]
+  if { $left > 0 } {
+    repair_antennas -jumper_only
+    detailed_route {*}$args -skip_antennas
+    ::repair_ruled_steps {*}$args -skip_antennas
+    set left [check_antennas]
+  }
+  if { $left > 0 } {
+    ::place_diodes [::antenna_pins]
+    ::make_pin_stacks
+    detailed_route {*}$args -skip_antennas
+    ::repair_ruled_steps {*}$args -skip_antennas
+    set left [check_antennas]
+  }
+  puts "Clock first: $left antenna violations left on ruled nets"
 
   foreach obstruction $keepouts {
     odb::dbObstruction_destroy $obstruction
@@ -618,4 +646,141 @@ proc ::column_blockers { victims } {
     }
   }
   return $blockers
+}
+
+# Pins that break an antenna rule, as net and instance/pin pairs
+proc ::antenna_pins { } {
+  set report [file join $::env(REPORTS_DIR) clock_antennas.log]
+  check_antennas -report_file $report
+  set stream [open $report]
+  set pins {}
+  set net ""
+  set pin ""
+  foreach line [split [read $stream] \n] {
+    if { [regexp {^Net:\s+(\S+)} $line -> net] } {
+      continue
+    }
+    if { [regexp {^\s+Pin:\s+(\S+)} $line -> pin] } {
+      continue
+    }
+    if { [string match *VIOLATED* $line] && [list $net $pin] ni $pins } {
+      lappend pins [list $net $pin]
+    }
+  }
+  close $stream
+  return $pins
+}
+
+# Place a diode under the Metal4 trunk of each pin that the cure left over the ratio
+# A diode helps only where it joins the pin's wire below Metal5, so it goes in
+# a row under the Metal4 wire that runs over the pin's stack, with its own
+# stack on that wire's track. It keeps a free site on each side, for the cell
+# spacing rule.
+proc ::place_diodes { pins } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set metal4 [$tech findLayer Metal4]
+  set pitch [$metal4 getPitch]
+  set row_pitch [[$tech findLayer Metal3] getPitch]
+  set metal1 [$tech findLayer Metal1]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  set placed 0
+  foreach entry $pins {
+    lassign $entry net_name pin_name
+    set net [$block findNet $net_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr { $slash - 1 }]]]
+    if { $net == "NULL" || $inst == "NULL" || [$net getWire] == "NULL" } {
+      puts "Clock first: no diode for $pin_name on $net_name, not found"
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+    lassign [::pin_stack_point $iterm $pitch $row_pitch $metal1] px py
+
+    # Find the Metal4 wire over the pin's stack, joined piece by piece along its column
+    set column {}
+    $iterator begin [$net getWire]
+    while { [$iterator next $shape] } {
+      if { [$shape isVia] || [$shape getTechLayer] != $metal4 } {
+        continue
+      }
+      set box [$shape getBox]
+      if { [$box xMin] < $px && [$box xMax] > $px } {
+        lappend column [list [$box yMin] [$box yMax]]
+      }
+    }
+    set low $py
+    set high $py
+    set grown 1
+    while { $grown } {
+      set grown 0
+      foreach piece $column {
+        lassign $piece y0 y1
+        if { $y0 <= $high + $row_pitch && $y1 >= $low - $row_pitch && ($y0 < $low || $y1 > $high) } {
+          set low [expr { min($low, $y0) }]
+          set high [expr { max($high, $y1) }]
+          set grown 1
+        }
+      }
+    }
+    set trunk [list [expr { $px - 1 }] $low [expr { $px + 1 }] $high]
+    if { $high - $low < 2 * $row_pitch } {
+      puts "Clock first: no Metal4 wire over the stack of $pin_name"
+      continue
+    }
+
+    # Take the free place nearest the pin under it
+    set left [expr { $px - $pitch }]
+    set near {}
+    foreach other [$block getInsts] {
+      set box [$other getBBox]
+      if { [$box xMax] > $left - 2 * $site_width && [$box xMin] < $left + [$master getWidth] + 2 * $site_width
+           && [$box yMax] > [lindex $trunk 1] && [$box yMin] < [lindex $trunk 3] } {
+        lappend near [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set spot {}
+    set best {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if { [$box yMin] < [lindex $trunk 1] || [$box yMax] > [lindex $trunk 3] || ($left - [$box xMin]) % $site_width != 0 } {
+        continue
+      }
+      set area [list [expr { $left - $site_width }] [$box yMin] [expr { $left + [$master getWidth] + $site_width }] [$box yMax]]
+      if { [lindex $area 0] < [$box xMin] || [lindex $area 2] > [$box xMax] || ![::area_free $near $area] } {
+        continue
+      }
+      set distance [expr { abs([$box yMin] - $py) }]
+      if { $best == {} || $distance < $best } {
+        set best $distance
+        set spot [list $left [$box yMin] [$row getOrient]]
+      }
+    }
+    if { $spot == {} } {
+      puts "Clock first: no free place for a diode under the trunk of $pin_name"
+      continue
+    }
+    set diode [odb::dbInst_create $block $master "clock_antenna_$placed"]
+    $diode setOrient [lindex $spot 2]
+    $diode setLocation [lindex $spot 0] [lindex $spot 1]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr placed
+  }
+  global_connect
+  puts "Clock first: $placed diodes placed by hand on [llength $pins] pins"
+}
+
+proc ::area_free { boxes area } {
+  lassign $area x0 y0 x1 y1
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if { $bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0 } {
+      return 0
+    }
+  }
+  return 1
 }
