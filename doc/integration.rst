@@ -9,8 +9,8 @@ registers and set ``ENABLE``. This document gives what the views do not
 carry. ``make handoff`` writes the views into ``build/handoff`` from the ECO
 stage's final layout, and ``make signoff`` adds the three rule reports there.
 
-Figures come from run ``clock-wires`` (commit ``6305302``) unless a row names
-another run. In that run the die is 2,347.20 x 1,485.54 um, as the
+Figures come from run ``closure`` (commit ``c3900a0``) unless a row names
+another run. In that run the die is 2,362.08 x 1,476.30 um, as the
 abstract's ``SIZE`` gives it. Read the size from the abstract of the run that
 you take, since every other place in this document is given relative to the
 die or core edges.
@@ -59,6 +59,15 @@ with the bits of a bus from the most significant down. Each timing model was
 written in a session with only its own corner loaded, so its clock-to-output
 times are that corner's. The models leave out the block's input driving
 cells, since the chip gives its own drivers.
+
+``make abstract-check`` holds the abstract's size, pins, supply pins, antenna
+figures and obstructions to the final layout. ``make view-compare`` reads each
+timing model back as the one instance of a wrapper and compares every port's
+worst setup and hold slack with the block's own, timed from the final
+database with that corner's parasitics under the model constraints. The
+tolerance is 10 ps. In run ``closure`` the abstract passed all 12 items, and
+the largest differences were 3.1 ps at slow, 2.7 ps at typical and 1.7 ps at
+fast, over 618 ports at each corner.
 
 Outline and pins
 ----------------
@@ -113,7 +122,7 @@ clock pins ``USE SIGNAL``.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (run ``clock-wires``)
+   * - figure (run ``closure``)
      - ``core_clk``
      - ``ahb_hclk``
    * - period in operation
@@ -126,20 +135,20 @@ clock pins ``USE SIGNAL``.
      - 0.25 ns, 0.05 ns
      - 0.6 ns, 0.05 ns
    * - mean arrival at the registers, slow, typical, fast
-     - 1.736, 1.101, 0.740 ns
-     - 0.358, 0.229, 0.155 ns
+     - 1.533, 0.984, 0.677 ns
+     - 0.436, 0.286, 0.204 ns
    * - latest register and skew over all clock pins, slow
-     - 1.869 ns, 0.470 ns
+     - 1.622 ns, 0.440 ns
      - not reported
    * - latest register and skew over all clock pins, fast
-     - 0.784 ns, 0.184 ns
+     - 0.692 ns, 0.188 ns
      - not reported
    * - SRAM clock pins, slow and fast
-     - 1.399 to 1.466 ns, 0.599 to 0.628 ns
+     - 1.182 to 1.263 ns, 0.503 to 0.529 ns
      - none
    * - port registers, furthest from the mean, slow
-     - 0.059 ns (sign-off allows 0.5 ns)
-     - 0.004 ns (sign-off allows 0.6 ns)
+     - 0.035 ns (sign-off allows 0.5 ns)
+     - 0.005 ns (sign-off allows 0.6 ns)
 
 The SRAM clock pins are clocked about 0.3 ns ahead of the flops at their pins
 on purpose, which is most of the core clock's skew. The mean arrivals are
@@ -165,7 +174,10 @@ flop to the block's pin, and an output delay the time that your side needs
 from the pin to its capturing flop. Every minimum delay is 0 ns. Sign-off
 drives every input from ``sg13g2_buf_4`` and loads every output with 50 fF.
 The slacks are the block's own, at the slow corner for setup and the fast
-corner for hold, in operation.
+corner for hold, in operation. They were read port by port from sign-off's
+database, parasitics and constraints of run ``closure``. The 53 inputs that
+reach no cell (``track_data[127:94]``, ``ahb_haddr[1:0]``, ``ahb_htrans[0]``
+and ``ahb_hwdata[31:16]``) have no slack.
 
 .. list-table::
    :header-rows: 1
@@ -180,34 +192,34 @@ corner for hold, in operation.
        (out)
      - core
      - 3.3 ns
-     - 1.82 ns in, 2.71 ns out
-     - 0.113 ns in, 0.538 ns out
+     - 2.45 ns in, 2.87 ns out
+     - 0.097 ns in, 0.499 ns out
    * - ``result_ready`` (in), ``result_valid``, ``result_data``,
        ``pass_out`` (out)
      - core
      - 3.7 ns
-     - 1.78 ns in, 2.82 ns out
-     - 0.176 ns in, 0.173 ns out
+     - 1.51 ns in, 2.68 ns out
+     - 0.182 ns in, 0.208 ns out
    * - ``hit_*`` (in), ``hit_ready`` (out)
      - core
      - 4.2 ns
-     - 1.80 ns in, 2.64 ns out
-     - 0.085 ns in, 0.355 ns out
+     - 1.70 ns in, 2.69 ns out
+     - 0.092 ns in, 0.326 ns out
    * - AHB-Lite inputs and outputs
      - fabric
      - 8.0 ns
-     - 9.30 ns in, 10.44 ns out
-     - 0.134 ns in, 0.203 ns out
+     - 9.34 ns in, 10.45 ns out
+     - 0.119 ns in, 0.204 ns out
    * - ``scan_in``, ``scan_out``, chains 0 to 7 on the core clock and chain 8
        on the fabric clock
      - own chain's
      - 2.0 ns in operation, 10.0 ns in shift
-     - 25.8 ns in shift
-     - 0.110 ns in shift
+     - 28.6 ns in, 27.8 ns out, in shift
+     - 0.084 ns in, 0.214 ns out, in shift
    * - ``core_rst_n``, ``ahb_hresetn``
      - none
      - at most 8.3167 ns from the pin, no hold check
-     - 5.30 ns, 7.46 ns
+     - 5.73 ns, 7.45 ns
      - not checked
 
 Resets
@@ -324,23 +336,23 @@ inverts from end to end. The flow writes the order of every chain to
    * - 0
      - core
      - 911
-     - ``u_track_input.pin_data[58]``
-     - ``u_track_input.entry[1][58]``
+     - ``u_track_input.pin_data[50]``
+     - ``u_track_input.entry[2][61]``
    * - 1
      - core
      - 911
-     - ``u_ring_setup.slope_y[11]``
-     - ``u_track_input.entry[1][55]``
+     - ``u_track_input.entry[1][61]``
+     - ``u_track_input.entry[1][35]``
    * - 2
      - core
      - 911
-     - ``u_track_input.entry[1][6]``
-     - ``u_config_registers.enabled_cycles[16]``
+     - ``u_track_input.entry[2][27]``
+     - ``u_config_registers.enabled_cycles[31]``
    * - 3
      - core
      - 911
      - ``u_config_registers.hold_count[0]``
-     - ``u_config_registers.segment[15].fields[81]``
+     - ``u_config_registers.result_count[17]``
    * - 4
      - core
      - 911
@@ -350,28 +362,28 @@ inverts from end to end. The flow writes the order of every chain to
      - core
      - 911
      - ``u_config_registers.bridge_read_data[24]``
-     - ``u_config_registers.segment[6].fields[65]``
+     - ``u_config_registers.segment[9].fields[65]``
    * - 6
      - core
      - 911
-     - ``u_config_registers.segment[5].fields[38]``
-     - ``u_engine_control.order[7][10]``
+     - ``u_config_registers.segment[10].fields[54]``
+     - ``u_engine_control.order[7][3]``
    * - 7
      - core
      - 910
-     - ``u_engine_control.order[6][10]``
-     - ``u_result_output.result_data[60]``
+     - ``u_engine_control.order[6][3]``
+     - ``u_result_output.result_data[63]``
    * - 8
      - fabric
      - 81
      - ``u_ahb_reset_sync.stage1``
-     - ``u_ahb_bridge.core_cycles[0]``
+     - ``u_ahb_bridge.core_cycles[2]``
 
 In the netlist each flop name carries the suffix that synthesis gave it, such
 as ``$_DFFE_PP0P_``. ``make scan-shift`` traced these chains on the final
-netlist of run ``clock-wires`` and shifted a pattern through each of them in
+netlist of run ``closure`` and shifted a pattern through each of them in
 a zero-delay simulation, with no mismatch. Shift timing met at sign-off with
-1.663 ns of setup slack at the slow corner and 0.077 ns of hold slack at the
+1.331 ns of setup slack at the slow corner and 0.084 ns of hold slack at the
 fast corner.
 
 Power
@@ -387,7 +399,7 @@ Sign-off assumes that your TopMetal2 straps run horizontally across the block
 at the same 75.6 um pitch, with the first ``VDD`` strap centered 13.6 um
 above the core's south edge and the first ``VSS`` strap 37.8 um above that.
 It feeds each net at every crossing of one of its straps with one of yours:
-589 ``VDD`` and 570 ``VSS`` points in run ``clock-wires``, listed in
+620 ``VDD`` and 570 ``VSS`` points in run ``closure``, listed in
 ``signoff/power_sources.toml``, which ``make power-sources`` checks against
 the final straps. If your straps lie elsewhere, the IR figures below do not
 apply until the block is rerun with its strap offset moved to match.
@@ -396,12 +408,12 @@ apply until the block is rerun with its strap offset moved to match.
    :header-rows: 1
    :widths: 40 60
 
-   * - figure (run ``clock-wires``)
+   * - figure (run ``closure``)
      - value
    * - static IR drop, ``VDD`` and ``VSS``
-     - 0.130% (1.56 mV) and 0.127% (1.53 mV) of 1.2 V, limit 3% per rail
+     - 0.100% (1.21 mV) and 0.108% (1.29 mV) of 1.2 V, limit 3% per rail
    * - power, typical corner, bench workload run
-     - 40.21 mW, of it 9.10 mW in the SRAMs, 9.57 mW in the clock network
+     - 40.01 mW, of it 9.10 mW in the SRAMs, 9.38 mW in the clock network
        and 0.012 mW of leakage
 
 The limit of 3% per rail belongs to this block alone. It is measured from
@@ -432,7 +444,7 @@ last buffer level, to Metal4 and Metal5 at twice the kit's width (0.40 um) and
 spacing (0.42 um). A clock net of yours held to the same rule does not fit a
 corridor (0.40 + 2 x 0.42 = 1.24 um against 0.62 um), so route your clocks
 over the block on TopMetal2. The Metal5 track rule found no violation in run
-``clock-wires``, and the floorplan check on the final layout held the
+``closure``, and the floorplan check on the final layout held the
 abstract's corridors to the reserved tracks.
 
 Pass-through
@@ -447,22 +459,23 @@ the scan chains, so ``pass_out`` carries shift data in test mode.
    :header-rows: 1
    :widths: 30 30 40
 
-   * - path (run ``clock-wires``)
+   * - path (run ``closure``)
      - budget
      - worst slack, setup at slow, hold at fast
    * - ``pass_in`` to stage 1
      - 3.3 ns input delay
-     - 3.68 ns, 0.113 ns
+     - 3.72 ns, 0.097 ns
    * - stage 1 to stage 2
      - one core cycle
-     - 6.91 ns
+     - 6.87 ns
    * - stage 2 to ``pass_out``
      - 3.7 ns output delay
-     - 2.84 ns, 0.254 ns
+     - 2.90 ns, 0.242 ns
 
 The specification plans stage 1 at the south pins and stage 2 at the north
 pins, but the placer put both stages in the southern half of the block: stage
-1 lies 147 to 593 um and stage 2 219 to 677 um above the die's south edge.
+1 lies 144 to 567 um and stage 2 212 to 658 um above the die's south edge,
+whose height is 1,476.30 um.
 The long wire therefore lies between stage 2 and the north pins, inside the
 output budget, rather than between the stages. ``make pass-through-check``
 found two flops, cleared in reset and never gated, on every bit of the final
@@ -497,16 +510,22 @@ them.
 Not verified
 ------------
 
-- The block is not signed off. The clock routing rule has 65 violations on
-  the final layout, and the block has 44,389 instances against the planned
-  33,000. The README lists both under Open items.
+- The block is not signed off. In run ``closure`` sign-off's antenna check
+  failed on two core clock nets on Metal4, ``clknet_7_6__f_core_clk`` at
+  ``clkbuf_leaf_95_core_clk/A`` (ratio 256.69) and ``clknet_leaf_4_core_clk``
+  at ``u_lookup_crossbar.banks[3].queue_gate.u_cell/CLK`` (ratio 338.14),
+  where the kit allows 200. Its other checks passed (29) or did not apply
+  (4), and every project check of ``make checks`` passed, the clock routing
+  rule with 0 violations.
+  The block has 44,260 instances against the planned 44,400, which corrects
+  the requirements' estimate of 33,000.
 - Metal density and fill were not checked, and no fill step has been tried
   with the Metal5 reservation in place.
 - Equivalence was proved with ``scan_en`` at 0 only. No test patterns were
   generated and no fault coverage was measured.
 - The power figure leaves out glitches. Dynamic IR drop and electromigration
   were not analysed.
-- The timing models were not read back and compared with the block's own
-  port slacks.
 - The resets in test mode, and the fabric reset into the bridge's catch flop,
   rest on their written reasons, not on a check.
+- The SRAM figures rest on the kit's views as they are (see Figures that rest
+  on the SRAM models).
