@@ -3,12 +3,17 @@ Release 1.0
 
 Release 1.0 hands over ``cherenkov_engine``, the Cherenkov-angle
 reconstruction engine of the RICH trigger processor, as a hardened block on
-IHP SG13G2. It is built from commit ``6305302``, run ``clock-wires``, and
-every figure below is that run's.
+IHP SG13G2. It is built from the layout of commit ``c3900a0``, run
+``closure``, and every figure below is that run's unless it names another.
 
-The block is not signed off. The whole sign-off command passes on it, but the
-project's own clock routing check finds 65 violations, and the block has 35%
-more instances than the requirements' 33,000 (see Known weaknesses).
+The block is not signed off. Sign-off ended with ``SIGNOFF FAIL``: 29 checks
+passed, four did not apply, and the antenna check failed on two core clock
+nets (see Known weaknesses). Every project check of ``make checks`` passed in the same run,
+the clock routing, cell spacing and Metal5 track rules with 0 violations each.
+
+A clean checkout of the release commit is rebuilt with ``make signoff`` and
+with ``signoff run signoff/cherenkov_engine.toml --release``. The run record
+of the release build gives their outcomes.
 
 The block
 ---------
@@ -25,29 +30,29 @@ top level needs.
    :widths: 40 60
 
    * - item
-     - run ``clock-wires``
+     - run ``closure``
    * - clocks
      - ``core_clk`` at 120.24 MHz, ``ahb_hclk`` at 50 MHz, both at 25 MHz in
        scan shift
    * - builder lanes
      - ``LANES`` = 2, 2,048 cycles a track
    * - die
-     - 2,347.20 x 1,485.54 um
+     - 2,362.08 x 1,476.30 um (1.6000:1)
    * - SRAMs
      - eight ``RM_IHPSG13_1P_512x32_c2_bm_bist`` and two
        ``RM_IHPSG13_1P_512x64_c2_bm_bist``
    * - instances as placed
-     - 44,389, of them 7,368 scan flops in nine chains
+     - 44,260, of them 7,368 scan flops in nine chains
    * - standard-cell area, utilization
-     - 814,582 um2, 52.4% of the core
+     - 814,029 um2, 52.0% of the core
 
 Views
 -----
 
 ``make handoff`` builds the views from the ECO stage's final layout into
 ``build/handoff``, and ``make signoff`` adds the three rule reports. The
-views are built, not committed: you get them by running both targets on the
-release commit.
+abstract and the three timing models are also committed in ``views/``. You
+get the others by running both targets on the release commit.
 
 .. list-table::
    :header-rows: 1
@@ -57,9 +62,10 @@ release commit.
      - how it was checked
    * - GDS
      - Sign-off's DRC ran 862 rules of the kit's KLayout deck with no
-       violation, and its LVS compared 171,124 instances, 45,180 nets and 676
+       violation, and its LVS compared 172,805 instances, 45,043 nets and 676
        ports with no fault. Both found the GDS identical to the layout
        database, and LVS found the SRAMs identical to the kit's own GDS.
+       Sign-off's antenna check failed on two nets.
    * - netlist
      - The view is written from the final database. Sign-off proved that
        database's netlist equal to the synthesized netlist (all 245 outputs
@@ -69,21 +75,32 @@ release commit.
        bit.
    * - LEF abstract
      - The pin order step held its pins to the RTL's port list, and fails on
-       an abstract that lacks a port. The floorplan check on the final layout
-       held its Metal5 corridors to the reserved tracks (72 items passed on
-       run ``clock-wires``).
+       an abstract that lacks a port. ``make abstract-check`` held its size,
+       676 pins, supply pins, antenna figures and obstructions to the final
+       layout (12 of 12 items, with 54,498 open Metal5 corridors of 0.62 um).
+       The floorplan check on the final layout passed 73 items, 2 not
+       checked. Sign-off's rebuilt check found the committed abstract equal
+       to the built one.
    * - Liberty, slow, typical and fast
      - Each was written in a session with only its own corner and its
-       parasitics loaded, and its pins were held to the RTL's port list. The
-       models were not read back (see Not run).
-   * - SDC, functional and shift
-     - Sign-off read both modes at all three corners and timed them. Each of
-       the 15 exceptions has a written reason and matches a path.
+       parasitics loaded, and its pins were held to the RTL's port list.
+       ``make view-compare`` read each model back and compared the worst
+       slacks of 618 ports (1,236 slacks) with the block's, within a
+       tolerance of 10 ps. The largest differences were 3.1 ps at slow
+       (``result_data[27]`` late), 2.7 ps at typical (``pass_out[20]``
+       early) and 1.7 ps at fast (``ahb_hsel`` setup). Sign-off's rebuilt
+       check found no entry of the committed models that differs from the
+       built ones.
+   * - SDC, functional, shift and model
+     - Sign-off read the functional and shift constraints at all three
+       corners and timed them. Each of the 15 exceptions has a written reason
+       and matches a path. ``make view-compare`` times the block and the
+       models under the model constraints.
    * - SPEF, slow, typical and fast
-     - Sign-off found parasitics on every one of the 45,077 loaded nets at
+     - Sign-off found parasitics on every one of the 44,940 loaded nets at
        each corner.
    * - rule reports
-     - clock routing 65 violations, cell spacing 0, Metal5 tracks 0
+     - clock routing 0 violations, cell spacing 0, Metal5 tracks 0
 
 Figures
 -------
@@ -94,28 +111,31 @@ Figures
 
    * - figure
      - limit
-     - run ``clock-wires``
+     - run ``closure``
    * - setup slack, slow corner
      - 0 ns
-     - +0.879 ns in operation, +1.663 ns in shift
+     - +0.920 ns in operation, +1.331 ns in shift
    * - hold slack
      - 0 ns
-     - +0.077 ns at fast, +0.243 ns at slow
+     - +0.084 ns at fast, +0.311 ns at slow
    * - core clock insertion and skew, slow
      - 3.5 ns, 0.6 ns
-     - 1.869 ns, 0.470 ns
+     - 1.622 ns, 0.440 ns
    * - static IR drop, ``VDD`` and ``VSS``
      - 3% per rail
-     - 0.130%, 0.127%
+     - 0.100%, 0.108%
    * - power, typical corner, workload run
      - none
-     - 40.21 mW
+     - 40.01 mW
    * - DRC and LVS
      - clean
      - clean, SRAMs as black boxes
+   * - antenna
+     - no violation
+     - 2 nets
    * - clock routing, cell spacing and Metal5 track rules
      - 0 violations each
-     - 65, 0, 0
+     - 0, 0, 0
 
 Not run
 -------
@@ -127,43 +147,47 @@ Not run
 - Equivalence in scan mode. Both proofs hold ``scan_en`` at 0, and no test
   patterns or fault coverage were produced.
 - Glitch power. The activity comes from a simulation without cell delays.
-- A read-back of the Liberty views and a comparison of their arcs with the
-  block's port slacks.
 - Dynamic IR drop and electromigration.
+- The bad inputs of ``make check-cases`` on this layout. ``make checks`` does
+  not run them.
 
 Known weaknesses
 ----------------
 
-- Clock routing rule: 65 violations. The router steps 51 via stacks at clock
-  cell pins sideways on Metal2 and Metal3 (18 of them at the histogram's bin
-  clock gates under the pass-through bus), leaves 13 ruled Metal4 and Metal5
-  pieces narrow where the ECO stage had no room to widen them, and leaves one
-  short clock shape on TopMetal1. Detailed-route variants, more free sites
-  beside clock cells and keep-outs beside clock pins did not remove the
-  steps.
-- Instances as placed: 44,389 against about 33,000, with ``LANES`` = 2, the
-  lowest value accepted.
-  The synthesized logic and flops alone are 34,714 cells, so only a change of
-  architecture can reach the target.
+- Antenna: sign-off fails on two core clock nets on Metal4,
+  ``clknet_7_6__f_core_clk`` at ``clkbuf_leaf_95_core_clk/A`` (ratio
+  256.69) and ``clknet_leaf_4_core_clk`` at
+  ``u_lookup_crossbar.banks[3].queue_gate.u_cell/CLK`` (ratio 338.14), where
+  the kit allows 200.
+- The clock routing rule was measured at 0 violations on three placement
+  draws of the final change set (the default seed, seeds 2 and 3). A netlist
+  change may still find a case that the repair round of the clock pass does
+  not settle.
+- The pass-through's two flop stages both stand in the southern half of the
+  block, rather than stage 2 at the north pins as planned, so the long wire
+  lies in the output path. That path meets its budget with 2.90 ns to spare.
+  Holding the stages in the gaps was tried in run ``pass-regions`` and left
+  47 overflowed global-route edges, so it was dropped.
+- The ECO stage, the SPEF and the timing models use the flow's extraction.
+  The ECO's repair targets carry a 0.05 ns margin for the gap to sign-off's.
+  On run ``closure`` sign-off read setup 46 ps higher and hold 8 ps lower
+  than the flow after the ECO, and nothing checks that gap automatically.
+- Instances as placed: 44,260, 0.3% below the planned 44,400 and 34.1% above
+  the requirements' estimate of 33,000, with ``LANES`` = 2, the lowest value
+  accepted.
 - The locked limit ``cells`` is 66,000, twice the requirements' 33,000, and
-  sign-off's size check counts logic cells without buffers and ties, so it
-  does not hold the design to the requirement.
+  sign-off's size check counts logic cells without buffers and ties (35,035),
+  so it does not hold the design to the requirement.
 - Three mutants survive sign-off's mutant check. Each is equivalent at the
   ports, and an assertion in the RTL states the property it rests on.
-- The ECO stage, the SPEF and the timing models use the flow's extraction.
-  Sign-off's worst setup slack was 42 ps and its worst hold slack 19 ps lower
-  than the flow's, and nothing checks that gap automatically.
 - The router keeps only the kit's spacing from the reserved Metal5 tracks,
   not the clock's doubled spacing, which only the Metal5 track check
   measures. The final layout has no such violation.
-- 62 of 24,165 compare points of the proof against the RTL rest on 20,000
+- 61 of 24,165 compare points of the proof against the RTL rest on 20,000
   random cycles. The resets in test mode and the fabric reset into the
   bridge's catch flop rest on their written reasons.
 - Sign-off's routing check holds the clock nets to the kit's spacing. Only the
   project's clock routing check measures the doubled spacing.
-- The placer put both pass-through stages in the southern half of the block,
-  not stage 2 at the north pins as planned, so the long wire lies in the
-  output path. The path meets its budget with 2.84 ns to spare.
 - The abstract blocks Metal5 under every TopMetal1 strap, so a reserved
   Metal5 track is open only between two neighbouring straps and none crosses
   the block.
