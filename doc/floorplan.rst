@@ -213,15 +213,39 @@ Clock routing
    stacks at the cell pins. The timer's clock nets are marked as clock nets
    before the rule is assigned, so the port nets and nets that repair adds
    are counted too. Each clock buffer and gate also keeps four free sites on
-   each side (``CLOCK_CELL_PADDING``, set in the tree step's hook), so that
-   neighbouring pins leave the Metal4 tracks above its pins free. The router
-   narrows ruled wires to the default width where they cross a pin's cell,
-   so the ECO stage widens each such Metal4 and Metal5 segment back to
-   0.40 um wherever the widened shape keeps 0.42 um from every other shape
-   (``flow/scripts/widen_clock_wires.py``). The router still steps some via
-   stacks sideways on Metal2 and Metal3, and a few narrow pieces have no room
-   to widen: the routed layout has 65 violations of this rule (run
-   ``clock-wires``).
+   each side (``CLOCK_CELL_PADDING``, set in the tree step's hook), and
+   after the tree is legalized a clock cell whose pin column would fall
+   within the rule's width and spacing of a TopMetal1 strap, whose via
+   stacks block a straight stack, is moved by the fewest sites that clear
+   it (``::clear_strap_columns`` in ``clock_first.tcl``).
+
+   The ruled nets are routed before every other net
+   (``flow/scripts/clock_first.tcl``, from the detailed route hooks):
+
+   - Every ruled pin first gets a straight Via1, Via2 and Via3 stack on a
+     Metal4 track over its Metal1 shape. Where the first via cannot sit on a
+     Metal3 track, a Metal2 piece of under half a track takes the stack
+     there.
+   - The ruled nets are then routed alone, with the other nets made special
+     for the run. Keep-outs around every supply shape and SRAM obstruction
+     on Metal4 and Metal5 add the rule's extra spacing and half its extra
+     width, so a tapered piece can still be widened there, and Metal5 has
+     only the middle tracks between reservations, so every Metal5 wire and
+     via of a ruled net keeps 0.54 um from a reserved track.
+   - Antennas on ruled nets are cured with diodes alone, since the
+     router's own cure reroutes a net on other layers or bridges it over
+     TopMetal1. A ruled net that still steps aside is routed again with
+     every ruled net within the rule's reach of its pins.
+   - While the other nets are routed, each ruled net is held: its wiring is
+     detached and replaced by obstructions at the rule's width plus the
+     kit's spacing, so the other nets keep the doubled spacing. The ECO
+     holds the ruled nets in the same way.
+
+   The router still narrows a ruled wire where it enters a pin, so the ECO
+   stage widens each such Metal4 and Metal5 segment back to 0.40 um wherever
+   the widened shape keeps 0.42 um from every other shape, and drops the
+   router's narrow patches that then lie inside the widened wire
+   (``flow/scripts/widen_clock_wires.py``).
 
 Cell spacing
    Every master that has a scan test cell in its Liberty, or five or more
@@ -371,25 +395,27 @@ Status
 ------
 
 The design's netlist (two lanes) is taken through the flow to detailed
-placement in CI, and the check passes every item on its DEF (71 passed, 3 not
+placement in CI, and the check passes every item on its DEF (72 passed, 3 not
 checked: the clock layer range, which a DEF does not carry, the clock tree
 nets, since no tree exists yet, and the abstract, which is not given). The
-full flow to GDS (run ``clock-wires``) gave a routed block with no router
-violations, no overflow at the end of global route, and ``SIGNOFF PASS``
-from sign-off. Its abstract is written by ``rules_abstract.tcl`` from the
-final database. The clock routing rule has 65 violations there, and the
-other two rules none.
+full flow to GDS (run ``closure``, commit ``c2aee3e``) gave a routed block
+with no router violations and no overflow at the end of global route. The
+three rules have no violation there, and the check passes on the final
+layout (73 passed, 2 not checked). The abstract is written by
+``rules_abstract.tcl`` from the final database.
 
 Not yet done or known to be open:
 
 - Metal density fill is not run (the flow's ``USE_FILL`` is not set), and
-  sign-off's DRC does not check density. A fill step must keep out of the reserved Metal5
-  tracks, and none has been tried with the reservation in place.
+  sign-off's DRC does not check density. A fill step must keep out of the
+  reserved Metal5 tracks, and none has been tried with the reservation in
+  place.
 - On the final layout (``make floorplan-check-final``, part of
   ``make checks``) the check cannot see the Metal5 reservation itself, because
   the flow's last report deletes routing obstructions. It reports that item
   as not checked, and the clearance of every routed Metal5 shape and the
   hand-off abstract's corridors hold the reserved tracks there.
-- The router keeps only the kit's spacing from the Metal5 reservations, not
-  the clock's doubled spacing. One draw (run ``tie-share``) put a clock via
-  0.30 um from a reserved track, which only the Metal5 track check found.
+- The pass-through's two flop stages both stand in the southern half of the
+  block, not stage 2 at the north pins. Holding each stage in its gap (run
+  ``pass-regions``) left 47 overflowed global-route edges at the lower edge
+  of the north gap, so it was not kept.

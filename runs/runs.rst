@@ -7,7 +7,9 @@ cell area are those of the last stage reached: after detailed placement, or
 after the ECO for routed runs. Cell area counts standard cells alone, without
 the 937,964 um2 of SRAM. The record column names the run record by its
 title: "First synthesis and placement", "First full pass", "Register bridge
-after a fabric reset" or "Tie sharing, repair buffers and clock wire widening".
+after a fabric reset", "Tie sharing, repair buffers and clock wire widening"
+or "Closure: outline, clock routing and margins". The trials of the last
+record, each run through the ECO and the rule checks only, are listed there.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +245,36 @@ after a fabric reset" or "Tie sharing, repair buffers and clock wire widening".
      - not recorded
      - not recorded
      - Tie sharing, repair buffers and clock wire widening
+   * - outline
+     - ECO, own checks
+     - 0.888 ns (flow)
+     - 0.00 ns
+     - 0.092 ns (flow)
+     - 0
+     - not run
+     - 44,252
+     - not recorded
+     - not recorded
+     - Closure: outline, clock routing and margins
+   * - closure-1
+     - GDS, ECO, whole sign-off
+     - 0.920 ns (met)
+     - 0.00 ns
+     - 0.084 ns
+     - 0
+     - 0 (KLayout deck); antenna check failed on two clock nets
+     - 44,260
+     - 814,029 um2
+     - 52.0%
+     - Closure: outline, clock routing and margins
+   * - closure
+     - GDS, ECO, whole sign-off, SIGNOFF PASS
+     - 0.919 ns (met)
+     - 0.00 ns
+     - 0.084 ns
+     - 0
+     - 0 (KLayout deck)
+     - 44,251
+     - 813,980 um2
+     - 52.0%
+     - Closure: outline, clock routing and margins
