@@ -9,8 +9,10 @@ registers and set ``ENABLE``. This document gives what the views do not
 carry. ``make handoff`` writes the views into ``build/handoff`` from the ECO
 stage's final layout, and ``make signoff`` adds the three rule reports there.
 
-Figures come from run ``closure`` (commit ``c3900a0``) unless a row names
-another run. In that run the die is 2,362.08 x 1,476.30 um, as the
+Figures come from run ``closure`` (commit ``c2aee3e``) unless a row names
+another run. The block is signed off: in that run sign-off ended with
+``SIGNOFF PASS`` (30 checks passed, four did not apply), and every project
+check of ``make checks`` passed. The die is 2,362.08 x 1,476.30 um, as the
 abstract's ``SIZE`` gives it. Read the size from the abstract of the run that
 you take, since every other place in this document is given relative to the
 die or core edges.
@@ -138,7 +140,7 @@ clock pins ``USE SIGNAL``.
      - 1.533, 0.984, 0.677 ns
      - 0.436, 0.286, 0.204 ns
    * - latest register and skew over all clock pins, slow
-     - 1.622 ns, 0.440 ns
+     - 1.621 ns, 0.439 ns
      - not reported
    * - latest register and skew over all clock pins, fast
      - 0.692 ns, 0.188 ns
@@ -193,18 +195,18 @@ and ``ahb_hwdata[31:16]``) have no slack.
      - core
      - 3.3 ns
      - 2.45 ns in, 2.87 ns out
-     - 0.097 ns in, 0.499 ns out
+     - 0.097 ns in, 0.500 ns out
    * - ``result_ready`` (in), ``result_valid``, ``result_data``,
        ``pass_out`` (out)
      - core
      - 3.7 ns
-     - 1.51 ns in, 2.68 ns out
-     - 0.182 ns in, 0.208 ns out
+     - 1.50 ns in, 2.68 ns out
+     - 0.184 ns in, 0.208 ns out
    * - ``hit_*`` (in), ``hit_ready`` (out)
      - core
      - 4.2 ns
-     - 1.70 ns in, 2.69 ns out
-     - 0.092 ns in, 0.326 ns out
+     - 1.73 ns in, 2.70 ns out
+     - 0.090 ns in, 0.325 ns out
    * - AHB-Lite inputs and outputs
      - fabric
      - 8.0 ns
@@ -510,15 +512,8 @@ them.
 Not verified
 ------------
 
-- The block is not signed off. In run ``closure`` sign-off's antenna check
-  failed on two core clock nets on Metal4, ``clknet_7_6__f_core_clk`` at
-  ``clkbuf_leaf_95_core_clk/A`` (ratio 256.69) and ``clknet_leaf_4_core_clk``
-  at ``u_lookup_crossbar.banks[3].queue_gate.u_cell/CLK`` (ratio 338.14),
-  where the kit allows 200. Its other checks passed (29) or did not apply
-  (4), and every project check of ``make checks`` passed, the clock routing
-  rule with 0 violations.
-  The block has 44,260 instances against the planned 44,400, which corrects
-  the requirements' estimate of 33,000.
+- The block has 44,251 instances, 0.3% below the planned 44,400 and 34.1%
+  above the requirements' estimate of 33,000, which no check holds it to.
 - Metal density and fill were not checked, and no fill step has been tried
   with the Metal5 reservation in place.
 - Equivalence was proved with ``scan_en`` at 0 only. No test patterns were
