@@ -3,13 +3,20 @@ Release 1.0
 
 Release 1.0 hands over ``cherenkov_engine``, the Cherenkov-angle
 reconstruction engine of the RICH trigger processor, as a hardened block on
-IHP SG13G2. It is built from the layout of commit ``c3900a0``, run
+IHP SG13G2. It is built from the layout of commit ``c2aee3e``, run
 ``closure``, and every figure below is that run's unless it names another.
+Run ``closure`` is a clean checkout of that commit built and checked with
+``make signoff``.
 
-The block is not signed off. Sign-off ended with ``SIGNOFF FAIL``: 29 checks
-passed, four did not apply, and the antenna check failed on two core clock
-nets (see Known weaknesses). Every project check of ``make checks`` passed in the same run,
-the clock routing, cell spacing and Metal5 track rules with 0 violations each.
+The block is signed off. Sign-off ended with ``SIGNOFF PASS``, with 30
+checks passed and four that did not apply: ``frozen`` (the configuration
+freezes nothing), ``levels`` (no macro is a hardened block), ``faults`` (no
+fault is listed) and ``record`` (the figures are written to
+``runs/signoff.csv``, not compared). Every project check of
+``make checks`` passed in the same run, the clock routing, cell spacing and
+Metal5 track rules with 0 violations each. ``make check-cases`` ran on the
+same layout, and all 21 of its bad inputs and all five floorplan cases failed
+as required.
 
 A clean checkout of the release commit is rebuilt with ``make signoff`` and
 with ``signoff run signoff/cherenkov_engine.toml --release``. The run record
@@ -42,9 +49,9 @@ top level needs.
      - eight ``RM_IHPSG13_1P_512x32_c2_bm_bist`` and two
        ``RM_IHPSG13_1P_512x64_c2_bm_bist``
    * - instances as placed
-     - 44,260, of them 7,368 scan flops in nine chains
+     - 44,251, of them 7,368 scan flops in nine chains
    * - standard-cell area, utilization
-     - 814,029 um2, 52.0% of the core
+     - 813,980 um2, 52.0% of the core
 
 Views
 -----
@@ -62,10 +69,10 @@ get the others by running both targets on the release commit.
      - how it was checked
    * - GDS
      - Sign-off's DRC ran 862 rules of the kit's KLayout deck with no
-       violation, and its LVS compared 172,805 instances, 45,043 nets and 676
+       violation, and its LVS compared 172,801 instances, 45,043 nets and 676
        ports with no fault. Both found the GDS identical to the layout
        database, and LVS found the SRAMs identical to the kit's own GDS.
-       Sign-off's antenna check failed on two nets.
+       Sign-off's antenna check found no net over the kit's ratio.
    * - netlist
      - The view is written from the final database. Sign-off proved that
        database's netlist equal to the synthesized netlist (all 245 outputs
@@ -114,13 +121,13 @@ Figures
      - run ``closure``
    * - setup slack, slow corner
      - 0 ns
-     - +0.920 ns in operation, +1.331 ns in shift
+     - +0.919 ns in operation, +1.331 ns in shift
    * - hold slack
      - 0 ns
      - +0.084 ns at fast, +0.311 ns at slow
    * - core clock insertion and skew, slow
      - 3.5 ns, 0.6 ns
-     - 1.622 ns, 0.440 ns
+     - 1.621 ns, 0.439 ns
    * - static IR drop, ``VDD`` and ``VSS``
      - 3% per rail
      - 0.100%, 0.108%
@@ -132,7 +139,7 @@ Figures
      - clean, SRAMs as black boxes
    * - antenna
      - no violation
-     - 2 nets
+     - none
    * - clock routing, cell spacing and Metal5 track rules
      - 0 violations each
      - 0, 0, 0
@@ -148,21 +155,14 @@ Not run
   patterns or fault coverage were produced.
 - Glitch power. The activity comes from a simulation without cell delays.
 - Dynamic IR drop and electromigration.
-- The bad inputs of ``make check-cases`` on this layout. ``make checks`` does
-  not run them.
 
 Known weaknesses
 ----------------
 
-- Antenna: sign-off fails on two core clock nets on Metal4,
-  ``clknet_7_6__f_core_clk`` at ``clkbuf_leaf_95_core_clk/A`` (ratio
-  256.69) and ``clknet_leaf_4_core_clk`` at
-  ``u_lookup_crossbar.banks[3].queue_gate.u_cell/CLK`` (ratio 338.14), where
-  the kit allows 200.
-- The clock routing rule was measured at 0 violations on three placement
-  draws of the final change set (the default seed, seeds 2 and 3). A netlist
-  change may still find a case that the repair round of the clock pass does
-  not settle.
+- With the final clock pass, the clock routing rule stayed at 0 violations
+  and the ruled clock nets had no antenna violation on three placement draws
+  (the default seed, seeds 2 and 3). A netlist change may still find a case
+  that the repairs of the clock pass do not settle.
 - The pass-through's two flop stages both stand in the southern half of the
   block, rather than stage 2 at the north pins as planned, so the long wire
   lies in the output path. That path meets its budget with 2.90 ns to spare.
@@ -170,9 +170,10 @@ Known weaknesses
   47 overflowed global-route edges, so it was dropped.
 - The ECO stage, the SPEF and the timing models use the flow's extraction.
   The ECO's repair targets carry a 0.05 ns margin for the gap to sign-off's.
-  On run ``closure`` sign-off read setup 46 ps higher and hold 8 ps lower
-  than the flow after the ECO, and nothing checks that gap automatically.
-- Instances as placed: 44,260, 0.3% below the planned 44,400 and 34.1% above
+  On run ``closure`` sign-off read setup 45 ps higher and hold 8 ps lower
+  than the flow's 0.874 ns and 0.092 ns after the ECO, and nothing checks
+  that gap automatically.
+- Instances as placed: 44,251, 0.3% below the planned 44,400 and 34.1% above
   the requirements' estimate of 33,000, with ``LANES`` = 2, the lowest value
   accepted.
 - The locked limit ``cells`` is 66,000, twice the requirements' 33,000, and
@@ -196,3 +197,37 @@ Known weaknesses
 - The scan chains' order is not among the views. The flow writes it to its
   own report folder.
 - The abstract declares both clock pins ``USE SIGNAL``.
+
+History
+-------
+
+Run ``closure-1`` (commit ``c3900a0``), the first clean-checkout sign-off of
+the closed layout, failed sign-off's antenna check on two core clock nets on
+Metal4: ``clknet_7_6__f_core_clk`` at ``clkbuf_leaf_95_core_clk/A`` (ratio
+256.69) and ``clknet_leaf_4_core_clk`` at
+``u_lookup_crossbar.banks[3].queue_gate.u_cell/CLK`` (ratio 338.14), where
+the kit allows 200. The step repair had routed both nets again after the
+clock pass had cured their antennas. Commit ``9bd731d`` moves the antenna
+cure after the step repair, bridges what remains over Metal5, and places a
+diode by hand under a Metal4 trunk. The layout was then rebuilt, and its
+views and pictures were committed again at ``c2aee3e``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run ``closure-1``
+     - run ``closure``
+   * - sign-off verdict
+     - ``SIGNOFF FAIL``, 29 passed
+     - ``SIGNOFF PASS``, 30 passed
+   * - nets over the antenna ratio
+     - 2
+     - 0
+   * - setup slack, slow corner
+     - +0.920 ns
+     - +0.919 ns
+   * - instances as placed
+     - 44,260
+     - 44,251
