@@ -8,7 +8,7 @@ after the ECO for routed runs. Cell area counts standard cells alone, without
 the 937,964 um2 of SRAM. The record column names the run record by its
 title: "First synthesis and placement", "First full pass", "Register bridge
 after a fabric reset", "Tie sharing, repair buffers and clock wire widening"
-or "Closure: outline, clock routing and margins". The trials of the last
+"Closure: outline, clock routing and margins" or "Release 1.0 build". The trials of the last
 record, each run through the ECO and the rule checks only, are listed there.
 
 .. list-table::
@@ -278,3 +278,14 @@ record, each run through the ECO and the rule checks only, are listed there.
      - 813,980 um2
      - 52.0%
      - Closure: outline, clock routing and margins
+   * - release
+     - clean checkout of release 1.0, GDS, ECO, whole sign-off, SIGNOFF PASS
+     - 0.919 ns (met)
+     - 0.00 ns
+     - 0.084 ns
+     - 0
+     - 0 (KLayout deck)
+     - 44,251
+     - 813,980 um2
+     - 52.0%
+     - Release 1.0 build

@@ -33,9 +33,11 @@ clock routing, cell spacing and Metal5 track rules at 0 violations each
 (run `closure`, record in [runs/closure.rst](runs/closure.rst)).
 `signoff/pending` is empty.
 
-**Release 1.0** is this commit: the layout, views and figures of run
-`closure`, with the documents and run records that describe them. Its own
-clean-checkout build is recorded in the release record in `runs/`.
+**Release 1.0** is commit `1ab5ddd`: the layout, views and figures of run
+`closure`, with the documents and run records that describe them. A clean
+checkout of it built with `make signoff` gave `SIGNOFF PASS` with every
+project check passing and the figures below, and `signoff run --release`
+passed (record in [runs/release.rst](runs/release.rst)).
 
 **RTL freeze:** commit `98bb2ab`. Later RTL changes need a reason from a
 report, a review or a failing test. One has been made since: in commit
