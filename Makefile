@@ -5,9 +5,31 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
 TOP = cherenkov_engine
-LANES ?= 2
 THREADS ?= 4
-DESIGN_JSON ?= design.json
+
+# Grade
+# Both grades build from the same RTL. GRADE=lanes4 builds the four-lane grade in build/lanes4, from its own design
+# description, which defines the top's lane count, with its own sign-off variant and committed views. Without it the
+# two-lane grade of release 1.0 is built as before.
+GRADE ?= lanes2
+# Each grade's planned size, from its first synthesis and placement, is the specification's.
+ifeq ($(GRADE),lanes2)
+BUILD_DIR = build
+VIEWS_DIR = views
+DESIGN_JSON = design.json
+PLANNED_INSTANCES = 44400
+PLANNED_UTILIZATION = 52
+else ifeq ($(GRADE),lanes4)
+BUILD_DIR = build/lanes4
+VIEWS_DIR = views/lanes4
+DESIGN_JSON = design_lanes4.json
+PLANNED_INSTANCES = 48500
+PLANNED_UTILIZATION = 54
+else
+$(error GRADE is lanes2 or lanes4, not $(GRADE))
+endif
+RTL_DEFINES := $(shell jq -r '(.defines // [])[]' $(DESIGN_JSON))
+LANES := $(or $(patsubst CHERENKOV_LANES=%,%,$(filter CHERENKOV_LANES=%,$(RTL_DEFINES))),2)
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
@@ -15,7 +37,7 @@ export PDK_ROOT FLOW_HOME
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 FUNC_SDC = constraints/$(TOP)_func.sdc
 SHIFT_SDC = constraints/$(TOP)_shift.sdc
-SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_CONFIG = signoff/$(TOP).toml -D grade=$(GRADE)
 
 # Kit views
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -28,9 +50,9 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 # Build folders
-SYNTH_DIR = build/synth
+SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
-FLOW_DIR = build/flow
+FLOW_DIR = $(BUILD_DIR)/flow
 FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
 FLOW_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/base
 # The flow runs through global placement, repair and legalization, since the keep-out and spacing targets need legal places.
@@ -38,7 +60,7 @@ FLOW_STAGE = 3_5_place_dp
 PLACED_ODB = $(FLOW_RESULTS)/$(FLOW_STAGE).odb
 PLACED_DEF = $(PLACED_ODB).def
 PLACED_NETLIST = $(PLACED_ODB).v
-EQUIV_DIR = build/equiv
+EQUIV_DIR = $(BUILD_DIR)/equiv
 
 # Stages after placement
 # Each stage has its own scripts, so a change to them reruns that stage and the ones after it, not the placement.
@@ -54,14 +76,14 @@ ECO_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/eco
 ECO_LOGS = $(FLOW_DIR)/logs/ihp-sg13g2/$(TOP)/eco
 ECO_ODB = $(ECO_RESULTS)/6_1_fill.odb
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_RESETS = core_rst_n ahb_hresetn
 HANDOFF_RULES = clock_routing cell_spacing metal5_tracks
 HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _func.sdc _shift.sdc _model.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) $(HANDOFF_RULES:%=$(HANDOFF_DIR)/%.rpt)
 POWER_SOURCES = signoff/power_sources.toml
-SIGNOFF_DIR = build/signoff
+SIGNOFF_DIR = $(BUILD_DIR)/signoff
 
 include tools/tools.mk
 export EQUIV_JOB
@@ -79,7 +101,8 @@ endef
 export STRIP_SCAN_OUT
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(PNR_FLOW_VARS)
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) WORK_HOME=$(FLOW_DIR) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) LANES=$(LANES) \
+	$(PNR_FLOW_VARS)
 
 # Print each step and its time
 define timed
@@ -104,13 +127,13 @@ ci:
 
 # Sign-off of the sources, the bench, its coverage and its mutants
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_ci
 
 # Content stamps
 # Each stage depends on a stamp of its own sources, which is rewritten only when their content changes, so a
 # checkout laid anew beside an earlier build reruns nothing whose sources are the same. Results of earlier stages
 # count by date, since only a rerun rewrites them.
-STAMP_DIR = build/stamps
+STAMP_DIR = $(BUILD_DIR)/stamps
 
 define content_stamp
 $(STAMP_DIR)/$(1).sha: FORCE
@@ -135,15 +158,12 @@ $(eval $(call content_stamp,placement-picture,flow/scripts/placement_picture.py 
 	checks/netlist.py checks/clock_network.py))
 
 # Synthesis
-# The lane count is a parameter, so a change of LANES alone makes synthesis run again.
+# The lane count comes from the grade's design description, which the synthesis stamp holds.
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/lanes.txt: FORCE
-	@mkdir -p $(SYNTH_DIR)
-	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
-
-$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha $(SYNTH_DIR)/lanes.txt
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 	rm -rf $(SYNTH_DIR)/reports $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_LOG)
 	$(COUNT_CELLS) -o $(SYNTH_DIR)/$(TOP).counts.txt $(SYNTH_NETLIST)
 	@grep -h "cells\|registers\|area" $(SYNTH_DIR)/reports/results.txt
@@ -183,7 +203,7 @@ equiv: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 
 # Early sign-off of the placed layout
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/signoff_early
 
 # Floorplan and scan targets
 # The check reads the DEF in OpenROAD, which knows the scan cells' test views.
@@ -192,7 +212,7 @@ floorplan-check: $(PLACED_DEF)
 
 # The floorplan check on three bad copies of the placed design, each of which it must fail
 floorplan-cases: $(PLACED_DEF)
-	env CASE_LEFS="$(LAYOUT_LEFS)" sh tests/cases/floorplan_cases.sh $(PLACED_DEF)
+	env CASE_LEFS="$(LAYOUT_LEFS)" CASE_OUT=$(BUILD_DIR)/floorplan_cases sh tests/cases/floorplan_cases.sh $(PLACED_DEF)
 
 # Clock tree, with the timing repair that follows it
 cts: $(CTS_ODB)
@@ -265,7 +285,6 @@ $(HANDOFF) &: $(ECO_GDS) $(STAMP_DIR)/handoff.sha
 # Committed views: the abstract and the timing models, copied from the hand-off
 # They are generated files. Sign-off compares them with the hand-off just built, so after a new layout run make views
 # and commit the result.
-VIEWS_DIR = views
 VIEWS = $(addprefix $(VIEWS_DIR)/$(TOP),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
 
 views: $(HANDOFF)
@@ -281,7 +300,7 @@ power-sources: $(ECO_GDS)
 		RUN_LOG_NAME_STEM=7_power_sources
 
 # Whole sign-off of the final layout, then the project's own checks
-# Both run to the end, and the target fails if either failed. The three rule reports join the hand-off views.
+# Both run to the end, and the target fails if either failed.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run, after a change that moves its figures.
 # The checks read the ECO's results, which are the final layout.
 FINAL_DEF = $(ECO_RESULTS)/6_final.def
@@ -294,12 +313,10 @@ signoff: eco handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(if $(PROJECT_CHECKS),$(MAKE) --no-print-directory $(PROJECT_CHECKS) || status=1;) \
-	cp build/checks/rules/clock_routing.rpt build/checks/rules/cell_spacing.rpt build/checks/rules/metal5_tracks.rpt \
-		$(HANDOFF_DIR)/ || status=1; \
 	exit $$status
 
 # Picture of the final layout, for the README and the run records
-PICTURE = build/picture/layout.png
+PICTURE = $(BUILD_DIR)/picture/layout.png
 
 picture: $(PICTURE)
 
@@ -311,8 +328,8 @@ $(PICTURE): $(ECO_GDS) $(STAMP_DIR)/picture.sha
 # Placement picture of the final layout: cells by RTL unit, SRAMs, pins and the clock trunk
 # One run draws the large picture for the run records and the small one for the README.
 PLACEMENT_DEF ?= $(FINAL_DEF)
-PLACEMENT_PICTURE = build/picture/placement.png
-PLACEMENT_PICTURE_SMALL = build/picture/placement_small.png
+PLACEMENT_PICTURE = $(BUILD_DIR)/picture/placement.png
+PLACEMENT_PICTURE_SMALL = $(BUILD_DIR)/picture/placement_small.png
 
 placement-picture: $(PLACEMENT_PICTURE)
 
@@ -323,7 +340,7 @@ $(PLACEMENT_PICTURE) $(PLACEMENT_PICTURE_SMALL) &: $(ECO_GDS) $(STAMP_DIR)/place
 		--image $(PLACEMENT_PICTURE) 1600 --image $(PLACEMENT_PICTURE_SMALL) 800
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(HANDOFF_DIR) $(SIGNOFF_DIR) $(STAMP_DIR) build/signoff_ci build/signoff_early \
-		build/signoff_timing
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(HANDOFF_DIR) $(SIGNOFF_DIR) $(STAMP_DIR) $(BUILD_DIR)/signoff_ci \
+		$(BUILD_DIR)/signoff_early $(BUILD_DIR)/signoff_timing
 
 FORCE:

@@ -6,7 +6,7 @@
 
 include tools/checks_tools.mk
 
-CHECKS_BUILD = build/checks
+CHECKS_BUILD = $(BUILD_DIR)/checks
 CASES_BUILD = $(CHECKS_BUILD)/cases
 PYTHON ?= python3
 YOSYS ?= yosys
@@ -70,7 +70,7 @@ checks-layout:
 
 # Four-state reset
 reset-x-check:
-	$(PYTHON) checks/reset_x_check.py --simulator "$(RESET_X_SIM_RTL)" --design "RTL, LANES $(LANES)" \
+	$(PYTHON) checks/reset_x_check.py --simulator "$(RESET_X_SIM_RTL)" --design "RTL, $(LANES) lanes" \
 		--log $(CHECKS_BUILD)/reset_x/rtl.log $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES)
 	$(PYTHON) checks/reset_x_check.py --simulator "$(RESET_X_SIM_GATES)" --design "synthesized netlist" \
 		--log $(CHECKS_BUILD)/reset_x/netlist.log $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_NETLIST)
@@ -92,11 +92,11 @@ hit-latency-check:
 # Outline and size
 utilization-check:
 	$(PYTHON) checks/utilization_check.py --def $(or $(CHECK_LAYOUT),$(FINAL_DEF)) --lef $(LAYOUT_LEFS) \
-		--frozen-outline "$(FROZEN_OUTLINE)"
+		--planned $(PLANNED_UTILIZATION) --frozen-outline "$(FROZEN_OUTLINE)"
 
 instance-count:
 	$(PYTHON) checks/instance_count.py --def $(or $(CHECK_LAYOUT),$(FINAL_DEF)) --lef $(LAYOUT_LEFS) \
-		--lanes "$$(cat $(SYNTH_DIR)/lanes.txt)"
+		--lanes $(LANES) --planned $(PLANNED_INSTANCES)
 
 # Clock tree, one corner a session
 # One SPEF serves both corners where the flow writes one.

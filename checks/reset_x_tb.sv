@@ -45,12 +45,7 @@ module reset_x_tb;
     wire          ahb_hresp;
     wire [8:0]    scan_out;
 
-    // The RTL takes the lane count of the build; a netlist has it built in
-`ifdef RESET_X_LANES
-    cherenkov_engine #(.LANES(`RESET_X_LANES)) dut (
-`else
     cherenkov_engine dut (
-`endif
         .core_clk      (core_clk),
         .core_rst_n    (core_rst_n),
         .track_valid   (track_valid),

@@ -18,11 +18,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--planned", type=float, default=TARGET,
+                        help="the grade's planned core utilization in percent")
     parser.add_argument("--frozen-outline", required=True,
                         help="die width and height in um as 'W H', or 'none' before the outline is frozen")
     args = parser.parse_args()
+    target = args.planned
 
-    print(f"Utilization: core utilization {TARGET:.0f}% +/- {TOLERANCE:.0f} points, "
+    print(f"Utilization: core utilization {target:.0f}% +/- {TOLERANCE:.0f} points, "
           f"die at {ASPECT}:1, outline as frozen")
     for path in [args.def_file] + args.lef:
         if not os.path.isfile(path):
@@ -74,7 +77,7 @@ def main():
     aspect = die_width / die_height
     failures = []
 
-    ok = abs(utilization - TARGET) <= TOLERANCE
+    ok = abs(utilization - target) <= TOLERANCE
     failures += [] if ok else ["utilization"]
     print(f"  {'PASS' if ok else 'FAIL'}  utilization {utilization:.1f}% (cells {cell_area:.0f} um2, "
           f"SRAMs {macro_area:.0f} um2, core {core_area:.0f} um2)")

@@ -1,7 +1,13 @@
 // Cherenkov-angle reconstruction engine
 
+// Builder lanes of the grade: 2 (release 1.0's grade) unless the build defines CHERENKOV_LANES,
+// which the four-lane grade's design description sets to 4
+`ifndef CHERENKOV_LANES
+`define CHERENKOV_LANES 2
+`endif
+
 module cherenkov_engine #(
-    parameter LANES = 2
+    parameter LANES = `CHERENKOV_LANES
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

@@ -1,14 +1,10 @@
-include = ["signoff/cherenkov_engine.limits.toml", "signoff/power_sources.toml"]
-design = "design.json"
+# Grades
+# The two-lane grade of release 1.0 is the default. -D grade=lanes4 judges the four-lane grade, whose file names its
+# own design description, build folder, views and target.
+include = ["signoff/cherenkov_engine.limits.toml", "signoff/power_sources.toml", "signoff/grade_$grade.toml"]
 
-# Layout results, by default those of the ECO stage (-D layout=... picks another folder)
 [vars]
-layout = "build/flow/results/ihp-sg13g2/cherenkov_engine/eco"
-
-[files]
-synth = "build/synth/cherenkov_engine.v"
-def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+grade = "lanes2"
 
 [[mode]]
 name = "func"
@@ -140,12 +136,3 @@ reason = "Address, direction and write data are held from before the request ris
 scheme = "qualified"
 from = ["u_config_registers.bridge_read_data"]
 reason = "Read data is held from before the acknowledge rises until the next request, and the bridge takes it only on the synchronized acknowledge"
-
-# Committed hand-off views, against those that make handoff has just built
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/handoff/*.lib"

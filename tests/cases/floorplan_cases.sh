@@ -8,7 +8,7 @@ if [ ! -f "$good" ]; then
   exit 2
 fi
 config=${2:-flow/config.mk}
-out=build/floorplan_cases
+out=${CASE_OUT:-build/floorplan_cases}
 mkdir -p "$out"
 status=0
 
