@@ -4,7 +4,7 @@
 # The netlist runs with the kit's cell models and without their specify
 # blocks, so that it starts from X with zero delays.
 RESET_X_SIM = poppy sim --top reset_x_tb --seed 1 --threads 1 --build-threads $(THREADS)
-RESET_X_SIM_RTL = $(RESET_X_SIM) +define+RESET_X_LANES=$(LANES)
+RESET_X_SIM_RTL = $(RESET_X_SIM) $(RTL_DEFINES:%=+define+%)
 RESET_X_SIM_GATES = $(RESET_X_SIM) -nospecify
 
 # Conversion of the router's database to DEF, which OpenROAD reads

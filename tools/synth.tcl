@@ -22,8 +22,11 @@ foreach lef $::env(SYNTH_LEF) {
 # Flops become scan flops after the floorplan, and only the clock gates that the RTL instantiates are wanted.
 set_dont_use $::env(SYNTH_DONT_USE)
 
-# Read the RTL
-read_rtl -top $top -parameter LANES=$::env(SYNTH_LANES) {*}$::env(SYNTH_SOURCES)
+# Read the RTL, with the grade's defines
+foreach define $::env(SYNTH_DEFINES) {
+    read_rtl -define $define
+}
+read_rtl -top $top {*}$::env(SYNTH_SOURCES)
 
 # Keep every register of the RTL, in its own polarity
 set_design_rules -same_polarity

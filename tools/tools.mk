@@ -10,7 +10,7 @@ include tools/layout.mk
 # Synthesis
 SYNTH_ENV = SYNTH_TOP=$(TOP) \
 	SYNTH_SOURCES="$(RTL_FILES)" \
-	SYNTH_LANES=$(LANES) \
+	SYNTH_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_LIBERTY="$(SLOW_LIBS)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) \
@@ -31,7 +31,7 @@ COUNT_CELLS = gatesyn counts $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --top $(TO
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs one level down.
 # With two clocks the glitch rule is off, and the scan outputs, which the RTL ties low, are taken off both designs.
 EQUIV_INPUTS = $(EQUIV_DIR)/inputs
-EQUIV_REFERENCE = gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G LANES=$(LANES) \
+EQUIV_REFERENCE = gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(RTL_DEFINES:%=-D %) \
 	--remove-port scan_out --threads $(THREADS) --findings $(EQUIV_INPUTS)/reference.findings \
 	-o $(EQUIV_INPUTS)/reference.v $(RTL_FILES)
 EQUIV_BUDGET_S = 1500
