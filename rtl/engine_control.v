@@ -97,14 +97,12 @@ module engine_control (
     reg [3:0]  pending_1;
     reg [1:0]  draining;
 
-    // Track in ring setup
+    // Track in ring setup, by its place in the result order
     reg        setup_busy;
-    reg        setup_hit_buffer;
-    reg [11:0] setup_count;
+    reg [2:0]  setup_index;
 
     // Track in the builder's second register
-    reg        next_hit_buffer;
-    reg [11:0] next_count;
+    reg [2:0]  next_index;
     reg [16:0] next_u;
     reg [16:0] next_v;
     reg [3:0]  next_seg;
@@ -112,10 +110,8 @@ module engine_control (
     // Map buffer descriptors
     reg [1:0]  state_0;
     reg [1:0]  state_1;
-    reg        hit_buffer_0;
-    reg        hit_buffer_1;
-    reg [11:0] count_0;
-    reg [11:0] count_1;
+    reg [2:0]  index_0;
+    reg [2:0]  index_1;
     reg [16:0] origin_u_0;
     reg [16:0] origin_u_1;
     reg [16:0] origin_v_0;
@@ -128,31 +124,53 @@ module engine_control (
     reg [1:0]  settle_count;
     reg        peak_pending;
 
-    // Result order queue
-    reg [27:0] order [0:7];
+    // Result order queue, one entry per track transfer
+    // Entry: set up, no_track, end, event, track.
+    reg [26:0] order [0:7];
     reg [2:0]  order_write;
     reg [2:0]  order_read;
     reg [3:0]  order_count;
 
-    // Compare the track with the current hit event
-    wire [7:0] distance = track_event - current_number;
+    // Track that waits for its hit event
+    reg        waiting;
+    reg [2:0]  waiting_index;
+    reg        waiting_set_up;
+    reg        waiting_end;
+    reg [7:0]  waiting_event;
+
+    // Pairing results of the entries
+    reg [7:0]  paired;
+    reg [7:0]  measured;
+    reg [7:0]  dropped;
+    reg [7:0]  discarded;
+    reg [7:0]  entry_hit_buffer;
+    reg [11:0] entry_count [0:7];
+
+    // Take a track into the order queue, and a track with a ring into setup as well
+    // The setup and the walk do not wait for the track's hits, so that a large event does not delay the next walk.
+    // The track is paired with its hit event afterwards, and only its replay waits for the event. The next track
+    // leaves the queue once this one is paired, so at most one walk is spent on a track that pairing then drops,
+    // and the track port still stalls while hits are missing.
+    wire order_room = ~order_count[3];
+    assign setup_valid = queue_valid & ~track_no_track & order_room & ~setup_busy & ~waiting;
+    wire setup_taken = setup_valid & setup_ready;
+    wire direct_taken = queue_valid & track_no_track & order_room & ~waiting;
+    wire order_push = setup_taken | direct_taken;
+
+    assign queue_ready = order_push;
+    assign event_ready = ~current_valid;
+
+    // Compare the waiting track with the current hit event
+    wire [7:0] distance = waiting_event - current_number;
     wire same_event = (distance == 8'd0);
     wire hit_older = ~same_event & ~distance[7];
-    wire compare = queue_valid & current_valid;
-    wire order_room = ~order_count[3];
+    wire compare = waiting & current_valid;
 
-    wire measure = compare & same_event & ~track_no_track;
-    wire immediate = compare & ~hit_older & ~measure;
     wire skip_event = compare & hit_older;
-
-    assign setup_valid = measure & order_room & ~setup_busy;
-    wire setup_taken = setup_valid & setup_ready;
-    wire immediate_taken = immediate & order_room;
-    wire track_dropped = immediate_taken & ~same_event;
-    wire event_released = skip_event | (setup_taken & track_last) | (immediate_taken & same_event);
-
-    assign queue_ready = setup_taken | immediate_taken;
-    assign event_ready = ~current_valid;
+    wire pair = compare & ~hit_older;
+    wire measure = pair & same_event & waiting_set_up;
+    wire track_dropped = pair & ~same_event;
+    wire event_released = skip_event | (pair & same_event & waiting_end);
 
     // Take and release the current hit event
     always @(posedge clk or negedge rst_n) begin
@@ -171,14 +189,14 @@ module engine_control (
         end else begin
             if (event_released)
                 current_valid <= 1'b0;
-            if (setup_taken)
+            if (measure)
                 current_used <= 1'b1;
         end
     end
 
     // Count the replays that still read each hit buffer
-    wire replay_add_0 = setup_taken & ~current_buffer;
-    wire replay_add_1 = setup_taken & current_buffer;
+    wire replay_add_0 = measure & ~current_buffer;
+    wire replay_add_1 = measure & current_buffer;
     wire replay_end_0 = replay_done & ~replay_buffer;
     wire replay_end_1 = replay_done & replay_buffer;
 
@@ -225,12 +243,10 @@ module engine_control (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             setup_busy <= 1'b0;
-            setup_hit_buffer <= 1'b0;
-            setup_count <= 12'd0;
+            setup_index <= 3'd0;
         end else if (setup_taken) begin
             setup_busy <= 1'b1;
-            setup_hit_buffer <= current_buffer;
-            setup_count <= current_count;
+            setup_index <= order_write;
         end else if (next_taken) begin
             setup_busy <= 1'b0;
         end
@@ -238,14 +254,12 @@ module engine_control (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_hit_buffer <= 1'b0;
-            next_count <= 12'd0;
+            next_index <= 3'd0;
             next_u <= 17'd0;
             next_v <= 17'd0;
             next_seg <= 4'd0;
         end else if (next_taken) begin
-            next_hit_buffer <= setup_hit_buffer;
-            next_count <= setup_count;
+            next_index <= setup_index;
             next_u <= next_origin_u;
             next_v <= next_origin_v;
             next_seg <= next_segment;
@@ -255,14 +269,12 @@ module engine_control (
     // Descriptors, written when the walk into the buffer starts
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hit_buffer_0 <= 1'b0;
-            count_0 <= 12'd0;
+            index_0 <= 3'd0;
             origin_u_0 <= 17'd0;
             origin_v_0 <= 17'd0;
             segment_0 <= 4'd0;
         end else if (started & ~started_buffer) begin
-            hit_buffer_0 <= next_hit_buffer;
-            count_0 <= next_count;
+            index_0 <= next_index;
             origin_u_0 <= next_u;
             origin_v_0 <= next_v;
             segment_0 <= next_seg;
@@ -271,26 +283,28 @@ module engine_control (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hit_buffer_1 <= 1'b0;
-            count_1 <= 12'd0;
+            index_1 <= 3'd0;
             origin_u_1 <= 17'd0;
             origin_v_1 <= 17'd0;
             segment_1 <= 4'd0;
         end else if (started & started_buffer) begin
-            hit_buffer_1 <= next_hit_buffer;
-            count_1 <= next_count;
+            index_1 <= next_index;
             origin_u_1 <= next_u;
             origin_v_1 <= next_v;
             segment_1 <= next_seg;
         end
     end
 
-    // Select the buffer being looked up
+    // Select the buffer being looked up, and its track's pairing
+    // A built map whose track was dropped in pairing is discarded unread.
     wire [1:0] lookup_buffer_state = lookup_buffer ? state_1 : state_0;
+    wire [2:0] lookup_index = lookup_buffer ? index_1 : index_0;
+    wire       lookup_ready = (lookup_state == LOOKUP_IDLE) & (lookup_buffer_state == BUILT) & paired[lookup_index];
+    wire       discard = lookup_ready & ~measured[lookup_index];
 
-    assign replay_valid = (lookup_state == LOOKUP_IDLE) & (lookup_buffer_state == BUILT);
-    assign replay_buffer = lookup_buffer ? hit_buffer_1 : hit_buffer_0;
-    assign replay_count = lookup_buffer ? count_1 : count_0;
+    assign replay_valid = lookup_ready & measured[lookup_index];
+    assign replay_buffer = entry_hit_buffer[lookup_index];
+    assign replay_count = entry_count[lookup_index];
     assign lookup_origin_u = lookup_buffer ? origin_u_1 : origin_u_0;
     assign lookup_origin_v = lookup_buffer ? origin_v_1 : origin_v_0;
     assign lookup_segment = lookup_buffer ? segment_1 : segment_0;
@@ -312,6 +326,8 @@ module engine_control (
                 LOOKUP_IDLE: begin
                     if (replay_taken)
                         lookup_state <= LOOKUP_REPLAY;
+                    if (discard)
+                        lookup_buffer <= ~lookup_buffer;
                 end
                 LOOKUP_REPLAY: begin
                     settle_count <= 2'd0;
@@ -353,7 +369,7 @@ module engine_control (
                 state_0 <= BUILT;
             else if (replay_taken & ~lookup_buffer)
                 state_0 <= LOOKED_UP;
-            else if (scan_start & ~lookup_buffer)
+            else if ((scan_start | discard) & ~lookup_buffer)
                 state_0 <= FREE;
             if (started & started_buffer)
                 state_1 <= BUILDING;
@@ -361,34 +377,82 @@ module engine_control (
                 state_1 <= BUILT;
             else if (replay_taken & lookup_buffer)
                 state_1 <= LOOKED_UP;
-            else if (scan_start & lookup_buffer)
+            else if ((scan_start | discard) & lookup_buffer)
                 state_1 <= FREE;
         end
     end
 
     assign buffer_free = {state_1 == FREE, state_0 == FREE};
 
-    // Result order: one entry per track transfer.
-    // Entry: measured, dropped, no_track, end, event, track.
-    wire [27:0] order_entry = {measure, ~same_event, track_no_track, track_last | track_no_track, track_event, track_number};
-    wire order_push = setup_taken | immediate_taken;
-    wire [27:0] head = order[order_read];
-    wire head_measured = head[27];
+    // Result order
+    wire [26:0] order_entry = {~track_no_track, track_no_track, track_last | track_no_track, track_event, track_number};
+    wire [26:0] head = order[order_read];
+    wire head_set_up = head[26];
+    wire head_paired = paired[order_read];
+    wire head_measured = measured[order_read];
     wire order_valid = (order_count != 4'd0);
     wire order_pop = result_valid & result_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            order[0] <= 28'd0;
-            order[1] <= 28'd0;
-            order[2] <= 28'd0;
-            order[3] <= 28'd0;
-            order[4] <= 28'd0;
-            order[5] <= 28'd0;
-            order[6] <= 28'd0;
-            order[7] <= 28'd0;
+            order[0] <= 27'd0;
+            order[1] <= 27'd0;
+            order[2] <= 27'd0;
+            order[3] <= 27'd0;
+            order[4] <= 27'd0;
+            order[5] <= 27'd0;
+            order[6] <= 27'd0;
+            order[7] <= 27'd0;
         end else if (order_push) begin
             order[order_write] <= order_entry;
+        end
+    end
+
+    // Hold the track from its transfer until it is paired
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waiting <= 1'b0;
+            waiting_index <= 3'd0;
+            waiting_set_up <= 1'b0;
+            waiting_end <= 1'b0;
+            waiting_event <= 8'd0;
+        end else if (order_push) begin
+            waiting <= 1'b1;
+            waiting_index <= order_write;
+            waiting_set_up <= ~track_no_track;
+            waiting_end <= track_last | track_no_track;
+            waiting_event <= track_event;
+        end else if (pair) begin
+            waiting <= 1'b0;
+        end
+    end
+
+    // Pairing results, cleared when the entry is written
+    integer entry;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            paired <= 8'd0;
+            measured <= 8'd0;
+            dropped <= 8'd0;
+            discarded <= 8'd0;
+            entry_hit_buffer <= 8'd0;
+            for (entry = 0; entry < 8; entry = entry + 1)
+                entry_count[entry] <= 12'd0;
+        end else begin
+            if (order_push) begin
+                paired[order_write] <= 1'b0;
+                discarded[order_write] <= 1'b0;
+            end
+            if (pair) begin
+                paired[waiting_index] <= 1'b1;
+                measured[waiting_index] <= measure;
+                dropped[waiting_index] <= ~same_event;
+                entry_hit_buffer[waiting_index] <= current_buffer;
+                entry_count[waiting_index] <= current_count;
+            end
+            if (discard)
+                discarded[lookup_index] <= 1'b1;
         end
     end
 
@@ -420,10 +484,13 @@ module engine_control (
     end
 
     // Assemble the result
+    // A set-up track that was dropped keeps its entry until its map is discarded, so that the entry's place is not
+    // taken again while the map still refers to it.
     wire [29:0] figures = head_measured ? {peak_quality, peak_photons, peak_angle} : 30'd0;
+    wire head_done = head_measured ? peak_pending : (~head_set_up | discarded[order_read]);
 
-    assign result_valid = order_valid & (~head_measured | peak_pending);
-    assign result_data = {6'd0, head_measured & peak_no_peak, head[26:24], figures, head[23:0]};
+    assign result_valid = order_valid & head_paired & head_done;
+    assign result_data = {6'd0, head_measured & peak_no_peak, dropped[order_read], head[25:24], figures, head[23:0]};
 
     // Status and counter pulses
     always @(posedge clk or negedge rst_n) begin
