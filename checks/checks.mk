@@ -44,10 +44,11 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
 	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout \
-	check-cases-views bench-clock-ratio abstract-check view-compare
+	check-cases-views bench-clock-ratio abstract-check view-compare bench-large-events
 
 # Each group runs every check to the end and fails if any failed
-NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count
+NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count \
+	bench-large-events
 LAYOUT_CHECKS = clock-tree-report rule-clock-routing rule-cell-spacing rule-metal5-tracks floorplan-check-final \
 	abstract-check view-compare
 
@@ -336,3 +337,29 @@ check-cases-views:
 	$(EXPECT_FAIL) model_without_port "problem scan_en: no pin in the model" -- \
 		$(call VIEW_COMPARE,slow) --model $(CASES_BUILD)/views/model_without_scan_en.lib \
 		--work $(CASES_BUILD)/views/work --report $(CASES_BUILD)/views/compare_without_scan_en.rpt
+
+# Sustained rate with large events
+# Single-track events of 2,048 hits, offered at one beat a cycle, through the
+# engine built with LANES lanes. The run passes when every result matches the
+# reference model and the steady-state interval is at most 4,096 / LANES
+# cycles per track.
+LARGE_EVENT_BUILD = $(CHECKS_BUILD)/large_events_lanes$(LANES)
+LARGE_EVENT_FILES = tb/reference_model.sv tb/large_event_tb.sv
+
+bench-large-events:
+	rm -rf $(LARGE_EVENT_BUILD)
+	mkdir -p $(LARGE_EVENT_BUILD)
+	$(BENCH_SIM) +define+CHERENKOV_LANES=$(LANES) --top-module large_event_tb --Mdir $(LARGE_EVENT_BUILD)/obj \
+		-o bench $(SRAM_MODELS) $(CELL_MODELS) $(RTL_FILES) $(LARGE_EVENT_FILES) > $(LARGE_EVENT_BUILD)/build.log 2>&1 \
+		|| { echo "FAIL  LANES $(LANES) large events: build failed, see $(LARGE_EVENT_BUILD)/build.log"; exit 1; }
+	log=$(LARGE_EVENT_BUILD)/run.log; \
+	run_status=0; \
+	$(LARGE_EVENT_BUILD)/obj/bench +seed=1 > $$log 2>&1 || run_status=$$?; \
+	verdict=$$(grep "^BENCH " $$log | tail -n 1 || true); \
+	figures="$$(grep "^FIGURE " $$log | sed 's/^FIGURE //' | paste -sd ',' | sed 's/,/, /g' || true)"; \
+	if [ $$run_status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -qi "BENCH FAIL\|assertion failed\|%Error" $$log; then \
+		echo "PASS  LANES $(LANES) large events: $$figures"; \
+	else \
+		echo "FAIL  LANES $(LANES) large events: $${figures:-no figure}, $$(grep -m 1 '^ERROR' $$log || echo "$${verdict:-no verdict}"), see $$log"; \
+		exit 1; \
+	fi
