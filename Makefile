@@ -23,8 +23,8 @@ else ifeq ($(GRADE),lanes4)
 BUILD_DIR = build/lanes4
 VIEWS_DIR = views/lanes4
 DESIGN_JSON = design_lanes4.json
-PLANNED_INSTANCES = 48500
-PLANNED_UTILIZATION = 54
+PLANNED_INSTANCES = 49200
+PLANNED_UTILIZATION = 55
 else
 $(error GRADE is lanes2 or lanes4, not $(GRADE))
 endif

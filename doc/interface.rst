@@ -232,7 +232,10 @@ event of the oldest held hit event, once that hit event is complete:
      - the hit event is released unused; ``HIT_EVENTS_DROPPED`` counts it,
        and the track is compared with the next hit event
 
-A track waits as long as no complete hit event is held. A hit event that has
+A track's pairing waits as long as no complete hit event is held. The engine
+may take one track from the port and start its setup and map build before the
+track is paired, and takes the next track only after that; a track that pairing
+then drops costs one map build but gives the same result. A hit event that has
 been used by a track is released when a track with ``last`` uses it, or when a
 track of a newer event arrives (an event whose last track lost its ``last``
 mark); in the second case no counter moves. With two hit buffers, the hit port

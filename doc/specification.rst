@@ -3,7 +3,8 @@ Specification
 
 ``cherenkov_engine`` is the Cherenkov-angle reconstruction engine of the RICH
 trigger processor. It is one flat block on IHP SG13G2, clocked at 120.24 MHz,
-with ten SRAM macros and about 44,400 instances as placed. Track states come in
+with ten SRAM macros and about 44,400 instances as placed with two builder
+lanes (49,200 with four). Track states come in
 from the south, hits from the west and register accesses from the east. One
 result per track goes out to the north, and the track finder's 144-bit result
 bus crosses the block from south to north through two flop stages.
@@ -32,8 +33,39 @@ A track passes through four steps, each owned by one unit.
 4. When no read is outstanding, ``peak_finder`` scans the histogram, computes
    the result and clears the histogram. The map buffer is then released.
 
-In steady state the builder sets the interval: 4,096 / ``LANES`` cycles per
-track. Steps 3 and 4 of one track must fit into that interval (see Budgets).
+Steps 1 and 2 start on the track alone. Only step 3 waits for the event's
+hits, so a large event that is still arriving does not hold up the walk of
+its track. In steady state the builder sets the interval: 4,096 / ``LANES``
+cycles per track. Steps 3 and 4 of one track must fit into that interval (see
+Budgets).
+
+Grades
+------
+
+The block is built in two grades from one RTL. The top's ``LANES`` default is
+the macro ``CHERENKOV_LANES``, 2 when it is not defined. Each grade has its
+own design description, build folder, sign-off variant and hand-off views, and
+both fill the same slot: die, pins, supply straps, reserved Metal5 tracks and
+the three layout rules are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``LANES``
+     - cycles per track
+     - build
+     - sign-off name
+   * - two-lane (release 1.0)
+     - 2
+     - 2,048
+     - ``make signoff``
+     - ``cherenkov_engine``
+   * - four-lane (release 1.1)
+     - 4
+     - 1,024
+     - ``make signoff GRADE=lanes4``
+     - ``cherenkov_engine-lanes4``
 
 Units
 -----
@@ -424,15 +456,26 @@ matches and adds them with saturation.
 ``engine_control``
 ~~~~~~~~~~~~~~~~~~
 
-It pairs the head of the track queue with the oldest completed hit event as
-the interface document states, starts the setup of each measured track, keeps
-each map buffer's track (window origin, segment, hit buffer) from the setup to
-the end of its lookup, starts the replay when the build is done and the
-histogram is free, starts the peak finder when the replay is done and the
-crossbar and histogram are idle, releases the map buffer and, after the last
-track that uses it, the hit buffer, and sends every result in the order of the
-track transfers. Tracks that are not measured take their place in the same
-order, so their results never overtake a measured track's.
+It takes each track from the queue into a result entry, and a track without
+``no_track`` into ring setup as well, before the track is paired. It then
+pairs the track with the oldest completed hit event as the interface document
+states, and keeps the outcome (measured or dropped, hit buffer, hit count) in
+the track's entry. The next track leaves the queue once the previous one is
+paired, so at most one track is set up ahead of its pairing. This bounds the
+walks spent on tracks that pairing drops to one, and the track port still
+stalls while hits are missing.
+
+Each map buffer keeps its track's window origin, segment and entry from the
+start of its walk to the end of its lookup. When the build is done, the
+replay starts once the track is paired as measured and the histogram is free;
+a map whose track was dropped is released unread. The peak finder starts when
+the replay is done and the crossbar and histogram are idle. The unit then
+releases the map buffer and, after the last track that uses it, the hit
+buffer, and sends every result in the order of the track transfers. A dropped
+track that was set up keeps its entry until its map is released, so no entry
+is reused while a map still refers to it. Tracks that are not measured take
+their place in the same order, so their results never overtake a measured
+track's.
 
 Hit path
 --------
@@ -510,6 +553,17 @@ builder's 1,024 cycles:
 With two lanes the interval is 2,048 cycles and the same steps leave more
 room. Bank conflicts lengthen the replay; an event of 2,048 hits that all fall
 in one bank takes 2,048 cycles to replay and lowers the rate for that track.
+
+Large events set a second bound at four lanes. With single-track events of
+2,048 hits at one beat a cycle, the hit buffer of event n+2 is freed when the
+replay of track n ends, about 1,024 cycles plus the replay after the walk of
+track n started, and the refill takes another 512 cycles. If the setup waited
+for the event to be complete, the walk of track n+2 would start after the
+refill, later than the builder's 2,048 cycles after the walk of track n (the
+first four-lane RTL measured 1,079.5 cycles per track in the large-event run).
+Because the setup and walk start on the track alone, the event only has to be
+complete when the replay of its track starts, one walk later, and the builder
+keeps its 1,024 cycles.
 
 Memories
 --------
@@ -649,10 +703,46 @@ from the routed block of run ``clock-wires``:
 
 The synthesized logic and flops alone are 34,714 cells, so no setting of the
 layout flow reaches 33,000. Neither padding nor a cut in function is used to
-move the count. ``make instance-count`` reports the placed count against
-44,400 and fails beyond 5% either way, which catches a repair or tree that
-grows out of bounds. Area recovery (one clock gate per register field in
-place of field multiplexers, no reset on datapath registers) is later work.
+move the count.
+
+The four-lane grade's first synthesis of its RTL gave 41,498 cells, of which
+8,201 are flops, and its first routed block (run ``lanes4-first``) holds
+49,223 instances at 54.7% utilization of the same core. Its planned size is
+therefore about 49,200 instances as placed, at 55% utilization:
+
+.. list-table::
+   :header-rows: 1
+
+   * - origin
+     - instances
+   * - synthesized logic and flops, clock gates included
+     - 39,014
+   * - repair buffers
+     - 7,094
+   * - clock tree buffers and inverters
+     - 1,714
+   * - hold cells
+     - 608
+   * - port buffers
+     - 601
+   * - tie cells
+     - 176
+   * - antenna diodes
+     - 6
+   * - SRAMs
+     - 10
+   * - total
+     - 49,223
+
+``make instance-count`` and ``make utilization-check`` report each grade
+against its own plan (44,400 instances and 52% for two lanes, 49,200 and 55%
+for four) and fail beyond 5% of the count or 4 points of utilization, which
+catches a repair or tree that grows out of bounds. Area recovery is not used,
+since both grades close in the slot. Its candidate is one clock gate per
+register field of the configuration registers in place of a hold multiplexer
+on each field (about 1,500 cells and 25,000 um2). Dropping the reset of
+datapath registers recovers almost nothing, because every flop of the library
+has a reset pin and a tie would replace the reset tree's leaf buffer.
 
 Floorplan
 ---------
@@ -757,3 +847,8 @@ The testbench's workload run prints ``FIGURE track_cycles N``, the mean
 interval between results in steady state, and ``FIGURE lanes N``, read from
 the capability register. The sign-off limits bound the interval to 2,048 cycles
 and the product of the two to 4,096, which is 1,024 cycles with four lanes.
+The four-lane grade's own sign-off variant bounds the interval to 1,024.
+
+The large-event testbench (``make bench-large-events``) measures the same
+interval with 24 single-track events of 2,048 hits each at one beat a cycle,
+and fails above 4,096 / ``LANES`` cycles.
