@@ -49,12 +49,18 @@ proc ::route_ruled_nets_first { args } {
   # Bridge what diodes could not cure
   # A diode goes to one pin of a net, so a second gate far along a long
   # Metal4 trunk can stay over the ratio. A bridge lifts the trunk to Metal5
-  # there, which the clock rule allows.
+  # there, which the clock rule allows. A bridge over a Metal5 trunk would
+  # go up to TopMetal1, which the rule forbids, so TopMetal1 is blocked
+  # while bridges are made; such a pin is left to the hand-placed diodes.
   set left [check_antennas]
   if { $left > 0 } {
+    set die [$block getDieArea]
+    set top_block [odb::dbObstruction_create $block [[$block getTech] findLayer TopMetal1] \
+      [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
     repair_antennas -jumper_only
     detailed_route {*}$args -skip_antennas
     ::repair_ruled_steps {*}$args -skip_antennas
+    odb::dbObstruction_destroy $top_block
     set left [check_antennas]
   }
   if { $left > 0 } {
