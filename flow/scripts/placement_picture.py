@@ -21,6 +21,10 @@ UNITS = [
     ("track_input", "#1f5fb4"),
     ("ring_setup", "#17becf"),
     ("map_builder", "#2ca02c"),
+    ("builder_lane0", "#005a00"),
+    ("builder_lane1", "#a0d400"),
+    ("builder_lane2", "#00a08a"),
+    ("builder_lane3", "#6b5a2f"),
     ("map_bank_port", "#b8b814"),
     ("hit_input", "#8e5fc4"),
     ("hit_replay", "#e377c2"),
@@ -80,6 +84,9 @@ def unit_of(name):
     if not top.startswith("u_") or top == name.replace("\\", ""):
         return None
     unit = top[2:]
+    lane = re.match(r"u_map_builder\.g_lane\[(\d+)\]", name.replace("\\", ""))
+    if lane:
+        return f"builder_lane{lane.group(1)}"
     unit = re.sub(r"^map_[ab]_port\d+$", "map_bank_port", unit)
     unit = re.sub(r"^(core|ahb)_reset_sync$", "reset_sync", unit)
     if re.fullmatch(r"map_[ab]_bank\d+|hit_buffer\d+", unit):
@@ -196,7 +203,8 @@ def main():
     print(f"  {len(flat)} cells without a hierarchical name, {len(flat) - unassigned} given a unit in {steps} steps, "
           f"{unassigned} left grey")
     for unit, color in UNITS + OTHERS:
-        print(f"  {unit}: {counts[unit]} cells")
+        if counts[unit] or not unit.startswith("builder_lane"):
+            print(f"  {unit}: {counts[unit]} cells")
 
     # Clock trunk: every clock net from a clock pin to the last buffer level
     trunk = {name for name, record in networks.items() if record["tree"] or record["level"] == 0}
@@ -238,8 +246,10 @@ def draw(design, lef, group, macros, trunk_wires, path, width):
     large = width >= 1200
     font_size, char_px, text_px = (2, 10.5, 14) if large else (0, 7.6, 11)
     row_px = text_px + 4
-    entries = [(key, color) for key, color in UNITS + OTHERS] + [("SRAM macro", None), ("clock trunk", None),
-                                                                  ("pins", None), ("data flow", None)]
+    present = set(group.values())
+    entries = [(key, color) for key, color in UNITS + OTHERS if key in present or key in dict(OTHERS)] + [
+        ("SRAM macro", None), ("clock trunk", None),
+        ("pins", None), ("data flow", None)]
     legend_text = max(len(key) for key, color in entries) * char_px
     entry_px = SWATCH + 6 + legend_text + 12
     side_labels = [label for pattern, label, unit in PORT_GROUPS if label]
