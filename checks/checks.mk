@@ -44,7 +44,7 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
 	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout \
-	check-cases-views bench-clock-ratio abstract-check view-compare bench-large-events
+	check-cases-views bench-clock-ratio abstract-check view-compare bench-large-events path-classes
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count \
@@ -195,6 +195,21 @@ view-compare:
 	$(foreach corner,$(VIEW_CORNERS),$(call VIEW_COMPARE,$(corner)) --model $(HANDOFF_DIR)/$(TOP)_$(corner).lib \
 		--work $(VIEWS_BUILD)/work --report $(VIEWS_BUILD)/compare_$(corner).rpt || status=1;) \
 	exit $$status
+
+# Worst paths by class
+# Setup at the slow corner and hold at the fast one, each in a session of its own, on the final database with its
+# nominal parasitics, whose capacitance is scaled as the flow's parasitics step scales it for each corner. It is a
+# report and not part of make checks, and it fails only when it cannot run.
+PATHS_BUILD = $(CHECKS_BUILD)/paths
+PATHS_SPEF ?= $(ECO_RESULTS)/6_final.spef
+PATHS_CAPACITANCE = 1.12 0.88
+
+PATH_CLASSES = $(PYTHON) checks/path_classes.py --spef $(PATHS_SPEF) --sdc $(FUNC_SDC) --lanes $(LANES) \
+	--grade $(GRADE) --timer "$(DB_TIMER)" --slow-liberty $(SLOW_LIBS) --fast-liberty $(FAST_LIBS) \
+	--capacitance $(PATHS_CAPACITANCE)
+
+path-classes:
+	$(PATH_CLASSES) --database $(FINAL_ODB) --work $(PATHS_BUILD)/work --report $(PATHS_BUILD)/classes.rpt
 
 # Testbench at a given lane count, outside sign-off's bench
 # make bench-lanes2 or bench-lanes4 builds the design with that LANES and runs
