@@ -44,7 +44,7 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
 	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout \
-	check-cases-views bench-clock-ratio abstract-check view-compare bench-large-events path-classes
+	check-cases-views check-cases-paths bench-clock-ratio abstract-check view-compare bench-large-events path-classes
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count \
@@ -211,6 +211,16 @@ PATH_CLASSES = $(PYTHON) checks/path_classes.py --spef $(PATHS_SPEF) --sdc $(FUN
 path-classes:
 	$(PATH_CLASSES) --database $(FINAL_ODB) --work $(PATHS_BUILD)/work --report $(PATHS_BUILD)/classes.rpt
 
+# The path report on a database that does not exist and with a class whose pattern matches no register
+check-cases-paths:
+	rm -rf $(CASES_BUILD)/paths
+	$(EXPECT_FAIL) paths_missing_database "missing.odb not found" -- \
+		$(PATH_CLASSES) --database $(CASES_BUILD)/paths/missing.odb --work $(CASES_BUILD)/paths/work \
+		--report $(CASES_BUILD)/paths/missing.rpt
+	$(EXPECT_FAIL) paths_unmatched_class "data pattern 'u_map_builder.g_lane[$(LANES)].u_lane.*/D' (to) matches nothing" -- \
+		$(PATH_CLASSES) --database $(FINAL_ODB) --class missing_lane - - "data:u_map_builder.g_lane[$(LANES)].u_lane.*/D" \
+		--work $(CASES_BUILD)/paths/work --report $(CASES_BUILD)/paths/unmatched.rpt
+
 # Testbench at a given lane count, outside sign-off's bench
 # make bench-lanes2 or bench-lanes4 builds the design with that LANES and runs
 # every run that design.json lists. A run passes when it exits 0 and its last
@@ -272,7 +282,7 @@ CASES_PLACED_DEF ?= $(CHECKS_BUILD)/layout/3_place.def
 CASES_SDC ?= $(FUNC_SDC)
 EXPECT_FAIL = tests/cases/expect_fail.sh
 
-check-cases: check-cases-netlist check-cases-layout check-cases-views floorplan-cases
+check-cases: check-cases-netlist check-cases-layout check-cases-views check-cases-paths floorplan-cases
 
 check-cases-netlist:
 	rm -rf $(CASES_BUILD)/synth $(CASES_BUILD)/flow
