@@ -110,13 +110,19 @@ define timed
 	@start=$$(date +%s); $(MAKE) --no-print-directory $(2); echo "== $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all ci synth flow flow-check equiv early floorplan-check floorplan-cases signoff-ci cts grt route gds eco handoff views \
+.PHONY: all ci ci-grade synth flow flow-check equiv early floorplan-check floorplan-cases signoff-ci cts grt route gds eco handoff views \
 	power-sources signoff picture placement-picture clean
 
 all: flow
 
+# Continuous integration of both grades
 ci:
+	$(call timed,two-lane grade,ci-grade GRADE=lanes2)
+	$(call timed,four-lane grade,ci-grade GRADE=lanes4)
+
+ci-grade:
 	$(call timed,sign-off of sources and bench with coverage and mutants,signoff-ci)
+	$(call timed,large-event rate,bench-large-events)
 	$(call timed,synthesis,synth)
 	$(call timed,flow through placement,flow)
 	$(call timed,flow checks,flow-check)
