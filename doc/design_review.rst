@@ -6,7 +6,8 @@ concrete cases through it. Each row gives the failing case, its severity, the
 change made to the plan and the test or run that shows the change. Rows R1 to
 R12 come from the first review of the plan. Rows S1 to S5 come from a second
 reading of the plan and the requirements, in which nothing was run; each was
-then tested on the design as it stands.
+then tested on the design as it stands. Rows G1 to G5 come from the review of
+the four-lane grade.
 
 First review
 ------------
@@ -222,3 +223,74 @@ specification and the interface document describe each fix.
        has finished any request that it took.
      - ``make bench-clock-ratio``: the fabric reset run at eight core clock
        periods from 8.3167 to 60 ns.
+
+Four-lane grade
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At four lanes, with single-track events of 2,048 hits at one beat a
+       cycle, a hit buffer is freed only when the replay of the track two
+       before ends, and the refill takes 512 cycles. The setup waited for
+       the event to be complete, so walks started more than 1,024 cycles
+       apart. The locked bench's events of 260 to 310 hits hide it.
+     - high
+     - The setup and the walk of a track start on the track alone; pairing
+       follows, and only the replay waits for the event's hits. At most one
+       track is set up ahead of its pairing.
+     - ``make bench-large-events GRADE=lanes4``: 1,024.0 cycles per track
+       (1,079.5 on the RTL before the fix, which the check failed); the
+       locked bench at two and four lanes.
+   * - G2
+     - A register stage on the lanes' start values would make a walk after
+       reset or a pause start with the previous track's values, because
+       ``start`` can follow ``load_next`` by one cycle.
+     - high
+     - No stage was added: the first four-lane layout met setup with
+       0.94 ns to spare, the write and start paths included. Should one be
+       added, ``load_next``, ``next_full`` and ``start`` are delayed with it.
+     - The locked bench at four lanes (first track after reset, and after a
+       pause) on the grade's RTL and netlists in its sign-off.
+   * - G3
+     - A parameter override can't reach sign-off, since the bench may not
+       override a parameter and a netlist keeps no ``LANES``. Sign-off's
+       bench, mutants and RTL check would run two lanes against a four-lane
+       netlist, and both grades would share one record of figures.
+     - high
+     - The top's ``LANES`` default is ``CHERENKOV_LANES``, which the grade's
+       design description defines and synthesis and equivalence read.
+       Sign-off leaves ``BENCH_LANES`` unset. The grade is the sign-off
+       variant ``cherenkov_engine-lanes4`` with its own record.
+     - The grade's sign-off: ``FIGURE lanes 4``, its RTL check and its own
+       record of figures.
+   * - G4
+     - Lanes 0 and 1 can't stand between their banks, since the hit buffers
+       and their channel fill the west end of the band. Placed at one row,
+       they write the other row 800 to 1,000 um away across macros that
+       block Metal1 to Metal4, or they crowd the pass-through corridor,
+       whose north gap overflowed in run ``pass-regions``.
+     - medium
+     - Lanes 0 and 1 stand east of the hit buffers beside the corridor.
+       Global-route overflow in the corridor and both gaps is judged before
+       a placement is taken.
+     - Placement and global route of the grade in run ``lanes4-first``,
+       with the lane positions, the overflow and the write paths in its
+       record.
+   * - G5
+     - Dropping the reset of datapath registers recovers almost nothing:
+       every flop has a reset pin, so ties replace the reset tree's leaf
+       buffers. The pass-through, configuration defaults, histogram bins,
+       valid and state bits must keep their reset.
+     - medium
+     - The candidate is dropped. Only field clock gates in the configuration
+       registers remain as a candidate, and only with a report that shows
+       the need; neither grade needed area recovery.
+     - None needed, since the candidate is not taken up.

@@ -391,6 +391,62 @@ tracks), a tie cell for every tied pin (``unshared_ties.tcl``, tie
 sharing) and a die 42 um taller (``tall_die.tcl``, die aspect). The inputs
 are generated under ``build/`` and never committed.
 
+Four-lane grade
+---------------
+
+The four-lane grade keeps the two-lane grade's floorplan unchanged: the same
+die and core boxes, macro places, pins, power grid, reserved tracks and flow
+settings. Only the netlist differs, and ``make instance-count`` and
+``make utilization-check`` hold it to its own plan (49,200 instances and 55%
+utilization, against 44,400 and 52%). ``make abstract-compare`` holds the
+grade's hand-off abstract to release 1.0's in size, pins, straps and Metal5
+openings.
+
+With four lanes, lane k writes bank k of the buffer being rebuilt (A_k on the
+north row or B_k below it on the south row). The banks' columns are x = 220
+to 636 um (bank 0), 639 to 1,056 (bank 1), 1,306 to 1,722 (bank 2) and 1,725
+to 2,142 (bank 3), with the pass-through corridor between 1,056 and 1,306.
+The hit buffers and their channel fill x = 23 to 807 um from y = 448 to
+1,031 um, so lane 0 has no room between its banks and lane 1 little.
+
+No region or guide places the lanes. The placer was left free, and in run
+``lanes4-first`` it put all four lanes just north of the B row and east of
+the hit buffers, around the south end of the corridor (medians of the lanes'
+named cells, in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - x
+     - y
+     - banks written
+   * - 0
+     - 1,054
+     - 374
+     - A0, B0
+   * - 1
+     - 1,319
+     - 374
+     - A1, B1
+   * - 2
+     - 1,219
+     - 378
+     - A2, B2
+   * - 3
+     - 1,494
+     - 352
+     - A3, B3
+
+Lanes 0 and 1 thus stand east of the hit buffers beside the corridor, as the
+plan asks. Lanes 2 and 3 did not take their own columns, and the histogram
+stayed west of the corridor above hit buffer 0, since the layout met timing
+without either move (the write paths and their slack are in the run's
+record). The global route of that placement was read before the placement was
+taken: it ended with one gcell edge at capacity (x = 2,009 um, y = 749 um, in
+the configuration registers) and none in the corridor or in either gap. No
+register stage was added on the lanes' start values.
+
 Status
 ------
 

@@ -8,8 +8,9 @@ after the ECO for routed runs. Cell area counts standard cells alone, without
 the 937,964 um2 of SRAM. The record column names the run record by its
 title: "First synthesis and placement", "First full pass", "Register bridge
 after a fabric reset", "Tie sharing, repair buffers and clock wire widening"
-"Closure: outline, clock routing and margins" or "Release 1.0 build". The trials of the last
-record, each run through the ECO and the rule checks only, are listed there.
+"Closure: outline, clock routing and margins", "Release 1.0 build" or "Four-lane grade: first
+layout". The trials of the closure record, each run through the ECO and the rule checks only, are
+listed there. Rows marked (4 lanes) are of the four-lane grade.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +290,25 @@ record, each run through the ECO and the rule checks only, are listed there.
      - 813,980 um2
      - 52.0%
      - Release 1.0 build
+   * - lanes4-first (4 lanes)
+     - GDS, ECO, sign-off slack and electrical
+     - 0.942 ns (met)
+     - 0.00 ns
+     - 0.068 ns
+     - 1 gcell edge at capacity, in the configuration registers
+     - not run
+     - 49,223
+     - 904,487 um2
+     - 54.7%
+     - Four-lane grade: first layout
+   * - lanes4-seed2 (4 lanes)
+     - GDS, ECO, rules, sign-off slack and electrical
+     - 0.904 ns (met)
+     - 0.00 ns
+     - 0.081 ns
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - Four-lane grade: first layout
