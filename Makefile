@@ -79,6 +79,7 @@ ECO_GDS = $(ECO_RESULTS)/6_final.gds
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_RESETS = core_rst_n ahb_hresetn
+HANDOFF_CLOCKS = core_clk ahb_hclk
 HANDOFF_RULES = clock_routing cell_spacing metal5_tracks
 HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _func.sdc _shift.sdc _model.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) $(HANDOFF_RULES:%=$(HANDOFF_DIR)/%.rpt)
@@ -263,8 +264,9 @@ $(ECO_GDS): $(ECO_ODB)
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views: GDS, netlist, abstract, constraints, and Liberty and parasitics for each corner in a session of its own
-# The abstract and the Liberty views then list their pins in the RTL's port order, and the three rule reports of the
-# final layout join them. A rule report that finds violations is copied as it stands; a missing one stops the step.
+# The abstract and the Liberty views then list their pins in the RTL's port order, the abstract declares the clock
+# ports USE CLOCK, and the three rule reports of the final layout join them. A rule report that finds violations is
+# copied as it stands; a missing one stops the step.
 handoff: $(HANDOFF)
 
 $(HANDOFF) &: $(ECO_GDS) $(STAMP_DIR)/handoff.sha
@@ -280,6 +282,7 @@ $(HANDOFF) &: $(ECO_GDS) $(STAMP_DIR)/handoff.sha
 	python3 flow/scripts/pin_order.py --rtl rtl/$(TOP).v --top $(TOP) $(HANDOFF_DIR)/$(TOP).lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 	python3 flow/scripts/finish_views.py --abstract $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_RESETS:%=--reset %) \
+		$(HANDOFF_CLOCKS:%=--clock %) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 	rm -f $(HANDOFF_RULES:%=$(RULES_DIR)/%.rpt)
 	for rule in $(HANDOFF_RULES); do \

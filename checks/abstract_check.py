@@ -122,6 +122,7 @@ def main():
     parser.add_argument("--blocked", nargs="+", required=True, help="layers blocked over the whole die")
     parser.add_argument("--tracks", required=True, help="layer with corridors along the reserved tracks")
     parser.add_argument("--supply", required=True, help="layer of the supply straps")
+    parser.add_argument("--clocks", nargs="+", required=True, help="clock ports, declared USE CLOCK")
     args = parser.parse_args()
 
     dbu = 1000
@@ -142,6 +143,7 @@ def main():
            f"SIZE {macro['size'][0] / dbu:.3f} BY {macro['size'][1] / dbu:.3f}, die {die}")
 
     # Pins as placed
+    # The layout marks its clock ports USE SIGNAL, so the abstract's clock ports are held to USE CLOCK instead.
     wrong = []
     off_edge = []
     for name, pin in pins.items():
@@ -149,8 +151,9 @@ def main():
         if ours is None:
             wrong.append(f"{name} missing")
             continue
-        if ours["direction"] != pin["direction"] or ours["use"] != pin["use"]:
-            wrong.append(f"{name} {ours['direction']} {ours['use']} for {pin['direction']} {pin['use']}")
+        use = "CLOCK" if name in args.clocks else pin["use"]
+        if ours["direction"] != pin["direction"] or ours["use"] != use:
+            wrong.append(f"{name} {ours['direction']} {ours['use']} for {pin['direction']} {use}")
         for layer in set(pin["rects"]) | set(ours["rects"]):
             if sorted(map(str, pin["rects"].get(layer, []))) != sorted(map(str, ours["rects"].get(layer, []))):
                 wrong.append(f"{name} on {layer}")
@@ -164,6 +167,13 @@ def main():
            else f"{len(wrong)} differ ({', '.join(wrong[:5])}), {len(extra)} not in the layout ({', '.join(extra[:5])})")
     report("pin_edges", not off_edge, f"{len(off_edge)} signal pins off the die edge {' '.join(off_edge[:5])}")
 
+    # Clock pins
+    uses = {clock: macro["pins"][clock]["use"] if clock in macro["pins"] else "missing" for clock in args.clocks}
+    others = sorted(name for name, pin in macro["pins"].items() if pin["use"] == "CLOCK" and name not in args.clocks)
+    report("clock_pins", all(use == "CLOCK" for use in uses.values()) and not others,
+           f"{', '.join(f'{clock} {use}' for clock, use in uses.items())}, "
+           f"{len(others)} other pins USE CLOCK {' '.join(others[:5])}")
+
     # Supply pins
     supplies = {name: pin for name, pin in macro["pins"].items() if pin["use"] in ("POWER", "GROUND")}
     layers = {layer for pin in supplies.values() for layer in pin["rects"]}
@@ -176,7 +186,7 @@ def main():
     missing = []
     unloaded = []
     for name, pin in macro["pins"].items():
-        if pin["use"] != "SIGNAL":
+        if pin["use"] not in ("SIGNAL", "CLOCK"):
             continue
         if pin["direction"] == "INPUT":
             if loads.get(name, 0) == 0:
@@ -185,7 +195,7 @@ def main():
                 missing.append(name)
         elif pin["direction"] == "OUTPUT" and "ANTENNADIFFAREA" not in pin["antenna"]:
             missing.append(name)
-    signals = sum(1 for pin in macro["pins"].values() if pin["use"] == "SIGNAL")
+    signals = sum(1 for pin in macro["pins"].values() if pin["use"] in ("SIGNAL", "CLOCK"))
     report("antenna", not missing, f"{signals - len(unloaded) - len(missing)} of {signals} signal pins with gate "
            f"or diffusion area, {len(missing)} without {' '.join(missing[:5])}")
     if unloaded:

@@ -158,13 +158,13 @@ clock-violation-table:
 		--access-points $(CLOCK_TABLE_DIR)/access_points.txt --out $(CLOCK_TABLE_DIR) --run "$(CLOCK_TABLE_RUN)"
 
 # Hand-off abstract against the final layout
-# Size, pins, supply pins, antenna data and obstructions: the blocked layers whole, corridors along the reserved
-# tracks, and the supply layer open over the straps.
+# Size, pins, the clock ports as USE CLOCK, supply pins, antenna data and obstructions: the blocked layers whole,
+# corridors along the reserved tracks, and the supply layer open over the straps.
 ABSTRACT_BLOCKED = Metal1 Metal2 Metal3 Metal4
 ABSTRACT_TRACKS = Metal5
 ABSTRACT_SUPPLY = TopMetal1
 ABSTRACT_CHECK = $(KLAYOUT_PYTHON) checks/abstract_check.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) \
-	--blocked $(ABSTRACT_BLOCKED) --tracks $(ABSTRACT_TRACKS) --supply $(ABSTRACT_SUPPLY)
+	--blocked $(ABSTRACT_BLOCKED) --tracks $(ABSTRACT_TRACKS) --supply $(ABSTRACT_SUPPLY) --clocks $(HANDOFF_CLOCKS)
 
 abstract-check:
 	$(ABSTRACT_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef
@@ -344,7 +344,7 @@ check-cases-layout: $(CASES_PLACED_DEF)
 		$(PYTHON) checks/instance_count.py --def $(CASES_PLACED_DEF) --lef $(LAYOUT_LEFS) --lanes 0 --planned 33000
 
 # The pin order step of the hand-off views, on an abstract that lacks a port, the abstract check, on one with a pin
-# moved and one with its supply straps blocked, and the comparison of the timing models with the block, on a slow
+# moved, one with its supply straps blocked and one with core_clk back to USE SIGNAL, and the comparison of the timing models with the block, on a slow
 # model with one setup arc 0.5 ns longer and on one that lacks a port
 check-cases-views:
 	rm -rf $(CASES_BUILD)/views
@@ -355,6 +355,8 @@ check-cases-views:
 	$(EXPECT_FAIL) abstract_pin_moved "hit_valid on Metal3" -- $(ABSTRACT_CHECK) --lef $(CASES_BUILD)/views/abstract_pin_moved.lef
 	$(EXPECT_FAIL) abstract_straps_blocked "FAIL  obs_TopMetal1" -- \
 		$(ABSTRACT_CHECK) --lef $(CASES_BUILD)/views/abstract_straps_blocked.lef
+	$(EXPECT_FAIL) abstract_clock_as_signal "FAIL  clock_pins: core_clk SIGNAL" -- \
+		$(ABSTRACT_CHECK) --lef $(CASES_BUILD)/views/abstract_clock_as_signal.lef
 	$(PYTHON) tests/cases/view_cases.py liberty $(HANDOFF_DIR)/$(TOP)_slow.lib $(CASES_BUILD)/views
 	$(EXPECT_FAIL) model_setup_edited "problem hit_data[3] setup: block" -- \
 		$(call VIEW_COMPARE,slow) --model $(CASES_BUILD)/views/model_setup_edited.lib \

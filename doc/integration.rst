@@ -118,7 +118,7 @@ Clocks
 
 ``core_clk`` and ``ahb_hclk`` are asynchronous to each other, and the
 register bridge is the only crossing between them. The abstract declares both
-clock pins ``USE SIGNAL``.
+clock pins ``USE CLOCK``.
 
 .. list-table::
    :header-rows: 1

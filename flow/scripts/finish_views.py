@@ -46,6 +46,20 @@ def group_end(text, start):
     return index
 
 
+def mark_clocks(text, clocks):
+    """Declare the clock ports USE CLOCK in the abstract"""
+    for clock in clocks:
+        name = re.escape(clock)
+        pin = re.search(r"^([ \t]*)PIN %s[ \t]*\n(.*?)^\1END %s[ \t]*$" % (name, name), text, re.M | re.S)
+        if pin is None:
+            fail(f"the abstract has no pin {clock}")
+        body, count = re.subn(r"^([ \t]*)USE\s+\w+\s*;", r"\1USE CLOCK ;", pin.group(2), count=1, flags=re.M)
+        if count != 1:
+            fail(f"pin {clock} of the abstract has no USE statement")
+        text = text[:pin.start(2)] + body + text[pin.end(2):]
+    return text
+
+
 def finish_liberty(path, area, resets):
     text = strip_stamp(open(path).read(), r"\s*/\*.*\*/\s*$")
 
@@ -78,14 +92,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--abstract", required=True)
     parser.add_argument("--reset", action="append", required=True, dest="resets")
+    parser.add_argument("--clock", action="append", required=True, dest="clocks")
     parser.add_argument("liberty", nargs="+")
     args = parser.parse_args()
 
     # Give every view a fixed first line in place of the writer's stamp
     area = die_area(args.abstract)
     text = strip_stamp(open(args.abstract).read(), r"\s*#")
+    text = mark_clocks(text, args.clocks)
     open(args.abstract, "w").write(LEF_HEADER + "\n" + text)
-    print(f"Finish views: {args.abstract}, die {area:.3f} um2")
+    print(f"Finish views: {args.abstract}, die {area:.3f} um2, {' '.join(args.clocks)} USE CLOCK")
     for path in args.liberty:
         finish_liberty(path, area, args.resets)
     print(f"Finish views: {len(args.liberty)} timing models with the die area and asynchronous resets")

@@ -65,6 +65,15 @@ def abstract_cases(lef, output):
     open(path, "w").write(text[:start] + block + text[start + len(obs.group(0)):])
     print(f"View cases: wrote {path}")
 
+    # Declare core_clk a signal pin again
+    pin = re.search(r"^(\s*)PIN core_clk\s*\n.*?^\1END core_clk\s*\n", text, re.M | re.S)
+    if pin is None or "USE CLOCK ;" not in pin.group(0):
+        fail(f"{lef} has no PIN core_clk with USE CLOCK")
+    signal = pin.group(0).replace("USE CLOCK ;", "USE SIGNAL ;", 1)
+    path = os.path.join(output, "abstract_clock_as_signal.lef")
+    open(path, "w").write(text[:pin.start()] + signal + text[pin.end():])
+    print(f"View cases: wrote {path}")
+
 
 def liberty_cases(liberty, output):
     """Cases for the comparison of the timing models with the block"""

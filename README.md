@@ -142,6 +142,5 @@ Nothing stands in `signoff/pending`. These are known and left as they are:
   written reasons and are not verified. Power leaves out glitches. Metal
   density and fill are not checked, and DRC and LVS see the SRAMs as the
   kit's black boxes.
-- The abstract declares both clock pins `USE SIGNAL`.
 
 Runs and their records are in [runs/](runs/).
