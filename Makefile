@@ -81,7 +81,7 @@ HANDOFF_CORNERS = slow typ fast
 HANDOFF_RESETS = core_rst_n ahb_hresetn
 HANDOFF_CLOCKS = core_clk ahb_hclk
 HANDOFF_RULES = clock_routing cell_spacing metal5_tracks
-HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _func.sdc _shift.sdc _model.sdc \
+HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _func.sdc _shift.sdc _model.sdc _scan.def _scan.stil \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) $(HANDOFF_RULES:%=$(HANDOFF_DIR)/%.rpt)
 POWER_SOURCES = signoff/power_sources.toml
 SIGNOFF_DIR = $(BUILD_DIR)/signoff
@@ -158,7 +158,7 @@ $(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/parasitics.tcl
 	flow/scripts/clock_first.tcl \
 	flow/scripts/read_layout.tcl))
 $(eval $(call content_stamp,handoff,flow/scripts/views.tcl flow/scripts/parasitics.tcl flow/scripts/rules_abstract.tcl \
-	flow/scripts/pin_order.py flow/scripts/finish_views.py $(FUNC_SDC) $(SHIFT_SDC) rtl/$(TOP).v \
+	flow/scripts/pin_order.py flow/scripts/finish_views.py flow/scripts/scan_views.py $(FUNC_SDC) $(SHIFT_SDC) rtl/$(TOP).v \
 	$(wildcard checks/rule_*.py) checks/layout.py checks/netlist.py checks/clock_network.py))
 $(eval $(call content_stamp,picture,flow/scripts/picture.py))
 $(eval $(call content_stamp,placement-picture,flow/scripts/placement_picture.py checks/layout.py checks/layout_geometry.py \
@@ -265,7 +265,8 @@ $(ECO_GDS): $(ECO_ODB)
 
 # Hand-off views: GDS, netlist, abstract, constraints, and Liberty and parasitics for each corner in a session of its own
 # The abstract and the Liberty views then list their pins in the RTL's port order, the abstract declares the clock
-# ports USE CLOCK, and the three rule reports of the final layout join them. A rule report that finds violations is
+# ports USE CLOCK, the scan chains are written from the final netlist as a scan DEF with a test protocol in STIL beside
+# it, and the three rule reports of the final layout join them. A rule report that finds violations is
 # copied as it stands; a missing one stops the step.
 handoff: $(HANDOFF)
 
@@ -284,6 +285,9 @@ $(HANDOFF) &: $(ECO_GDS) $(STAMP_DIR)/handoff.sha
 	python3 flow/scripts/finish_views.py --abstract $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_RESETS:%=--reset %) \
 		$(HANDOFF_CLOCKS:%=--clock %) \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+	python3 flow/scripts/scan_views.py --netlist $(HANDOFF_DIR)/$(TOP).v --liberty $(SLOW_LIBS) \
+		--shift-sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc --top $(TOP) --scan-enable scan_en --test-mode test_mode \
+		$(HANDOFF_RESETS:%=--reset %) --def $(HANDOFF_DIR)/$(TOP)_scan.def --protocol $(HANDOFF_DIR)/$(TOP)_scan.stil
 	rm -f $(HANDOFF_RULES:%=$(RULES_DIR)/%.rpt)
 	for rule in $(HANDOFF_RULES); do \
 		$(MAKE) --no-print-directory rule-$${rule//_/-} || echo "Hand-off: the $$rule check failed, its report goes as it stands"; \

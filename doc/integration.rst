@@ -52,6 +52,14 @@ Views
      - the constraints that the timing models were written from and are
        checked with: functional, ``scan_en`` free and ``test_mode`` low, port
        delays from the clock pins, no input drivers and no exceptions on ports
+   * - ``cherenkov_engine_scan.def``
+     - the scan chains for ATPG as a DEF ``SCANCHAINS`` section: each chain
+       from its ``scan_in`` pin to its ``scan_out`` pin, with its flops in
+       shift order and the scan input and output pin of each, as the final
+       netlist links them
+   * - ``cherenkov_engine_scan.stil``
+     - the test protocol in STIL: the shift cycle, test set-up, the load and
+       unload procedure, and each chain's length, ends, inversion and clock
    * - ``clock_routing.rpt``, ``cell_spacing.rpt``, ``metal5_tracks.rpt``
      - the three rule reports on the final layout, copied as they stand when
        a rule has violations
@@ -323,8 +331,44 @@ Change ``test_mode`` and the resets only with both clocks stopped, since the
 constraints bound them like static inputs and check no hold on them.
 
 The chains were stitched by location after the first global placement. None
-inverts from end to end. The flow writes the order of every chain to
-``scan_chains.txt`` in its report folder, which is not among the views.
+inverts from end to end. ``make handoff`` traces every chain on the final
+netlist and writes it to ``cherenkov_engine_scan.def``, with the test
+protocol beside it in ``cherenkov_engine_scan.stil``. Both come from the
+netlist and the hand-off's shift constraints, not from the flow's own chain
+report.
+
+The protocol loads and unloads all nine chains at once. In each shift cycle
+ATPG forces the inputs, strobes the outputs and then pulses both clocks, and
+the times come from the shift constraints: the rising edge falls one input
+budget before the end of the cycle, and the strobe lies in the middle of the
+window that the output budget leaves before that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - time in the 40 ns cycle
+     - event
+   * - 0 ns
+     - ``scan_in`` takes the next bit, 10 ns after the last rising edge;
+       ``test_mode``, ``scan_en``, ``core_rst_n`` and ``ahb_hresetn`` are
+       held at 1, both clocks are low
+   * - 25 ns
+     - ``scan_out`` is strobed
+   * - 30 ns
+     - ``core_clk`` and ``ahb_hclk`` rise, and every chain shifts one place
+   * - 40 ns
+     - both clocks fall and the next cycle starts
+
+The test set-up sets ``test_mode`` and the resets with both clocks stopped
+and ``scan_en`` low, and the load and unload procedure raises ``scan_en``
+before the first shift. The resets stay high through every shift, since in
+test mode they clear the flops straight from their pins. The clocks are high
+for 10 ns of the cycle, where the shift constraints time 20 ns. Every chain
+flop takes the rising edge alone, and no other timing of the 10 ns phase was
+checked. The protocol has no capture procedure, so ATPG uses its own.
+
+In run ``closure`` the chains ran as follows.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +431,12 @@ netlist of run ``closure`` and shifted a pattern through each of them in
 a zero-delay simulation, with no mismatch. Shift timing met at sign-off with
 1.331 ns of setup slack at the slow corner and 0.084 ns of hold slack at the
 fast corner.
+
+``make scan-shift`` now takes the chains from the hand-off's scan DEF. It
+holds every chain's ends, length and order to the links of the final netlist,
+requires every scan flop in exactly one chain and the protocol's chains to
+agree, and in the simulation compares every listed flop, as well as each
+``scan_out``, with the place that the scan DEF gives it.
 
 Power
 -----

@@ -91,7 +91,7 @@ You need the installed kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
 | `make flow` | floorplan to detailed placement |
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global route, detailed route (the clock nets first), GDS |
 | `make eco` | ECO on the routed design, then the widening of tapered clock wires; its results are the final layout |
-| `make handoff` | GDS, netlist, LEF abstract, the `func`, `shift` and model SDC, Liberty and SPEF at slow, typical and fast, and the three rule reports, in `build/handoff` |
+| `make handoff` | GDS, netlist, LEF abstract, the `func`, `shift` and model SDC, Liberty and SPEF at slow, typical and fast, the scan DEF and STIL test protocol, and the three rule reports, in `build/handoff` |
 | `make views` | copies the abstract and the three Liberty views into `views/`, where they are committed; sign-off checks that they equal the ones just built |
 | `make signoff` | synthesis to the hand-off views from a clean checkout, then the whole sign-off and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks`, `make check-cases` | the project's own checks, and each of them on a bad input |
