@@ -36,7 +36,8 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(PLACED_NETLIST))
 CHECK_LAYOUT ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
 ROUTED_DEF ?= $(FINAL_DEF)
 CLOCK_DEF ?= $(FINAL_DEF)
-SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
+SCAN_DEF ?= $(HANDOFF_DIR)/$(TOP)_scan.def
+SCAN_PROTOCOL ?= $(HANDOFF_DIR)/$(TOP)_scan.stil
 
 # Die size in um as "W H", fixed at 1.6:1 on the frozen area
 FROZEN_OUTLINE ?= 2362.08 1476.30
@@ -76,12 +77,14 @@ reset-x-check:
 	$(PYTHON) checks/reset_x_check.py --simulator "$(RESET_X_SIM_GATES)" --design "synthesized netlist" \
 		--log $(CHECKS_BUILD)/reset_x/netlist.log $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_NETLIST)
 
-# Scan shift through every chain
+# Scan shift through every chain of the hand-off's scan DEF, with the test protocol's chains held to it
+SCAN_SHIFT = $(PYTHON) checks/scan_shift.py --liberty $(SLOW_LIBS) --model-liberty $(firstword $(SLOW_LIBS)) \
+	--models $(SRAM_MODELS) --yosys $(YOSYS) --verilator $(VERILATOR) --threads $(THREADS)
+
 scan-shift:
 	rm -rf $(CHECKS_BUILD)/scan_shift
-	$(PYTHON) checks/scan_shift.py --netlist $(or $(CHECK_NETLIST),$(FINAL_NETLIST)) --liberty $(SLOW_LIBS) \
-		--model-liberty $(firstword $(SLOW_LIBS)) --models $(SRAM_MODELS) --chains $(SCAN_CHAINS) \
-		--work $(CHECKS_BUILD)/scan_shift --yosys $(YOSYS) --verilator $(VERILATOR) --threads $(THREADS)
+	$(SCAN_SHIFT) --netlist $(or $(CHECK_NETLIST),$(FINAL_NETLIST)) --scan-def $(SCAN_DEF) \
+		--protocol $(SCAN_PROTOCOL) --work $(CHECKS_BUILD)/scan_shift
 
 # Netlist structure
 pass-through-check:
@@ -275,8 +278,10 @@ bench-clock-ratio:
 # Bad inputs
 # Each case is made from a good file by a generator in tests/cases and must
 # fail its check for the stated reason. The netlist cases start from the
-# synthesized and the newest flow netlist, the layout cases from the routed
-# DEF (CASES_DEF) and a DEF of the placement before the tree (CASES_PLACED_DEF).
+# synthesized and the newest flow netlist, and the scan cases also from the
+# hand-off's scan DEF, with chain 5 out of order in one copy and chain 7 a flop
+# short in another. The layout cases start from the routed DEF (CASES_DEF) and
+# a DEF of the placement before the tree (CASES_PLACED_DEF).
 CASES_DEF ?= $(ROUTED_DEF)
 CASES_PLACED_DEF ?= $(CHECKS_BUILD)/layout/3_place.def
 CASES_SDC ?= $(FUNC_SDC)
@@ -298,11 +303,17 @@ check-cases-netlist:
 	$(PYTHON) tests/cases/netlist_cases.py hit_latency $(CHECK_NETLIST) $(CASES_BUILD)/flow
 	$(EXPECT_FAIL) hit_latency "u_map_a_bank0.u_sram -> bins: 4 stages to the bank, 4 after it, 8 in all" -- \
 		$(PYTHON) checks/hit_latency_check.py --netlist $(CASES_BUILD)/flow/hit_latency_extra_stage.v --liberty $(SLOW_LIBS)
-	$(PYTHON) tests/cases/netlist_cases.py scan_shift $(CHECK_NETLIST) $(CASES_BUILD)/flow --chains $(SCAN_CHAINS)
+	$(PYTHON) tests/cases/netlist_cases.py scan_shift $(CHECK_NETLIST) $(CASES_BUILD)/flow --scan-def $(SCAN_DEF)
 	$(EXPECT_FAIL) scan_shift "FAIL  chain 3" -- \
-		$(PYTHON) checks/scan_shift.py --netlist $(CASES_BUILD)/flow/scan_shift_skipped_flop.v --liberty $(SLOW_LIBS) \
-		--model-liberty $(firstword $(SLOW_LIBS)) --models $(SRAM_MODELS) --chains $(SCAN_CHAINS) \
-		--work $(CASES_BUILD)/flow/scan_shift --yosys $(YOSYS) --verilator $(VERILATOR) --threads $(THREADS)
+		$(SCAN_SHIFT) --netlist $(CASES_BUILD)/flow/scan_shift_skipped_flop.v --scan-def $(SCAN_DEF) \
+		--protocol $(SCAN_PROTOCOL) --work $(CASES_BUILD)/flow/scan_shift
+	$(PYTHON) tests/cases/netlist_cases.py scan_def $(CHECK_NETLIST) $(CASES_BUILD)/flow --scan-def $(SCAN_DEF)
+	$(EXPECT_FAIL) scan_def_swapped "FAIL  chain 5 (chain_5" -- \
+		$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --scan-def $(CASES_BUILD)/flow/scan_def_swapped.def \
+		--work $(CASES_BUILD)/flow/scan_def_swapped
+	$(EXPECT_FAIL) scan_def_short "FAIL  chain 7 (chain_7" -- \
+		$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --scan-def $(CASES_BUILD)/flow/scan_def_short.def \
+		--protocol $(SCAN_PROTOCOL) --work $(CASES_BUILD)/flow/scan_def_short
 
 check-cases-layout: $(CASES_PLACED_DEF)
 	rm -rf $(CASES_BUILD)/layout
@@ -344,8 +355,8 @@ check-cases-layout: $(CASES_PLACED_DEF)
 		$(PYTHON) checks/instance_count.py --def $(CASES_PLACED_DEF) --lef $(LAYOUT_LEFS) --lanes 0 --planned 33000
 
 # The pin order step of the hand-off views, on an abstract that lacks a port, the abstract check, on one with a pin
-# moved, one with its supply straps blocked and one with core_clk back to USE SIGNAL, and the comparison of the timing models with the block, on a slow
-# model with one setup arc 0.5 ns longer and on one that lacks a port
+# moved, one with its supply straps blocked and one with core_clk back to USE SIGNAL, and the comparison of the timing
+# models with the block, on a slow model with one setup arc 0.5 ns longer and on one that lacks a port
 check-cases-views:
 	rm -rf $(CASES_BUILD)/views
 	$(PYTHON) tests/cases/view_cases.py abstract $(HANDOFF_DIR)/$(TOP).lef $(CASES_BUILD)/views

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain"""
+"""Scan shift simulation against the hand-off chain description"""
 
 import argparse
 import os
@@ -11,69 +11,314 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
-CHAINS = 9
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 
-def trace_chain(design, chain):
-    """Follow scan_in[chain] from flop to flop to scan_out[chain]: (flops, inversions, problem)"""
-    net = design.net(f"scan_in[{chain}]")
+class DescriptionError(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_scan_def(path):
+    """Chains of a DEF SCANCHAINS section: [{name, in, out, flops: [(flop, in pin, out pin)]}]"""
+    text = re.sub(r"#[^\n]*", "", open(path).read())
+    section = re.search(r"\bSCANCHAINS\s+(\d+)\s*;(.*?)\bEND\s+SCANCHAINS\b", text, re.S)
+    if section is None:
+        raise DescriptionError(f"{path} has no SCANCHAINS section")
+    if not re.search(r"\bEND\s+DESIGN\b", text[section.end():]):
+        raise DescriptionError(f"{path} has no END DESIGN")
+    chains = []
+    for statement in section.group(2).split(";"):
+        if not statement.strip():
+            continue
+        tokens = statement.split()
+        if tokens[0] != "-" or len(tokens) < 2:
+            raise DescriptionError(f"{path}: a chain does not start with '- name': {' '.join(tokens[:4])}")
+        chain = {"name": tokens[1], "in": None, "out": None, "flops": None}
+        parts = " ".join(tokens[2:]).split("+")
+        if parts[0].strip():
+            raise DescriptionError(f"{path}: chain {chain['name']}: '{parts[0].strip()}' before its first '+'")
+        for part in parts[1:]:
+            words = part.split()
+            if not words:
+                raise DescriptionError(f"{path}: chain {chain['name']} has an empty '+'")
+            keyword = words[0]
+            if keyword == "PARTITION" and len(words) in (2, 4) and (len(words) == 2 or words[2] == "MAXBITS"):
+                continue
+            if keyword in ("START", "STOP") and len(words) == 3 and words[1] == "PIN":
+                side = "in" if keyword == "START" else "out"
+                if chain[side] is not None:
+                    raise DescriptionError(f"{path}: chain {chain['name']} has two {keyword}s")
+                chain[side] = words[2]
+            elif keyword == "ORDERED":
+                if chain["flops"] is not None:
+                    raise DescriptionError(f"{path}: chain {chain['name']} has more than one ORDERED list, "
+                                           f"so its order is not whole")
+                body = " ".join(words[1:])
+                entries = re.findall(r"(\S+)\s+\(\s*IN\s+(\S+)\s*\)\s+\(\s*OUT\s+(\S+)\s*\)", body)
+                rebuilt = " ".join(f"{flop} ( IN {pin_in} ) ( OUT {pin_out} )" for flop, pin_in, pin_out in entries)
+                if re.sub(r"\s+", "", rebuilt) != re.sub(r"\s+", "", body):
+                    raise DescriptionError(f"{path}: chain {chain['name']} has an ORDERED entry without IN and OUT "
+                                           f"pins, or another word")
+                chain["flops"] = [(unescape(flop), pin_in, pin_out) for flop, pin_in, pin_out in entries]
+            else:
+                raise DescriptionError(f"{path}: chain {chain['name']}: '+ {' '.join(words[:3])}' is not read "
+                                       f"(START PIN, STOP PIN, ORDERED and PARTITION are)")
+        for side, keyword in (("in", "START PIN"), ("out", "STOP PIN"), ("flops", "ORDERED list")):
+            if chain[side] is None:
+                raise DescriptionError(f"{path}: chain {chain['name']} has no {keyword}")
+        chains.append(chain)
+    if len(chains) != int(section.group(1)):
+        raise DescriptionError(f"{path} announces {section.group(1)} chains and lists {len(chains)}")
+    return chains
+
+
+def read_protocol(path):
+    """ScanChain blocks of a STIL test protocol by name: {length, in, out, clock, inverted}"""
+    text = re.sub(r"//[^\n]*", "", open(path).read())
+    if not re.match(r"\s*STIL\s+1\.0\s*;", text):
+        raise DescriptionError(f"{path} does not start with STIL 1.0")
+    structures = re.search(r"\bScanStructures\s*\{((?:[^{}]*\{[^{}]*\})*[^{}]*)\}", text)
+    if structures is None:
+        raise DescriptionError(f"{path} has no ScanStructures block")
+    for block in ("load_unload", "test_setup"):
+        if f'"{block}"' not in text:
+            raise DescriptionError(f"{path} has no {block} procedure")
+    if not re.search(r"\bShift\s*\{", text):
+        raise DescriptionError(f"{path} has no Shift in load_unload")
+    chains = {}
+    for name, body in re.findall(r'ScanChain\s+"([^"]+)"\s*\{([^{}]*)\}', structures.group(1)):
+        fields = dict(re.findall(r'(\w+)\s+"?([^";]+?)"?\s*;', body))
+        for key in ("ScanLength", "ScanIn", "ScanOut", "ScanMasterClock"):
+            if key not in fields:
+                raise DescriptionError(f"{path}: ScanChain {name} has no {key}")
+        chains[name] = {"length": int(fields["ScanLength"]), "in": fields["ScanIn"], "out": fields["ScanOut"],
+                        "clock": fields["ScanMasterClock"], "inverted": int(fields.get("ScanInversion", "0"))}
+    if not chains:
+        raise DescriptionError(f"{path} lists no ScanChain")
+    return chains
+
+
+def reach(design, net, targets):
+    """Scan inputs and output ports that a net reaches through buffers and inverters: [(instance, pin, parity)]"""
+    found = []
+    stack = [(net, 0)]
+    seen = set()
+    while stack:
+        current, parity = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for instance, pin in design.loads.get(current, []):
+            if instance is None:
+                if pin in targets:
+                    found.append((None, pin, parity))
+                continue
+            cell = design.cell_of(instance)
+            if cell.test_signals.get(pin) == "test_scan_in":
+                found.append((instance, pin, parity))
+            elif cell.buffer_polarity() is not None:
+                output = design.pin_nets[instance].get(cell.outputs()[0])
+                if output is not None:
+                    stack.append((output, parity + cell.buffer_polarity()))
+    return found
+
+
+def trace_chain(design, scan_in, scan_outputs):
+    """Follow a scan input from flop to flop to a scan output: (flops, out port, inversions, problem)"""
+    net = design.net(scan_in)
     flops = []
     inversions = 0
     visited = set()
     while True:
-        # Search forward through buffers for the next scan input or the scan output
-        found = []
-        stack = [(net, 0)]
-        seen = set()
-        while stack:
-            current, parity = stack.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for instance, pin in design.loads.get(current, []):
-                if instance is None:
-                    if pin == f"scan_out[{chain}]":
-                        found.append(("out", None, parity))
-                    continue
-                cell = design.cell_of(instance)
-                if cell.test_signals.get(pin) == "test_scan_in":
-                    found.append(("flop", instance, parity))
-                elif cell.buffer_polarity() is not None:
-                    output = design.pin_nets[instance].get(cell.outputs()[0])
-                    if output is not None:
-                        stack.append((output, parity + cell.buffer_polarity()))
+        found = reach(design, net, scan_outputs)
         if len(found) != 1:
-            where = flops[-1] if flops else f"scan_in[{chain}]"
-            what = "nothing" if not found else ", ".join(item[1] or "scan_out" for item in found)
-            return flops, inversions, f"after {where} the chain reaches {what}"
-        kind, instance, parity = found[0]
+            where = flops[-1] if flops else scan_in
+            what = "nothing" if not found else ", ".join(item[0] or item[1] for item in found)
+            return flops, None, inversions, f"after {where} the chain reaches {what}"
+        instance, pin, parity = found[0]
         inversions += parity
-        if kind == "out":
-            return flops, inversions, None
+        if instance is None:
+            return flops, pin, inversions, None
         if instance in visited:
-            return flops, inversions, f"the chain loops at {instance}"
+            return flops, None, inversions, f"the chain loops at {instance}"
         visited.add(instance)
         flops.append(instance)
         cell = design.cell_of(instance)
-        outputs = [pin for pin, signal in cell.test_signals.items() if signal.startswith("test_scan_out")]
-        if not outputs or outputs[0] not in design.pin_nets[instance]:
-            return flops, inversions, f"{instance} has no scan output connection"
-        if cell.test_signals[outputs[0]].endswith("inverted"):
+        outputs = [name for name, signal in cell.test_signals.items() if signal.startswith("test_scan_out")
+                   and name in design.pin_nets[instance]]
+        onward = [name for name in outputs if reach(design, design.pin_nets[instance][name], scan_outputs)]
+        if len(onward) != 1:
+            return flops, None, inversions, f"{instance} continues from {len(onward)} scan outputs"
+        if cell.test_signals[onward[0]].endswith("inverted"):
             inversions += 1
-        net = design.pin_nets[instance][outputs[0]]
+        net = design.pin_nets[instance][onward[0]]
 
 
-def read_record(path):
-    lengths = {}
-    with open(path) as stream:
-        for line in stream:
-            match = re.match(r"chain (\d+) clock (\S+) length (\d+)", line)
-            if match:
-                lengths[int(match.group(1))] = int(match.group(3))
-    if sorted(lengths) != list(range(CHAINS)):
-        raise netlist.ParseError(f"{path} lists chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
-    return lengths
+def clock_port(design, instance):
+    """Port behind a flop's clock pin through buffers, inverters and clock gates, or None"""
+    cell = design.cell_of(instance)
+    if len(cell.clock_pins) != 1:
+        return None
+    net = design.pin_nets[instance].get(next(iter(cell.clock_pins)))
+    inverted = 0
+    for _ in range(64):
+        driver = design.driver(net) if net is not None else None
+        if driver is None:
+            return None
+        source, pin = driver
+        if source is None:
+            return pin if inverted % 2 == 0 else f"inverted {pin}"
+        cell = design.cell_of(source)
+        if cell.buffer_polarity() is not None:
+            inverted += cell.buffer_polarity()
+            net = design.pin_nets[source].get(cell.inputs()[0])
+        elif cell.kind == "clock_gate" and len(cell.clock_pins) == 1:
+            net = design.pin_nets[source].get(next(iter(cell.clock_pins)))
+        else:
+            return None
+    return None
+
+
+def path_parity(design, net, instance, pin, scan_outputs):
+    """Inversions from a net to a flop's scan input, or None where the net does not reach it"""
+    for found, found_pin, parity in reach(design, net, scan_outputs):
+        if found == instance and found_pin == pin:
+            return parity % 2
+    return None
+
+
+def port_index(name, bus):
+    match = re.fullmatch(r"%s\[(\d+)\]" % bus, name)
+    return int(match.group(1)) if match else None
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} "
+
+
+def check_structure(design, chains, protocol, scan_inputs, scan_outputs):
+    """Hold the description to the netlist: ([problems], [per-flop parities], [chain inversions])"""
+    problems = []
+    parities = []
+    inversions = []
+
+    # Ends
+    starts = [chain["in"] for chain in chains]
+    stops = [chain["out"] for chain in chains]
+    for ends, ports, side in ((starts, scan_inputs, "START"), (stops, scan_outputs, "STOP")):
+        if sorted(ends) != sorted(ports):
+            problems.append(f"the {side} pins {' '.join(sorted(set(ends) ^ set(ports)))} differ from the netlist's "
+                            f"scan ports, or one is listed twice")
+
+    # Every scan flop in exactly one chain
+    scan_flops = {name for name, instance in design.instances.items()
+                  if "test_scan_in" in design.cells[instance.cell].test_signals.values()}
+    places = {}
+    for chain in chains:
+        for flop, _, _ in chain["flops"]:
+            places.setdefault(flop, []).append(chain["name"])
+    twice = sorted(flop for flop, names in places.items() if len(names) > 1)
+    unknown = sorted(flop for flop in places if flop not in scan_flops)
+    missing = sorted(scan_flops - set(places))
+    print(f"  {len(scan_flops)} scan flops in the netlist, {sum(map(len, places.values()))} chain places in the "
+          f"description, {len(missing)} flops in no chain, {len(twice)} in more than one, {len(unknown)} not scan "
+          f"flops of the netlist")
+    for flops, text in ((missing, "in no chain"), (twice, "in more than one chain"),
+                        (unknown, "not a scan flop of the netlist")):
+        if flops:
+            problems.append(f"{len(flops)} flops {text}: {' '.join(flops[:3])}")
+
+    # Each chain against the netlist's own links
+    for chain in chains:
+        name = chain["name"]
+        flops = chain["flops"]
+        for flop, pin_in, pin_out in flops:
+            if flop not in scan_flops:
+                continue
+            signals = design.cell_of(flop).test_signals
+            if signals.get(pin_in) != "test_scan_in" or not signals.get(pin_out, "").startswith("test_scan_out"):
+                problems.append(f"{name}: {flop} is listed with IN {pin_in} OUT {pin_out}, which are not its scan "
+                                f"input and output")
+        traced, stop, traced_inversions, problem = trace_chain(design, chain["in"], set(scan_outputs))
+        listed = [flop for flop, _, _ in flops]
+        if problem:
+            problems.append(f"{name}: the netlist's chain from {chain['in']} is broken, {problem}")
+        elif stop != chain["out"]:
+            problems.append(f"{name}: the netlist's chain from {chain['in']} ends at {stop}, the description at "
+                            f"{chain['out']}")
+        if len(traced) != len(listed) and not problem:
+            problems.append(f"{name}: the description lists {len(listed)} flops, the netlist links {len(traced)}")
+        for place, (ours, theirs) in enumerate(zip(listed, traced)):
+            if ours != theirs:
+                problems.append(f"{name}: place {place} lists {ours}, the netlist links {theirs}")
+                break
+        print(f"  {name}: {chain['in']} to {chain['out']}, {len(listed)} flops listed, {len(traced)} linked in the "
+              f"netlist{', ' + problem if problem else ''}")
+
+        # Inversions along the listed order, for the bench
+        net = design.net(chain["in"])
+        inverted = 0
+        for flop, pin_in, pin_out in flops:
+            parity = path_parity(design, net, flop, pin_in, set(scan_outputs)) if net is not None else None
+            inverted += parity or 0
+            signal = design.cell_of(flop).test_signals.get(pin_out, "") if flop in design.instances else ""
+            inverted += 1 if signal.endswith("inverted") else 0
+            parities.append(inverted % 2)
+            net = design.pin_nets.get(flop, {}).get(pin_out)
+        last = [parity for found, pin, parity in reach(design, net, set(scan_outputs)) if pin == chain["out"]] \
+            if net is not None else []
+        inversions.append((inverted + (last[0] if last else 0)) % 2)
+
+        # The test protocol's chain
+        if protocol is not None:
+            entry = protocol.get(name)
+            clocks = sorted({str(clock_port(design, flop)) for flop in listed if flop in design.instances})
+            if entry is None:
+                problems.append(f"{name}: no ScanChain of that name in the protocol")
+            else:
+                wrong = [f"{key} {entry[key]} for {value}" for key, value in
+                         (("length", len(listed)), ("in", chain["in"]), ("out", chain["out"]),
+                          ("inverted", inversions[-1])) if entry[key] != value]
+                if clocks != [entry["clock"]]:
+                    wrong.append(f"ScanMasterClock {entry['clock']}, the flops are clocked from {' '.join(clocks)}")
+                if wrong:
+                    problems.append(f"{name}: the protocol gives {', '.join(wrong)}")
+    if protocol is not None:
+        extra = sorted(set(protocol) - {chain["name"] for chain in chains})
+        if extra:
+            problems.append(f"the protocol lists chains that the scan DEF does not: {' '.join(extra)}")
+    return problems, parities, inversions
+
+
+def write_bench_parameters(work, chains, parities, inversions):
+    flops = [flop for chain in chains for flop in chain["flops"]]
+    offsets = []
+    total = 0
+    for chain in chains:
+        offsets.append(total)
+        total += len(chain["flops"])
+
+    def array(values):
+        return "'{" + ", ".join(str(value) for value in values) + "}"
+
+    with open(os.path.join(work, "scan_shift_chains.svh"), "w") as stream:
+        stream.write(f"localparam int CHAINS = {len(chains)};\n")
+        stream.write(f"localparam int FLOPS = {total};\n")
+        stream.write(f"localparam int LENGTHS [CHAINS] = {array(len(chain['flops']) for chain in chains)};\n")
+        stream.write(f"localparam int OFFSETS [CHAINS] = {array(offsets)};\n")
+        stream.write(f"localparam int IN_PORT [CHAINS] = "
+                     f"{array(port_index(chain['in'], 'scan_in') for chain in chains)};\n")
+        stream.write(f"localparam int OUT_PORT [CHAINS] = "
+                     f"{array(port_index(chain['out'], 'scan_out') for chain in chains)};\n")
+        stream.write(f"localparam bit INVERTED [CHAINS] = {array(inversions)};\n")
+        stream.write(f"localparam bit PARITY [FLOPS] = {array(parities)};\n")
+    with open(os.path.join(work, "scan_shift_probes.svh"), "w") as stream:
+        for index, (flop, _, pin_out) in enumerate(flops):
+            stream.write(f"assign probes[{index}] = dut.{verilog_name(flop)}.{pin_out};\n")
 
 
 def main():
@@ -82,7 +327,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="timing views whose cells are traced")
     parser.add_argument("--model-liberty", required=True, help="Liberty file that the cell models are made from")
     parser.add_argument("--models", nargs="+", required=True, help="Verilog models of the SRAMs")
-    parser.add_argument("--chains", help="chain list written by the stitching step")
+    parser.add_argument("--scan-def", required=True, help="chain description of the hand-off")
+    parser.add_argument("--protocol", help="test protocol of the hand-off, whose chains must agree")
     parser.add_argument("--work", required=True)
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--verilator", default="verilator")
@@ -90,37 +336,37 @@ def main():
     parser.add_argument("--seed", default="1")
     args = parser.parse_args()
 
-    print(f"Scan shift: a pattern through each of the {CHAINS} chains arrives at scan_out after the chain's length")
-    for path in [args.netlist, args.model_liberty] + args.liberty + args.models + ([args.chains] if args.chains else []):
+    print("Scan shift: each chain of the scan DEF against the netlist's links, and a pattern through every chain "
+          "with each flop and scan_out followed")
+    for path in [args.netlist, args.model_liberty, args.scan_def] + args.liberty + args.models + \
+            ([args.protocol] if args.protocol else []):
         if not os.path.isfile(path):
             sys.exit(f"Scan shift: FAIL, {path} not found")
     try:
+        chains = read_scan_def(args.scan_def)
+        protocol = read_protocol(args.protocol) if args.protocol else None
         design = netlist.load(args.netlist, args.liberty)
-        record = read_record(args.chains) if args.chains else None
-    except (netlist.ParseError, OSError) as error:
+    except (DescriptionError, netlist.ParseError, OSError, ValueError) as error:
         sys.exit(f"Scan shift: FAIL, {error}")
+    print(f"  read {args.scan_def}: {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops"
+          f"{f'; {args.protocol}: {len(protocol)} chains' if protocol else ''}")
     print(f"  read {args.netlist}: {len(design.instances)} instances")
+    scan_inputs = sorted(port for port in design.ports if port_index(port, "scan_in") is not None)
+    scan_outputs = sorted(port for port in design.ports if port_index(port, "scan_out") is not None)
+    if not scan_inputs or len(scan_inputs) != len(scan_outputs):
+        sys.exit(f"Scan shift: FAIL, the netlist has {len(scan_inputs)} scan_in and {len(scan_outputs)} scan_out bits")
 
-    # Trace the chains and take the lengths
-    lengths = []
-    inverted = []
-    problems = []
-    for chain in range(CHAINS):
-        flops, inversions, problem = trace_chain(design, chain)
-        recorded = record[chain] if record else None
-        note = f", stitching recorded {recorded}" if record else ""
-        if problem:
-            print(f"  chain {chain}: traced {len(flops)} flops, then {problem}{note}")
-            problems.append(f"chain {chain} is broken: {problem}")
-        else:
-            print(f"  chain {chain}: traced {len(flops)} flops{', inverting' if inversions % 2 else ''}{note}")
-            if record and recorded != len(flops):
-                problems.append(f"chain {chain} has {len(flops)} flops, stitching recorded {recorded}")
-        length = recorded if record else len(flops)
-        if problem and not record:
-            sys.exit(f"Scan shift: FAIL, chain {chain} is broken and no stitching record gives its length")
-        lengths.append(length)
-        inverted.append(inversions % 2)
+    # Hold the description to the netlist
+    problems, parities, inversions = check_structure(design, chains, protocol, scan_inputs, scan_outputs)
+    absent = [(chain["name"], flop) for chain in chains for flop, _, _ in chain["flops"]
+              if flop not in design.instances]
+    unpaired = [chain["name"] for chain in chains if port_index(chain["in"], "scan_in") is None or
+                port_index(chain["out"], "scan_out") is None]
+    if absent or unpaired:
+        for problem in problems:
+            print(f"  {problem}")
+        sys.exit(f"Scan shift: FAIL, {len(absent)} listed flops are not in the netlist and {len(unpaired)} chains "
+                 f"do not run between scan ports, so the shift cannot be simulated")
 
     # Make the cell models and the bench parameters
     os.makedirs(args.work, exist_ok=True)
@@ -129,10 +375,7 @@ def main():
                f"read_liberty -ignore_miss_func {args.model_liberty}; write_verilog -noattr {cells}"]
     if subprocess.run(command).returncode != 0 or not os.path.isfile(cells):
         sys.exit("Scan shift: FAIL, the cell models could not be made from Liberty")
-    with open(os.path.join(args.work, "scan_shift_lengths.svh"), "w") as stream:
-        stream.write(f"localparam int CHAINS = {CHAINS};\n")
-        stream.write(f"localparam int LENGTHS [CHAINS] = '{{{', '.join(str(length) for length in lengths)}}};\n")
-        stream.write(f"localparam bit INVERTED [CHAINS] = '{{{', '.join(str(bit) for bit in inverted)}}};\n")
+    write_bench_parameters(args.work, chains, parities, inversions)
 
     # Build and run the simulation
     build = os.path.join(args.work, "obj")
@@ -155,20 +398,26 @@ def main():
     done = False
     for line in result.stdout.splitlines():
         match = re.match(r"scan_shift: chain (\d+) length (\d+) compared (\d+) mismatches (\d+) first (-?\d+) "
-                         r"best (-?\d+)", line)
+                         r"best (-?\d+) followed (\d+) wrong_flops (\d+) first_flop (-?\d+)", line)
         if match:
-            chain, length, compared, mismatches, first, best = (int(value) for value in match.groups())
-            reported[chain] = (compared, mismatches, first)
-            status = "PASS" if mismatches == 0 and compared > 0 else "FAIL"
+            index, length, compared, mismatches, first, best, followed, wrong, first_flop = \
+                (int(value) for value in match.groups())
+            chain = chains[index]
+            reported[index] = True
+            status = "PASS" if mismatches == 0 and compared > 0 and wrong == 0 and followed > 0 else "FAIL"
             detail = f", first at cycle {first}, best match after {best} cycles" if mismatches else ""
-            print(f"  {status}  chain {chain}: {length} flops, {compared} bits compared, {mismatches} wrong{detail}")
+            place = f", first at place {first_flop} ({chain['flops'][first_flop][0]})" if wrong else ""
+            print(f"  {status}  chain {index} ({chain['name']}, {chain['in']} to {chain['out']}): {length} flops, "
+                  f"{compared} bits at {chain['out']}, {mismatches} wrong{detail}; {followed} flop samples, "
+                  f"{wrong} flops off their place{place}")
             if status == "FAIL":
-                problems.append(f"chain {chain}: {mismatches} of {compared} bits wrong")
+                problems.append(f"{chain['name']}: {mismatches} of {compared} bits wrong at {chain['out']}, "
+                                f"{wrong} of {length} flops off their place in the shift")
         elif line.startswith("scan_shift: shifting"):
             print(f"  {line[len('scan_shift: '):]}")
         elif line == "scan_shift: done":
             done = True
-    if result.returncode != 0 or not done or sorted(reported) != list(range(CHAINS)):
+    if result.returncode != 0 or not done or sorted(reported) != list(range(len(chains))):
         sys.exit(f"Scan shift: FAIL, the simulation ended early (exit {result.returncode}, "
                  f"{len(reported)} chains reported)")
     if problems:
@@ -176,7 +425,7 @@ def main():
             print(f"  {problem}")
         print(f"Scan shift: FAIL, {len(problems)} problems")
         return 1
-    print(f"Scan shift: PASS, {CHAINS} chains")
+    print(f"Scan shift: PASS, {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops followed")
     return 0
 
 

@@ -4,8 +4,8 @@
 
 module scan_shift_tb;
 
-    // CHAINS, LENGTHS and INVERTED come from the chain trace
-    `include "scan_shift_lengths.svh"
+    // Chains, their ends and lengths, and the inversion up to each flop, from the chain description
+    `include "scan_shift_chains.svh"
 
     localparam real HALF_PERIOD = 20.0;
     localparam int EXTRA_BITS = 256;
@@ -61,6 +61,10 @@ module scan_shift_tb;
 
     always #(HALF_PERIOD) clock = ~clock;
 
+    // Each listed flop's scan output, in the order of the description
+    wire [FLOPS-1:0] probes;
+    `include "scan_shift_probes.svh"
+
     // Size the patterns for the longest chain
     function automatic int longest_chain();
         int longest = 0;
@@ -78,6 +82,8 @@ module scan_shift_tb;
     int compared [CHAINS];
     int mismatches [CHAINS];
     int first_mismatch [CHAINS];
+    int followed [CHAINS];
+    bit wrong_flop [FLOPS];
     logic [31:0] state;
 
     // Fill each chain's pattern from its own xorshift sequence
@@ -94,35 +100,50 @@ module scan_shift_tb;
             compared[chain] = 0;
             mismatches[chain] = 0;
             first_mismatch[chain] = -1;
+            followed[chain] = 0;
+        end
+        for (int flop = 0; flop < FLOPS; flop++) begin
+            wrong_flop[flop] = 0;
         end
         $display("scan_shift: shifting %0d cycles at %0.1f MHz, scan_en and test_mode high", cycles,
                  1000.0 / (2.0 * HALF_PERIOD));
 
         // Apply bit 0 ahead of the first edge, then one bit after each edge
+        // After edge n the flop at place p holds bit n - 1 - p, and scan_out gives bit n - length.
         for (int chain = 0; chain < CHAINS; chain++) begin
-            scan_in[chain] = pattern[chain][0];
+            scan_in[IN_PORT[chain]] = pattern[chain][0];
         end
         for (int cycle = 1; cycle <= cycles; cycle++) begin
             @(negedge clock);
             for (int chain = 0; chain < CHAINS; chain++) begin
-                observed[chain][cycle] = scan_out[chain];
+                observed[chain][cycle] = scan_out[OUT_PORT[chain]];
                 if (cycle >= LENGTHS[chain]) begin
                     compared[chain]++;
-                    if (scan_out[chain] !== (pattern[chain][cycle - LENGTHS[chain]] ^ INVERTED[chain])) begin
+                    if (scan_out[OUT_PORT[chain]] !== (pattern[chain][cycle - LENGTHS[chain]] ^ INVERTED[chain])) begin
                         mismatches[chain]++;
                         if (first_mismatch[chain] < 0) begin
                             first_mismatch[chain] = cycle;
                         end
                     end
                 end
-                scan_in[chain] = pattern[chain][cycle];
+                for (int place = 0; place < LENGTHS[chain] && place < cycle; place++) begin
+                    int flop;
+                    flop = OFFSETS[chain] + place;
+                    followed[chain]++;
+                    if (probes[flop] !== (pattern[chain][cycle - 1 - place] ^ PARITY[flop])) begin
+                        wrong_flop[flop] = 1;
+                    end
+                end
+                scan_in[IN_PORT[chain]] = pattern[chain][cycle];
             end
         end
 
-        // Report the delay at which each chain's output matches its input best
+        // Report the delay at which each chain's output matches its input best, and the flops off their place
         for (int chain = 0; chain < CHAINS; chain++) begin
             int best_delay;
             int best_wrong;
+            int wrong_flops;
+            int first_flop;
             best_delay = -1;
             best_wrong = cycles + 1;
             for (int delay = 1; delay <= cycles - EXTRA_BITS / 2; delay++) begin
@@ -136,8 +157,19 @@ module scan_shift_tb;
                     best_delay = delay;
                 end
             end
-            $display("scan_shift: chain %0d length %0d compared %0d mismatches %0d first %0d best %0d", chain,
-                     LENGTHS[chain], compared[chain], mismatches[chain], first_mismatch[chain], best_delay);
+            wrong_flops = 0;
+            first_flop = -1;
+            for (int place = 0; place < LENGTHS[chain]; place++) begin
+                if (wrong_flop[OFFSETS[chain] + place]) begin
+                    wrong_flops++;
+                    if (first_flop < 0) begin
+                        first_flop = place;
+                    end
+                end
+            end
+            $display("scan_shift: chain %0d length %0d compared %0d mismatches %0d first %0d best %0d followed %0d wrong_flops %0d first_flop %0d",
+                     chain, LENGTHS[chain], compared[chain], mismatches[chain], first_mismatch[chain], best_delay,
+                     followed[chain], wrong_flops, first_flop);
         end
         $display("scan_shift: done");
         $finish;

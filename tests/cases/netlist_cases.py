@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad netlists for the structural and simulation checks
+"""Bad netlists and chain descriptions for the structural and simulation checks
 
 Each case is written from a good flat netlist into the output folder. The
 edits are plain text edits of single instances, so that the rest of the
@@ -83,19 +83,23 @@ def hit_latency(text, out):
     write(os.path.join(out, "hit_latency_extra_stage.v"), case)
 
 
-def scan_shift(text, out, chains_file):
-    # Chain 3 skips one flop in its middle: the next flop takes the scan input of the skipped one
-    names = []
-    with open(chains_file) as stream:
-        current = None
-        for line in stream:
-            match = re.match(r"chain (\d+) ", line)
-            if match:
-                current = int(match.group(1))
-            elif current == 3 and line.strip():
-                names.append(line.strip())
+def chain_lines(scan_def, chain):
+    """Start and end of a chain's ORDERED lines in a scan DEF, and its flop names"""
+    lines = scan_def.split("\n")
+    start = next((index for index, line in enumerate(lines) if line.strip() == f"- chain_{chain}"), None)
+    if start is None:
+        sys.exit(f"the scan DEF has no chain_{chain}")
+    first = next(index for index in range(start, len(lines)) if lines[index].strip() == "+ ORDERED") + 1
+    last = next(index for index in range(first, len(lines)) if lines[index].strip().startswith("+ STOP"))
+    names = [lines[index].split()[0] for index in range(first, last)]
     if len(names) < 10:
-        sys.exit("chain 3 is too short to cut")
+        sys.exit(f"chain_{chain} is too short to edit")
+    return lines, first, last, names
+
+
+def scan_shift(text, out, scan_def):
+    # Chain 3 skips one flop in its middle: the next flop takes the scan input of the skipped one
+    _, _, _, names = chain_lines(open(scan_def).read(), 3)
     middle = len(names) // 2
     skipped, following = names[middle], names[middle + 1]
     _, _, skipped_block = instance_block(text, re.escape(skipped.replace("\\", "")) + r"\s")
@@ -104,12 +108,25 @@ def scan_shift(text, out, chains_file):
     write(os.path.join(out, "scan_shift_skipped_flop.v"), text[:start] + block + text[end:])
 
 
+def scan_def(scan_def, out):
+    # Chain 5 with two neighbouring flops in its middle swapped
+    lines, first, _, names = chain_lines(open(scan_def).read(), 5)
+    middle = first + len(names) // 2
+    swapped = lines[:middle] + [lines[middle + 1], lines[middle]] + lines[middle + 2:]
+    write(os.path.join(out, "scan_def_swapped.def"), "\n".join(swapped))
+
+    # Chain 7 one flop short, the flop in its middle left out
+    lines, first, _, names = chain_lines(open(scan_def).read(), 7)
+    middle = first + len(names) // 2
+    write(os.path.join(out, "scan_def_short.def"), "\n".join(lines[:middle] + lines[middle + 1:]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("case", choices=["reset_x", "pass_through", "hit_latency", "scan_shift"])
+    parser.add_argument("case", choices=["reset_x", "pass_through", "hit_latency", "scan_shift", "scan_def"])
     parser.add_argument("netlist")
     parser.add_argument("out")
-    parser.add_argument("--chains")
+    parser.add_argument("--scan-def")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     text = open(args.netlist).read()
@@ -120,9 +137,12 @@ def main():
     elif args.case == "hit_latency":
         hit_latency(text, args.out)
     else:
-        if not args.chains:
-            sys.exit("the scan case needs --chains")
-        scan_shift(text, args.out, args.chains)
+        if not args.scan_def:
+            sys.exit("the scan cases need --scan-def")
+        if args.case == "scan_shift":
+            scan_shift(text, args.out, args.scan_def)
+        else:
+            scan_def(args.scan_def, args.out)
 
 
 if __name__ == "__main__":
