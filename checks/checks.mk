@@ -45,13 +45,14 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
 	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout \
-	check-cases-views check-cases-paths bench-clock-ratio abstract-check view-compare bench-large-events path-classes
+	check-cases-views check-cases-paths bench-clock-ratio abstract-check abstract-compare view-compare bench-large-events \
+	path-classes
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count \
 	bench-large-events
 LAYOUT_CHECKS = clock-tree-report rule-clock-routing rule-cell-spacing rule-metal5-tracks floorplan-check-final \
-	abstract-check view-compare
+	abstract-check abstract-compare view-compare
 
 define run_all
 	status=0; \
@@ -171,6 +172,16 @@ ABSTRACT_CHECK = $(KLAYOUT_PYTHON) checks/abstract_check.py --def $(FINAL_DEF) -
 
 abstract-check:
 	$(ABSTRACT_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef
+
+# Hand-off abstract against the slot of release 1.0
+# Every grade compares with the two-lane grade's committed abstract: size, pins with their direction, use, layers and
+# shapes, the supply pins, and the openings of the Metal5 obstruction.
+ABSTRACT_REFERENCE ?= views/$(TOP).lef
+ABSTRACT_COMPARE = $(KLAYOUT_PYTHON) checks/abstract_compare.py --reference $(ABSTRACT_REFERENCE) --tracks $(ABSTRACT_TRACKS)
+
+abstract-compare:
+	mkdir -p $(CHECKS_BUILD)/views
+	$(ABSTRACT_COMPARE) --lef $(HANDOFF_DIR)/$(TOP).lef --report $(CHECKS_BUILD)/views/abstract_compare.rpt
 
 # Timing models against the block
 # Each corner's Liberty view is timed in OpenSTA as one instance in a wrapper, and the block in the router from its
@@ -355,8 +366,9 @@ check-cases-layout: $(CASES_PLACED_DEF)
 		$(PYTHON) checks/instance_count.py --def $(CASES_PLACED_DEF) --lef $(LAYOUT_LEFS) --lanes 0 --planned 33000
 
 # The pin order step of the hand-off views, on an abstract that lacks a port, the abstract check, on one with a pin
-# moved, one with its supply straps blocked and one with core_clk back to USE SIGNAL, and the comparison of the timing
-# models with the block, on a slow model with one setup arc 0.5 ns longer and on one that lacks a port
+# moved, one with its supply straps blocked and one with core_clk back to USE SIGNAL, the comparison with release
+# 1.0's abstract, on one with a pin moved a track, a strap narrowed and a Metal5 corridor closed, and the comparison
+# of the timing models with the block, on a slow model with one setup arc 0.5 ns longer and on one that lacks a port
 check-cases-views:
 	rm -rf $(CASES_BUILD)/views
 	$(PYTHON) tests/cases/view_cases.py abstract $(HANDOFF_DIR)/$(TOP).lef $(CASES_BUILD)/views
@@ -368,6 +380,10 @@ check-cases-views:
 		$(ABSTRACT_CHECK) --lef $(CASES_BUILD)/views/abstract_straps_blocked.lef
 	$(EXPECT_FAIL) abstract_clock_as_signal "FAIL  clock_pins: core_clk SIGNAL" -- \
 		$(ABSTRACT_CHECK) --lef $(CASES_BUILD)/views/abstract_clock_as_signal.lef
+	for text in "hit_valid on Metal3" "VDD on TopMetal1" "open in the reference only"; do \
+		$(EXPECT_FAIL) abstract_slot_changed "$$text" -- \
+			$(ABSTRACT_COMPARE) --lef $(CASES_BUILD)/views/abstract_slot_changed.lef; \
+	done
 	$(PYTHON) tests/cases/view_cases.py liberty $(HANDOFF_DIR)/$(TOP)_slow.lib $(CASES_BUILD)/views
 	$(EXPECT_FAIL) model_setup_edited "problem hit_data[3] setup: block" -- \
 		$(call VIEW_COMPARE,slow) --model $(CASES_BUILD)/views/model_setup_edited.lib \

@@ -71,7 +71,9 @@ times are that corner's. The models leave out the block's input driving
 cells, since the chip gives its own drivers.
 
 ``make abstract-check`` holds the abstract's size, pins, supply pins, antenna
-figures and obstructions to the final layout. ``make view-compare`` reads each
+figures and obstructions to the final layout. ``make abstract-compare`` holds
+it to the slot of the committed two-lane abstract, for either grade: the same
+size, pins, supply straps and Metal5 openings, with every difference listed. ``make view-compare`` reads each
 timing model back as the one instance of a wrapper and compares every port's
 worst setup and hold slack with the block's own, timed from the final
 database with that corner's parasitics under the model constraints. The

@@ -8,6 +8,7 @@ import sys
 
 SHIFT_NS = 0.5
 TRACK_UM = 0.42
+STRAP_CUT_UM = 0.1
 
 
 def fail(message):
@@ -64,6 +65,27 @@ def abstract_cases(lef, output):
     path = os.path.join(output, "abstract_straps_blocked.lef")
     open(path, "w").write(text[:start] + block + text[start + len(obs.group(0)):])
     print(f"View cases: wrote {path}")
+
+    # Move hit_valid a track, narrow the first VDD strap and close the first Metal5 corridor, for the comparison
+    vdd = re.search(r"^(\s*)PIN VDD\s*\n.*?^\1END VDD\s*\n", text, re.M | re.S)
+    strap = re.search(r"RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;", vdd.group(0)) if vdd else None
+    obs_start = text.index("\n  OBS")
+    metal5 = re.search(r"^\s*LAYER Metal5\b[^\n]*\n((?:\s*RECT[^\n]*\n)+)", text[obs_start:], re.M)
+    if strap is None or metal5 is None:
+        fail(f"{lef} has no VDD strap or no Metal5 obstruction")
+    x0, y0, x1, y1 = (float(value) for value in strap.groups())
+    narrowed = f"RECT {x0 + STRAP_CUT_UM:g} {y0:g} {x1 - STRAP_CUT_UM:g} {y1:g} ;"
+    rows = [[float(value) for value in row.split()[1:5]] for row in metal5.group(1).strip().split("\n")[:2]]
+    closing = f"      RECT {rows[0][0]:g} {rows[0][3]:g} {rows[0][2]:g} {rows[1][1]:g} ;\n"
+    changed = text[:obs_start + metal5.end()] + closing + text[obs_start + metal5.end():]
+    changed = changed.replace(vdd.group(0), vdd.group(0).replace(strap.group(0), narrowed, 1), 1)
+    pin = re.search(r"^(\s*)PIN hit_valid\s*\n.*?^\1END hit_valid\s*\n", changed, re.M | re.S)
+    moved = re.sub(r"RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;", move, pin.group(0))
+    changed = changed[:pin.start()] + moved + changed[pin.end():]
+    path = os.path.join(output, "abstract_slot_changed.lef")
+    open(path, "w").write(changed)
+    print(f"View cases: wrote {path}, hit_valid {TRACK_UM} um higher, a VDD strap {2 * STRAP_CUT_UM:g} um narrower, "
+          f"a Metal5 corridor closed")
 
     # Declare core_clk a signal pin again
     pin = re.search(r"^(\s*)PIN core_clk\s*\n.*?^\1END core_clk\s*\n", text, re.M | re.S)
