@@ -187,8 +187,8 @@ def write_protocol(path, top, chains, clocks, controls, scan_enable, timing):
     lines += [f'    "{name}" Out;' for name in outputs]
     lines += ["}", "", "SignalGroups {",
               f"    \"clocks\" = '{quoted(clocks)}';",
-              f"    \"scan_inputs\" = '{quoted(inputs)}';",
-              f"    \"scan_outputs\" = '{quoted(outputs)}';",
+              f"    \"scan_inputs\" = '{quoted(inputs)}' {{ ScanIn; }}",
+              f"    \"scan_outputs\" = '{quoted(outputs)}' {{ ScanOut; }}",
               "}", ""]
 
     # One cycle: force the inputs, strobe the outputs, then pulse the clocks
