@@ -15,3 +15,19 @@ cherenkov_engine,setup_slack_ns,0.919015
 cherenkov_engine,synth_cells,37213
 cherenkov_engine,timed_endpoints,53912
 cherenkov_engine,wire_length_um,2.86775e+06
+cherenkov_engine-lanes4,bench_lanes,4
+cherenkov_engine-lanes4,bench_track_cycles,1024
+cherenkov_engine-lanes4,cell_area_um2,904487
+cherenkov_engine-lanes4,core_area_um2,3.37117e+06
+cherenkov_engine-lanes4,die_area_um2,3.48714e+06
+cherenkov_engine-lanes4,excepted_endpoints,31135
+cherenkov_engine-lanes4,exceptions,15
+cherenkov_engine-lanes4,hold_slack_ns,0.068195
+cherenkov_engine-lanes4,lane_cycles_per_track,4096
+cherenkov_engine-lanes4,max_delays_ns,8.3167
+cherenkov_engine-lanes4,period_ns,8.3167
+cherenkov_engine-lanes4,power_mw,55.7384
+cherenkov_engine-lanes4,setup_slack_ns,0.942014
+cherenkov_engine-lanes4,synth_cells,41488
+cherenkov_engine-lanes4,timed_endpoints,59749
+cherenkov_engine-lanes4,wire_length_um,3.09187e+06
