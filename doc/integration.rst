@@ -17,6 +17,54 @@ abstract's ``SIZE`` gives it. Read the size from the abstract of the run that
 you take, since every other place in this document is given relative to the
 die or core edges.
 
+Grades
+------
+
+The block comes in two grades built from the same RTL, which fill the same
+slot: the die, every pin's edge, layer and position, the TopMetal1 supply
+straps and their feed points, and the reserved Metal5 tracks are the same,
+and ``make abstract-compare`` holds each grade's abstract to the two-lane
+one. Choose the grade by the rate that you need. Everything else in this
+document holds for both unless a row names a grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - two-lane grade (release 1.0)
+     - four-lane grade (release 1.1)
+   * - builder lanes, ``CAPABILITY`` bits 3:0
+     - 2
+     - 4
+   * - sustained rate, cycles per track
+     - 2,048 (about 58,700 tracks/s)
+     - 1,024 (about 117,400 tracks/s), also with events of 2,048 hits
+   * - views
+     - ``views/``, ``build/handoff``
+     - ``views/lanes4/``, ``build/lanes4/handoff``
+   * - build
+     - ``make handoff``
+     - ``make handoff GRADE=lanes4``
+   * - instances as placed, utilization
+     - 44,605, 52.2%
+     - 49,223, 54.7%
+   * - power, typical corner, bench workload run
+     - 40.38 mW
+     - 55.74 mW
+   * - worst input setup slack at slow (hit, result and track ports,
+       ``make path-classes``)
+     - hit 1.848 ns, result 1.619 ns, track 2.032 ns
+     - hit 1.697 ns, result 1.883 ns, track 2.246 ns
+
+The figures of this table come from the layouts at commit ``@COMMIT@``
+(runs ``release-1.1-lanes2`` and ``release-1.1-lanes4``). The timing models of
+the two grades differ in their arcs, since the logic
+behind each port was placed and repaired anew, so time the chip with the
+models of the grade that you place. Read ``CAPABILITY`` to tell the grades
+apart in software; the register map, the result format and the start-up
+sequence are the same.
+
 Views
 -----
 
