@@ -9,10 +9,13 @@ registers and set ``ENABLE``. This document gives what the views do not
 carry. ``make handoff`` writes the views into ``build/handoff`` from the ECO
 stage's final layout, and ``make signoff`` adds the three rule reports there.
 
-Figures come from run ``closure`` (commit ``c2aee3e``) unless a row names
-another run. The block is signed off: in that run sign-off ended with
-``SIGNOFF PASS`` (30 checks passed, four did not apply), and every project
-check of ``make checks`` passed. The die is 2,362.08 x 1,476.30 um, as the
+Both grades are signed off at release 1.1 (commit ``0144431``): a clean
+checkout built with ``make signoff`` ended with ``SIGNOFF PASS`` for each (31
+checks passed, three did not apply), and every project check passed (runs
+``release-1.1-lanes2`` and ``release-1.1-lanes4``). The Grades table and the
+Power table give both grades' figures. Figures that name run ``closure``
+(commit ``c2aee3e``) are the two-lane grade's at release 1.0; they show what
+the design does, and its release 1.1 layout moves them by a few percent. The die is 2,362.08 x 1,476.30 um, as the
 abstract's ``SIZE`` gives it. Read the size from the abstract of the run that
 you take, since every other place in this document is given relative to the
 die or core edges.
@@ -57,7 +60,7 @@ document holds for both unless a row names a grade.
      - hit 1.848 ns, result 1.619 ns, track 2.032 ns
      - hit 1.697 ns, result 1.883 ns, track 2.246 ns
 
-The figures of this table come from the layouts at commit ``@COMMIT@``
+The figures of this table come from the layouts at commit ``0144431``
 (runs ``release-1.1-lanes2`` and ``release-1.1-lanes4``). The timing models of
 the two grades differ in their arcs, since the logic
 behind each port was placed and repaired anew, so time the chip with the
@@ -501,7 +504,7 @@ Sign-off assumes that your TopMetal2 straps run horizontally across the block
 at the same 75.6 um pitch, with the first ``VDD`` strap centered 13.6 um
 above the core's south edge and the first ``VSS`` strap 37.8 um above that.
 It feeds each net at every crossing of one of its straps with one of yours:
-620 ``VDD`` and 570 ``VSS`` points in run ``closure``, listed in
+620 ``VDD`` and 570 ``VSS`` points in both grades, listed in
 ``signoff/power_sources.toml``, which ``make power-sources`` checks against
 the final straps. If your straps lie elsewhere, the IR figures below do not
 apply until the block is rerun with its strap offset moved to match.
@@ -510,13 +513,20 @@ apply until the block is rerun with its strap offset moved to match.
    :header-rows: 1
    :widths: 40 60
 
-   * - figure (run ``closure``)
+   * - figure
      - value
-   * - static IR drop, ``VDD`` and ``VSS``
-     - 0.100% (1.21 mV) and 0.108% (1.29 mV) of 1.2 V, limit 3% per rail
-   * - power, typical corner, bench workload run
-     - 40.01 mW, of it 9.10 mW in the SRAMs, 9.38 mW in the clock network
-       and 0.012 mW of leakage
+   * - static IR drop, ``VDD`` and ``VSS``, two-lane grade
+       (run ``release-1.1-lanes2``)
+     - 0.120% (1.44 mV) and 0.137% (1.64 mV) of 1.2 V, limit 3% per rail
+   * - static IR drop, ``VDD`` and ``VSS``, four-lane grade
+       (run ``release-1.1-lanes4``)
+     - 0.089% (1.07 mV) and 0.101% (1.21 mV) of 1.2 V
+   * - power, typical corner, bench workload run, two-lane grade
+     - 40.38 mW, of it 9.11 mW in the SRAMs, 9.34 mW in the clock network
+       and 0.013 mW of leakage
+   * - power, typical corner, bench workload run, four-lane grade
+     - 55.74 mW, of it 18.36 mW in the SRAMs, 11.15 mW in the clock network
+       and 0.013 mW of leakage
 
 The limit of 3% per rail belongs to this block alone. It is measured from
 ideal sources at the feed points, so the drop of your grid up to the feed

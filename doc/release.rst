@@ -1,5 +1,100 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 adds the four-lane grade of ``cherenkov_engine`` and keeps the
+two-lane grade of release 1.0 buildable and signed off. Both grades are built
+from commit ``0144431``, from the same RTL, and fill the same slot: the same
+die, pins, TopMetal1 straps and feed points, reserved Metal5 tracks and
+layout rules. The four-lane grade sustains one track every 1,024 cycles, twice
+the two-lane rate, also with events of 2,048 hits at one beat a cycle.
+
+Both grades are signed off. A clean checkout of the release commit built with
+``make signoff`` gave ``SIGNOFF PASS`` for each, with every project check
+passing, and ``signoff run --release`` passed for each. The run record of the
+release 1.1 build gives the outcomes, with what failed on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - two-lane grade
+     - four-lane grade
+   * - build
+     - ``make signoff``
+     - ``make signoff GRADE=lanes4``
+   * - sign-off name, record
+     - ``cherenkov_engine``
+     - ``cherenkov_engine-lanes4``
+   * - ``LANES``, ``CAPABILITY`` bits 3:0
+     - 2
+     - 4
+   * - cycles per track (workload, large events)
+     - 2,048, 2,048.0
+     - 1,024, 1,024.0
+   * - setup slack, slow, ``func`` and ``shift``
+     - +0.873 ns, +1.951 ns
+     - +0.942 ns, +1.400 ns
+   * - hold slack, fast
+     - +0.091 ns
+     - +0.068 ns
+   * - instances as placed, utilization
+     - 44,605, 52.2%
+     - 49,223, 54.7%
+   * - static IR drop, worse rail
+     - 0.120% VDD, 0.137% VSS
+     - 0.089% VDD, 0.101% VSS
+   * - power, typical, workload
+     - 40.38 mW
+     - 55.74 mW
+   * - clock routing, cell spacing and Metal5 track rules
+     - 0, 0, 0
+     - 0, 0, 0 (also on a second draw)
+   * - committed views
+     - ``views/``
+     - ``views/lanes4/``
+
+Changes from release 1.0:
+
+- The top's ``LANES`` default is the define ``CHERENKOV_LANES`` (2 when it
+  is not set). The four-lane grade's design description defines it as 4, and
+  synthesis, equivalence, the reset simulation and every sign-off check of
+  the grade read the same define.
+- A track's setup and map build start before the track is paired with its
+  hit event, and only the replay waits for the event's hits. At most one track
+  is set up ahead of its pairing. This holds the four-lane rate with large
+  events, and it changes the two-lane grade's netlist and layout too, so the
+  two-lane grade's final DEF differs from release 1.0's and was signed off
+  again.
+- The clock pass no longer bridges a clock antenna over TopMetal1, which the
+  clock routing rule forbids; such a pin gets a diode placed by hand.
+- Both abstracts declare ``core_clk`` and ``ahb_hclk`` ``USE CLOCK``.
+- The hand-off carries the scan chains as a scan DEF and a STIL protocol,
+  which ``make scan-shift`` checks against the final netlist.
+- ``make abstract-compare`` holds each grade's abstract to the slot of
+  release 1.0: against release 1.0's own abstract, the two-lane grade's
+  differs only in the two clock pins' ``USE``.
+- The open items are listed in ``tb/pending`` beside the locked testbench;
+  ``signoff/pending`` is gone. Both lists are empty.
+
+Known weaknesses of release 1.1, beyond those of release 1.0 below that
+still hold:
+
+- The four-lane grade's lanes stand where the placer put them, around the
+  south end of the pass-through corridor. Lanes 2 and 3 are not in their own
+  columns; the map writes meet timing with 2.8 ns or more to spare.
+- No ATPG tool has read the scan DEF or the STIL protocol, and the protocol's
+  clocks are high for 10 ns of the 40 ns cycle, where the shift constraints
+  time 20 ns.
+- The two-lane grade's new layout was placed with one draw only.
+- The large-event testbench uses one bank pattern for every event and covers
+  neither back-pressure nor several tracks an event.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands over ``cherenkov_engine``, the Cherenkov-angle
 reconstruction engine of the RICH trigger processor, as a hardened block on
@@ -23,7 +118,7 @@ with ``signoff run signoff/cherenkov_engine.toml --release``. The run record
 of the release build gives their outcomes.
 
 The block
----------
+~~~~~~~~~
 
 The engine builds a 64 x 64 pixel angle map for each track state, looks up
 the event's hits in it, fills a 128-bin histogram and sends the peak's angle,
@@ -54,7 +149,7 @@ top level needs.
      - 813,980 um2, 52.0% of the core
 
 Views
------
+~~~~~
 
 ``make handoff`` builds the views from the ECO stage's final layout into
 ``build/handoff``, and ``make signoff`` adds the three rule reports. The
@@ -110,7 +205,7 @@ get the others by running both targets on the release commit.
      - clock routing 0 violations, cell spacing 0, Metal5 tracks 0
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +240,7 @@ Figures
      - 0, 0, 0
 
 Not run
--------
+~~~~~~~
 
 - Density checks and metal fill. Sign-off's DRC does not check density, and
   no fill step has been tried with the reserved Metal5 tracks in place.
@@ -157,7 +252,7 @@ Not run
 - Dynamic IR drop and electromigration.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 - With the final clock pass, the clock routing rule stayed at 0 violations
   and the ruled clock nets had no antenna violation on three placement draws
@@ -199,7 +294,7 @@ Known weaknesses
 - The abstract declares both clock pins ``USE SIGNAL``.
 
 History
--------
+~~~~~~~
 
 Run ``closure-1`` (commit ``c3900a0``), the first clean-checkout sign-off of
 the closed layout, failed sign-off's antenna check on two core clock nets on

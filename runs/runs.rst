@@ -8,8 +8,8 @@ after the ECO for routed runs. Cell area counts standard cells alone, without
 the 937,964 um2 of SRAM. The record column names the run record by its
 title: "First synthesis and placement", "First full pass", "Register bridge
 after a fabric reset", "Tie sharing, repair buffers and clock wire widening"
-"Closure: outline, clock routing and margins", "Release 1.0 build" or "Four-lane grade: first
-layout". The trials of the closure record, each run through the ECO and the rule checks only, are
+"Closure: outline, clock routing and margins", "Release 1.0 build", "Four-lane grade: first
+layout" or "Release 1.1 build". The trials of the closure record, each run through the ECO and the rule checks only, are
 listed there. Rows marked (4 lanes) are of the four-lane grade.
 
 .. list-table::
@@ -312,3 +312,36 @@ listed there. Rows marked (4 lanes) are of the four-lane grade.
      - not recorded
      - not recorded
      - Four-lane grade: first layout
+   * - lanes4-record (4 lanes)
+     - GDS, ECO, whole sign-off with ``--record``, SIGNOFF FAIL (rebuilt: no committed views yet)
+     - 0.942 ns (met)
+     - 0.00 ns
+     - 0.068 ns
+     - 1 gcell edge at capacity
+     - 0 (KLayout deck)
+     - 49,223
+     - 904,487 um2
+     - 54.7%
+     - Release 1.1 build
+   * - release-1.1-lanes2
+     - clean checkout of release 1.1, GDS, ECO, whole sign-off, SIGNOFF PASS; ``--release`` PASS
+     - 0.873 ns (met)
+     - 0.00 ns
+     - 0.091 ns
+     - 0
+     - 0 (KLayout deck)
+     - 44,605
+     - 822,341 um2
+     - 52.2%
+     - Release 1.1 build
+   * - release-1.1-lanes4 (4 lanes)
+     - clean checkout of release 1.1, GDS, ECO, whole sign-off, SIGNOFF PASS; ``--release`` PASS
+     - 0.942 ns (met)
+     - 0.00 ns
+     - 0.068 ns
+     - 1 gcell edge at capacity
+     - 0 (KLayout deck)
+     - 49,223
+     - 904,487 um2
+     - 54.7%
+     - Release 1.1 build
