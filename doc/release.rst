@@ -89,7 +89,10 @@ still hold:
 - No ATPG tool has read the scan DEF or the STIL protocol, and the protocol's
   clocks are high for 10 ns of the 40 ns cycle, where the shift constraints
   time 20 ns.
-- The two-lane grade's new layout was placed with one draw only.
+- On a second placement draw of the two-lane grade (``PLACE_SEED=2``) one
+  clock net stayed over the antenna ratio (262.94 against 200), because the
+  clock pass found no Metal4 trunk over that pin's stack to put its diode
+  under. The release layouts do not meet this case.
 - The large-event testbench uses one bank pattern for every event and covers
   neither back-pressure nor several tracks an event.
 

@@ -173,6 +173,32 @@ What failed on the way
   faults) and the five floorplan cases failed as required, for both grades.
   This is not part of ``make signoff``.
 
+Second draw of the two-lane grade
+---------------------------------
+
+After the release builds, the two-lane grade was placed again with
+``PLACE_SEED=2`` in a separate build of the release's sources
+(``make eco PLACE_SEED=2``, then the rule checks and
+``signoff run --only antenna,slack,electrical``). The three rules had 0
+violations, setup was +0.855 ns and hold +0.076 ns, but sign-off's antenna
+check failed on one clock net:
+
+.. code-block:: text
+
+   FAIL  antenna: 1 nets break an antenna rule: clknet_5_2_0_core_clk on Metal4
+         at clkbuf_6_2__f_core_clk/A (ratio 262.94, at most 200.00)
+
+The clock pass's log shows the cause: its diodes left three pins over the
+ratio, the bridge step made no bridge, and the hand-placed diodes cured two of
+them, but for this pin it found no Metal4 trunk over the pin's own stack
+(``no Metal4 wire over the stack of clkbuf_6_2__f_core_clk/A``), since the
+trunk runs six tracks aside and joins the stack through Metal5. With the
+clock pass of release 1.0 the same draw also kept this violation, and its
+bridge step added a TopMetal1 piece, which broke the clock routing rule. The
+release layouts do not take this branch (the two-lane grade's clock pass
+places one diode under a trunk, the four-lane grade's none), so they are not
+affected; a layout of another netlist or draw can be. This is open.
+
 Not run
 -------
 

@@ -345,3 +345,14 @@ listed there. Rows marked (4 lanes) are of the four-lane grade.
      - 904,487 um2
      - 54.7%
      - Release 1.1 build
+   * - lanes2-seed2
+     - GDS, ECO, rules, sign-off antenna, slack and electrical; antenna FAIL on one clock net
+     - 0.855 ns (met)
+     - 0.00 ns
+     - 0.076 ns
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - Release 1.1 build

@@ -94,10 +94,10 @@ grade's own rate target stands in its sign-off variant.
 | outline | die 2,362.08 x 1,476.30 um, 1.6:1, at most 3,490,000 um2 | 3,487,139 um2, 1.6000:1 | the same, abstract equal to release 1.0's slot | sign-off goals, `make abstract-compare` |
 | static IR drop | 3% per rail | 0.120% VDD, 0.137% VSS | 0.089% VDD, 0.101% VSS | sign-off ir |
 | power, typical, workload | not limited | 40.38 mW | 55.74 mW | sign-off power |
-| antenna | kit's ratios | met | met | sign-off antenna |
-| clock routing rule | 0 violations | 0 | 0 (and 0 on a second draw, `PLACE_SEED=2`) | `make rule-clock-routing` |
-| cell spacing rule | 0 violations | 0 | 0 (and on the second draw) | `make rule-cell-spacing` |
-| Metal5 track rule | 0 violations | 0 | 0 (and on the second draw) | `make rule-metal5-tracks` |
+| antenna | kit's ratios | met (one clock net over the ratio on the second draw, see Open items) | met | sign-off antenna |
+| clock routing rule | 0 violations | 0 (and 0 on a second draw, `PLACE_SEED=2`) | 0 (and 0 on a second draw, `PLACE_SEED=2`) | `make rule-clock-routing` |
+| cell spacing rule | 0 violations | 0 (and on the second draw) | 0 (and on the second draw) | `make rule-cell-spacing` |
+| Metal5 track rule | 0 violations | 0 (and on the second draw) | 0 (and on the second draw) | `make rule-metal5-tracks` |
 | DRC, LVS | clean, no waiver | clean | clean | sign-off drc, lvs |
 | scan | every chain shifts; chains in the hand-off | 9 chains, 7,470 flops, scan DEF checked | 9 chains, 8,201 flops, scan DEF checked | `make scan-shift` |
 | hand-off views | abstract and timing models match the block | abstract 13 of 13 items, the slot of release 1.0; model port slacks within 3.7 ps of the block's (10 ps allowed) | abstract 13 of 13 items, the same slot as the two-lane grade; model port slacks within 4.4 ps of the block's (10 ps allowed) | `make abstract-check`, `make view-compare`, sign-off rebuilt |
@@ -165,8 +165,12 @@ Nothing stands in `tb/pending`. These are known and left as they are:
   its gap (run `pass-regions`) left 47 overflowed global-route edges, so it
   was not kept. The long wire lies after stage 2, inside the output budget.
 - The clock routing rule was measured at 0 on the final layout of each grade
-  and on a second placement draw of the four-lane grade; the two-lane grade's
-  new layout had no second draw. The clock pass routes a net that still steps
+  and on a second placement draw of each. On the two-lane grade's second draw
+  (`PLACE_SEED=2`), sign-off's antenna check failed on one clock net (ratio
+  262.94 against 200 at `clkbuf_6_2__f_core_clk/A`): the clock pass's
+  hand-placed diode needs a Metal4 trunk over the pin's stack, and there the
+  trunk ran six tracks aside. The release layouts do not meet this case
+  ([runs/release_1_1.rst](runs/release_1_1.rst)). The clock pass routes a net that still steps
   aside again three times at most and prints what it leaves; another netlist
   may find a case that it does not settle, which the rule check then fails.
 - The ECO repairs on the flow's own extraction, with a margin of 0.05 ns on
