@@ -707,28 +707,28 @@ proc ::place_diodes { pins } {
     lassign [::pin_stack_point $iterm $pitch $row_pitch $metal1] px py
 
     # Find the Metal4 wire over the pin's stack, joined piece by piece along its column
-    set column {}
-    $iterator begin [$net getWire]
-    while { [$iterator next $shape] } {
-      if { [$shape isVia] || [$shape getTechLayer] != $metal4 } {
-        continue
+    lassign [::metal4_column $net $px $py $row_pitch] low high
+    if { $high - $low < 2 * $row_pitch } {
+      # Take a trunk one track beside the stack, which a Metal4 jog at the pin joins
+      # The router may end the stack a track off the pin and run the trunk from there.
+      # A diode under the stack alone would join the pin only through Metal5.
+      set beside {}
+      $iterator begin [$net getWire]
+      while { [$iterator next $shape] } {
+        if { [$shape isVia] || [$shape getTechLayer] != $metal4 } {
+          continue
+        }
+        set box [$shape getBox]
+        set middle [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        if { $middle != $px && abs($middle - $px) <= $pitch && [$box yMin] <= $py + $row_pitch
+             && [$box yMax] >= $py - $row_pitch } {
+          lappend beside $middle
+        }
       }
-      set box [$shape getBox]
-      if { [$box xMin] < $px && [$box xMax] > $px } {
-        lappend column [list [$box yMin] [$box yMax]]
-      }
-    }
-    set low $py
-    set high $py
-    set grown 1
-    while { $grown } {
-      set grown 0
-      foreach piece $column {
-        lassign $piece y0 y1
-        if { $y0 <= $high + $row_pitch && $y1 >= $low - $row_pitch && ($y0 < $low || $y1 > $high) } {
-          set low [expr { min($low, $y0) }]
-          set high [expr { max($high, $y1) }]
-          set grown 1
+      foreach middle [lsort -unique -integer $beside] {
+        lassign [::metal4_column $net $middle $py $row_pitch] side_low side_high
+        if { $side_high - $side_low > $high - $low } {
+          lassign [list $middle $side_low $side_high] px low high
         }
       }
     }
@@ -778,6 +778,39 @@ proc ::place_diodes { pins } {
   }
   global_connect
   puts "Clock first: $placed diodes placed by hand on [llength $pins] pins"
+}
+
+# Extent in y of a net's Metal4 wire in the column at x, grown piece by piece from y
+proc ::metal4_column { net x y row_pitch } {
+  set metal4 [[ord::get_db_tech] findLayer Metal4]
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  set column {}
+  $iterator begin [$net getWire]
+  while { [$iterator next $shape] } {
+    if { [$shape isVia] || [$shape getTechLayer] != $metal4 } {
+      continue
+    }
+    set box [$shape getBox]
+    if { [$box xMin] < $x && [$box xMax] > $x } {
+      lappend column [list [$box yMin] [$box yMax]]
+    }
+  }
+  set low $y
+  set high $y
+  set grown 1
+  while { $grown } {
+    set grown 0
+    foreach piece $column {
+      lassign $piece y0 y1
+      if { $y0 <= $high + $row_pitch && $y1 >= $low - $row_pitch && ($y0 < $low || $y1 > $high) } {
+        set low [expr { min($low, $y0) }]
+        set high [expr { max($high, $y1) }]
+        set grown 1
+      }
+    }
+  }
+  return [list $low $high]
 }
 
 proc ::area_free { boxes area } {
