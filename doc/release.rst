@@ -92,7 +92,8 @@ still hold:
 - On a second placement draw of the two-lane grade (``PLACE_SEED=2``) one
   clock net stayed over the antenna ratio (262.94 against 200), because the
   clock pass found no Metal4 trunk over that pin's stack to put its diode
-  under. The release layouts do not meet this case.
+  under. The release layouts do not meet this case. Commit ``01e820a``,
+  after the release, mends it without changing either release layout.
 - The large-event testbench uses one bank pattern for every event and covers
   neither back-pressure nor several tracks an event.
 

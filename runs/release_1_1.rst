@@ -197,7 +197,16 @@ clock pass of release 1.0 the same draw also kept this violation, and its
 bridge step added a TopMetal1 piece, which broke the clock routing rule. The
 release layouts do not take this branch (the two-lane grade's clock pass
 places one diode under a trunk, the four-lane grade's none), so they are not
-affected; a layout of another netlist or draw can be. This is open.
+affected.
+
+Commit ``01e820a``, after the release, lets the hand-diode step take the
+longest Metal4 trunk within one track of the pin's stack when the column over
+the stack is too short. On the same draw all three pins then got a diode, the
+clock pass ended with no antenna violation, the three rules stayed at 0, and
+``signoff run --only antenna,slack,electrical`` passed (setup +0.856 ns, hold
++0.073 ns). Both grades rebuilt at that commit gave final DEFs equal to those
+of the release builds byte for byte, so the release's sign-off holds for
+them.
 
 Not run
 -------

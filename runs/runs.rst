@@ -356,3 +356,14 @@ listed there. Rows marked (4 lanes) are of the four-lane grade.
      - not recorded
      - not recorded
      - Release 1.1 build
+   * - lanes2-seed2-diode
+     - GDS, ECO, rules, sign-off antenna, slack and electrical, all passed (commit ``01e820a``)
+     - 0.856 ns (met)
+     - 0.00 ns
+     - 0.073 ns
+     - not recorded
+     - not run
+     - not recorded
+     - not recorded
+     - not recorded
+     - Release 1.1 build

@@ -38,7 +38,9 @@ and their versions, are listed in [tools/README.rst](tools/README.rst).
 
 **Release 1.1** is commit `0144431`. It adds the four-lane grade and
 keeps the two-lane grade buildable and signed off. The commits after it add
-only these documents and the run records that describe it. Both grades were built
+these documents and the run records that describe it, and one change of the
+clock pass (`01e820a`) for a case that neither release layout meets: rebuilt
+at that commit, both grades' final DEFs equal the release builds'. Both grades were built
 from a clean checkout of that commit with `make signoff`, and each gave
 `SIGNOFF PASS` with every project check passing; `signoff run --release`
 passed on each. Record: [runs/release_1_1.rst](runs/release_1_1.rst).
@@ -94,7 +96,7 @@ grade's own rate target stands in its sign-off variant.
 | outline | die 2,362.08 x 1,476.30 um, 1.6:1, at most 3,490,000 um2 | 3,487,139 um2, 1.6000:1 | the same, abstract equal to release 1.0's slot | sign-off goals, `make abstract-compare` |
 | static IR drop | 3% per rail | 0.120% VDD, 0.137% VSS | 0.089% VDD, 0.101% VSS | sign-off ir |
 | power, typical, workload | not limited | 40.38 mW | 55.74 mW | sign-off power |
-| antenna | kit's ratios | met (one clock net over the ratio on the second draw, see Open items) | met | sign-off antenna |
+| antenna | kit's ratios | met (and on the second draw after commit `01e820a`, see Open items) | met | sign-off antenna |
 | clock routing rule | 0 violations | 0 (and 0 on a second draw, `PLACE_SEED=2`) | 0 (and 0 on a second draw, `PLACE_SEED=2`) | `make rule-clock-routing` |
 | cell spacing rule | 0 violations | 0 (and on the second draw) | 0 (and on the second draw) | `make rule-cell-spacing` |
 | Metal5 track rule | 0 violations | 0 (and on the second draw) | 0 (and on the second draw) | `make rule-metal5-tracks` |
@@ -166,10 +168,12 @@ Nothing stands in `tb/pending`. These are known and left as they are:
   was not kept. The long wire lies after stage 2, inside the output budget.
 - The clock routing rule was measured at 0 on the final layout of each grade
   and on a second placement draw of each. On the two-lane grade's second draw
-  (`PLACE_SEED=2`), sign-off's antenna check failed on one clock net (ratio
-  262.94 against 200 at `clkbuf_6_2__f_core_clk/A`): the clock pass's
-  hand-placed diode needs a Metal4 trunk over the pin's stack, and there the
-  trunk ran six tracks aside. The release layouts do not meet this case
+  (`PLACE_SEED=2`), sign-off's antenna check first failed on one clock net
+  (ratio 262.94 against 200 at `clkbuf_6_2__f_core_clk/A`), because the clock
+  pass's hand diode found no Metal4 trunk over the pin's stack. Commit
+  `01e820a`, after the release, takes a trunk one track beside it; the draw
+  then passed antenna, slack and electrical, and both release layouts rebuilt
+  at that commit are byte for byte the same
   ([runs/release_1_1.rst](runs/release_1_1.rst)). The clock pass routes a net that still steps
   aside again three times at most and prints what it leaves; another netlist
   may find a case that it does not settle, which the rule check then fails.
