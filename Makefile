@@ -25,8 +25,17 @@ VIEWS_DIR = views/lanes4
 DESIGN_JSON = design_lanes4.json
 PLANNED_INSTANCES = 49200
 PLANNED_UTILIZATION = 55
+else ifeq ($(GRADE),lanes4_eco)
+# Release 1.2: the four-lane grade changed by a functional ECO on its routed database. Its design description names
+# the patched copy of the sources that make writes, and its layout starts from the four-lane grade's final database.
+BUILD_DIR = build/lanes4_eco
+VIEWS_DIR = views/lanes4_eco
+DESIGN_JSON = design_lanes4_eco.json
+BASE_GRADE = lanes4
+PLANNED_INSTANCES = 49900
+PLANNED_UTILIZATION = 56
 else
-$(error GRADE is lanes2 or lanes4, not $(GRADE))
+$(error GRADE is lanes2, lanes4 or lanes4_eco, not $(GRADE))
 endif
 RTL_DEFINES := $(shell jq -r '(.defines // [])[]' $(DESIGN_JSON))
 LANES := $(or $(patsubst CHERENKOV_LANES=%,%,$(filter CHERENKOV_LANES=%,$(RTL_DEFINES))),2)
@@ -111,7 +120,7 @@ define timed
 	@start=$$(date +%s); $(MAKE) --no-print-directory $(2); echo "== $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all ci ci-grade synth flow flow-check equiv early floorplan-check floorplan-cases signoff-ci cts grt route gds eco handoff views \
+.PHONY: all ci ci-grade eco-sources synth flow flow-check equiv early floorplan-check floorplan-cases signoff-ci cts grt route gds eco handoff views \
 	power-sources signoff picture placement-picture clean
 
 all: flow
@@ -163,6 +172,30 @@ $(eval $(call content_stamp,handoff,flow/scripts/views.tcl flow/scripts/parasiti
 $(eval $(call content_stamp,picture,flow/scripts/picture.py))
 $(eval $(call content_stamp,placement-picture,flow/scripts/placement_picture.py checks/layout.py checks/layout_geometry.py \
 	checks/netlist.py checks/clock_network.py))
+
+# Patched copy of the sources
+# The ECO grade's RTL and bench are the committed ones with the patches in eco/ applied, in a copy of its own.
+ifdef BASE_GRADE
+SOURCE_DIR = $(BUILD_DIR)/src
+SOURCE_PATCHED = $(SOURCE_DIR)/patched
+$(eval $(call content_stamp,eco-sources,$(sort $(wildcard eco/*.patch)) $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/*.sv))))
+
+eco-sources: $(SOURCE_PATCHED)
+
+$(SOURCE_PATCHED): $(STAMP_DIR)/eco-sources.sha
+	rm -rf $(SOURCE_DIR)
+	mkdir -p $(SOURCE_DIR)
+	cp -r rtl tb $(SOURCE_DIR)/
+	for patch in $(sort $(wildcard eco/*.patch)); do \
+		echo "Applying $$patch"; \
+		patch -d $(SOURCE_DIR) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch; \
+	done
+	touch $@
+
+$(STAMP_DIR)/synth.sha signoff-ci bench-large-events: $(SOURCE_PATCHED)
+else
+SOURCE_DIR = .
+endif
 
 # Synthesis
 # The lane count comes from the grade's design description, which the synthesis stamp holds.

@@ -398,7 +398,7 @@ check-cases-views:
 # reference model and the steady-state interval is at most 4,096 / LANES
 # cycles per track.
 LARGE_EVENT_BUILD = $(CHECKS_BUILD)/large_events_lanes$(LANES)
-LARGE_EVENT_FILES = tb/reference_model.sv tb/large_event_tb.sv
+LARGE_EVENT_FILES = $(SOURCE_DIR)/tb/reference_model.sv $(SOURCE_DIR)/tb/large_event_tb.sv
 
 bench-large-events:
 	rm -rf $(LARGE_EVENT_BUILD)
