@@ -46,13 +46,22 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
 	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout \
 	check-cases-views check-cases-paths bench-clock-ratio abstract-check abstract-compare view-compare bench-large-events \
-	path-classes
+	path-classes clock-trace
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count \
 	bench-large-events
 LAYOUT_CHECKS = clock-tree-report rule-clock-routing rule-cell-spacing rule-metal5-tracks floorplan-check-final \
 	abstract-check abstract-compare view-compare
+
+# Base of an ECO grade
+# The ECO adds the result order queue's segment field, 4 bits in each of its 8 entries, so 32 flops.
+ifdef BASE_GRADE
+BASE_BUILD_DIR = $(if $(filter lanes2,$(BASE_GRADE)),build,build/$(BASE_GRADE))
+BASE_FINAL_NETLIST ?= $(BASE_BUILD_DIR)/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.v
+ECO_NEW_FLOPS ?= 32
+NETLIST_CHECKS += clock-trace
+endif
 
 define run_all
 	status=0; \
@@ -86,6 +95,16 @@ scan-shift:
 	rm -rf $(CHECKS_BUILD)/scan_shift
 	$(SCAN_SHIFT) --netlist $(or $(CHECK_NETLIST),$(FINAL_NETLIST)) --scan-def $(SCAN_DEF) \
 		--protocol $(SCAN_PROTOCOL) --work $(CHECKS_BUILD)/scan_shift
+
+# Clock of every flop that the ECO adds, from core_clk through buffers and inverter pairs only
+# It reads the final netlist alone, since the placed one does not show the ECO.
+CLOCK_TRACE_NETLIST ?= $(FINAL_NETLIST)
+CLOCK_TRACE = $(PYTHON) checks/clock_trace.py --liberty $(SLOW_LIBS) --base-netlist $(BASE_FINAL_NETLIST)
+
+clock-trace:
+	@test -n "$(BASE_FINAL_NETLIST)" -a -n "$(ECO_NEW_FLOPS)" || \
+		{ echo "Clock trace: FAIL, GRADE=$(GRADE) has no base grade; give BASE_FINAL_NETLIST and ECO_NEW_FLOPS"; exit 1; }
+	$(CLOCK_TRACE) --netlist $(CLOCK_TRACE_NETLIST) --expected $(ECO_NEW_FLOPS)
 
 # Netlist structure
 pass-through-check:
