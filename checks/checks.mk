@@ -46,7 +46,7 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
 	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout \
 	check-cases-views check-cases-paths bench-clock-ratio abstract-check abstract-compare view-compare bench-large-events \
-	path-classes clock-trace
+	path-classes clock-trace check-cases-clock-trace
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count \
@@ -317,7 +317,8 @@ CASES_PLACED_DEF ?= $(CHECKS_BUILD)/layout/3_place.def
 CASES_SDC ?= $(FUNC_SDC)
 EXPECT_FAIL = tests/cases/expect_fail.sh
 
-check-cases: check-cases-netlist check-cases-layout check-cases-views check-cases-paths floorplan-cases
+check-cases: check-cases-netlist check-cases-layout check-cases-views check-cases-paths floorplan-cases \
+	$(if $(BASE_GRADE),check-cases-clock-trace)
 
 check-cases-netlist:
 	rm -rf $(CASES_BUILD)/synth $(CASES_BUILD)/flow
@@ -383,6 +384,29 @@ check-cases-layout: $(CASES_PLACED_DEF)
 		$(PYTHON) checks/instance_count.py --def $(CASES_BUILD)/layout/truncated.def --lef $(LAYOUT_LEFS) --lanes 0
 	$(EXPECT_FAIL) instances_against_estimate "instances lie" -- \
 		$(PYTHON) checks/instance_count.py --def $(CASES_PLACED_DEF) --lef $(LAYOUT_LEFS) --lanes 0 --planned 33000
+
+# The clock trace with one new flop on a histogram bin's gated clock, on the inverted clock at the tree's root, on the
+# fabric clock port and on a net that nothing drives, against the base netlist itself, which adds nothing, and with
+# one flop more expected
+CLOCK_TRACE_CASES = $(CASES_BUILD)/clock_trace
+
+check-cases-clock-trace:
+	@test -n "$(BASE_FINAL_NETLIST)" -a -n "$(ECO_NEW_FLOPS)" || \
+		{ echo "Clock trace cases: GRADE=$(GRADE) has no base grade; give BASE_FINAL_NETLIST and ECO_NEW_FLOPS"; exit 1; }
+	rm -rf $(CLOCK_TRACE_CASES)
+	$(PYTHON) tests/cases/clock_trace_cases.py bad $(CLOCK_TRACE_NETLIST) $(CLOCK_TRACE_CASES) --base $(BASE_FINAL_NETLIST)
+	$(EXPECT_FAIL) clock_trace_gated_leaf "(sg13g2_slgcp_1, a clock gate)" -- \
+		$(CLOCK_TRACE) --netlist $(CLOCK_TRACE_CASES)/clock_trace_gated_leaf.v --expected $(ECO_NEW_FLOPS)
+	$(EXPECT_FAIL) clock_trace_inverted "reaches core_clk inverted" -- \
+		$(CLOCK_TRACE) --netlist $(CLOCK_TRACE_CASES)/clock_trace_inverted.v --expected $(ECO_NEW_FLOPS)
+	$(EXPECT_FAIL) clock_trace_other_port "reaches the port ahb_hclk, not core_clk" -- \
+		$(CLOCK_TRACE) --netlist $(CLOCK_TRACE_CASES)/clock_trace_other_port.v --expected $(ECO_NEW_FLOPS)
+	$(EXPECT_FAIL) clock_trace_undriven "reaches clock_case_undriven, which nothing drives" -- \
+		$(CLOCK_TRACE) --netlist $(CLOCK_TRACE_CASES)/clock_trace_undriven.v --expected $(ECO_NEW_FLOPS)
+	$(EXPECT_FAIL) clock_trace_nothing_new "no new flop to trace" -- \
+		$(CLOCK_TRACE) --netlist $(BASE_FINAL_NETLIST) --expected $(ECO_NEW_FLOPS)
+	$(EXPECT_FAIL) clock_trace_count "$(ECO_NEW_FLOPS) new flops, $$(( $(ECO_NEW_FLOPS) + 1 )) expected" -- \
+		$(CLOCK_TRACE) --netlist $(CLOCK_TRACE_NETLIST) --expected $$(( $(ECO_NEW_FLOPS) + 1 ))
 
 # The pin order step of the hand-off views, on an abstract that lacks a port, the abstract check, on one with a pin
 # moved, one with its supply straps blocked and one with core_clk back to USE SIGNAL, the comparison with release
