@@ -54,6 +54,7 @@ set clock_rule clock_double
 set tie_masters {sg13g2_tielo sg13g2_tiehi}
 set tie_fanout 8
 set tie_mean_min 4.0
+set spare_pattern spare_*
 
 # Read the flow settings
 # openroad passes no arguments to a script, so the inputs come from the
@@ -1211,13 +1212,40 @@ if { $scan_mode == "none" } {
       lappend problems "chain $k crosses clocks {$roots}"
     }
   }
-  set loose [expr { [llength $scan_flops] - [llength $chained] }]
+
+  # Skip the spare flops, which are kept unclocked and out of every chain for later metal-only changes. A stitched
+  # spare would change the chain lengths and a clocked one would load the clock tree, so either is a problem.
+  set in_chain [dict create]
+  foreach flop $chained {
+    dict set in_chain [$flop getName] 1
+  }
+  set loose {}
+  set spares 0
+  foreach flop $scan_flops {
+    set name [$flop getName]
+    if { ![string match $spare_pattern $name] } {
+      if { ![dict exists $in_chain $name] } {
+        lappend loose $name
+      }
+      continue
+    }
+    incr spares
+    if { [dict exists $in_chain $name] } {
+      lappend problems "spare $name in a chain"
+    }
+    foreach iterm [$flop getITerms] {
+      if { [::register_clock $iterm] && [$iterm getNet] != "NULL" && [::clock_root [$iterm getNet]] in $clock_ports } {
+        lappend problems "spare $name clocked"
+      }
+    }
+  }
+  puts "  $spares spare flops ($spare_pattern) skipped: kept for later metal-only changes, neither clocked nor stitched, since a stitched spare would change the chain lengths and a clocked one would load the clock tree"
   set summary {}
   dict for {k entry} $domains {
     lappend summary "$k:[lindex $entry 0]/[join [lindex $entry 1] +]"
   }
-  ::report scan_chains [expr { $problems == {} && $loose == 0 }] \
-    "[dict size $domains] chains (flops/clock: [join $summary {, }]), $loose scan flops outside a chain[expr { $problems == {} ? "" : "; [lrange $problems 0 3]" }]"
+  ::report scan_chains [expr { $problems == {} && $loose == {} }] \
+    "[dict size $domains] chains (flops/clock: [join $summary {, }]), [llength $loose] scan flops outside a chain[expr { $loose == {} ? "" : " ([lrange $loose 0 2])" }], $spares spare flops skipped[expr { $problems == {} ? "" : "; [lrange $problems 0 3]" }]"
 }
 
 ::finish

@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+SPARE_PREFIX = "spare_"
 
 
 class DescriptionError(Exception):
@@ -214,16 +215,17 @@ def check_structure(design, chains, protocol, scan_inputs, scan_outputs):
             problems.append(f"the {side} pins {' '.join(sorted(set(ends) ^ set(ports)))} differ from the netlist's "
                             f"scan ports, or one is listed twice")
 
-    # Every scan flop in exactly one chain
+    # Every scan flop in exactly one chain, spare flops aside
     scan_flops = {name for name, instance in design.instances.items()
                   if "test_scan_in" in design.cells[instance.cell].test_signals.values()}
     places = {}
     for chain in chains:
         for flop, _, _ in chain["flops"]:
             places.setdefault(flop, []).append(chain["name"])
+    spares = sorted(flop for flop in scan_flops if flop.startswith(SPARE_PREFIX))
     twice = sorted(flop for flop, names in places.items() if len(names) > 1)
     unknown = sorted(flop for flop in places if flop not in scan_flops)
-    missing = sorted(scan_flops - set(places))
+    missing = sorted(scan_flops - set(places) - set(spares))
     print(f"  {len(scan_flops)} scan flops in the netlist, {sum(map(len, places.values()))} chain places in the "
           f"description, {len(missing)} flops in no chain, {len(twice)} in more than one, {len(unknown)} not scan "
           f"flops of the netlist")
@@ -231,6 +233,17 @@ def check_structure(design, chains, protocol, scan_inputs, scan_outputs):
                         (unknown, "not a scan flop of the netlist")):
         if flops:
             problems.append(f"{len(flops)} flops {text}: {' '.join(flops[:3])}")
+
+    # Skip the spare flops, which are kept unclocked and out of every chain for later metal-only changes. A stitched
+    # spare would change the chain lengths and a clocked one would load the clock tree, so either is a problem.
+    print(f"  {len(spares)} spare flops ({SPARE_PREFIX}*) skipped: kept for later metal-only changes, neither clocked "
+          f"nor stitched, since a stitched spare would change the chain lengths and a clocked one would load the "
+          f"clock tree")
+    stitched = [flop for flop in spares if flop in places]
+    clocked = [flop for flop in spares if clock_port(design, flop) is not None]
+    for flops, text in ((stitched, "in a chain"), (clocked, "clocked from a clock port")):
+        if flops:
+            problems.append(f"{len(flops)} spare flops {text}: {' '.join(flops[:3])}")
 
     # Each chain against the netlist's own links
     for chain in chains:
@@ -425,7 +438,10 @@ def main():
             print(f"  {problem}")
         print(f"Scan shift: FAIL, {len(problems)} problems")
         return 1
-    print(f"Scan shift: PASS, {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops followed")
+    spares = sum(1 for name in design.instances if name.startswith(SPARE_PREFIX)
+                 and "test_scan_in" in design.cell_of(name).test_signals.values())
+    print(f"Scan shift: PASS, {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops followed, "
+          f"{spares} spare flops skipped")
     return 0
 
 
