@@ -250,9 +250,11 @@ early: $(PLACED_DEF)
 floorplan-check: $(PLACED_DEF)
 	env CHECK_DESIGN=$(PLACED_DEF) openroad -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
 
-# The floorplan check on three bad copies of the placed design, each of which it must fail
+# The floorplan check on six bad copies of the placed design, each of which it must fail, and on one with a spare
+# flop added, which it must pass
 floorplan-cases: $(PLACED_DEF)
-	env CASE_LEFS="$(LAYOUT_LEFS)" CASE_OUT=$(BUILD_DIR)/floorplan_cases sh tests/cases/floorplan_cases.sh $(PLACED_DEF)
+	env CASE_LEFS="$(LAYOUT_LEFS)" CASE_OUT=$(BUILD_DIR)/floorplan_cases CASE_FEEDS=$(FLOW_RESULTS)/feed_points.toml \
+		sh tests/cases/floorplan_cases.sh $(PLACED_DEF)
 
 # Clock tree, with the timing repair that follows it
 cts: $(CTS_ODB)

@@ -46,7 +46,7 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
 	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout \
 	check-cases-views check-cases-paths bench-clock-ratio abstract-check abstract-compare view-compare bench-large-events \
-	path-classes clock-trace check-cases-clock-trace
+	path-classes clock-trace check-cases-clock-trace check-cases-spare
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count \
@@ -316,9 +316,10 @@ CASES_DEF ?= $(ROUTED_DEF)
 CASES_PLACED_DEF ?= $(CHECKS_BUILD)/layout/3_place.def
 CASES_SDC ?= $(FUNC_SDC)
 EXPECT_FAIL = tests/cases/expect_fail.sh
+EXPECT_PASS = tests/cases/expect_pass.sh
 
-check-cases: check-cases-netlist check-cases-layout check-cases-views check-cases-paths floorplan-cases \
-	$(if $(BASE_GRADE),check-cases-clock-trace)
+check-cases: check-cases-netlist check-cases-spare check-cases-layout check-cases-views check-cases-paths \
+	floorplan-cases $(if $(BASE_GRADE),check-cases-clock-trace)
 
 check-cases-netlist:
 	rm -rf $(CASES_BUILD)/synth $(CASES_BUILD)/flow
@@ -345,6 +346,25 @@ check-cases-netlist:
 	$(EXPECT_FAIL) scan_def_short "FAIL  chain 7 (chain_7" -- \
 		$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --scan-def $(CASES_BUILD)/flow/scan_def_short.def \
 		--protocol $(SCAN_PROTOCOL) --work $(CASES_BUILD)/flow/scan_def_short
+
+# The scan shift on a copy with a flop taken out of chain 2, with the scan DEF and protocol to match, which it must
+# fail, on one with a spare flop added, its inputs tied, which it must pass and count, and on one with that spare
+# clocked
+check-cases-spare:
+	rm -rf $(CASES_BUILD)/spare
+	$(PYTHON) tests/cases/netlist_cases.py loose_flop $(CHECK_NETLIST) $(CASES_BUILD)/spare --scan-def $(SCAN_DEF) \
+		--protocol $(SCAN_PROTOCOL)
+	$(EXPECT_FAIL) scan_shift_loose_flop "1 flops in no chain" -- \
+		$(SCAN_SHIFT) --netlist $(CASES_BUILD)/spare/loose_flop.v --scan-def $(CASES_BUILD)/spare/loose_flop.def \
+		--protocol $(CASES_BUILD)/spare/loose_flop.stil --work $(CASES_BUILD)/spare/loose_flop
+	$(PYTHON) tests/cases/netlist_cases.py spare_flop $(CHECK_NETLIST) $(CASES_BUILD)/spare
+	spares=$$(grep -cE '^\s*sg13g2_sdf\w+\s+\\?spare_' $(CASES_BUILD)/spare/spare_flop.v); \
+	$(EXPECT_PASS) scan_shift_spare_flop "$$spares spare flops skipped" -- \
+		$(SCAN_SHIFT) --netlist $(CASES_BUILD)/spare/spare_flop.v --scan-def $(SCAN_DEF) \
+		--protocol $(SCAN_PROTOCOL) --work $(CASES_BUILD)/spare/spare_flop
+	$(EXPECT_FAIL) scan_shift_spare_clocked "1 spare flops clocked from a clock port: spare_case_flop" -- \
+		$(SCAN_SHIFT) --netlist $(CASES_BUILD)/spare/spare_flop_clocked.v --scan-def $(SCAN_DEF) \
+		--protocol $(SCAN_PROTOCOL) --work $(CASES_BUILD)/spare/spare_clocked
 
 check-cases-layout: $(CASES_PLACED_DEF)
 	rm -rf $(CASES_BUILD)/layout

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Floorplan check against generated bad inputs
+# Floorplan check against generated bad inputs and a good one
 
 # Take a good placed design (.odb, or .def with CASE_LEFS naming the views) and the flow configuration
 good=$1
@@ -44,9 +44,35 @@ run_case() {
   fi
 }
 
+# Make one good copy and expect the check to pass it with the given line
+# CASE_FEEDS names the grid's feed points, without which the feed point item fails.
+run_pass_case() {
+  name=$1
+  expected=$2
+  echo "Case $name: expecting PASS with '$expected'"
+  if ! CASE_INPUT="$good" CASE_OUTPUT="$out/$name.def" CASE_LEFS="$CASE_LEFS" \
+      openroad -exit -no_init -threads 4 "tests/cases/$name.tcl" > "$out/$name.make.log" 2>&1; then
+    echo "  could not make the case, see $out/$name.make.log"
+    status=1
+    return
+  fi
+  env CHECK_DESIGN="$out/$name.def" CHECK_CONFIG="$config" CHECK_ABSTRACT=none ${CASE_FEEDS:+CHECK_FEEDS=$CASE_FEEDS} \
+    openroad -exit -no_init -threads 4 checks/floorplan_check.tcl > "$out/$name.log" 2>&1
+  result=$?
+  grep "FAIL\|spare flops" "$out/$name.log" | sed 's/^/  /'
+  if [ "$result" -eq 0 ] && grep -qF "$expected" "$out/$name.log"; then
+    echo "  check exited $result as expected"
+  else
+    echo "  check exited $result without '$expected'"
+    status=1
+  fi
+}
+
 run_case flipped_macro "orientation map_a_bank2" def
 run_case clock_beside_reserved_track "metal5_clearance" def
 run_case stock_abstract "abstract_tracks" lef
 run_case unshared_ties "tie_sharing" def
 run_case tall_die "die_aspect" def
+run_case loose_scan_flop "scan_chains" def
+run_pass_case spare_scan_flop "1 spare flops skipped"
 exit $status

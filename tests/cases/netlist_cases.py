@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bad netlists and chain descriptions for the structural and simulation checks
+"""Bad netlists and chain descriptions for the structural and simulation checks, and a good netlist with spares
 
 Each case is written from a good flat netlist into the output folder. The
 edits are plain text edits of single instances, so that the rest of the
@@ -121,12 +121,48 @@ def scan_def(scan_def, out):
     write(os.path.join(out, "scan_def_short.def"), "\n".join(lines[:middle] + lines[middle + 1:]))
 
 
+def loose_flop(text, out, scan_def, protocol):
+    # Chain 2 without the flop in its middle, which keeps its place and clock with its scan input tied low
+    lines, first, _, names = chain_lines(open(scan_def).read(), 2)
+    middle = len(names) // 2
+    loose, following = names[middle], names[middle + 1]
+    start, end, loose_block = instance_block(text, re.escape(loose.replace("\\", "")) + r"\s")
+    text = text[:start] + replace_pin(loose_block, "SCD", "1'b0") + text[end:]
+    start, end, block = instance_block(text, re.escape(following.replace("\\", "")) + r"\s")
+    text = text[:start] + replace_pin(block, "SCD", connection(loose_block, "SCD")) + text[end:]
+    write(os.path.join(out, "loose_flop.v"), text)
+    print(f"  {loose.replace(chr(92), '')} taken out of chain_2")
+
+    # The scan DEF and test protocol of the netlist without it
+    write(os.path.join(out, "loose_flop.def"), "\n".join(lines[:first + middle] + lines[first + middle + 1:]))
+    stil = open(protocol).read()
+    block = re.search(r'ScanChain "chain_2" \{[^{}]*\}', stil)
+    shorter = re.sub(r"ScanLength (\d+);", lambda match: f"ScanLength {int(match.group(1)) - 1};", block.group(0))
+    write(os.path.join(out, "loose_flop.stil"), stil[:block.start()] + shorter + stil[block.end():])
+
+
+def spare_flop(text, out):
+    # A spare island: a scan flop, a NAND gate and their tie cell, every input tied low and the outputs open
+    island = ("\n  sg13g2_tielo spare_case_tie_0 (.L_LO(spare_case_low));"
+              "\n  sg13g2_sdfrbpq_1 spare_case_flop (.CLK(spare_case_low), .D(spare_case_low), "
+              ".RESET_B(spare_case_low), .SCD(spare_case_low), .SCE(spare_case_low), .Q());"
+              "\n  sg13g2_nand2_1 spare_case_nand2_0 (.A(spare_case_low), .B(spare_case_low), .Y());\n")
+    end = text.rindex("endmodule")
+    write(os.path.join(out, "spare_flop.v"), new_wires(text[:end] + island + text[end:], ["spare_case_low"]))
+
+    # The same island with the flop on core_clk
+    clocked = island.replace(".CLK(spare_case_low)", ".CLK(core_clk)")
+    write(os.path.join(out, "spare_flop_clocked.v"), new_wires(text[:end] + clocked + text[end:], ["spare_case_low"]))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("case", choices=["reset_x", "pass_through", "hit_latency", "scan_shift", "scan_def"])
+    parser.add_argument("case", choices=["reset_x", "pass_through", "hit_latency", "scan_shift", "scan_def",
+                                         "loose_flop", "spare_flop"])
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--scan-def")
+    parser.add_argument("--protocol")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     text = open(args.netlist).read()
@@ -136,6 +172,12 @@ def main():
         pass_through(text, args.out)
     elif args.case == "hit_latency":
         hit_latency(text, args.out)
+    elif args.case == "spare_flop":
+        spare_flop(text, args.out)
+    elif args.case == "loose_flop":
+        if not args.scan_def or not args.protocol:
+            sys.exit("the loose flop case needs --scan-def and --protocol")
+        loose_flop(text, args.out, args.scan_def, args.protocol)
     else:
         if not args.scan_def:
             sys.exit("the scan cases need --scan-def")
