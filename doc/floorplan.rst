@@ -372,7 +372,8 @@ the routed clock nets instead. The items are:
   four on average, since grouping by place leaves some groups short
 - nine scan chains from ``scan_in[k]`` to ``scan_out[k]``, each on one clock
   (chains 0 to 7 on ``core_clk``, chain 8 on ``ahb_hclk``), and no scan flop
-  outside a chain
+  outside a chain but the spare flops (``spare_*``), which are counted and
+  must be neither in a chain nor on a clock port
 
 Before the chains are stitched, set ``CHECK_SCAN=none``; without a feed point
 list, ``CHECK_FEEDS=none``. Those items are then printed as not checked, never
@@ -381,15 +382,18 @@ obstructions are gone, and prints the reservation item as not checked when no
 Metal5 obstruction is left.
 
 ``make floorplan-cases`` (part of ``make ci`` and ``make check-cases``) runs
-``tests/cases/floorplan_cases.sh`` on the placed DEF. It makes five bad
+``tests/cases/floorplan_cases.sh`` on the placed DEF. It makes six bad
 inputs from the good placed design and expects the check to fail each one on
 its item: bank A2 mirrored (``flipped_macro.tcl``, orientation),
 ``ahb_hclk`` moved next to a reserved track
 (``clock_beside_reserved_track.tcl``, Metal5 clearance at 0.12 um against
 0.42 um), the flow's stock abstract (``stock_abstract.tcl``, abstract
 tracks), a tie cell for every tied pin (``unshared_ties.tcl``, tie
-sharing) and a die 42 um taller (``tall_die.tcl``, die aspect). The inputs
-are generated under ``build/`` and never committed.
+sharing), a die 42 um taller (``tall_die.tcl``, die aspect) and the middle
+flop of chain 2 out of its chain (``loose_scan_flop.tcl``, scan chains). A
+copy with a placed spare flop and its tie cell (``spare_scan_flop.tcl``) must
+pass the whole check with the spare counted. The inputs are generated under
+``build/`` and never committed.
 
 Four-lane grade
 ---------------

@@ -120,7 +120,7 @@ the four-lane grade, which builds in `build/lanes4` from
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: for each grade, sign-off of the sources, the bench, coverage and mutants, the large-event run, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off, and the floorplan check on the placed design and on five bad copies of it |
+| `make ci` | the test command: for each grade, sign-off of the sources, the bench, coverage and mutants, the large-event run, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off, and the floorplan check on the placed design, on six bad copies of it and on one with a spare flop |
 | `make synth` | synthesis only |
 | `make flow` | floorplan to detailed placement |
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global route, detailed route (the clock nets first), GDS |
