@@ -198,7 +198,7 @@ def quoted(names):
 
 
 def write_protocol(path, top, chains, clocks, controls, scan_enable, timing):
-    period, force, strobe, rise = timing
+    period, rise, fall, force, strobe = timing
     inputs = [chain["in"] for chain in chains]
     outputs = [chain["out"] for chain in chains]
     held = dict(controls)
@@ -212,14 +212,18 @@ def write_protocol(path, top, chains, clocks, controls, scan_enable, timing):
               f"    \"scan_outputs\" = '{quoted(outputs)}' {{ ScanOut; }}",
               "}", ""]
 
-    # One cycle: force the inputs, strobe the outputs, then pulse the clocks
+    # One cycle: the clocks as the shift constraints give them, then the forces and the strobe
+    pulse = [f"'{rise:g}ns' U;", f"'{fall:g}ns' D;"]
+    mask = "'0ns' X; " if strobe > 0 else ""
+    if rise > 0:
+        pulse.insert(0, "'0ns' D;")
     lines += ["Timing {", '    WaveformTable "shift" {', f"        Period '{period:g}ns';", "        Waveforms {",
               f"            \"clocks\" {{ 0 {{ '0ns' D; }} }}",
-              f"            \"clocks\" {{ P {{ '0ns' D; '{rise:g}ns' U; '{period:g}ns' D; }} }}"]
+              f"            \"clocks\" {{ P {{ {' '.join(pulse)} }} }}"]
     for name in list(held) + [scan_enable]:
         lines.append(f"            \"{name}\" {{ 01 {{ '{force:g}ns' D/U; }} }}")
     lines += [f"            \"scan_inputs\" {{ 01N {{ '{force:g}ns' D/U/N; }} }}",
-              f"            \"scan_outputs\" {{ LHX {{ '0ns' X; '{strobe:g}ns' L/H/X; }} }}",
+              f"            \"scan_outputs\" {{ LHX {{ {mask}'{strobe:g}ns' L/H/X; }} }}",
               "        }", "    }", "}", ""]
 
     # Chains
@@ -304,38 +308,47 @@ def main():
     print(f"  {len(spares)} spare flops ({SPARE_PREFIX}*) in no chain, kept for later metal-only changes")
 
     # Take the cycle from the shift constraints
-    # The inputs are forced at the start of a cycle, so the rising edge comes one input budget before its end, and
-    # the clocks stay high from there to the end, less than the half period that the constraints time. Every chain
-    # flop takes the rising edge alone. The outputs are strobed in the middle of the window that the output budget
-    # leaves before the edge, since the budgets count from the registers' clock, which follows the pin by the
-    # insertion delay.
+    # The clocks keep the period and edges of create_clock, because that is the waveform that sign-off timed. The
+    # port budgets count from the registers' clock, which follows the pin by an insertion delay L that is not known
+    # here. Sign-off therefore lets a scan input change from L + min to L + max after the launching edge, and needs
+    # an output from period - max + L to period + min + L. Forcing at the input max and strobing in the middle of
+    # the output window stays inside both for L up to the input's max - min and the output's (max + min) / 2. The
+    # inputs thus change while the clocks are high, after the rising edge of their own cycle.
     periods, delays, cases = read_shift_constraints(args.shift_sdc)
     clocks = list(dict.fromkeys(chain["clock"] for chain in chains))
     for clock in clocks:
         if clock not in periods:
             fail(f"{args.shift_sdc} defines no clock on {clock}")
-    if len({periods[clock][0] for clock in clocks}) != 1:
-        fail(f"the chain clocks have the periods {sorted({periods[clock][0] for clock in clocks})}")
-    period = periods[clocks[0]][0]
-    late_inputs = [budget(delays, "input", chain["in"], chain["clock"], "max", args.shift_sdc) for chain in chains]
-    late_inputs += [budget(delays, "input", args.scan_enable, clock, "max", args.shift_sdc) for clock in clocks]
-    early_inputs = [budget(delays, "input", chain["in"], chain["clock"], "min", args.shift_sdc) for chain in chains]
-    late_outputs = [budget(delays, "output", chain["out"], chain["clock"], "max", args.shift_sdc) for chain in chains]
-    if min(early_inputs) < 0:
-        fail(f"a scan input may change {-min(early_inputs)} ns before the edge")
-    force = 0.0
-    rise = period - max(late_inputs)
-    strobe = rise - max(late_outputs) / 2
-    if rise - max(late_outputs) < force or rise >= period:
-        fail(f"the budgets of {max(late_inputs)} and {max(late_outputs)} ns leave no cycle of {period} ns")
+    waveforms = {(periods[clock][0], tuple(periods[clock][1])) for clock in clocks}
+    if len(waveforms) != 1:
+        fail(f"the chain clocks have the waveforms {sorted(waveforms)}, and the protocol pulses them together")
+    period, edges = next(iter(waveforms))
+    if len(edges) != 2 or not 0 <= edges[0] < edges[1] <= period:
+        fail(f"the waveform {list(edges)} of the {period:g} ns clock is not one rise and one fall within the cycle")
+    rise, fall = edges
+    inputs = [(chain["in"], chain["clock"]) for chain in chains] + [(args.scan_enable, clock) for clock in clocks]
+    outputs = [(chain["out"], chain["clock"]) for chain in chains]
+    late_inputs = [budget(delays, "input", port, clock, "max", args.shift_sdc) for port, clock in inputs]
+    early_inputs = [budget(delays, "input", port, clock, "min", args.shift_sdc) for port, clock in inputs]
+    late_outputs = [budget(delays, "output", port, clock, "max", args.shift_sdc) for port, clock in outputs]
+    early_outputs = [budget(delays, "output", port, clock, "min", args.shift_sdc) for port, clock in outputs]
+    if min(late_inputs) < max(early_inputs) or min(late_inputs) >= period:
+        fail(f"the scan input budgets of {max(early_inputs)} to {min(late_inputs)} ns leave no force time in a "
+             f"cycle of {period:g} ns")
+    if -min(late_outputs) > min(early_outputs) or min(late_outputs) > period:
+        fail(f"the scan output budgets of {min(early_outputs)} and {min(late_outputs)} ns leave no strobe time in a "
+             f"cycle of {period:g} ns")
+    force = (rise + min(late_inputs)) % period
+    strobe = (rise + period - (min(late_outputs) - min(early_outputs)) / 2) % period
     if cases.get(args.test_mode) != 1:
         fail(f"{args.shift_sdc} does not hold {args.test_mode} at 1")
     controls = [(args.test_mode, 1)] + [(reset, 1) for reset in args.resets]
-    print(f"  cycle of {period:g} ns: inputs at {force:g} ns, outputs strobed at {strobe:g} ns, clocks high from "
-          f"{rise:g} ns to the end; {args.test_mode} and the resets at 1")
+    print(f"  cycle of {period:g} ns: clocks high from {rise:g} to {fall:g} ns, inputs forced at {force:g} ns, outputs "
+          f"strobed at {strobe:g} ns; {args.test_mode} and the resets at 1")
 
     write_def(args.scan_def, args.top, chains)
-    write_protocol(args.protocol, args.top, chains, clocks, controls, args.scan_enable, (period, force, strobe, rise))
+    write_protocol(args.protocol, args.top, chains, clocks, controls, args.scan_enable,
+                   (period, rise, fall, force, strobe))
     print(f"Scan views: {len(chains)} chains, {len(chained)} flops in {args.scan_def} and {args.protocol}")
     return 0
 
