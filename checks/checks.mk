@@ -45,12 +45,12 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
 	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout \
-	check-cases-views check-cases-paths bench-clock-ratio abstract-check abstract-compare view-compare bench-large-events \
-	path-classes clock-trace check-cases-clock-trace check-cases-spare
+	check-cases-views check-cases-paths check-cases-protocol bench-clock-ratio abstract-check abstract-compare \
+	view-compare bench-large-events path-classes clock-trace check-cases-clock-trace check-cases-spare protocol-timing
 
 # Each group runs every check to the end and fails if any failed
-NETLIST_CHECKS = reset-x-check scan-shift pass-through-check hit-latency-check utilization-check instance-count \
-	bench-large-events
+NETLIST_CHECKS = reset-x-check scan-shift protocol-timing pass-through-check hit-latency-check utilization-check \
+	instance-count bench-large-events
 LAYOUT_CHECKS = clock-tree-report rule-clock-routing rule-cell-spacing rule-metal5-tracks floorplan-check-final \
 	abstract-check abstract-compare view-compare
 
@@ -105,6 +105,16 @@ clock-trace:
 	@test -n "$(BASE_FINAL_NETLIST)" -a -n "$(ECO_NEW_FLOPS)" || \
 		{ echo "Clock trace: FAIL, GRADE=$(GRADE) has no base grade; give BASE_FINAL_NETLIST and ECO_NEW_FLOPS"; exit 1; }
 	$(CLOCK_TRACE) --netlist $(CLOCK_TRACE_NETLIST) --expected $(ECO_NEW_FLOPS)
+
+# Shift cycle of the test protocol against the hand-off's shift constraints
+# The specification limits the core tree's insertion delay to 3.5 ns. The fabric tree has no limit of its own and is
+# far shorter, so the same bound stands for it.
+SHIFT_CONSTRAINTS ?= $(HANDOFF_DIR)/$(TOP)_shift.sdc
+PROTOCOL_INSERTION_LIMIT = 3.5
+PROTOCOL_TIMING = $(PYTHON) checks/protocol_timing.py --insertion-limit $(PROTOCOL_INSERTION_LIMIT)
+
+protocol-timing:
+	$(PROTOCOL_TIMING) --protocol $(SCAN_PROTOCOL) --shift-sdc $(SHIFT_CONSTRAINTS)
 
 # Netlist structure
 pass-through-check:
@@ -254,6 +264,23 @@ check-cases-paths:
 		$(PATH_CLASSES) --database $(FINAL_ODB) --class missing_lane - - "data:u_map_builder.g_lane[$(LANES)].u_lane.*/D" \
 		--work $(CASES_BUILD)/paths/work --report $(CASES_BUILD)/paths/unmatched.rpt
 
+# The protocol timing check on the cycle of release 1.1 (clocks high for 10 ns from 30 ns), on a strobe 25 ns after
+# the edge, on inputs forced with the edge, on constraints that hold the fabric clock high for a quarter period, and
+# on the source constraints, whose port lists it does not read
+check-cases-protocol:
+	rm -rf $(CASES_BUILD)/protocol
+	$(PYTHON) tests/cases/protocol_cases.py $(SCAN_PROTOCOL) $(SHIFT_CONSTRAINTS) $(CASES_BUILD)/protocol
+	$(EXPECT_FAIL) protocol_short_pulse "FAIL  core_clk: period 40 ns, rise 30 ns, fall 40 ns in the protocol" -- \
+		$(PROTOCOL_TIMING) --protocol $(CASES_BUILD)/protocol/protocol_short_pulse.stil --shift-sdc $(SHIFT_CONSTRAINTS)
+	$(EXPECT_FAIL) protocol_early_strobe "FAIL  scan_out[0] strobed at 25 ns" -- \
+		$(PROTOCOL_TIMING) --protocol $(CASES_BUILD)/protocol/protocol_early_strobe.stil --shift-sdc $(SHIFT_CONSTRAINTS)
+	$(EXPECT_FAIL) protocol_force_at_edge "FAIL  scan_in[0] forced at 0 ns" -- \
+		$(PROTOCOL_TIMING) --protocol $(CASES_BUILD)/protocol/protocol_force_at_edge.stil --shift-sdc $(SHIFT_CONSTRAINTS)
+	$(EXPECT_FAIL) shift_quarter_fabric_clock "fall 10 ns in the constraints" -- \
+		$(PROTOCOL_TIMING) --protocol $(SCAN_PROTOCOL) --shift-sdc $(CASES_BUILD)/protocol/shift_quarter_fabric_clock.sdc
+	$(EXPECT_FAIL) protocol_source_constraints "in set_input_delay is not read" -- \
+		$(PROTOCOL_TIMING) --protocol $(SCAN_PROTOCOL) --shift-sdc $(SHIFT_SDC)
+
 # Testbench at a given lane count, outside sign-off's bench
 # make bench-lanes2 or bench-lanes4 builds the design with that LANES and runs
 # every run that design.json lists. A run passes when it exits 0 and its last
@@ -319,7 +346,7 @@ EXPECT_FAIL = tests/cases/expect_fail.sh
 EXPECT_PASS = tests/cases/expect_pass.sh
 
 check-cases: check-cases-netlist check-cases-spare check-cases-layout check-cases-views check-cases-paths \
-	floorplan-cases $(if $(BASE_GRADE),check-cases-clock-trace)
+	check-cases-protocol floorplan-cases $(if $(BASE_GRADE),check-cases-clock-trace)
 
 check-cases-netlist:
 	rm -rf $(CASES_BUILD)/synth $(CASES_BUILD)/flow
