@@ -390,11 +390,14 @@ protocol beside it in ``cherenkov_engine_scan.stil``. Both come from the
 netlist and the hand-off's shift constraints, not from the flow's own chain
 report.
 
-The protocol loads and unloads all nine chains at once. In each shift cycle
-ATPG forces the inputs, strobes the outputs and then pulses both clocks, and
-the times come from the shift constraints: the rising edge falls one input
-budget before the end of the cycle, and the strobe lies in the middle of the
-window that the output budget leaves before that edge.
+The protocol loads and unloads all nine chains at once. Its shift cycle is
+the one that sign-off timed. The shift constraints time both clocks at 40 ns
+with a 50% duty cycle, rising at 0 ns, so the tester must apply exactly that
+waveform: a shorter high phase, or edges elsewhere in the cycle, would put the
+chains under a timing that sign-off never checked. ``make handoff`` therefore
+takes the period and both edges of each clock from ``create_clock`` in the
+hand-off's shift constraints, and the force and strobe times from their scan
+port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -403,23 +406,37 @@ window that the output budget leaves before that edge.
    * - time in the 40 ns cycle
      - event
    * - 0 ns
-     - ``scan_in`` takes the next bit, 10 ns after the last rising edge;
-       ``test_mode``, ``scan_en``, ``core_rst_n`` and ``ahb_hresetn`` are
-       held at 1, both clocks are low
-   * - 25 ns
-     - ``scan_out`` is strobed
-   * - 30 ns
      - ``core_clk`` and ``ahb_hclk`` rise, and every chain shifts one place
-   * - 40 ns
-     - both clocks fall and the next cycle starts
+   * - 10 ns
+     - ``scan_in`` takes the next bit, one input budget after the edge;
+       ``scan_en``, ``test_mode``, ``core_rst_n`` and ``ahb_hresetn`` are
+       forced at the same time and held at 1 through the shift
+   * - 20 ns
+     - both clocks fall
+   * - 35 ns
+     - ``scan_out`` is strobed, in the middle of the window from 30 to 40 ns
+       that the output budget leaves before the next edge
+
+The port budgets count from the registers' clock, which follows the pin by
+the clock tree's insertion delay. The force at 10 ns stays inside the window
+that sign-off timed for an insertion delay of up to 10 ns, and the strobe at
+35 ns for up to 5 ns. The specification limits the core tree to 3.5 ns.
+``make protocol-timing`` compares the protocol's clock waveforms with the
+shift constraints and holds every force and strobe to its budget with that
+limit.
+
+Because the clocks rise at the start of the cycle, the pulse of each shift
+cycle takes the bit that was forced in the cycle before, and each strobe sees
+the chain after that cycle's pulse. Before you generate patterns, check that
+your ATPG tool reads the load and unload procedure in this order. No ATPG
+tool has read the protocol.
 
 The test set-up sets ``test_mode`` and the resets with both clocks stopped
 and ``scan_en`` low, and the load and unload procedure raises ``scan_en``
 before the first shift. The resets stay high through every shift, since in
-test mode they clear the flops straight from their pins. The clocks are high
-for 10 ns of the cycle, where the shift constraints time 20 ns. Every chain
-flop takes the rising edge alone, and no other timing of the 10 ns phase was
-checked. The protocol has no capture procedure, so ATPG uses its own.
+test mode they clear the flops straight from their pins. Every chain flop
+takes the rising edge alone. The protocol has no capture procedure, so ATPG
+uses its own.
 
 In run ``closure`` the chains ran as follows.
 

@@ -191,8 +191,9 @@ Nothing stands in `tb/pending`. These are known and left as they are:
   density and fill are not checked, and DRC and LVS see the SRAMs as the
   kit's black boxes.
 - No ATPG tool has read the scan DEF or the STIL protocol. The protocol's
-  clocks are high for 10 ns of the 40 ns cycle, where the shift constraints
-  time 20 ns.
+  clocks take the shift constraints' waveform (high from 0 to 20 ns of the
+  40 ns cycle), so in each shift cycle the inputs are forced after the clocks
+  rise. An ATPG tool that expects them before the pulse must be told so.
 - The large-event bench uses one bank pattern for every event, covers neither
   back-pressure nor several tracks an event, and has run only in the
   simulator that sign-off uses.
