@@ -184,7 +184,10 @@ Result port
    * - 57
      - ``no_peak``
      - the track was measured and no hit was counted
-   * - 63:58
+   * - 61:58
+     - ``segment``
+     - mirror segment of the transfer, 0 when ``no_track`` is set
+   * - 63:62
      - reserved
      - 0
 
@@ -192,6 +195,14 @@ Every transfer on the track port produces exactly one result, in the order of
 the transfers. A formatter can therefore assign every result to its event by
 ``event`` and find the end of every event by ``end``. ``angle``, ``photons``
 and ``quality`` are 0 when ``no_track``, ``dropped`` or ``no_peak`` is set.
+
+``segment`` is the ``segment`` field of the track transfer that the result
+belongs to. Measured, ``no_peak`` and ``dropped`` results carry it, and every
+result with ``no_track`` set has 0 there, dropped or not. The setup of the next
+track can start before a result is sent, and never changes that result's
+``segment``. The field is carried by the four-lane grade from release 1.2 (the
+ECO grade, ``lanes4_eco``). In the two-lane grade, and in both grades of
+release 1.1, bits 61:58 read 0.
 
 Pass-through
 ------------
