@@ -75,7 +75,7 @@ EQUIV_DIR = $(BUILD_DIR)/equiv
 # Each stage has its own scripts, so a change to them reruns that stage and the ones after it, not the placement.
 LATER_SCRIPTS = $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl pre_global_route.tcl pre_detail_route.tcl \
 	clock_first.tcl post_detail_route.tcl rules_abstract.tcl \
-	parasitics.tcl eco.tcl read_layout.tcl views.tcl power_sources.tcl)
+	parasitics.tcl eco.tcl eco_function.tcl read_layout.tcl views.tcl power_sources.tcl)
 PLACE_SCRIPTS = $(filter-out $(LATER_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB = $(FLOW_RESULTS)/5_1_grt.odb
@@ -163,9 +163,14 @@ $(eval $(call content_stamp,cts,flow/scripts/pre_cts.tcl flow/scripts/post_cts.t
 $(eval $(call content_stamp,grt,flow/scripts/pre_global_route.tcl $(PNR_CLOCK_ROUTING)))
 $(eval $(call content_stamp,route,flow/scripts/pre_detail_route.tcl flow/scripts/clock_first.tcl \
 	flow/scripts/post_detail_route.tcl))
+ifndef BASE_GRADE
 $(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/parasitics.tcl flow/scripts/widen_clock_wires.py \
 	flow/scripts/clock_first.tcl \
 	flow/scripts/read_layout.tcl))
+else
+$(eval $(call content_stamp,eco,flow/scripts/eco_function.tcl flow/scripts/parasitics.tcl flow/scripts/widen_clock_wires.py \
+	flow/scripts/clock_first.tcl flow/scripts/rules.tcl flow/scripts/read_layout.tcl))
+endif
 $(eval $(call content_stamp,handoff,flow/scripts/views.tcl flow/scripts/parasitics.tcl flow/scripts/rules_abstract.tcl \
 	flow/scripts/pin_order.py flow/scripts/finish_views.py flow/scripts/scan_views.py $(FUNC_SDC) $(SHIFT_SDC) rtl/$(TOP).v \
 	$(wildcard checks/rule_*.py) checks/layout.py checks/netlist.py checks/clock_network.py))
@@ -282,17 +287,46 @@ $(FINAL_GDS): $(ROUTED_ODB)
 # ECO on the routed design, written as the fill result of the flow variant eco, then its final report and GDS
 # After the repair, tapered clock wires are widened to the clock rule where its spacing is free, in the DEF, which
 # then becomes the database again.
+# Widen the tapered clock wires in the DEF, and make the result the database again
+define WIDEN_AND_READ
+$(KLAYOUT_PYTHON) flow/scripts/widen_clock_wires.py --def $(ECO_RESULTS)/6_0_eco.def --lef $(LAYOUT_LEFS) \
+	--out $(ECO_RESULTS)/6_0_clock_wires.def | tee $(ECO_LOGS)/6_0_clock_wires.log
+rm $@
+$(FLOW_MAKE) FLOW_VARIANT=eco LAYOUT_DEF=$(abspath $(ECO_RESULTS))/6_0_clock_wires.def LAYOUT_DB=$(abspath $@) \
+	run RUN_SCRIPT=flow/scripts/read_layout.tcl RUN_LOG_NAME_STEM=6_0_read_layout
+test -f $@
+endef
+
 eco: $(ECO_GDS)
 
+ifndef BASE_GRADE
 $(ECO_ODB): $(FINAL_GDS) $(STAMP_DIR)/eco.sha
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE=$(FLOW_RESULTS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(KLAYOUT_PYTHON) flow/scripts/widen_clock_wires.py --def $(ECO_RESULTS)/6_0_eco.def --lef $(LAYOUT_LEFS) \
-		--out $(ECO_RESULTS)/6_0_clock_wires.def | tee $(ECO_LOGS)/6_0_clock_wires.log
-	rm $@
-	$(FLOW_MAKE) FLOW_VARIANT=eco LAYOUT_DEF=$(abspath $(ECO_RESULTS))/6_0_clock_wires.def LAYOUT_DB=$(abspath $@) \
-		run RUN_SCRIPT=flow/scripts/read_layout.tcl RUN_LOG_NAME_STEM=6_0_read_layout
-	test -f $@
+	$(WIDEN_AND_READ)
+else
+# Functional ECO of the ECO grade on the base grade's final database
+# The base is built by its own make call, which reruns nothing that is up to date. The patch compares the base's
+# final netlist with the synthesis of the patched sources, and the layout script applies it, adds the spare cells
+# and routes what changed.
+BASE_BUILD = build/$(BASE_GRADE)
+BASE_RESULTS = $(BASE_BUILD)/flow/results/ihp-sg13g2/$(TOP)/eco
+ECO_PATCH = $(BUILD_DIR)/patch/patch.tcl
+
+$(BASE_RESULTS)/6_final.gds: FORCE
+	$(MAKE) --no-print-directory GRADE=$(BASE_GRADE) THREADS=$(THREADS) eco
+
+$(ECO_PATCH): $(SYNTH_NETLIST) $(BASE_RESULTS)/6_final.gds flow/scripts/eco_patch.py
+	mkdir -p $(dir $@)
+	python3 flow/scripts/eco_patch.py --base $(BASE_RESULTS)/6_final.v --target $(SYNTH_NETLIST) --liberty $(SLOW_LIBS) \
+		--constant scan_en=0 --constant test_mode=0 --tcl $@ --report $(dir $@)patch.txt
+
+$(ECO_ODB): $(ECO_PATCH) $(STAMP_DIR)/eco.sha
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(BASE_RESULTS)) ECO_PATCH=$(abspath $(ECO_PATCH)) \
+		run RUN_SCRIPT=flow/scripts/eco_function.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(WIDEN_AND_READ)
+endif
 
 $(ECO_GDS): $(ECO_ODB)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
