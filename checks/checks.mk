@@ -46,7 +46,8 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
 	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout \
 	check-cases-views check-cases-paths check-cases-protocol bench-clock-ratio abstract-check abstract-compare \
-	view-compare bench-large-events path-classes clock-trace check-cases-clock-trace check-cases-spare protocol-timing
+	view-compare bench-large-events path-classes clock-trace check-cases-clock-trace check-cases-spare protocol-timing \
+	release-def-compare check-cases-release-def
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift protocol-timing pass-through-check hit-latency-check utilization-check \
@@ -62,6 +63,31 @@ BASE_FINAL_NETLIST ?= $(BASE_BUILD_DIR)/flow/results/ihp-sg13g2/$(TOP)/eco/6_fin
 ECO_NEW_FLOPS ?= 32
 NETLIST_CHECKS += clock-trace
 endif
+
+# Release 1.1's final DEFs
+# A release 1.1 grade, and the base of the ECO grade, must build to its release 1.1 DEF byte for byte.
+RELEASE_DEF_SUMS = runs/release_1_1_def.sha256
+RELEASE_DEF_GRADE = $(or $(BASE_GRADE),$(GRADE))
+RELEASE_DEF = $(if $(BASE_GRADE),$(BASE_BUILD_DIR)/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def,$(FINAL_DEF))
+LAYOUT_CHECKS += release-def-compare
+
+release-def-compare:
+	@expected=$$(awk '$$2 == "$(RELEASE_DEF_GRADE)" { print $$1 }' $(RELEASE_DEF_SUMS)); \
+	test -n "$$expected" || { echo "FAIL  release DEF: no checksum of $(RELEASE_DEF_GRADE) in $(RELEASE_DEF_SUMS)"; exit 1; }; \
+	test -f $(RELEASE_DEF) || { echo "FAIL  release DEF: $(RELEASE_DEF) is missing"; exit 1; }; \
+	actual=$$(sha256sum $(RELEASE_DEF) | cut -d ' ' -f 1); \
+	echo "Release DEF: $(RELEASE_DEF) against release 1.1's $(RELEASE_DEF_GRADE)"; \
+	if [ "$$actual" = "$$expected" ]; then echo "PASS  release DEF: equal, $$actual"; \
+	else echo "FAIL  release DEF: $$actual, release 1.1 $$expected"; exit 1; fi
+
+# The compare on a copy of the DEF with one coordinate changed, which it must fail
+check-cases-release-def:
+	mkdir -p $(CASES_BUILD)/release_def
+	sed '0,/PLACED ( \([0-9]*\)0 /s//PLACED ( \11 /' $(RELEASE_DEF) > $(CASES_BUILD)/release_def/6_final.def
+	! cmp -s $(RELEASE_DEF) $(CASES_BUILD)/release_def/6_final.def
+	if $(MAKE) --no-print-directory release-def-compare RELEASE_DEF=$(CASES_BUILD)/release_def/6_final.def; then \
+		echo "FAIL  release DEF case: a changed DEF passed"; exit 1; \
+	else echo "PASS  release DEF case: the changed DEF failed as required"; fi
 
 define run_all
 	status=0; \
@@ -346,7 +372,7 @@ EXPECT_FAIL = tests/cases/expect_fail.sh
 EXPECT_PASS = tests/cases/expect_pass.sh
 
 check-cases: check-cases-netlist check-cases-spare check-cases-layout check-cases-views check-cases-paths \
-	check-cases-protocol floorplan-cases $(if $(BASE_GRADE),check-cases-clock-trace)
+	check-cases-protocol check-cases-release-def floorplan-cases $(if $(BASE_GRADE),check-cases-clock-trace)
 
 check-cases-netlist:
 	rm -rf $(CASES_BUILD)/synth $(CASES_BUILD)/flow
