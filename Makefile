@@ -32,8 +32,8 @@ BUILD_DIR = build/lanes4_eco
 VIEWS_DIR = views/lanes4_eco
 DESIGN_JSON = design_lanes4_eco.json
 BASE_GRADE = lanes4
-PLANNED_INSTANCES = 49900
-PLANNED_UTILIZATION = 56
+PLANNED_INSTANCES = 50000
+PLANNED_UTILIZATION = 55
 else
 $(error GRADE is lanes2, lanes4 or lanes4_eco, not $(GRADE))
 endif
@@ -93,6 +93,8 @@ HANDOFF_RULES = clock_routing cell_spacing metal5_tracks
 HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _func.sdc _shift.sdc _model.sdc _scan.def _scan.stil \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) $(HANDOFF_RULES:%=$(HANDOFF_DIR)/%.rpt)
 POWER_SOURCES = signoff/power_sources.toml
+# The grid's feed points, written by the floorplan; the ECO grade keeps its base's grid
+FEED_POINTS = $(if $(BASE_GRADE),build/$(BASE_GRADE)/flow/results/ihp-sg13g2/$(TOP)/base,$(FLOW_RESULTS))/feed_points.toml
 SIGNOFF_DIR = $(BUILD_DIR)/signoff
 
 include tools/tools.mk
@@ -258,7 +260,7 @@ floorplan-check: $(PLACED_DEF)
 # The floorplan check on six bad copies of the placed design, each of which it must fail, and on one with a spare
 # flop added, which it must pass
 floorplan-cases: $(PLACED_DEF)
-	env CASE_LEFS="$(LAYOUT_LEFS)" CASE_OUT=$(BUILD_DIR)/floorplan_cases CASE_FEEDS=$(FLOW_RESULTS)/feed_points.toml \
+	env CASE_LEFS="$(LAYOUT_LEFS)" CASE_OUT=$(BUILD_DIR)/floorplan_cases CASE_FEEDS=$(FEED_POINTS) \
 		sh tests/cases/floorplan_cases.sh $(PLACED_DEF)
 
 # Clock tree, with the timing repair that follows it
@@ -377,7 +379,7 @@ views: $(HANDOFF)
 # Feed points of the supplies for sign-off, checked against the final straps
 # The result is committed, since sign-off reads it where no build exists.
 power-sources: $(ECO_GDS)
-	$(FLOW_MAKE) FLOW_VARIANT=eco FEED_POINTS=$(abspath $(FLOW_RESULTS))/feed_points.toml \
+	$(FLOW_MAKE) FLOW_VARIANT=eco FEED_POINTS=$(abspath $(FEED_POINTS)) \
 		POWER_SOURCES=$(abspath $(POWER_SOURCES)) run RUN_SCRIPT=flow/scripts/power_sources.tcl \
 		RUN_LOG_NAME_STEM=7_power_sources
 

@@ -193,7 +193,7 @@ rule-metal5-tracks:
 # Floorplan check on the final layout, with the hand-off abstract and the grid's feed points
 floorplan-check-final:
 	env CHECK_DESIGN=$(FINAL_DEF) CHECK_FINAL=1 CHECK_ABSTRACT=$(HANDOFF_DIR)/$(TOP).lef \
-		CHECK_FEEDS=$(FLOW_RESULTS)/feed_points.toml \
+		CHECK_FEEDS=$(FEED_POINTS) \
 		$(OPENROAD) -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
 
 rule-checks:
