@@ -122,7 +122,7 @@ define timed
 	@start=$$(date +%s); $(MAKE) --no-print-directory $(2); echo "== $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all ci ci-grade eco-sources synth flow flow-check equiv early floorplan-check floorplan-cases signoff-ci cts grt route gds eco handoff views \
+.PHONY: all ci ci-grade ci-eco eco-sources synth flow flow-check equiv early floorplan-check floorplan-cases signoff-ci cts grt route gds eco handoff views \
 	power-sources signoff picture placement-picture clean
 
 all: flow
@@ -131,6 +131,13 @@ all: flow
 ci:
 	$(call timed,two-lane grade,ci-grade GRADE=lanes2)
 	$(call timed,four-lane grade,ci-grade GRADE=lanes4)
+	$(call timed,four-lane grade with the ECO's patches,ci-eco GRADE=lanes4_eco)
+
+# The ECO grade's patched sources, bench and synthesis; its layout starts from a routed base, which CI does not build
+ci-eco:
+	$(call timed,sign-off of the patched sources and bench with coverage and mutants,signoff-ci)
+	$(call timed,large-event rate,bench-large-events)
+	$(call timed,synthesis of the patched sources,synth)
 
 ci-grade:
 	$(call timed,sign-off of sources and bench with coverage and mutants,signoff-ci)
