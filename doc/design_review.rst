@@ -7,7 +7,7 @@ change made to the plan and the test or run that shows the change. Rows R1 to
 R12 come from the first review of the plan. Rows S1 to S5 come from a second
 reading of the plan and the requirements, in which nothing was run; each was
 then tested on the design as it stands. Rows G1 to G5 come from the review of
-the four-lane grade.
+the four-lane grade, and rows E1 to E5 from the review of the release 1.2 ECO.
 
 First review
 ------------
@@ -294,3 +294,75 @@ Four-lane grade
        registers remain as a candidate, and only with a report that shows
        the need; neither grade needed area recovery.
      - None needed, since the candidate is not taken up.
+
+Release 1.2 ECO
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - About 490 spare cells and 147 ties beside a patch of about 140 cells,
+       held to one cap of twice the patch's estimate, fail the ECO's goals
+       by plan.
+     - high
+     - The functional patch keeps its cap: ``patch_cells_added``, the added
+       cells less the 637 planned spares and ties, at most 284 (twice the
+       estimate of 142), and ``patch_nets_rerouted``, the rerouted nets less
+       the 147 spare tie nets, at most 594. The spares are counted island by
+       island on their own.
+     - The goals of the sign-off variant ``cherenkov_engine-lanes4_eco``
+       and ``make spare-check GRADE=lanes4_eco``.
+   * - E2
+     - One unstitched scan flop in each spare island would make the scan
+       shift check report flops in no chain and fail the floorplan check's
+       chain item.
+     - high
+     - Spare flops are named ``spare_*``. The scan shift check, the
+       floorplan check and the hand-off's scan views skip and count them,
+       and give the reason where they skip. Every other scan flop outside a
+       chain still fails.
+     - ``make scan-shift`` and ``make floorplan-check-final`` on the ECO
+       layout (49 spare flops skipped), and ``make check-cases-spare`` with
+       a loose ordinary flop, which both checks fail.
+   * - E3
+     - The locked bench's ``events`` run sends a ``no_track`` transfer with
+       random segment bits and no hit event, which gives a result with
+       ``dropped`` and ``no_track`` both set. RTL and model patches could
+       disagree on the segment there.
+     - high
+     - The segment is 0 whenever ``no_track`` is set, dropped or not, and
+       the track's segment on every other result. The RTL stores 0 in the
+       order queue for a ``no_track`` transfer.
+     - The patched bench's ``events`` run, bit-exact against the patched
+       model. A copy of the RTL that does not clear the segment on a
+       dropped ``no_track`` result fails that run.
+   * - E4
+     - Hanging the 32 new queue flops on a leaf with room beside the engine
+       control finds the histogram's gated leaves. A flop there is written
+       only when its bin counts, and results carry stale segments.
+     - high
+     - Every leaf of the order queue is full, so the new flops get four
+       leaf buffers of their own, hung on ungated branches of ``core_clk``
+       above the queue's leaves that have room under the fanout limit of 8.
+     - ``make clock-trace GRADE=lanes4_eco`` (each new flop reaches
+       ``core_clk`` through buffers and the root's inverter pair only),
+       ``make check-cases-clock-trace`` with a flop on a gated leaf, and
+       sign-off's equivalence and bench on the ECO.
+   * - E5
+     - Synthesis keeps every register, so ``result_data[63:58]`` and the skid
+       register's bits 63:58 are already flops with a constant next state.
+       New flops for bits 61:58 would clash with them.
+     - high
+     - Bits 61:58 of both registers are changed registers: their cells,
+       places, chain positions and clock leaves stay, and only their data
+       input cones are replaced. The ten gates of the old cones, which then
+       drive nothing, are removed. The 32 flops of the queue's segment field
+       are new.
+     - Sign-off's equivalence and ``[frozen]`` table on the ECO layout.
