@@ -13,6 +13,14 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Give the supply connections again
+# The database was read back from DEF after the base's last step, which drops them, and new and fill cells need them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+
 # Time the extracted wires before the change
 read_corner_parasitics $::env(OBJECTS_DIR) $::env(CORNERS)
 puts "ECO: before the change"
