@@ -47,7 +47,7 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout \
 	check-cases-views check-cases-paths check-cases-protocol bench-clock-ratio abstract-check abstract-compare \
 	view-compare bench-large-events path-classes clock-trace check-cases-clock-trace check-cases-spare protocol-timing \
-	release-def-compare check-cases-release-def
+	release-def-compare check-cases-release-def spare-check
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift protocol-timing pass-through-check hit-latency-check utilization-check \
@@ -62,6 +62,17 @@ BASE_BUILD_DIR = $(if $(filter lanes2,$(BASE_GRADE)),build,build/$(BASE_GRADE))
 BASE_FINAL_NETLIST ?= $(BASE_BUILD_DIR)/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.v
 ECO_NEW_FLOPS ?= 32
 NETLIST_CHECKS += clock-trace
+LAYOUT_CHECKS += spare-check
+
+# Spare cell islands of the ECO
+# Each island is placed at one point and spread only by the legalizer, so a cell more than SPARE_SPREAD um from its
+# island's centre shows that the legalizer found no room there.
+SPARE_ISLANDS ?= 49
+SPARE_MIX ?= sg13g2_nand2_1=2 sg13g2_nor2_1=2 sg13g2_inv_1=2 sg13g2_mux2_1=2 sg13g2_buf_1=1 sg13g2_sdfrbpq_1=1
+SPARE_TIES ?= sg13g2_tielo=3
+SPARE_REACH ?= 300
+SPARE_SPREAD ?= 50
+SPARE_SHARE ?= 0.5 2
 endif
 
 # Release 1.1's final DEFs
@@ -131,6 +142,16 @@ clock-trace:
 	@test -n "$(BASE_FINAL_NETLIST)" -a -n "$(ECO_NEW_FLOPS)" || \
 		{ echo "Clock trace: FAIL, GRADE=$(GRADE) has no base grade; give BASE_FINAL_NETLIST and ECO_NEW_FLOPS"; exit 1; }
 	$(CLOCK_TRACE) --netlist $(CLOCK_TRACE_NETLIST) --expected $(ECO_NEW_FLOPS)
+
+# Spare cell islands on the final layout
+# It reads the final DEF alone, since the spares come with the ECO.
+SPARE_CHECK = $(PYTHON) checks/spare_check.py --lef $(LAYOUT_LEFS) --mix $(SPARE_MIX) --ties $(SPARE_TIES) \
+	--reach $(SPARE_REACH) --spread $(SPARE_SPREAD) --share $(SPARE_SHARE)
+
+spare-check:
+	@test -n "$(SPARE_ISLANDS)" || \
+		{ echo "Spare islands: FAIL, GRADE=$(GRADE) has no spare islands; give SPARE_ISLANDS, SPARE_MIX and SPARE_TIES"; exit 1; }
+	$(SPARE_CHECK) --def $(FINAL_DEF) --islands $(SPARE_ISLANDS)
 
 # Shift cycle of the test protocol against the hand-off's shift constraints
 # The specification limits the core tree's insertion delay to 3.5 ns. The fabric tree has no limit of its own and is
