@@ -47,7 +47,7 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 	rule-metal5-tracks floorplan-check-final clock-violation-table check-cases check-cases-netlist check-cases-layout \
 	check-cases-views check-cases-paths check-cases-protocol bench-clock-ratio abstract-check abstract-compare \
 	view-compare bench-large-events path-classes clock-trace check-cases-clock-trace check-cases-spare protocol-timing \
-	release-def-compare check-cases-release-def spare-check
+	release-def-compare check-cases-release-def spare-check check-cases-spare-islands
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift protocol-timing pass-through-check hit-latency-check utilization-check \
@@ -393,7 +393,7 @@ EXPECT_FAIL = tests/cases/expect_fail.sh
 EXPECT_PASS = tests/cases/expect_pass.sh
 
 check-cases: check-cases-netlist check-cases-spare check-cases-layout check-cases-views check-cases-paths \
-	check-cases-protocol check-cases-release-def floorplan-cases $(if $(BASE_GRADE),check-cases-clock-trace)
+	check-cases-protocol check-cases-release-def floorplan-cases $(if $(BASE_GRADE),check-cases-clock-trace check-cases-spare-islands)
 
 check-cases-netlist:
 	rm -rf $(CASES_BUILD)/synth $(CASES_BUILD)/flow
@@ -501,6 +501,42 @@ check-cases-clock-trace:
 		$(CLOCK_TRACE) --netlist $(BASE_FINAL_NETLIST) --expected $(ECO_NEW_FLOPS)
 	$(EXPECT_FAIL) clock_trace_count "$(ECO_NEW_FLOPS) new flops, $$(( $(ECO_NEW_FLOPS) + 1 )) expected" -- \
 		$(CLOCK_TRACE) --netlist $(CLOCK_TRACE_NETLIST) --expected $$(( $(ECO_NEW_FLOPS) + 1 ))
+
+# The spare check on the ECO's final DEF, which it must pass, on the base grade's, which has no spare, and on copies
+# with a multiplexer of island 17 taken out, a spare input left open, one moved to a net of the logic and one to a tie
+# of the next island, a logic load moved onto a spare output and another onto a tie net, the flop of island 40 moved
+# 120 um east, and the 25 westmost islands taken out, so that much of the logic lies beyond SPARE_REACH and the
+# spares fall under the share's low bound
+SPARE_CASES = $(CASES_BUILD)/spare_islands
+SPARE_CASES_DEF ?= $(FINAL_DEF)
+BASE_FINAL_DEF ?= $(BASE_BUILD_DIR)/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
+
+check-cases-spare-islands:
+	@test -n "$(SPARE_ISLANDS)" -a -n "$(BASE_FINAL_DEF)" || \
+		{ echo "Spare island cases: GRADE=$(GRADE) has no spare islands; give SPARE_ISLANDS and BASE_FINAL_DEF"; exit 1; }
+	rm -rf $(SPARE_CASES)
+	$(EXPECT_PASS) spare_islands_final "Spare islands: PASS, $(SPARE_ISLANDS) islands" -- \
+		$(SPARE_CHECK) --def $(SPARE_CASES_DEF) --islands $(SPARE_ISLANDS)
+	$(EXPECT_FAIL) spare_islands_none "no spare cell" -- $(SPARE_CHECK) --def $(BASE_FINAL_DEF) --islands $(SPARE_ISLANDS)
+	$(PYTHON) tests/cases/spare_cases.py $(SPARE_CASES_DEF) $(SPARE_CASES) --cell-lef $(CELL_LEF)
+	$(EXPECT_FAIL) spare_missing_cell "FAIL  island 17: 1 sg13g2_mux2_1, 2 expected" -- \
+		$(SPARE_CHECK) --def $(SPARE_CASES)/spare_missing_cell.def --islands $(SPARE_ISLANDS)
+	$(EXPECT_FAIL) spare_input_open "FAIL  spare_5_nand2_0/A is on no net" -- \
+		$(SPARE_CHECK) --def $(SPARE_CASES)/spare_input_open.def --islands $(SPARE_ISLANDS)
+	$(EXPECT_FAIL) spare_input_functional "not by a tie of island 30" -- \
+		$(SPARE_CHECK) --def $(SPARE_CASES)/spare_input_functional.def --islands $(SPARE_ISLANDS)
+	$(EXPECT_FAIL) spare_tie_other_island "FAIL  spare_12_buf_0/A is on spare_13_tie_net_0" -- \
+		$(SPARE_CHECK) --def $(SPARE_CASES)/spare_tie_other_island.def --islands $(SPARE_ISLANDS)
+	$(EXPECT_FAIL) spare_output_load "FAIL  spare_24_inv_0/Y is not open" -- \
+		$(SPARE_CHECK) --def $(SPARE_CASES)/spare_output_load.def --islands $(SPARE_ISLANDS)
+	$(EXPECT_FAIL) spare_tie_foreign_load "FAIL  tie net spare_10_tie_net_1 of island 10 also holds" -- \
+		$(SPARE_CHECK) --def $(SPARE_CASES)/spare_tie_foreign_load.def --islands $(SPARE_ISLANDS)
+	$(EXPECT_FAIL) spare_scattered "FAIL  island 40 spreads" -- \
+		$(SPARE_CHECK) --def $(SPARE_CASES)/spare_scattered.def --islands $(SPARE_ISLANDS)
+	for text in "logic cells lie beyond $(SPARE_REACH) um of every island" "outside $(firstword $(SPARE_SHARE))% to $(lastword $(SPARE_SHARE))%"; do \
+		$(EXPECT_FAIL) spare_half_islands "$$text" -- \
+			$(SPARE_CHECK) --def $(SPARE_CASES)/spare_half_islands.def --islands $$(( $(SPARE_ISLANDS) - 25 )); \
+	done
 
 # The pin order step of the hand-off views, on an abstract that lacks a port, the abstract check, on one with a pin
 # moved, one with its supply straps blocked and one with core_clk back to USE SIGNAL, the comparison with release
