@@ -451,6 +451,161 @@ taken: it ended with one gcell edge at capacity (x = 2,009 um, y = 749 um, in
 the configuration registers) and none in the corridor or in either gap. No
 register stage was added on the lanes' start values.
 
+Spare cell islands
+------------------
+
+The ECO grade of release 1.2 carries spare cells for later metal-only
+changes. The functional ECO places them while the base layers are still
+open: 49 islands of ten spare cells and three tie cells each, 490 spares and
+147 ties, for about 1% of the standard cells.
+
+The islands stand on a grid of seven by seven points over the core. Island
+7r + c, for column c and row r counted from 0 at the south-west corner,
+starts at x = 22.56 + (c + 0.5) x 330.93 um and y = 11.34 + (r + 0.5) x
+207.90 um. A point inside an SRAM grown by a 15 um halo moves to the nearest
+edge of that halo inside the core. Twelve points move: islands 1, 2, 4 and 5
+to the north of the south map row, 43, 44, 46 and 47 to the south of the
+north map row, 14 and 15 below hit buffer 1, and 28 and 29 above hit
+buffer 0. The legalizer then places each island's cells around its point,
+with every other cell held, and keeps them out of the SRAMs' 40 um pin-side
+halo, so the islands beside the map rows stand 30 to 36 um further out than
+their points.
+
+The centres below are the middles of the islands' bounding boxes (x, y in
+um) on the ECO layout of release 1.2, build of 23 December 2026, measured by
+``make spare-check GRADE=lanes4_eco`` on that build. Every placed logic cell
+lies within 196.37 um of an island's centre (``clkbuf_leaf_0__00569_`` at
+1,351.68, 1,048.95 um, to island 38), inside the check's 300 um, and within
+269.43 um measured along x and y. No island's cell lies more than 26.19 um
+from its island's centre (island 4), and the spares are 0.99% of the build's
+49,339 logic cells (standard cells other than spares, fill and antenna
+diodes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - column 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - 0
+     - 195, 117
+     - 514, 248
+     - 858, 251
+     - 1,191, 117
+     - 1,529, 251
+     - 1,853, 253
+     - 2,181, 117
+   * - 1
+     - 195, 325
+     - 527, 329
+     - 857, 323
+     - 1,189, 323
+     - 1,513, 318
+     - 1,850, 323
+     - 2,187, 325
+   * - 2
+     - 196, 433
+     - 524, 435
+     - 856, 533
+     - 1,180, 533
+     - 1,518, 533
+     - 1,843, 533
+     - 2,172, 529
+   * - 3
+     - 193, 737
+     - 522, 739
+     - 845, 741
+     - 1,189, 741
+     - 1,516, 741
+     - 1,849, 739
+     - 2,177, 743
+   * - 4
+     - 195, 1,047
+     - 523, 1,047
+     - 858, 949
+     - 1,179, 953
+     - 1,522, 949
+     - 1,852, 949
+     - 2,174, 949
+   * - 5
+     - 195, 1,157
+     - 525, 1,157
+     - 854, 1,159
+     - 1,184, 1,151
+     - 1,518, 1,157
+     - 1,849, 1,157
+     - 2,180, 1,157
+   * - 6
+     - 195, 1,365
+     - 514, 1,225
+     - 860, 1,225
+     - 1,183, 1,374
+     - 1,522, 1,228
+     - 1,845, 1,225
+     - 2,180, 1,365
+
+Each island holds the cells below. A spare is named
+``spare_<island>_<kind>`` (``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``,
+``inv_0``, ``inv_1``, ``mux2_0``, ``mux2_1``, ``buf_0`` and ``flop``), and a
+tie ``spare_<island>_tie_<n>`` for n = 0 to 2, on the net
+``spare_<island>_tie_net_<n>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per island
+     - total
+   * - NAND
+     - ``sg13g2_nand2_1``
+     - 2
+     - 98
+   * - NOR
+     - ``sg13g2_nor2_1``
+     - 2
+     - 98
+   * - inverter
+     - ``sg13g2_inv_1``
+     - 2
+     - 98
+   * - multiplexer
+     - ``sg13g2_mux2_1``
+     - 2
+     - 98
+   * - buffer
+     - ``sg13g2_buf_1``
+     - 1
+     - 49
+   * - scan flop
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 49
+   * - tie low
+     - ``sg13g2_tielo``
+     - 3
+     - 147
+
+Every spare input is tied low by one of its own island's three ties, which
+take the inputs in turn (seven or eight pins a tie), and every spare output is
+left open. Ties of its own keep an island off the logic's shared tie cells, so
+a metal change that takes a spare into use cuts only that island's tie nets.
+The flop's clock, reset and scan pins are tied like the rest, so it stays
+cleared. It is not clocked, because a clocked spare would load the clock tree,
+and it is not stitched, because a stitched spare would change the chain
+lengths of the hand-off's scan views. The scan
+and floorplan checks therefore count spare flops apart (see Floorplan check).
+
+The cell spacing rule holds for the spares as for every other cell, since the
+ECO legalizes them with the rule's padding. ``make rule-cell-spacing`` found
+0 violations on the same build (15,993 padded cells, the 49 spare flops
+among them).
+
 Status
 ------
 
