@@ -417,17 +417,23 @@ $(PICTURE): $(ECO_GDS) $(STAMP_DIR)/picture.sha
 		$(if $(PYTHON_EXE),$(PYTHON_EXE),python3) flow/scripts/picture.py
 
 # Placement picture of the final layout: cells by RTL unit, SRAMs, pins and the clock trunk
-# One run draws the large picture for the run records and the small one for the README.
+# One run draws the large picture for the run records and the small one for the README. The ECO grade's picture
+# also marks the patch's cells and the spare islands, found against the base grade's final DEF.
 PLACEMENT_DEF ?= $(FINAL_DEF)
 PLACEMENT_PICTURE = $(BUILD_DIR)/picture/placement.png
 PLACEMENT_PICTURE_SMALL = $(BUILD_DIR)/picture/placement_small.png
+PLACEMENT_BASE = $(if $(BASE_GRADE),$(BASE_RESULTS)/6_final.def)
 
 placement-picture: $(PLACEMENT_PICTURE)
 
-$(PLACEMENT_PICTURE) $(PLACEMENT_PICTURE_SMALL) &: $(ECO_GDS) $(STAMP_DIR)/placement-picture.sha
+ifdef BASE_GRADE
+$(PLACEMENT_BASE): $(BASE_RESULTS)/6_final.gds ;
+endif
+
+$(PLACEMENT_PICTURE) $(PLACEMENT_PICTURE_SMALL) &: $(ECO_GDS) $(PLACEMENT_BASE) $(STAMP_DIR)/placement-picture.sha
 	mkdir -p $(dir $@)
 	$(if $(PYTHON_EXE),$(PYTHON_EXE),python3) flow/scripts/placement_picture.py --def $(PLACEMENT_DEF) \
-		--lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIBS) \
+		--lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --liberty $(SLOW_LIBS) $(PLACEMENT_BASE:%=--eco-base %) \
 		--image $(PLACEMENT_PICTURE) 1600 --image $(PLACEMENT_PICTURE_SMALL) 800
 
 clean:

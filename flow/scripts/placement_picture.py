@@ -43,6 +43,10 @@ OTHERS = [
     ("repair and port buffers", "#b4b4b4"),
     ("tie cells", "#707070"),
 ]
+ECO = [
+    ("ECO patch", "#ff00ff"),
+    ("spare island", "#000000"),
+]
 FLOW_COLOR = "#2020ff"
 MACRO_COLOR = "#000000"
 MACRO_FILL = "#f0f0f0"
@@ -52,6 +56,8 @@ LABEL_BACKGROUND = "#ffffff"
 
 # Sizes in pixels of the picture
 PIN_MARK = 7
+ECO_MARK = 4
+ISLAND_MARK = 7
 LEGEND_GAP = 16
 SWATCH = 11
 
@@ -115,9 +121,10 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--ports", nargs="+", default=["core_clk", "ahb_hclk"])
     parser.add_argument("--image", nargs=2, action="append", required=True, metavar=("FILE", "WIDTH"))
+    parser.add_argument("--eco-base", metavar="DEF")
     args = parser.parse_args()
 
-    for path in [args.def_file] + args.lef + args.liberty:
+    for path in [args.def_file] + args.lef + args.liberty + ([args.eco_base] if args.eco_base else []):
         if not os.path.isfile(path):
             sys.exit(f"Placement picture: {path} not found")
     try:
@@ -125,6 +132,7 @@ def main():
         cells = netlist.read_liberty(args.liberty)
         design = layout.Def(args.def_file)
         networks = clock_network.trace(design, cells, args.ports)
+        base = layout.Def(args.eco_base) if args.eco_base else None
     except (layout.ParseError, netlist.ParseError, clock_network.TraceError, OSError) as error:
         sys.exit(f"Placement picture: {error}")
     print(f"Placement picture: {args.def_file}, {len(design.components)} components, {len(design.nets)} nets")
@@ -196,14 +204,36 @@ def main():
         else:
             group[name] = "repair and port buffers"
             unassigned += 1
+
+    # Mark what the ECO added to its base: the patch's cells, and the spare cells by island
+    # This comes after the units are given, so the patch's new flops still lend their unit to their neighbours.
+    islands = collections.defaultdict(list)
+    if base is not None:
+        colors.update(ECO)
+        removed = sum(1 for name in base.components if name not in design.components and
+                      not re.match(r"sg13g2_(fill|decap)", base.components[name].master))
+        for name in sorted(group):
+            if name in base.components:
+                continue
+            spare = re.match(r"spare_(\d+)_", name)
+            if spare:
+                group[name] = "spare island"
+                islands[int(spare.group(1))].append(name)
+            else:
+                group[name] = "ECO patch"
+        patch = sum(1 for value in group.values() if value == "ECO patch")
+        print(f"  against {args.eco_base}: {patch} patch cells added, {removed} cells removed, "
+              f"{len(islands)} spare islands")
+        if not patch:
+            sys.exit("Placement picture: no cell differs from the ECO base; check the base DEF")
     unknown = sorted({value for value in group.values() if value not in colors})
     if unknown:
         sys.exit(f"Placement picture: no color for the units {', '.join(unknown)}")
     counts = collections.Counter(group.values())
     print(f"  {len(flat)} cells without a hierarchical name, {len(flat) - unassigned} given a unit in {steps} steps, "
           f"{unassigned} left grey")
-    for unit, color in UNITS + OTHERS:
-        if counts[unit] or not unit.startswith("builder_lane"):
+    for unit, color in UNITS + OTHERS + ECO:
+        if counts[unit] or not (unit.startswith("builder_lane") or unit in dict(ECO)):
             print(f"  {unit}: {counts[unit]} cells")
 
     # Clock trunk: every clock net from a clock pin to the last buffer level
@@ -222,7 +252,7 @@ def main():
         sys.exit("Placement picture: the clock trunk has no wires; the layout is not routed")
 
     for path, width_text in args.image:
-        draw(design, lef, group, macros, trunk_wires, path, int(width_text))
+        draw(design, lef, group, islands, macros, trunk_wires, path, int(width_text))
     return 0
 
 
@@ -240,7 +270,7 @@ class Labels:
         self.boxes.append(box)
 
 
-def draw(design, lef, group, macros, trunk_wires, path, width):
+def draw(design, lef, group, islands, macros, trunk_wires, path, width):
     die_x0, die_y0, die_x1, die_y1 = design.die
     units = design.units
     large = width >= 1200
@@ -249,7 +279,7 @@ def draw(design, lef, group, macros, trunk_wires, path, width):
     present = set(group.values())
     entries = [(key, color) for key, color in UNITS + OTHERS if key in present or key in dict(OTHERS)] + [
         ("SRAM macro", None), ("clock trunk", None),
-        ("pins", None), ("data flow", None)]
+        ("pins", None), ("data flow", None)] + [(key, color) for key, color in ECO if key in present]
     legend_text = max(len(key) for key, color in entries) * char_px
     entry_px = SWATCH + 6 + legend_text + 12
     side_labels = [label for pattern, label, unit in PORT_GROUPS if label]
@@ -324,6 +354,11 @@ def draw(design, lef, group, macros, trunk_wires, path, width):
     layer("die", None, "#000000", 1)
     layer("trunk", TRUNK_COLOR)
     layer("flow", FLOW_COLOR, LABEL_BACKGROUND)
+    if islands:
+        layer("island frame", LABEL_BACKGROUND, dict(ECO)["spare island"], 2)
+    for key, color in ECO:
+        if key in present:
+            layer(key, color)
     layer("label background", LABEL_BACKGROUND)
     layer("text", TEXT_COLOR)
 
@@ -337,12 +372,16 @@ def draw(design, lef, group, macros, trunk_wires, path, width):
 
     # Cells, filled by unit
     places = collections.defaultdict(list)
+    outlines = {}
     for name, key in group.items():
         component = design.components[name]
         master = lef.macros[component.master]
         flipped = component.orient in ("E", "W", "FE", "FW")
         x1 = component.x + round((master.height if flipped else master.width) * units)
         y1 = component.y + round((master.width if flipped else master.height) * units)
+        outlines[name] = (component.x, component.y, x1, y1)
+        if key in dict(ECO):
+            continue
         box(key, component.x, component.y, x1, y1)
         places[key].append(((component.x + x1) / 2, (component.y + y1) / 2))
     box("die", die_x0, die_y0, die_x1, die_y1)
@@ -447,6 +486,45 @@ def draw(design, lef, group, macros, trunk_wires, path, width):
         if t1 - t0 > 0.02:
             arrow(ax + dx * t0, ay + dy * t0, ax + dx * t1, ay + dy * t1)
 
+    # Patch cells over the trunk and arrows, each at least a few pixels wide so that the small picture shows them
+    mark = ECO_MARK * step
+    taken = Labels(labels.boxes)
+    for name, key in group.items():
+        if key == "ECO patch":
+            x0, y0, x1, y1 = outlines[name]
+            cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+            half_x, half_y = max(x1 - x0, mark) / 2, max(y1 - y0, mark) / 2
+            box(key, cx - half_x, cy - half_y, cx + half_x, cy + half_y)
+            taken.take((cx - half_x, cy - half_y, cx + half_x, cy + half_y))
+
+    # Spare islands, each as its cells on a framed white box with its number beside it
+    # The white box keeps the frame from vanishing among the trunk's wires. A number keeps a few pixels from other
+    # labels and from the patch, since the font runs wider than the estimate.
+    def padded(bound):
+        return (bound[0] - 4 * step, bound[1] - step, bound[2] + 4 * step, bound[3] + step)
+
+    for island, names in sorted(islands.items()):
+        for name in names:
+            box("spare island", *outlines[name])
+        x0 = min(outlines[name][0] for name in names)
+        y0 = min(outlines[name][1] for name in names)
+        x1 = max(outlines[name][2] for name in names)
+        y1 = max(outlines[name][3] for name in names)
+        cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+        half_x = max(x1 - x0 + 4 * step, ISLAND_MARK * step) / 2
+        half_y = max(y1 - y0 + 4 * step, ISLAND_MARK * step) / 2
+        box("island frame", cx - half_x, cy - half_y, cx + half_x, cy + half_y)
+        number = str(island)
+        sides = []
+        for gap in (2 * step, 8 * step, 14 * step, 20 * step):
+            sides += [(cx + half_x + gap, cy, "left"), (cx - half_x - gap, cy, "right"),
+                      (cx, cy + half_y + gap + (text_px / 2 + 2) * step, "center"),
+                      (cx, cy - half_y - gap - (text_px / 2 + 2) * step, "center")]
+        x, y, anchor = next((side for side in sides if taken.free(padded(extent(number, *side)))), sides[0])
+        text(number, x, y, anchor, background=True)
+        taken.take(padded(extent(number, x, y, anchor)))
+        taken.take((cx - half_x, cy - half_y, cx + half_x, cy + half_y))
+
     # Legend
     swatch = SWATCH * step
     if large:
@@ -466,6 +544,9 @@ def draw(design, lef, group, macros, trunk_wires, path, width):
             arrow(x, y, x + swatch + 2 * step, y)
         elif key == "pins":
             box("track_input", x + swatch / 2 - step, y - swatch / 2, x + swatch / 2 + step, y + swatch / 2)
+        elif key == "spare island":
+            box("island frame", x, y - swatch / 2, x + swatch, y + swatch / 2)
+            box(key, x + swatch / 4, y - swatch / 4, x + 3 * swatch / 4, y + swatch / 4)
         else:
             box(key, x, y - swatch / 2, x + swatch, y + swatch / 2)
         text(key, x + swatch + 4 * step, y, "left")
