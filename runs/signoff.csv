@@ -31,3 +31,21 @@ cherenkov_engine-lanes4,setup_slack_ns,0.942014
 cherenkov_engine-lanes4,synth_cells,41488
 cherenkov_engine-lanes4,timed_endpoints,59749
 cherenkov_engine-lanes4,wire_length_um,3.09187e+06
+cherenkov_engine-lanes4_eco,bench_lanes,4
+cherenkov_engine-lanes4_eco,bench_track_cycles,1024
+cherenkov_engine-lanes4_eco,cell_area_um2,915677
+cherenkov_engine-lanes4_eco,core_area_um2,3.37117e+06
+cherenkov_engine-lanes4_eco,die_area_um2,3.48714e+06
+cherenkov_engine-lanes4_eco,excepted_endpoints,31231
+cherenkov_engine-lanes4_eco,exceptions,15
+cherenkov_engine-lanes4_eco,hold_slack_ns,0.068235
+cherenkov_engine-lanes4_eco,lane_cycles_per_track,4096
+cherenkov_engine-lanes4_eco,max_delays_ns,8.3167
+cherenkov_engine-lanes4_eco,patch_cells_added,142
+cherenkov_engine-lanes4_eco,patch_nets_rerouted,497
+cherenkov_engine-lanes4_eco,period_ns,8.3167
+cherenkov_engine-lanes4_eco,power_mw,55.938
+cherenkov_engine-lanes4_eco,setup_slack_ns,0.942014
+cherenkov_engine-lanes4_eco,synth_cells,41747
+cherenkov_engine-lanes4_eco,timed_endpoints,59973
+cherenkov_engine-lanes4_eco,wire_length_um,3.11955e+06
