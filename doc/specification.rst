@@ -66,6 +66,18 @@ the three layout rules are the same.
      - 1,024
      - ``make signoff GRADE=lanes4``
      - ``cherenkov_engine-lanes4``
+   * - four-lane with the result's segment (release 1.2)
+     - 4
+     - 1,024
+     - ``make signoff GRADE=lanes4_eco``
+     - ``cherenkov_engine-lanes4_eco``
+
+Release 1.2 changes the four-lane grade by a functional ECO on its routed
+database, as a block is changed after its layout is frozen, and calls the
+result the grade ``lanes4_eco``. The two-lane and four-lane grades stay
+release 1.1's design. The committed RTL and testbench are release 1.1's, and
+the ECO grade's sources are a copy with the patches in ``eco/`` applied. The
+ECO is described in the section Release 1.2 ECO below.
 
 Units
 -----
@@ -743,6 +755,68 @@ register field of the configuration registers in place of a hold multiplexer
 on each field (about 1,500 cells and 25,000 um2). Dropping the reset of
 datapath registers recovers almost nothing, because every flop of the library
 has a reset pin and a tie would replace the reset tree's leaf buffer.
+
+The ECO grade keeps the four-lane layout and adds to it. Its plan is the
+four-lane block (49,223 instances), the functional patch's estimate of 142
+cells and the 637 spare and tie cells, about 50,000 instances at 55%. The
+grade's build (run ``eco-first``) holds 49,992 instances at 55.0%.
+
+Release 1.2 ECO
+---------------
+
+The output formatter needs each result's mirror segment, so that it can align
+the segment downstream without keeping a copy of the track. The ECO puts the
+segment of the track transfer into ``result_data[61:58]``. It is 0 whenever
+``no_track`` is set, dropped or not, and the track's segment on every other
+result. Bits 63:62 stay reserved at 0. No other bit, port, register, latency
+or rate changes.
+
+The segment is taken from the track queue's head (``queue_data[67:64]``) in
+the cycle of the order push and is stored with the track in the engine
+control's result-order queue, beside the track and event numbers. It leaves
+with the result through the result output's output and skid registers. The
+lookup's current segment is never used, since the setup and walk of the next
+track can run ahead of the pairing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - change
+   * - ``u_engine_control.order[0..7][30:27]``
+     - new, 32 scan flops on the core reset, stitched into the chains of the
+       nearest queue registers and clocked by four new leaf buffers on
+       ungated ``core_clk`` branches
+   * - ``u_result_output.result_data[61:58]``
+     - changed: cell, place, chain position and clock leaf kept, data input
+       cone replaced
+   * - ``u_result_output.skid_data[61:58]``
+     - changed, as above
+
+The patch is computed, not written by hand. The synthesis of the patched
+sources is the target netlist. ``flow/scripts/eco_patch.py`` simulates the
+base's final netlist and the target with the same random values on every
+register, port and macro output, takes a target net from the layout wherever
+an equal net exists there, and copies the gates of the rest. The patch so
+found has 106 gates and the 32 registers, and the ten gates of the old data
+inputs drive nothing once they are replaced, so the layout script removes
+them. Sign-off's equivalence check proves the final netlist against the target.
+
+The estimate of the patch is 142 cells: the 106 gates and 32 registers, and a
+leaf buffer for every eight new registers. Its nets are the 221 nets on their
+pins in the target, a scan input and output net for each new register, and a
+leaf, branch and scan enable net for every eight, 297 nets. The sign-off
+variant caps the patch at twice the estimate, 284 cells added and 594 nets
+rerouted, once the spares are taken off.
+
+Spare cells for later metal-only changes are placed while the base layers are
+open: 49 islands on a seven by seven grid over the core, moved off the SRAMs,
+each of two NAND, two NOR, two inverters, two multiplexers, a buffer and a scan
+flop, 490 cells or 1% of the standard cells, with three tie cells of their
+own, 147 ties in all. The spare flops are neither clocked nor stitched, and
+are named ``spare_*``, which the scan shift, floorplan and scan view steps
+skip and count. ``make spare-check`` checks the islands, their ties and their
+reach (every logic cell within 300 um of an island).
 
 Floorplan
 ---------
