@@ -68,6 +68,50 @@ models of the grade that you place. Read ``CAPABILITY`` to tell the grades
 apart in software; the register map, the result format and the start-up
 sequence are the same.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is the four-lane grade changed by an ECO on its routed layout. It
+adds the track's mirror segment to each result, in ``result_data[61:58]``
+(see the interface description), and is built with ``GRADE=lanes4_eco``. The
+two-lane and four-lane grades of release 1.1 are unchanged, and read 0 in
+those bits. If you place release 1.2, change the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - what changes
+   * - result field
+     - ``result_data[61:58]`` carries the segment of the track transfer, 0
+       when ``no_track`` is set. Bits 63:62 stay 0. The output formatter can
+       apply the segment's alignment without a copy of the track.
+   * - timing models
+     - ``views/lanes4_eco/`` and ``build/lanes4_eco/handoff``. The abstract is
+       the four-lane grade's byte for byte. The Liberty views were written
+       anew from the changed layout, so take them in place of
+       ``views/lanes4/``. The flops behind ``result_data[61:58]`` now take
+       data, like the other bits of the port, and the input arcs of
+       ``result_ready`` reach them too.
+   * - spare cells
+     - 49 islands of ten cells (two NAND, two NOR, two inverters, two
+       multiplexers, a buffer and a scan flop) and three ties each, named
+       ``spare_*``, for later metal-only changes. Their inputs are tied low
+       and their outputs are open. Keep them in the netlist: a step of the
+       chip flow that removes cells with open outputs would take them out.
+       The spare flops are neither clocked nor on a scan chain, so ATPG must
+       treat them as non-scan cells with a constant clock.
+   * - scan chains
+     - The 32 new flops are in chains 4 and 5, next to the order queue's
+       other flops. Chains 0 to 3, 6 and 7 keep 1,015 flops, chain 4 has
+       1,039, chain 5 has 1,023 and chain 8 has 81, 8,233 in all. The scan
+       DEF and STIL protocol in the hand-off give the new chains.
+   * - size and power
+     - 49,992 instances at 55.0% utilization, 55.94 mW at the typical
+       corner on the bench workload (run ``eco-first``). Supply pins, straps
+       and feed points are the four-lane grade's.
+
 Views
 -----
 
