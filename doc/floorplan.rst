@@ -472,8 +472,8 @@ halo, so the islands beside the map rows stand 30 to 36 um further out than
 their points.
 
 The centres below are the middles of the islands' bounding boxes (x, y in
-um) on the ECO layout of release 1.2, build of 23 December 2026, measured by
-``make spare-check GRADE=lanes4_eco`` on that build. Every placed logic cell
+um) on the ECO layout of run ``eco-first``, measured by ``make spare-check
+GRADE=lanes4_eco`` on it. Every placed logic cell
 lies within 196.37 um of an island's centre (``clkbuf_leaf_0__00569_`` at
 1,351.68, 1,048.95 um, to island 38), inside the check's 300 um, and within
 269.43 um measured along x and y. No island's cell lies more than 26.19 um
