@@ -64,6 +64,11 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOW_DIR = $(BUILD_DIR)/flow
 FLOW_RESULTS = $(FLOW_DIR)/results/ihp-sg13g2/$(TOP)/base
 FLOW_REPORTS = $(FLOW_DIR)/reports/ihp-sg13g2/$(TOP)/base
+# The ECO grade has no stages of its own before the ECO: its placed and routed stages are its base's.
+ifdef BASE_GRADE
+FLOW_RESULTS = build/$(BASE_GRADE)/flow/results/ihp-sg13g2/$(TOP)/base
+FLOW_REPORTS = build/$(BASE_GRADE)/flow/reports/ihp-sg13g2/$(TOP)/base
+endif
 # The flow runs through global placement, repair and legalization, since the keep-out and spacing targets need legal places.
 FLOW_STAGE = 3_5_place_dp
 PLACED_ODB = $(FLOW_RESULTS)/$(FLOW_STAGE).odb
@@ -226,6 +231,10 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 # The flow starts from the synthesized netlist, so make is told that its own synthesis results are up to date.
 flow: $(PLACED_DEF) $(PLACED_NETLIST)
 
+ifdef BASE_GRADE
+$(PLACED_ODB) $(PLACED_DEF) $(PLACED_NETLIST) $(CTS_ODB) $(GRT_ODB) $(ROUTED_ODB) $(FINAL_GDS): FORCE
+	$(MAKE) --no-print-directory GRADE=$(BASE_GRADE) THREADS=$(THREADS) $(if $(filter %.gds,$@),gds,flow)
+else
 $(PLACED_ODB): $(SYNTH_NETLIST) $(STAMP_DIR)/place.sha
 	rm -rf $(FLOW_DIR)
 	mkdir -p $(FLOW_RESULTS)
@@ -292,6 +301,7 @@ gds: $(FINAL_GDS)
 
 $(FINAL_GDS): $(ROUTED_ODB)
 	$(FLOW_MAKE) do-finish do-gds
+endif
 
 # ECO on the routed design, written as the fill result of the flow variant eco, then its final report and GDS
 # After the repair, tapered clock wires are widened to the clock rule where its spacing is free, in the DEF, which

@@ -193,7 +193,10 @@ clock-tree-report:
 	exit $$status
 
 # DEF of a stage that the flow writes only as a database, such as 3_place or 4_cts
-$(CHECKS_BUILD)/layout/%.def: $(FLOW_RESULTS)/%.odb
+# The ECO grade has no stages of its own before the ECO, so its base's are taken.
+STAGE_RESULTS = $(if $(BASE_GRADE),build/$(BASE_GRADE)/flow/results/ihp-sg13g2/$(TOP)/base,$(FLOW_RESULTS))
+
+$(CHECKS_BUILD)/layout/%.def: $(STAGE_RESULTS)/%.odb
 	env CHECK_DB=$< CHECK_DEF_OUT=$@ $(DB_TO_DEF) checks/write_def.tcl
 
 # Manufacturability rules on the routed layout
