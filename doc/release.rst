@@ -1,6 +1,101 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds the track's mirror segment to every result of the four-lane
+grade, in ``result_data[61:58]``, so that the output formatter can align the
+segment downstream without a copy of the track. The segment is 0 when
+``no_track`` is set. The change is made as a functional ECO on release 1.1's
+routed four-lane layout, the way a block is changed after its layout is
+frozen, and gives the grade ``lanes4_eco``. The ECO also places 49 islands of
+spare cells for later metal-only changes. The two-lane and four-lane grades
+stay release 1.1's design, and both still build to release 1.1's final DEFs
+byte for byte.
+
+Release 1.2 is built from commit ``a60fd4c`` with ``make signoff
+GRADE=lanes4_eco``, which builds the four-lane base, checks it against
+release 1.1's checksum, synthesizes the patched sources and applies the ECO.
+The run record of the release 1.2 build gives the outcome of the clean
+checkout, and the record of run ``eco-first`` the ECO's figures and what
+failed on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - four-lane grade (release 1.1)
+     - ECO grade (release 1.2)
+   * - build
+     - ``make signoff GRADE=lanes4``
+     - ``make signoff GRADE=lanes4_eco``
+   * - sign-off name, record
+     - ``cherenkov_engine-lanes4``
+     - ``cherenkov_engine-lanes4_eco``
+   * - ``result_data[61:58]``
+     - 0
+     - the track's segment, 0 on ``no_track``
+   * - setup slack, slow, ``func`` and ``shift``
+     - +0.942 ns, +1.400 ns
+     - +0.942 ns, +1.353 ns
+   * - hold slack, fast
+     - +0.068 ns
+     - +0.068 ns
+   * - instances as placed, utilization
+     - 49,223, 54.7%
+     - 49,992, 55.0%
+   * - static IR drop, worse rail
+     - 0.101% VSS
+     - 0.101% VSS
+   * - power, typical, workload
+     - 55.74 mW
+     - 55.94 mW
+   * - ECO: cells added, removed, nets rerouted
+     - none
+     - 779 (142 of the patch, 637 spares and ties), 10, 644
+   * - clock routing, cell spacing and Metal5 track rules
+     - 0, 0, 0
+     - 0, 0, 0
+   * - committed views
+     - ``views/lanes4/``
+     - ``views/lanes4_eco/`` (abstract equal to the four-lane grade's)
+
+Changes from release 1.1:
+
+- The RTL and testbench on the main line are release 1.1's. The ECO grade's
+  sources are a copy with ``eco/rtl.patch`` and ``eco/bench.patch`` applied:
+  the segment is stored in the engine control's result-order queue beside the
+  track and event numbers, and the reference model and bench compare it on
+  every result.
+- The ECO is computed from the synthesis of the patched sources: 106 gates
+  and 32 scan flops, four leaf buffers on ungated ``core_clk`` branches, ten
+  gates removed. Every other cell and the pins, outline and clock tree stay as
+  they were, which sign-off's ``[frozen]`` table checks.
+- 49 spare islands of ten cells and three ties (``spare_*``). The scan shift,
+  floorplan and scan view steps skip and count the spare flops;
+  ``make spare-check`` checks the islands.
+- Scan chains 4 and 5 are 24 and 8 flops longer.
+- For every grade, the hand-off's STIL protocol now uses the shift
+  constraints' clock waveform (high from 0 to 20 ns of 40 ns), with inputs
+  forced at 10 ns and outputs strobed at 35 ns, and ``make protocol-timing``
+  checks it against the constraints.
+- ``make release-def-compare`` holds each release 1.1 grade, and the ECO
+  grade's base, to release 1.1's final DEF by checksum.
+
+Known limitations, in addition to release 1.1's:
+
+- The STIL protocol pulses the clocks at the start of each cycle and forces
+  the inputs after the pulse, an order that an ATPG tool may not take. No
+  ATPG tool has read it.
+- The clock trace of the new flops passes the pair of inverters at the root
+  of ``core_clk``, which every flop of that clock has.
+- Sign-off's mutant draw put no mutant into the new logic; wrong copies of
+  the field, which the patched bench fails, stand in.
+- The ECO's timing models were held to its own layout, not compared arc by
+  arc with release 1.1's.
+
 Release 1.1
 -----------
 

@@ -10,19 +10,23 @@ track finder's 144-bit result bus passes through in exactly two cycles.
 The block comes in two grades from one RTL, which fill the same slot (die,
 pins, supply straps, reserved Metal5 tracks and layout rules): the two-lane
 grade of release 1.0 at 2,048 cycles per track, and the four-lane grade at
-1,024 cycles per track.
+1,024 cycles per track. Release 1.2 changes the four-lane grade by a
+functional ECO on its routed layout: each result carries the track's mirror
+segment in `result_data[61:58]`, and 49 islands of spare cells stand ready for
+later metal-only changes. That is the grade `lanes4_eco`.
 
 <p>
-<img src="runs/lanes4/layout.png" width="49%" alt="Routed layout of the four-lane grade: map banks along the north and south edges, hit buffers on the west edge">
-<img src="runs/lanes4/placement_small.png" width="49%" alt="Placement of the four-lane grade: cells colored by RTL unit, each builder lane in its own colour, SRAMs, pins and the clock trunk">
+<img src="runs/lanes4_eco/layout.png" width="49%" alt="Routed layout of the release 1.2 grade: map banks along the north and south edges, hit buffers on the west edge">
+<img src="runs/lanes4_eco/placement_small.png" width="49%" alt="Placement of the release 1.2 grade: cells colored by RTL unit, the ECO's patch cells in magenta and the 49 numbered spare islands">
 </p>
 
-The four-lane grade at commit `0144431` (run `release-1.1-lanes4`): the
-routed layout on the left (`make picture GRADE=lanes4`), and on the right its
-placement with cells colored by RTL unit, each builder lane in a colour of its
-own (`make placement-picture GRADE=lanes4`,
-[larger](runs/lanes4/placement.png)). The two-lane grade's pictures are
-[runs/layout.png](runs/layout.png) and [runs/placement.png](runs/placement.png).
+The release 1.2 grade (run `eco-first`, the layout of commit `a60fd4c`): the
+routed layout on the left (`make picture GRADE=lanes4_eco`), and on the right
+its placement with cells colored by RTL unit, the ECO's patch cells in
+magenta and the spare islands numbered (`make placement-picture
+GRADE=lanes4_eco`, [larger](runs/lanes4_eco/placement.png)). The release 1.1
+grades' pictures are in [runs/lanes4/](runs/lanes4/) and
+[runs/layout.png](runs/layout.png), [runs/placement.png](runs/placement.png).
 Cells that synthesis left without a hierarchical name take the unit of their
 neighbours in the netlist.
 
@@ -36,7 +40,43 @@ and their versions, are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
 
-**Release 1.1** is commit `0144431`. It adds the four-lane grade and
+**Release 1.2** is commit `a60fd4c`. It adds the result's segment field to
+the four-lane grade by a functional ECO on release 1.1's routed four-lane
+layout, with spare cells, as the grade `lanes4_eco`. Only that grade carries
+the field; the two-lane and four-lane grades stay release 1.1's design, and
+`make release-def-compare` shows each of them, and the ECO's base, building to
+release 1.1's final DEF byte for byte. A clean checkout of the release commit
+built with `make signoff GRADE=lanes4_eco` gave `SIGNOFF PASS` with every
+project check passing, and `signoff run --release` passed on it (record:
+[runs/release_1_2.rst](runs/release_1_2.rst); the ECO's figures and what
+failed on the way: [runs/eco_first.rst](runs/eco_first.rst)). The commits
+after it add documents, run records and pictures only.
+
+| grade | build | sign-off name | cycles per track | `result_data[61:58]` | sign-off |
+|---|---|---|---|---|---|
+| four-lane with the segment (release 1.2) | `make signoff GRADE=lanes4_eco` | `cherenkov_engine-lanes4_eco` | 1,024 | segment | `SIGNOFF PASS`, run `release-1.2` |
+
+The ECO grade's own targets, against release 1.1's four-lane figures (runs
+`release-1.1-lanes4` and `release-1.2`):
+
+| target | limit | release 1.1, four-lane | release 1.2, ECO grade | source |
+|---|---|---|---|---|
+| core clock, setup | 8.3167 ns at slow | +0.942 ns `func`, +1.400 ns `shift` | +0.942 ns `func`, +1.353 ns `shift` | sign-off slack |
+| hold | fast | +0.068 ns | +0.068 ns | sign-off slack |
+| patch cells added | at most 284, twice the estimate of 142 | | 142 (106 gates, 32 flops, 4 leaf buffers) | sign-off goals |
+| patch nets rerouted | at most 594, twice the estimate of 297 | | 497 | sign-off goals |
+| spare cells and ties | 49 islands of 10 and 3, logic within 300 um | | 490 and 147, logic within 196 um | `make spare-check` |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed ECO cells | | unchanged; 10 cells removed, 4 leaf buffers and 32 flops added, as listed | sign-off frozen |
+| new flops' clocks | `core_clk` through buffers (and the root's inverter pair) | | 32 flops on 4 new leaves | `make clock-trace` |
+| instances, utilization | planned 50,000 and 55% | 49,223, 54.7% | 49,992, 55.0% | `make instance-count`, `make utilization-check` |
+| clock insertion, skew at slow | 3.5 ns, 0.6 ns | 1.873 ns, 0.443 ns | 1.916 ns, 0.483 ns | `make clock-tree-report` |
+| static IR drop | 3% | 0.089% VDD, 0.101% VSS | 0.089% VDD, 0.101% VSS | sign-off ir |
+| power, typical, workload | not limited | 55.74 mW | 55.94 mW | sign-off power |
+| rules: clock routing, cell spacing, Metal5 tracks | 0 each | 0, 0, 0 | 0, 0, 0 | `make rule-checks` |
+| scan | every chain shifts | 9 chains, 8,201 flops | 9 chains, 8,233 flops, 49 spare flops skipped | `make scan-shift` |
+| abstract | release 1.1's slot | equal | equal (the four-lane abstract byte for byte) | `make abstract-compare` |
+
+**Release 1.1** is commit `0144431`. It added the four-lane grade and
 keeps the two-lane grade buildable and signed off. The commits after it add
 these documents and the run records that describe it, and one change of the
 clock pass (`01e820a`) for a case that neither release layout meets: rebuilt
@@ -116,15 +156,21 @@ You need the installed kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD-flow-scripts
 
 Every target builds the two-lane grade in `build/`; add `GRADE=lanes4` for
 the four-lane grade, which builds in `build/lanes4` from
-`design_lanes4.json` and keeps its views in `views/lanes4`.
+`design_lanes4.json` and keeps its views in `views/lanes4`, or
+`GRADE=lanes4_eco` for release 1.2, which builds in `build/lanes4_eco` from
+the patched copy of the sources (`design_lanes4_eco.json`, patches in
+`eco/`) and keeps its views in `views/lanes4_eco`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: for each grade, sign-off of the sources, the bench, coverage and mutants, the large-event run, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off, and the floorplan check on the placed design, on six bad copies of it and on one with a spare flop |
+| `make ci` | the test command: for each release 1.1 grade, sign-off of the sources, the bench, coverage and mutants, the large-event run, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off, and the floorplan check on the placed design, on six bad copies of it and on one with a spare flop; for the ECO grade, sign-off of the patched sources and bench with coverage and mutants, the large-event run and the patched synthesis |
 | `make synth` | synthesis only |
 | `make flow` | floorplan to detailed placement |
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global route, detailed route (the clock nets first), GDS |
 | `make eco` | ECO on the routed design, then the widening of tapered clock wires; its results are the final layout |
+| `make eco GRADE=lanes4_eco` | builds the four-lane base, computes the functional patch from the patched synthesis (`build/lanes4_eco/patch`), applies it with the spare islands on the base's routed layout and reroutes what changed |
+| `make release-def-compare` | the final DEF (for the ECO grade, its base's) against release 1.1's checksum in `runs/release_1_1_def.sha256` |
+| `make spare-check`, `make clock-trace` | the ECO grade's spare islands, and the clock of each new flop traced to `core_clk` |
 | `make handoff` | GDS, netlist, LEF abstract, the `func`, `shift` and model SDC, Liberty and SPEF at slow, typical and fast, the scan DEF and STIL protocol, and the three rule reports, in `build/handoff` |
 | `make views` | copies the abstract and the three Liberty views into `views/` (or `views/lanes4`), where they are committed; sign-off checks that they equal the ones just built |
 | `make signoff` | synthesis to the hand-off views from a clean checkout, then the whole sign-off and the project's own checks; `SIGNOFF_ARGS=--record` renews the grade's rows of `runs/signoff.csv` |
@@ -142,8 +188,8 @@ To rebuild the views after a change of the layout, run `make handoff views`
 places the design with another seed, for a second draw of a change.
 
 `make signoff THREADS=8` on a clean clone took 35 minutes for the
-two-lane grade and 34 for the four-lane grade, most of it sign-off's
-DRC. With `THREADS=8`, synthesis to the hand-off views takes about three
+two-lane grade, 34 for the four-lane grade and 41 for the ECO grade (its
+base included), most of it sign-off's DRC. With `THREADS=8`, synthesis to the hand-off views takes about three
 minutes.
 
 Each stage reruns when the content of its own sources changes, not their
@@ -157,6 +203,15 @@ runs on four threads unless `THREADS` says otherwise.
 ## Open items
 
 Nothing stands in `tb/pending`. These are known and left as they are:
+
+- Release 1.2's ECO was drawn once. The new flops' clock trace passes the
+  two inverters at the root of `core_clk`, which every flop of that clock
+  has; below the root only buffers stand. Sign-off's mutant draw put no
+  mutant into the new logic, so wrong copies of the field that the patched
+  bench fails stand in for it ([tb/README.rst](tb/README.rst)). The ECO's
+  timing models were held to its own layout, not compared arc by arc with
+  release 1.1's. The ECO's goals count nets that the router moved beside the
+  changed ones.
 
 - The lanes of the four-lane grade stand where the placer put them, around
   the south end of the pass-through corridor: lanes 0 and 1 east of the hit
