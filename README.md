@@ -50,7 +50,10 @@ built with `make signoff GRADE=lanes4_eco` gave `SIGNOFF PASS` with every
 project check passing, and `signoff run --release` passed on it (record:
 [runs/release_1_2.rst](runs/release_1_2.rst); the ECO's figures and what
 failed on the way: [runs/eco_first.rst](runs/eco_first.rst)). The commits
-after it add documents, run records and pictures only.
+after it add documents, run records and pictures, and one change of the
+Makefile (`3d37561`) that takes the ECO grade's stages before the ECO from
+its base, so that a check target never rebuilds a flow in the ECO's folder;
+no input of any layout changed.
 
 | grade | build | sign-off name | cycles per track | `result_data[61:58]` | sign-off |
 |---|---|---|---|---|---|
