@@ -14,8 +14,13 @@ PNR_CLOCK_ROUTING = tools/clock_routing.tcl
 # by 0.9 ns, and the routed layout came out with the same slack without them.
 PNR_GRT_SETUP_MOVES = unbuffer,size,swap
 
+# Router option of the clock-first passes (flow/scripts/clock_first.tcl)
+# The ruled clock nets are routed with the router's own antenna cure left out, since that cure moves wire to other
+# layers or over TopMetal1; the script cures their antennas with diodes and Metal5 bridges instead.
+PNR_CLOCK_FIRST_ROUTE_ARGS = -skip_antennas
+
 PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" CLOCK_ROUTING_TCL=$(PNR_CLOCK_ROUTING) \
-	GRT_SETUP_MOVE_SEQUENCE=$(PNR_GRT_SETUP_MOVES)
+	GRT_SETUP_MOVE_SEQUENCE=$(PNR_GRT_SETUP_MOVES) CLOCK_FIRST_ROUTE_ARGS="$(PNR_CLOCK_FIRST_ROUTE_ARGS)"
 
 # Draw of the global placement
 # PLACE_SEED=N on make's command line places the design anew with the placer's seed N, for a second draw of a change.
