@@ -1,5 +1,16 @@
 # Clock nets routed ahead of the signal nets
 
+# Router options of the clock-first passes
+# The tool settings give them, since they are the router's own. These passes
+# leave the router's antenna cure out, because the ruled nets' antennas are
+# cured below with diodes and bridges that keep the clock rule.
+proc ::clock_first_route_args {} {
+  if { ![info exists ::env(CLOCK_FIRST_ROUTE_ARGS)] } {
+    utl::error FLW 958 "CLOCK_FIRST_ROUTE_ARGS is not set; the tool settings give it."
+  }
+  return $::env(CLOCK_FIRST_ROUTE_ARGS)
+}
+
 # Route the ruled clock nets alone
 # Every other signal net is made special for the run, so the router leaves
 # it unrouted and treats its pins as fixed shapes. The ruled nets then find
@@ -27,8 +38,8 @@ proc ::route_ruled_nets_first { args } {
   ::metal5_middle_tracks 1
   puts "Clock first: routing $ruled ruled clock nets alone, [llength $others] other nets held back,\
     [llength $keepouts] keep-outs around supply shapes and SRAM obstructions"
-  detailed_route {*}$args -skip_antennas
-  ::repair_ruled_steps {*}$args -skip_antennas
+  detailed_route {*}$args {*}[::clock_first_route_args]
+  ::repair_ruled_steps {*}$args {*}[::clock_first_route_args]
 
   # Cure antennas with diodes, route the diodes in, and mend the steps that this leaves
   # The cure returns the count of diodes that it has added so far.
@@ -42,8 +53,8 @@ proc ::route_ruled_nets_first { args } {
     }
     set before $diodes
     ::make_pin_stacks
-    detailed_route {*}$args -skip_antennas
-    ::repair_ruled_steps {*}$args -skip_antennas
+    detailed_route {*}$args {*}[::clock_first_route_args]
+    ::repair_ruled_steps {*}$args {*}[::clock_first_route_args]
   }
 
   # Bridge what diodes could not cure
@@ -58,16 +69,16 @@ proc ::route_ruled_nets_first { args } {
     set top_block [odb::dbObstruction_create $block [[$block getTech] findLayer TopMetal1] \
       [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
     repair_antennas -jumper_only
-    detailed_route {*}$args -skip_antennas
-    ::repair_ruled_steps {*}$args -skip_antennas
+    detailed_route {*}$args {*}[::clock_first_route_args]
+    ::repair_ruled_steps {*}$args {*}[::clock_first_route_args]
     odb::dbObstruction_destroy $top_block
     set left [check_antennas]
   }
   if { $left > 0 } {
     ::place_diodes [::antenna_pins]
     ::make_pin_stacks
-    detailed_route {*}$args -skip_antennas
-    ::repair_ruled_steps {*}$args -skip_antennas
+    detailed_route {*}$args {*}[::clock_first_route_args]
+    ::repair_ruled_steps {*}$args {*}[::clock_first_route_args]
     set left [check_antennas]
   }
   puts "Clock first: $left antenna violations left on ruled nets"
