@@ -1,8 +1,10 @@
 # Cherenkov engine, scan shift mode
 
-# Both clock pins at the shift rate
-create_clock -name core_clk -period 40.0 [get_ports core_clk]
-create_clock -name ahb_hclk -period 40.0 [get_ports ahb_hclk]
+# Both clock pins at the shift rate, high from 20 to 30 ns of the 40 ns tester cycle
+# The tester forces every input at 0 ns and strobes every output at 15 ns, before the clocks rise at 20 ns, so each
+# cycle is force, strobe, pulse. The port budgets below follow from that cycle (specification, section "Clocking").
+create_clock -name core_clk -period 40.0 -waveform {20.0 30.0} [get_ports core_clk]
+create_clock -name ahb_hclk -period 40.0 -waveform {20.0 30.0} [get_ports ahb_hclk]
 set_clock_uncertainty -setup 0.25 [get_clocks {core_clk ahb_hclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk ahb_hclk}]
 
@@ -26,44 +28,28 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set fabric_edge [at_mean_arrival ahb_hclk]
 
-# Scan ports, a quarter of the shift period on each side
-# Chains 0 to 7 shift on the core clock and chain 8 on the fabric clock, and scan_en reaches both.
-set core_scan_ports [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
-    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set fabric_scan_ports [get_ports {scan_in[8] scan_out[8]}]
-foreach {edge ports} [list $core_edge $core_scan_ports $fabric_edge $fabric_scan_ports] {
-    set_input_delay {*}$edge -max 10.0 [get_ports $ports -filter "direction == input"]
-    set_input_delay {*}$edge -min 0.0 [get_ports $ports -filter "direction == input"]
-    set_output_delay {*}$edge -max 10.0 [get_ports $ports -filter "direction == output"]
-    set_output_delay {*}$edge -min 0.0 [get_ports $ports -filter "direction == output"]
+# Every input, scan and functional alike, changes at the force, 20 ns after the rising edge of the cycle before, and
+# stays until the next force. Every output is needed from the strobe, 35 ns after the rising edge that launches it, and
+# may change right after that edge. Chains 0 to 7 shift on the core clock and chain 8 on the fabric clock; the fabric
+# bus ports are timed on the fabric clock and every other port on the core clock.
+set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    track_valid track_data[*] pass_in[*] result_ready hit_valid hit_data[*] hit_keep[*] hit_first hit_last hit_event[*]}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] track_ready result_valid result_data[*] pass_out[*] hit_ready}]
+set fabric_inputs [get_ports {scan_in[8] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*]
+    ahb_hready}]
+set fabric_outputs [get_ports {scan_out[8] ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+foreach {edge inputs outputs} [list $core_edge $core_inputs $core_outputs $fabric_edge $fabric_inputs $fabric_outputs] {
+    set_input_delay {*}$edge -max 20.0 $inputs
+    set_input_delay {*}$edge -min 0.0 $inputs
+    set_output_delay {*}$edge -max 10.0 $outputs
+    set_output_delay {*}$edge -min 0.0 $outputs
 }
-set_input_delay {*}$core_edge -max 10.0 [get_ports scan_en]
+# scan_en reaches both domains and is forced like every other input.
+set_input_delay {*}$core_edge -max 20.0 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
-set_input_delay {*}$fabric_edge -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_edge -max 20.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_edge -min 0.0 -add_delay [get_ports scan_en]
-
-# Functional ports keep their functional budgets
-set south_inputs [get_ports {track_valid track_data[*] pass_in[*]}]
-set_input_delay {*}$core_edge -max 3.3 $south_inputs
-set_input_delay {*}$core_edge -min 0.0 $south_inputs
-set_output_delay {*}$core_edge -max 3.3 [get_ports track_ready]
-set_output_delay {*}$core_edge -min 0.0 [get_ports track_ready]
-set north_outputs [get_ports {result_valid result_data[*] pass_out[*]}]
-set_output_delay {*}$core_edge -max 3.7 $north_outputs
-set_output_delay {*}$core_edge -min 0.0 $north_outputs
-set_input_delay {*}$core_edge -max 3.7 [get_ports result_ready]
-set_input_delay {*}$core_edge -min 0.0 [get_ports result_ready]
-set west_inputs [get_ports {hit_valid hit_data[*] hit_keep[*] hit_first hit_last hit_event[*]}]
-set_input_delay {*}$core_edge -max 4.2 $west_inputs
-set_input_delay {*}$core_edge -min 0.0 $west_inputs
-set_output_delay {*}$core_edge -max 4.2 [get_ports hit_ready]
-set_output_delay {*}$core_edge -min 0.0 [get_ports hit_ready]
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-set_input_delay {*}$fabric_edge -max 8.0 $ahb_inputs
-set_input_delay {*}$fabric_edge -min 0.0 $ahb_inputs
-set_output_delay {*}$fabric_edge -max 8.0 $ahb_outputs
-set_output_delay {*}$fabric_edge -min 0.0 $ahb_outputs
 
 # Resets
 set reset_inputs [get_ports {core_rst_n ahb_hresetn}]
@@ -76,13 +62,16 @@ set_false_path -hold -from $reset_inputs
 
 # Register bridge between the fabric and core clocks
 # No chain crosses between the clocks, and capture across the bridge relies on its synchronizers as in functional mode, so the same one-period bound applies.
-# The bound is set between registers only. scan_en is timed against both clocks, and it must keep the whole shift period into either domain.
+# The bound is set between registers only. scan_en is timed against both clocks, with its input budget into either domain.
 set fabric_registers [all_registers -clock ahb_hclk]
 set core_registers [all_registers -clock core_clk]
 set_max_delay 8.3167 -ignore_clock_latency -from $fabric_registers -to $core_registers
 # The same bound holds for acknowledge, ready and read data on their way back.
 set_max_delay 8.3167 -ignore_clock_latency -from $core_registers -to $fabric_registers
-# The tester drives the two clocks with no phase relation, so a hold check across the bridge has no meaning.
+# The two clocks never pulse in the same capture cycle: each capture procedure of the test protocol pulses one clock
+# and holds the other at 0, and the protocol check fails one that pulses both. Shift pulses both, but then every scan
+# flop takes its chain neighbour, which no chain takes across the clocks. So no register of one clock samples a path
+# from the other clock in a cycle in which that clock launched, and a hold check across the bridge has no event.
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # The same holds in the other direction.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]

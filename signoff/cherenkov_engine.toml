@@ -28,36 +28,12 @@ output_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 load_ff = 50
 
-# Functional ports in shift mode keep their functional budgets
+# Functional ports in shift mode, at the tester's cycle: forced 20 ns after the edge, strobed 35 ns after it
 [[timing.port]]
-name = ["track_*", "pass_in*"]
+name = ["track_*", "pass_in*", "pass_out*", "result_*", "hit_*", "ahb_hsel", "ahb_haddr*", "ahb_htrans*", "ahb_hwrite", "ahb_hsize*", "ahb_hwdata*", "ahb_hready", "ahb_hreadyout", "ahb_hrdata*", "ahb_hresp"]
 modes = ["shift"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 3.3]
-driver = "sg13g2_buf_4"
-load_ff = 50
-
-[[timing.port]]
-name = ["pass_out*", "result_*"]
-modes = ["shift"]
-input_ns = [0.0, 3.7]
-output_ns = [0.0, 3.7]
-driver = "sg13g2_buf_4"
-load_ff = 50
-
-[[timing.port]]
-name = "hit_*"
-modes = ["shift"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.2]
-driver = "sg13g2_buf_4"
-load_ff = 50
-
-[[timing.port]]
-name = ["ahb_hsel", "ahb_haddr*", "ahb_htrans*", "ahb_hwrite", "ahb_hsize*", "ahb_hwdata*", "ahb_hready", "ahb_hreadyout", "ahb_hrdata*", "ahb_hresp"]
-modes = ["shift"]
-input_ns = [0.0, 8.0]
-output_ns = [0.0, 8.0]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 50
 

@@ -41,19 +41,29 @@ def main():
     short = edit(short, r"'[0-9.]+ns' (L/H/X)", r"'25ns' \1", "the strobe time")
     write(args.output, "protocol_short_pulse.stil", short, "clocks high for 10 ns from 30 ns")
 
-    # Strobe 25 ns after the edge, before the output budget has passed
-    early = edit(protocol, r"'[0-9.]+ns' (L/H/X)", r"'25ns' \1", "the strobe time")
-    write(args.output, "protocol_early_strobe.stil", early, "outputs strobed at 25 ns")
+    # The cycle of releases 1.1 to 1.3: clocks high from 0 to 20 ns, inputs forced at 10 ns, strobe at 35 ns
+    old = edit(protocol, pulse, r"\1'0ns' U; '20ns' D; \2", "the clock pulse")
+    old = edit(old, r"'[0-9.]+ns' (D/U)", r"'10ns' \1", "the force times")
+    old = edit(old, r"'[0-9.]+ns' (L/H/X)", r"'35ns' \1", "the strobe time")
+    write(args.output, "protocol_old_order.stil", old, "pulse, force, strobe as in releases 1.1 to 1.3")
 
-    # Force with the rising edge, inside the insertion delay
-    edge = edit(protocol, r"'[0-9.]+ns' (D/U)", r"'0ns' \1", "the force times")
-    write(args.output, "protocol_force_at_edge.stil", edge, "inputs forced at 0 ns")
+    # Strobe 25 ns into the cycle, after the clocks' rising edge
+    late = edit(protocol, r"'[0-9.]+ns' (L/H/X)", r"'25ns' \1", "the strobe time")
+    write(args.output, "protocol_late_strobe.stil", late, "outputs strobed at 25 ns")
 
-    # Fabric clock high for a quarter period in the constraints
-    quarter = edit(constraints, r"(create_clock -name ahb_hclk -period ([0-9.]+)) (\[get_ports)",
-                   lambda match: f"{match.group(1)} -waveform {{0.0000 {float(match.group(2)) / 4:.4f}}} "
-                                 f"{match.group(3)}", "the fabric clock")
-    write(args.output, "shift_quarter_fabric_clock.sdc", quarter, "ahb_hclk high for a quarter period")
+    # Force with the rising edge
+    edge = edit(protocol, r"'[0-9.]+ns' (D/U)", r"'20ns' \1", "the force times")
+    write(args.output, "protocol_force_at_edge.stil", edge, "inputs forced at 20 ns")
+
+    # A core capture that pulses the fabric clock too
+    both = edit(protocol, r'("capture_core_clk" \{[^}]*?"ahb_hclk" = )0;', r"\1P;", "the core capture's fabric clock")
+    write(args.output, "protocol_both_clocks.stil", both, "capture_core_clk pulses both clocks")
+
+    # Fabric clock high for the first quarter period in the constraints
+    quarter = edit(constraints, r"(create_clock -name ahb_hclk -period ([0-9.]+)) -waveform \{[^}]*\}",
+                   lambda match: f"{match.group(1)} -waveform {{0.0000 {float(match.group(2)) / 4:.4f}}}",
+                   "the fabric clock")
+    write(args.output, "shift_quarter_fabric_clock.sdc", quarter, "ahb_hclk high for the first quarter period")
     return 0
 
 
