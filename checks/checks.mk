@@ -83,13 +83,14 @@ SPARE_SHARE ?= 0.5 2
 endif
 
 # Released final DEFs
-# A released grade, and every grade that an ECO grade's layout rests on, must build to its released DEF byte for
-# byte, nearest base first. A grade's checksum is the one line of the checksum files that names it.
-RELEASE_DEF_SUMS = runs/release_1_1_def.sha256 runs/release_1_2_def.sha256
+# Every grade must build to its own released DEF byte for byte, and so must every grade that an ECO grade's layout
+# rests on, the grade itself first and then its bases, nearest first. A grade's checksum is the one line of the
+# checksum files that names it.
+RELEASE_DEF_SUMS = runs/release_1_1_def.sha256 runs/release_1_2_def.sha256 runs/release_1_3_def.sha256
 RELEASE_DEF_GRADES_lanes2 = lanes2
 RELEASE_DEF_GRADES_lanes4 = lanes4
-RELEASE_DEF_GRADES_lanes4_eco = lanes4
-RELEASE_DEF_GRADES_lanes4_metal = lanes4_eco lanes4
+RELEASE_DEF_GRADES_lanes4_eco = lanes4_eco lanes4
+RELEASE_DEF_GRADES_lanes4_metal = lanes4_metal lanes4_eco lanes4
 RELEASE_DEF_GRADES = $(RELEASE_DEF_GRADES_$(GRADE))
 RELEASE_DEF_$(GRADE) ?= $(FINAL_DEF)
 RELEASE_DEF_lanes2 ?= build/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
@@ -374,19 +375,24 @@ check-cases-paths:
 		$(PATH_CLASSES) --database $(FINAL_ODB) --class missing_lane - - "data:u_map_builder.g_lane[$(LANES)].u_lane.*/D" \
 		--work $(CASES_BUILD)/paths/work --report $(CASES_BUILD)/paths/unmatched.rpt
 
-# The protocol timing check on the cycle of release 1.1 (clocks high for 10 ns from 30 ns), on a strobe 25 ns after
-# the edge, on inputs forced with the edge, on constraints that hold the fabric clock high for a quarter period, and
-# on the source constraints, whose port lists it does not read
+# The protocol timing check on the cycle of release 1.1 (clocks high for 10 ns from 30 ns), on the cycle of releases
+# 1.1 to 1.3 (pulse, force, strobe), on a strobe after the clocks' rising edge, on inputs forced with the edge, on a
+# core capture that pulses both clocks, on constraints that hold the fabric clock high for the first quarter period,
+# and on the source constraints, whose port lists it does not read
 check-cases-protocol:
 	rm -rf $(CASES_BUILD)/protocol
 	$(PYTHON) tests/cases/protocol_cases.py $(SCAN_PROTOCOL) $(SHIFT_CONSTRAINTS) $(CASES_BUILD)/protocol
 	$(EXPECT_FAIL) protocol_short_pulse "FAIL  core_clk: period 40 ns, rise 30 ns, fall 40 ns in the protocol" -- \
 		$(PROTOCOL_TIMING) --protocol $(CASES_BUILD)/protocol/protocol_short_pulse.stil --shift-sdc $(SHIFT_CONSTRAINTS)
-	$(EXPECT_FAIL) protocol_early_strobe "FAIL  scan_out[0] strobed at 25 ns" -- \
-		$(PROTOCOL_TIMING) --protocol $(CASES_BUILD)/protocol/protocol_early_strobe.stil --shift-sdc $(SHIFT_CONSTRAINTS)
-	$(EXPECT_FAIL) protocol_force_at_edge "FAIL  scan_in[0] forced at 0 ns" -- \
+	$(EXPECT_FAIL) protocol_old_order "forced at 10 ns, at or after the clocks' rising edge at 0 ns" -- \
+		$(PROTOCOL_TIMING) --protocol $(CASES_BUILD)/protocol/protocol_old_order.stil --shift-sdc $(SHIFT_CONSTRAINTS)
+	$(EXPECT_FAIL) protocol_late_strobe "strobed at 25 ns, at or after the clocks' rising edge at 20 ns" -- \
+		$(PROTOCOL_TIMING) --protocol $(CASES_BUILD)/protocol/protocol_late_strobe.stil --shift-sdc $(SHIFT_CONSTRAINTS)
+	$(EXPECT_FAIL) protocol_force_at_edge "forced at 20 ns, at or after the clocks' rising edge at 20 ns" -- \
 		$(PROTOCOL_TIMING) --protocol $(CASES_BUILD)/protocol/protocol_force_at_edge.stil --shift-sdc $(SHIFT_CONSTRAINTS)
-	$(EXPECT_FAIL) shift_quarter_fabric_clock "fall 10 ns in the constraints" -- \
+	$(EXPECT_FAIL) protocol_both_clocks "FAIL  capture_core_clk: pulses ahb_hclk and core_clk" -- \
+		$(PROTOCOL_TIMING) --protocol $(CASES_BUILD)/protocol/protocol_both_clocks.stil --shift-sdc $(SHIFT_CONSTRAINTS)
+	$(EXPECT_FAIL) shift_quarter_fabric_clock "rise 0 ns, fall 10 ns in the constraints" -- \
 		$(PROTOCOL_TIMING) --protocol $(SCAN_PROTOCOL) --shift-sdc $(CASES_BUILD)/protocol/shift_quarter_fabric_clock.sdc
 	$(EXPECT_FAIL) protocol_source_constraints "in set_input_delay is not read" -- \
 		$(PROTOCOL_TIMING) --protocol $(SCAN_PROTOCOL) --shift-sdc $(SHIFT_SDC)
