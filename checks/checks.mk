@@ -181,9 +181,15 @@ reset-x-check:
 	$(PYTHON) checks/reset_x_check.py --simulator "$(RESET_X_SIM_GATES)" --design "synthesized netlist" \
 		--log $(CHECKS_BUILD)/reset_x/netlist.log $(CELL_MODELS) $(SRAM_MODELS) $(SYNTH_NETLIST)
 
-# Scan shift through every chain of the hand-off's scan DEF, with the test protocol's chains held to it
+# Scan shift through every chain of the hand-off's scan DEF, with the test protocol's chains held to it, and a capture
+# for each clock
+# Each cycle follows the protocol's force, strobe and pulse times in their order. A capture for each clock follows one
+# input into a flop: pass_in[0] into the pass-through's first stage on the core clock, and ahb_haddr[2] into the
+# bridge's address register on the fabric clock, which takes it in an address phase in its idle state after a reset.
+SCAN_CAPTURES = 'core_clk:pass_in[0]' 'ahb_hclk:ahb_haddr[2]'
 SCAN_SHIFT = $(PYTHON) checks/scan_shift.py --liberty $(SLOW_LIBS) --model-liberty $(firstword $(SLOW_LIBS)) \
-	--models $(SRAM_MODELS) --yosys $(YOSYS) --verilator $(VERILATOR) --threads $(THREADS)
+	--models $(SRAM_MODELS) --yosys $(YOSYS) --verilator $(VERILATOR) --threads $(THREADS) \
+	$(SCAN_CAPTURES:%=--capture %)
 
 scan-shift:
 	rm -rf $(CHECKS_BUILD)/scan_shift
@@ -378,7 +384,9 @@ check-cases-paths:
 # The protocol timing check on the cycle of release 1.1 (clocks high for 10 ns from 30 ns), on the cycle of releases
 # 1.1 to 1.3 (pulse, force, strobe), on a strobe after the clocks' rising edge, on inputs forced with the edge, on a
 # core capture that pulses both clocks, on constraints that hold the fabric clock high for the first quarter period,
-# and on the source constraints, whose port lists it does not read
+# and on the source constraints, whose port lists it does not read; and the scan shift simulation on the old order,
+# whose capture takes the value of the cycle before, and on the core capture that pulses both clocks, which changes
+# the fabric chain
 check-cases-protocol:
 	rm -rf $(CASES_BUILD)/protocol
 	$(PYTHON) tests/cases/protocol_cases.py $(SCAN_PROTOCOL) $(SHIFT_CONSTRAINTS) $(CASES_BUILD)/protocol
@@ -396,6 +404,12 @@ check-cases-protocol:
 		$(PROTOCOL_TIMING) --protocol $(SCAN_PROTOCOL) --shift-sdc $(CASES_BUILD)/protocol/shift_quarter_fabric_clock.sdc
 	$(EXPECT_FAIL) protocol_source_constraints "in set_input_delay is not read" -- \
 		$(PROTOCOL_TIMING) --protocol $(SCAN_PROTOCOL) --shift-sdc $(SHIFT_SDC)
+	$(EXPECT_FAIL) scan_shift_old_order "held 0 then 0 after it (expected 0 then 1)" -- \
+		$(SCAN_SHIFT) --netlist $(or $(CHECK_NETLIST),$(FINAL_NETLIST)) --scan-def $(SCAN_DEF) $(SPARE_USED:%=--used %) \
+		--protocol $(CASES_BUILD)/protocol/protocol_old_order.stil --work $(CASES_BUILD)/protocol/scan_shift_old_order
+	$(EXPECT_FAIL) scan_shift_both_clocks "FAIL  capture_core_clk" -- \
+		$(SCAN_SHIFT) --netlist $(or $(CHECK_NETLIST),$(FINAL_NETLIST)) --scan-def $(SCAN_DEF) $(SPARE_USED:%=--used %) \
+		--protocol $(CASES_BUILD)/protocol/protocol_both_clocks.stil --work $(CASES_BUILD)/protocol/scan_shift_both_clocks
 
 # Testbench at a given lane count, outside sign-off's bench
 # make bench-lanes2 or bench-lanes4 builds the design with that LANES and runs

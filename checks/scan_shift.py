@@ -10,10 +10,15 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
+import protocol_timing  # noqa: E402
 import spare_list  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SPARE_PREFIX = "spare_"
+CORE_CLOCK = "core_clk"
+FABRIC_CLOCK = "ahb_hclk"
+CAPTURE_BUSES = ("pass_in", "ahb_haddr")
+CAPTURE_DEPTH = 6
 
 
 class DescriptionError(Exception):
@@ -102,6 +107,103 @@ def read_protocol(path):
     if not chains:
         raise DescriptionError(f"{path} lists no ScanChain")
     return chains
+
+
+def read_cycle(path, captures):
+    """Times of the shift cycle, the clocks that Shift pulses, and the clocks that each capture procedure pulses"""
+    try:
+        protocol = protocol_timing.read_protocol(path)
+    except (protocol_timing.ReadError, OSError, ValueError) as error:
+        raise DescriptionError(str(error))
+    tables = protocol["tables"]
+
+    def pulses(cycle):
+        table = tables[cycle["table"]]
+        found = set()
+        for clock in (CORE_CLOCK, FABRIC_CLOCK):
+            character = cycle["characters"].get(clock)
+            steps = table["waveforms"].get(clock, {}).get(character) if character else None
+            if character is not None and steps is None:
+                raise DescriptionError(f"{path}: {clock} takes {character}, which WaveformTable {cycle['table']} does "
+                                       f"not define")
+            if steps and any(event == "U" for _, event in steps):
+                found.add(clock)
+        return found
+
+    shifts = [cycle for cycle in protocol["cycles"]["load_unload"] if cycle["shift"]]
+    if len(shifts) != 1:
+        raise DescriptionError(f"{path}: the Shift of load_unload has {len(shifts)} cycles, not one")
+    shift = shifts[0]
+    table = tables[shift["table"]]
+    signals = table["waveforms"]
+
+    def times(names, wanted, what):
+        found = sorted({time for name in names for steps in signals.get(name, {}).values()
+                        for time, event in steps if event in wanted})
+        if len(found) != 1:
+            raise DescriptionError(f"{path}: WaveformTable {shift['table']} {what} at {found or 'no time'}, not at "
+                                   f"one time")
+        return found[0]
+
+    scan_inputs = [chain["in"] for chain in protocol["chains"]]
+    scan_outputs = [chain["out"] for chain in protocol["chains"]]
+    force = times(scan_inputs + [chain["enable"] for chain in protocol["chains"] if chain["enable"]], "DUN",
+                  "forces the scan inputs")
+    strobe = times(scan_outputs, "LHT", "strobes the scan outputs")
+    edges = {}
+    for clock in (CORE_CLOCK, FABRIC_CLOCK):
+        waveform = [steps for steps in signals.get(clock, {}).values() if any(event == "U" for _, event in steps)]
+        if len(waveform) != 1:
+            raise DescriptionError(f"{path}: WaveformTable {shift['table']} gives {clock} {len(waveform)} pulse "
+                                   f"waveforms, not one")
+        try:
+            edges[clock] = protocol_timing.clock_edges(waveform[0], table["period"], clock)
+        except protocol_timing.ReadError as error:
+            raise DescriptionError(f"{path}: {error}")
+    if edges[CORE_CLOCK] != edges[FABRIC_CLOCK]:
+        raise DescriptionError(f"{path}: the clocks pulse at {edges}, and the bench pulses them together")
+    rise, fall = edges[CORE_CLOCK]
+    capture_clocks = {}
+    for clock, _ in captures:
+        name = f"capture_{clock}"
+        listed = protocol["cycles"].get(name)
+        if listed is None or len(listed) != 1:
+            raise DescriptionError(f"{path}: no capture procedure {name} of one cycle")
+        if listed[0]["table"] != shift["table"]:
+            raise DescriptionError(f"{path}: {name} uses WaveformTable {listed[0]['table']}, the Shift "
+                                   f"{shift['table']}")
+        capture_clocks[clock] = pulses(listed[0])
+    return {"period": table["period"], "force": force, "strobe": strobe, "rise": rise, "fall": fall,
+            "shift": pulses(shift), "captures": capture_clocks}
+
+
+def capture_flop(design, port, clock, places):
+    """Nearest chained flop clocked from clock whose data pin the port reaches through logic: (flop, path parity)"""
+    frontier = [(design.net(port), 0, [])]
+    seen = set()
+    for _ in range(CAPTURE_DEPTH):
+        found = []
+        onward = []
+        for net, parity, path in frontier:
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in design.loads.get(net, []):
+                if instance is None:
+                    continue
+                cell = design.cell_of(instance)
+                if cell.kind == "flop":
+                    if pin in cell.data_pins() and clock_port(design, instance) == clock and instance in places:
+                        found.append((instance, parity, path))
+                elif cell.kind == "logic" and len(cell.outputs()) == 1:
+                    polarity = cell.buffer_polarity()
+                    output = design.pin_nets[instance].get(cell.outputs()[0])
+                    step = None if parity is None or polarity is None else parity + polarity
+                    onward.append((output, step, path + [instance]))
+        if found:
+            return sorted(found, key=lambda item: item[0])[0]
+        frontier = onward
+    return None
 
 
 def reach(design, net, targets):
@@ -316,7 +418,7 @@ def check_structure(design, chains, protocol, scan_inputs, scan_outputs, used):
     return problems, parities, inversions
 
 
-def write_bench_parameters(work, chains, parities, inversions):
+def write_bench_parameters(work, chains, parities, inversions, cycle, captures):
     flops = [flop for chain in chains for flop in chain["flops"]]
     offsets = []
     total = 0
@@ -338,9 +440,37 @@ def write_bench_parameters(work, chains, parities, inversions):
                      f"{array(port_index(chain['out'], 'scan_out') for chain in chains)};\n")
         stream.write(f"localparam bit INVERTED [CHAINS] = {array(inversions)};\n")
         stream.write(f"localparam bit PARITY [FLOPS] = {array(parities)};\n")
+        stream.write(f"localparam bit CHAIN_CORE [CHAINS] = "
+                     f"{array(int(chain['clock'] == CORE_CLOCK) for chain in chains)};\n")
+        for name in ("period", "force", "strobe", "rise", "fall"):
+            stream.write(f"localparam real {name.upper()}_NS = {cycle[name]:.3f};\n")
+        stream.write(f"localparam bit SHIFT_CORE = {int(CORE_CLOCK in cycle['shift'])};\n")
+        stream.write(f"localparam bit SHIFT_FABRIC = {int(FABRIC_CLOCK in cycle['shift'])};\n")
+        stream.write(f"localparam int CAPTURES = {len(captures)};\n")
+        stream.write(f"localparam bit CAPTURE_CORE [CAPTURES] = "
+                     f"{array(int(CORE_CLOCK in cycle['captures'][item['clock']]) for item in captures)};\n")
+        stream.write(f"localparam bit CAPTURE_FABRIC [CAPTURES] = "
+                     f"{array(int(FABRIC_CLOCK in cycle['captures'][item['clock']]) for item in captures)};\n")
+        stream.write(f"localparam bit CAPTURE_ON_CORE [CAPTURES] = "
+                     f"{array(int(item['clock'] == CORE_CLOCK) for item in captures)};\n")
+        stream.write(f"localparam int CAPTURE_CHAIN [CAPTURES] = {array(item['chain'] for item in captures)};\n")
+        stream.write(f"localparam int CAPTURE_FLOP [CAPTURES] = {array(item['index'] for item in captures)};\n")
     with open(os.path.join(work, "scan_shift_probes.svh"), "w") as stream:
         for index, (flop, _, pin_out) in enumerate(flops):
             stream.write(f"assign probes[{index}] = dut.{verilog_name(flop)}.{pin_out};\n")
+
+    # The cycle's events in the protocol's order of time; at one time the clock edge goes first, as a race would
+    events = sorted([(cycle["rise"], 0, "rise", "begin core_clk = pulse_core; ahb_hclk = pulse_fabric; end"),
+                     (cycle["fall"], 1, "fall", "begin core_clk = 1'b0; ahb_hclk = 1'b0; end"),
+                     (cycle["force"], 2, "force", "force_inputs();"),
+                     (cycle["strobe"], 3, "strobe", "strobe_outputs();")])
+    with open(os.path.join(work, "scan_shift_cycle.svh"), "w") as stream:
+        now = 0.0
+        for time, _, _, action in events:
+            stream.write(f"#{time - now:.3f}; {action}\n")
+            now = time
+        stream.write(f"#{cycle['period'] - now:.3f};\n")
+    return [f"{label} at {time:g} ns" for time, _, label, _ in events]
 
 
 def main():
@@ -350,7 +480,11 @@ def main():
     parser.add_argument("--model-liberty", required=True, help="Liberty file that the cell models are made from")
     parser.add_argument("--models", nargs="+", required=True, help="Verilog models of the SRAMs")
     parser.add_argument("--scan-def", required=True, help="chain description of the hand-off")
-    parser.add_argument("--protocol", help="test protocol of the hand-off, whose chains must agree")
+    parser.add_argument("--protocol", required=True,
+                        help="test protocol of the hand-off, whose chains must agree and whose cycle is simulated")
+    parser.add_argument("--capture", action="append", default=[], metavar="CLOCK:PORT",
+                        help="a capture of the clock's procedure in which the port, forced in that cycle, must reach "
+                             "the nearest chained flop of that clock")
     parser.add_argument("--used", help="list of spares in use, whose flops count as logic flops")
     parser.add_argument("--work", required=True)
     parser.add_argument("--yosys", default="yosys")
@@ -359,15 +493,25 @@ def main():
     parser.add_argument("--seed", default="1")
     args = parser.parse_args()
 
-    print("Scan shift: each chain of the scan DEF against the netlist's links, and a pattern through every chain "
-          "with each flop and scan_out followed")
+    print("Scan shift: each chain of the scan DEF against the netlist's links, a pattern through every chain with "
+          "each flop and scan_out followed, and a capture for each clock, in the protocol's cycle")
+    captures = []
+    for text in args.capture:
+        clock, _, port = text.partition(":")
+        if clock not in (CORE_CLOCK, FABRIC_CLOCK) or not re.fullmatch(r"(%s)\[\d+\]" % "|".join(CAPTURE_BUSES), port):
+            sys.exit(f"Scan shift: FAIL, the capture {text} is not a clock of the bench and a bit of "
+                     f"{' or '.join(CAPTURE_BUSES)}, the inputs that the bench forces in a capture")
+        captures.append({"clock": clock, "port": port})
+    if not captures:
+        sys.exit("Scan shift: FAIL, no capture is given")
     for path in [args.netlist, args.model_liberty, args.scan_def] + args.liberty + args.models + \
             ([args.protocol] if args.protocol else []):
         if not os.path.isfile(path):
             sys.exit(f"Scan shift: FAIL, {path} not found")
     try:
         chains = read_scan_def(args.scan_def)
-        protocol = read_protocol(args.protocol) if args.protocol else None
+        protocol = read_protocol(args.protocol)
+        cycle = read_cycle(args.protocol, [(item["clock"], item["port"]) for item in captures])
         design = netlist.load(args.netlist, args.liberty)
         used = set(spare_list.read(args.used)) if args.used else None
     except (DescriptionError, netlist.ParseError, spare_list.ListError, OSError, ValueError) as error:
@@ -375,6 +519,11 @@ def main():
     print(f"  read {args.scan_def}: {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops"
           f"{f'; {args.protocol}: {len(protocol)} chains' if protocol else ''}")
     print(f"  read {args.netlist}: {len(design.instances)} instances")
+    print(f"  the protocol's cycle: {cycle['period']:g} ns, force at {cycle['force']:g} ns, strobe at "
+          f"{cycle['strobe']:g} ns, clocks high from {cycle['rise']:g} to {cycle['fall']:g} ns; Shift pulses "
+          f"{' and '.join(sorted(cycle['shift'])) or 'no clock'}; "
+          + "; ".join(f"capture_{clock} pulses {' and '.join(sorted(pulsed)) or 'no clock'}"
+                      for clock, pulsed in cycle["captures"].items()))
     scan_inputs = sorted(port for port in design.ports if port_index(port, "scan_in") is not None)
     scan_outputs = sorted(port for port in design.ports if port_index(port, "scan_out") is not None)
     if not scan_inputs or len(scan_inputs) != len(scan_outputs):
@@ -399,7 +548,33 @@ def main():
                f"read_liberty -ignore_miss_func {args.model_liberty}; write_verilog -noattr {cells}"]
     if subprocess.run(command).returncode != 0 or not os.path.isfile(cells):
         sys.exit("Scan shift: FAIL, the cell models could not be made from Liberty")
-    write_bench_parameters(args.work, chains, parities, inversions)
+    places = {}
+    for chain in chains:
+        chain["clock"] = clock_port(design, chain["flops"][0][0]) if chain["flops"] else None
+        if chain["clock"] not in (CORE_CLOCK, FABRIC_CLOCK):
+            sys.exit(f"Scan shift: FAIL, {chain['name']} is clocked from {chain['clock']}, which the bench does not "
+                     f"drive")
+    for chain_index, chain in enumerate(chains):
+        for place, (flop, _, pin_out) in enumerate(chain["flops"]):
+            places[flop] = (chain_index, place, pin_out)
+    offsets = [sum(len(chain["flops"]) for chain in chains[:index]) for index in range(len(chains))]
+    for item in captures:
+        found = capture_flop(design, item["port"], item["clock"], places)
+        if found is None:
+            sys.exit(f"Scan shift: FAIL, {item['port']} reaches no chained flop of {item['clock']} within "
+                     f"{CAPTURE_DEPTH} cells")
+        flop, path_parity, path = found
+        chain_index, place, pin_out = places[flop]
+        index = offsets[chain_index] + place
+        out_inverted = 1 if design.cell_of(flop).test_signals.get(pin_out, "").endswith("inverted") else 0
+        item.update({"flop": flop, "chain": chain_index, "place": place, "index": index,
+                     "state_expected": None if path_parity is None else (path_parity + out_inverted) % 2,
+                     "expected": None if path_parity is None else
+                     (path_parity + parities[index] + out_inverted + inversions[chain_index]) % 2})
+        print(f"  capture_{item['clock']}: {item['port']} reaches {flop} (chain {chain_index} place {place}) through "
+              f"{len(path)} cells{', parity ' + str(path_parity) if path_parity is not None else ', not all buffers'}")
+    order = write_bench_parameters(args.work, chains, parities, inversions, cycle, captures)
+    print(f"  each cycle applies {', '.join(order)} in that order")
 
     # Build and run the simulation
     build = os.path.join(args.work, "obj")
@@ -437,11 +612,44 @@ def main():
             if status == "FAIL":
                 problems.append(f"{chain['name']}: {mismatches} of {compared} bits wrong at {chain['out']}, "
                                 f"{wrong} of {length} flops off their place in the shift")
+        elif line.startswith("scan_shift: capture "):
+            match = re.match(r"scan_shift: capture (\d+) state (\d) (\d) unloaded (\d) (\d) other_compared (\d+) "
+                             r"other_wrong (\d+)$", line)
+            if match is None:
+                sys.exit(f"Scan shift: FAIL, the line '{line}' is not read")
+            index, state_zero, state_one, zero, one, other_compared, other_wrong = (int(value) for value in
+                                                                                    match.groups())
+            item = captures[index]
+            item["reported"] = True
+            others = [chain["name"] for chain in chains
+                      if (chain["clock"] == CORE_CLOCK) != (item["clock"] == CORE_CLOCK)]
+
+            # The flop's state after the capture cycle and its bit in the unload must each follow the forced value,
+            # and equal it through the path's known inversions
+            def follows(first, second, expected):
+                return second == first ^ 1 and (expected is None or first == expected)
+
+            ok_state = follows(state_zero, state_one, item["state_expected"])
+            ok_unload = follows(zero, one, item["expected"])
+            held = other_wrong == 0 and (other_compared > 0 or not others)
+            status = "PASS" if ok_state and ok_unload and held else "FAIL"
+
+            def expected_text(expected):
+                return "" if expected is None else f" (expected {expected} then {expected ^ 1})"
+            print(f"  {status}  capture_{item['clock']}: {item['port']} forced to 0 then 1 in the capture cycle; "
+                  f"{item['flop']} held {state_zero} then {state_one} after it{expected_text(item['state_expected'])} "
+                  f"and unloaded as {zero} then {one}{expected_text(item['expected'])}; {other_compared} bits of the "
+                  f"other clock's chains ({' '.join(others) or 'none'}) unloaded as loaded, {other_wrong} wrong")
+            if status == "FAIL":
+                problems.append(f"capture_{item['clock']}: {item['flop']} held {state_zero} then {state_one} and "
+                                f"unloaded as {zero} then {one} for {item['port']} at 0 then 1, {other_wrong} bits of "
+                                f"the other clock's chains changed")
         elif line.startswith("scan_shift: shifting"):
             print(f"  {line[len('scan_shift: '):]}")
         elif line == "scan_shift: done":
             done = True
-    if result.returncode != 0 or not done or sorted(reported) != list(range(len(chains))):
+    if result.returncode != 0 or not done or sorted(reported) != list(range(len(chains))) or \
+            not all(item.get("reported") for item in captures):
         sys.exit(f"Scan shift: FAIL, the simulation ended early (exit {result.returncode}, "
                  f"{len(reported)} chains reported)")
     if problems:
@@ -452,7 +660,8 @@ def main():
     spares = sum(1 for name in design.instances if name.startswith(SPARE_PREFIX) and name not in (used or set())
                  and "test_scan_in" in design.cell_of(name).test_signals.values())
     print(f"Scan shift: PASS, {len(chains)} chains, {sum(len(chain['flops']) for chain in chains)} flops followed, "
-          f"{spares} spare flops skipped")
+          f"{len(captures)} captures, {spares} spare flops skipped, in the protocol's cycle; its timing rests on "
+          f"sign-off's shift-mode analysis of the same waveform, since no pattern tool is installed")
     return 0
 
 
