@@ -80,9 +80,7 @@ bench patch's [runs/metal_fix_bench.rst](runs/metal_fix_bench.rst)):
 | clock nets' wires | equal to release 1.2's | | 1,879 nets equal | `make clock-wire-check` |
 | masks | metal and via layers only | | 11 layers: Metal1 to TopMetal1, Via1 to TopVia1 | `make mask-compare` |
 | spares | listed spares judged as logic, the rest as spares | 490 spares and 147 ties | 30 in use from 11 islands, no flop; 49 islands hold | `make spare-check` |
-| release DEFs | checksums of releases 1.1 and 1.2 | | lanes4_eco and its base lanes4 equal | `make eco GRADE=lanes4_metal` | builds release 1.2's layout, maps the metal fix onto its spares (`build/lanes4_metal/patch`, checked against the committed `eco/metal_connections.txt` and `eco/metal_spares.txt`; `make metal-lists` renews them), rewires them on release 1.2's routed database with every clock net held and reroutes what changed |
-| `make clock-wire-check`, `make mask-compare` | the metal grade's clock nets' wires against release 1.2's final DEF, and its GDS layer by layer against release 1.2's, failing outside the metal and via layers |
-| `make release-def-compare` |
+| release DEFs | checksums of releases 1.1 and 1.2 | | lanes4_eco and its base lanes4 equal | `make release-def-compare` |
 | instances, utilization | planned 50,000 and 55% | 49,992, 55.0% | 49,992, 55.0% | `make instance-count`, `make utilization-check` |
 | clock insertion, skew at slow | 3.5 ns, 0.6 ns | 1.916 ns, 0.483 ns | 1.916 ns, 0.482 ns | `make clock-tree-report` |
 | static IR drop | 3% | 0.089% VDD, 0.101% VSS | 0.089% VDD, 0.101% VSS | sign-off ir |
@@ -216,7 +214,9 @@ keeps its views in `views/lanes4_metal`.
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global route, detailed route (the clock nets first), GDS |
 | `make eco` | ECO on the routed design, then the widening of tapered clock wires; its results are the final layout |
 | `make eco GRADE=lanes4_eco` | builds the four-lane base, computes the functional patch from the patched synthesis (`build/lanes4_eco/patch`), applies it with the spare islands on the base's routed layout and reroutes what changed |
-| `make release-def-compare` | the final DEF (for an ECO grade, that of each grade that it rests on) against its release's checksum in `runs/release_1_1_def.sha256` or `runs/release_1_2_def.sha256` |
+| `make eco GRADE=lanes4_metal` | builds release 1.2's layout, maps the metal fix onto its spares (`build/lanes4_metal/patch`, checked against the committed `eco/metal_connections.txt` and `eco/metal_spares.txt`; `make metal-lists` renews them), rewires them on release 1.2's routed database with every clock net held and reroutes what changed |
+| `make clock-wire-check`, `make mask-compare` | the metal grade's clock nets' wires against release 1.2's final DEF, and its GDS layer by layer against release 1.2's, failing outside the metal and via layers |
+| `make release-def-compare` | the grade's own final DEF and, for an ECO grade, that of each grade that it rests on, against its release's checksum in `runs/release_1_1_def.sha256`, `runs/release_1_2_def.sha256` or `runs/release_1_3_def.sha256` |
 | `make spare-check`, `make clock-trace` | the ECO grades' spare islands, with the spares in use judged as logic for the metal grade, and the clock of each flop that release 1.2 added traced to `core_clk` |
 | `make handoff` | GDS, netlist, LEF abstract, the `func`, `shift` and model SDC, Liberty and SPEF at slow, typical and fast, the scan DEF and STIL protocol, and the three rule reports, in `build/handoff` |
 | `make views` | copies the abstract and the three Liberty views into `views/` (or `views/lanes4`), where they are committed; sign-off checks that they equal the ones just built |
