@@ -448,3 +448,64 @@ Rows M1, M2 and M5 rest on run ``metal-bench``, which ran the bench, coverage
 and mutants of the grade but not its layout. Rows M3 and M4 rest on the whole
 sign-off of run ``metal-first`` (``SIGNOFF PASS``) and its project checks,
 which the record of that run gives.
+
+Release 1.4 test protocol
+-------------------------
+
+The plan for release 1.4 (the protocol's cycle order of force, strobe and
+pulse, and shift constraints to match, for every grade) was reviewed with
+three findings. The fix column says what was done; the last column names the
+check and the run that cover each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A capture cycle that pulses both clocks at 20 ns: at fast the core
+       registers are clocked about 0.47 ns after the fabric registers (mean
+       arrivals 0.677 against 0.204 ns in run ``closure``), so the bridge's
+       request flop changes before the core side's first synchronizer stage
+       samples it, and the held address and write data race the same way.
+       The shift constraints declared hold between the clocks false ("no
+       phase relation"), and the scan simulation drove both clock pins from
+       one net, so nothing saw it.
+     - high
+     - One capture procedure for each clock, the other held at 0; the false
+       hold paths rest on the written reason that the clocks never pulse in
+       the same capture cycle; ``protocol-timing`` fails a capture that
+       pulses both. Shift still pulses both, since no chain crosses between
+       the clocks. The scan simulation drives the two clock pins apart.
+     - ``make protocol-timing`` on every grade's protocol, with its bad
+       input ``protocol_both_clocks``; ``make scan-shift``, whose core
+       capture must leave the fabric chain as loaded, with its bad input
+       ``scan_shift_both_clocks``. Run ``test-protocol``.
+   * - P2
+     - ``make release-def-compare`` checked only the bases of the two ECO
+       grades: ``lanes4_eco`` never compared its own DEF with release 1.2's,
+       and ``lanes4_metal``'s own checksum (run ``release-1.3``) was in no
+       input of the check.
+     - medium
+     - Each grade's own final DEF is held to its release's checksum as well
+       as its bases, with release 1.3's checksum committed beside the
+       others.
+     - ``make release-def-compare`` for all four grades, and its bad-input
+       case on each DEF that the metal grade compares, its own included
+       (``release_def_lanes4_metal``). Run ``test-protocol``.
+   * - P3
+     - Two bad inputs of ``protocol-timing`` stopped meaning anything: the
+       "force at the edge" case moved the force to 0 ns, now the correct
+       time, and the fabric clock case edited a ``create_clock`` line
+       without ``-waveform``, which the hand-off SDC now writes.
+     - low
+     - The bad inputs move to the new waveform: a force at the rising edge
+       (20 ns), and the fabric clock's waveform edited to the first quarter
+       period (``{0 10}``); the cycle of releases 1.1 to 1.3 and a late
+       strobe join them.
+     - ``make check-cases`` with the protocol cases, on every grade. Run
+       ``test-protocol``.

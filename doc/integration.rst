@@ -238,8 +238,9 @@ Views
        shift order and the scan input and output pin of each, as the final
        netlist links them
    * - ``cherenkov_engine_scan.stil``
-     - the test protocol in STIL: the shift cycle, test set-up, the load and
-       unload procedure, and each chain's length, ends, inversion and clock
+     - the test protocol in STIL: every port, the tester cycle, test set-up,
+       the load and unload procedure, a capture procedure for each clock, and
+       each chain's length, ends, inversion and clock
    * - ``clock_routing.rpt``, ``cell_spacing.rpt``, ``metal5_tracks.rpt``
      - the three rule reports on the final layout, copied as they stand when
        a rule has violations
@@ -483,9 +484,8 @@ The ``scan_out`` pins then carry the last flop of each chain, which nothing
 reads.
 
 Scan is full in both domains, with nine chains that never cross a clock.
-Drive both clock pins at 25 MHz in shift and capture. The scan input and
-output budgets are a quarter of the shift period on each side, and
-``scan_en`` is timed against both clocks with the same budget.
+Drive both clock pins at 25 MHz in shift and capture, in the one tester cycle
+below, which every procedure of the protocol uses.
 
 .. list-table::
    :header-rows: 1
@@ -519,14 +519,14 @@ protocol beside it in ``cherenkov_engine_scan.stil``. Both come from the
 netlist and the hand-off's shift constraints, not from the flow's own chain
 report.
 
-The protocol loads and unloads all nine chains at once. Its shift cycle is
-the one that sign-off timed. The shift constraints time both clocks at 40 ns
-with a 50% duty cycle, rising at 0 ns, so the tester must apply exactly that
-waveform: a shorter high phase, or edges elsewhere in the cycle, would put the
-chains under a timing that sign-off never checked. ``make handoff`` therefore
-takes the period and both edges of each clock from ``create_clock`` in the
-hand-off's shift constraints, and the force and strobe times from their scan
-port budgets.
+Tester cycle
+~~~~~~~~~~~~
+
+Since release 1.4 the protocol's one waveform table (``cycle``) orders every
+cycle as force, strobe, pulse, as a pattern tool expects. Until release 1.3
+the clocks rose at 0 ns, before the force at 10 ns and the strobe at 35 ns,
+so the first shift of every load took a scan input that had not been forced
+yet, and a capture would have taken the inputs of the cycle before.
 
 .. list-table::
    :header-rows: 1
@@ -535,37 +535,79 @@ port budgets.
    * - time in the 40 ns cycle
      - event
    * - 0 ns
-     - ``core_clk`` and ``ahb_hclk`` rise, and every chain shifts one place
-   * - 10 ns
-     - ``scan_in`` takes the next bit, one input budget after the edge;
-       ``scan_en``, ``test_mode``, ``core_rst_n`` and ``ahb_hresetn`` are
-       forced at the same time and held at 1 through the shift
+     - every input is forced: ``scan_in`` and ``scan_en`` in shift, every
+       functional input in capture; ``test_mode``, ``core_rst_n`` and
+       ``ahb_hresetn`` are forced to 1 in every cycle
+   * - 15 ns
+     - every output is strobed: ``scan_out`` in shift, every output in
+       capture
    * - 20 ns
-     - both clocks fall
-   * - 35 ns
-     - ``scan_out`` is strobed, in the middle of the window from 30 to 40 ns
-       that the output budget leaves before the next edge
+     - the clocks of the cycle rise: both in shift, one in a capture
+   * - 30 ns
+     - the clocks fall
 
-The port budgets count from the registers' clock, which follows the pin by
-the clock tree's insertion delay. The force at 10 ns stays inside the window
-that sign-off timed for an insertion delay of up to 10 ns, and the strobe at
-35 ns for up to 5 ns. The specification limits the core tree to 3.5 ns.
-``make protocol-timing`` compares the protocol's clock waveforms with the
-shift constraints and holds every force and strobe to its budget with that
-limit.
+The block assumes these port delays in test, in its shift constraints, each
+counted from the mean arrival of its clock at the registers: every input,
+scan and functional alike, changes between 0 and 20 ns after the rising edge
+(the force comes 20 ns after the edge of the cycle before), and ``scan_en``
+the same against both clocks; every output is valid from 10 ns before the
+next rising edge and may change right after an edge (the strobe comes 35 ns
+after the edge that launches it). The fabric bus ports count from
+``ahb_hclk``, the scan ports of chain 8 too, and every other port from
+``core_clk``. The force stays inside the window that sign-off timed for a
+clock insertion delay of up to 20 ns and the strobe for up to 5 ns; the
+specification limits the core tree to 3.5 ns. ``make protocol-timing``
+compares every waveform table with ``create_clock`` in the shift constraints,
+fails a force or strobe at or after the clocks' rising edge in any table, and
+holds every force and strobe to its port's budget with that limit. Its bad
+inputs are the cycle of releases 1.1 to 1.3, a strobe at 25 ns, a force at
+20 ns, a capture that pulses both clocks and a fabric clock edited to another
+waveform.
 
-Because the clocks rise at the start of the cycle, the pulse of each shift
-cycle takes the bit that was forced in the cycle before, and each strobe sees
-the chain after that cycle's pulse. Before you generate patterns, check that
-your ATPG tool reads the load and unload procedure in this order. No ATPG
-tool has read the protocol.
+Procedures
+~~~~~~~~~~
 
-The test set-up sets ``test_mode`` and the resets with both clocks stopped
-and ``scan_en`` low, and the load and unload procedure raises ``scan_en``
-before the first shift. The resets stay high through every shift, since in
-test mode they clear the flops straight from their pins. Every chain flop
-takes the rising edge alone. The protocol has no capture procedure, so ATPG
-uses its own.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - procedure
+     - what it does
+   * - ``test_setup`` (macro)
+     - one cycle with both clocks at 0: ``test_mode`` 1, ``core_rst_n`` and
+       ``ahb_hresetn`` 1 (inactive), ``scan_en`` 0
+   * - ``load_unload``
+     - one cycle with the clocks at 0 that raises ``scan_en``, then ``Shift``:
+       ``scan_in`` forced, ``scan_out`` measured, both clocks pulsed, since no
+       chain crosses between them
+   * - ``capture_core_clk``
+     - one cycle: every input but the clocks forced (``scan_en`` 0, the resets
+       and ``test_mode`` 1), every output measured, ``core_clk`` pulsed and
+       ``ahb_hclk`` held at 0
+   * - ``capture_ahb_hclk``
+     - the same with ``ahb_hclk`` pulsed and ``core_clk`` held at 0
+
+The two clocks never pulse in the same capture cycle. At the fast corner the
+core registers are clocked about 0.5 ns after the fabric registers (mean
+arrivals 0.677 against 0.204 ns in run ``closure``), so with both pulsed at
+20 ns the bridge's request flop would change before the core side's first
+synchronizer stage samples it, and the held address and write data would race
+the same way. The shift constraints declare hold between the clocks false on
+that reason, and ``make protocol-timing`` fails a capture procedure that
+pulses both. A pattern that needs both domains must capture them in separate
+cycles.
+
+No pattern tool has read the protocol: none is installed here. Its timing
+rests on sign-off's shift-mode analysis of the same waveform, and its order on
+``make scan-shift``, which reads the force, strobe and pulse times from the
+protocol and applies them in that order on the final netlist: a shift through
+every chain, and one capture for each clock after a load, in which
+``pass_in[0]`` is captured by the pass-through's first stage and
+``ahb_haddr[2]`` by the bridge's address register, each unloaded and
+compared, with the other clock's chains unchanged. With the cycle of release
+1.3 the captured flops hold their previous value and the check fails. Check
+that your ATPG tool reads the procedures in this order before you generate
+patterns.
 
 In run ``closure`` the chains ran as follows.
 

@@ -634,7 +634,34 @@ Clocks and resets
      - east, middle
      - ``ahb_bridge``, asynchronous to ``core_clk``
 
-In the ``shift`` mode both clock pins run at 25 MHz (40 ns).
+In the ``shift`` mode both clock pins run at 25 MHz (40 ns), in the tester's
+cycle, which every procedure of the test protocol uses for shift and capture
+alike. A pattern tool orders each cycle as force, measure, pulse, so:
+
+* every input is forced at 0 ns, every output is strobed at 15 ns, and both
+  clocks are high from 20 to 30 ns (``create_clock -waveform {20 30}``);
+* an input changes 20 ns after the rising edge of the cycle before (at 20 ns
+  plus the 40 ns period, which is 0 ns of the next cycle), so every input,
+  scan and functional alike, and ``scan_en`` against both clocks, has an
+  input delay of at most 20 ns and at least 0 ns;
+* an output is strobed 35 ns after the edge that launches it (15 ns plus the
+  period, less 20 ns), 5 ns before the next edge may change it, so every
+  output has an output delay of at most 10 ns (40 less 30, with the strobe in
+  the middle of the 10 ns window) and at least 0 ns;
+* the generator of the protocol takes the force at the input delay's maximum
+  after the edge of the cycle before, (20 + 20) mod 40 = 0 ns, and the strobe
+  in the middle of the output window, (20 + 40 - 10 / 2) mod 40 = 15 ns. Both
+  stay inside their windows for a clock insertion delay of up to 5 ns, against
+  the limit of 3.5 ns below.
+
+These budgets are tighter than the functional budgets that the ``shift`` mode
+kept until release 1.3, as they must be, since the tester drives and strobes
+every port in the same cycle. The locked scan port budgets (at least 10 ns in
+and out) are met. ``test_mode`` is held at 1. The resets keep their bound of
+one core period from their pins and no hold check, since the tester changes
+them only with the clocks stopped. The two clocks never pulse in the same
+capture cycle (see Test), which is the reason for the ``shift`` mode's false
+hold paths between them. The ``func`` mode is unchanged.
 
 Every clock net from the pin to the last buffer level routes on Metal4 and
 Metal5 only, at double width and spacing. Each clock buffer and gate keeps four
@@ -680,7 +707,12 @@ Scan is full in both domains. Chains 0 to 7 hold core flops and chain 8 the
 fabric flops, so no chain crosses a clock. In the ``shift`` mode both clock
 pins run at 25 MHz, ``test_mode`` is held high by case analysis and
 ``scan_en`` is timed as an input, so shift and capture paths are both checked
-at 25 MHz. The ``func`` mode holds both low. Flops are swapped for scan flops
+at 25 MHz, in the tester's cycle given under Clocks and resets. Shift pulses
+both clocks. Capture has one procedure for each clock, which pulses that clock
+and holds the other at 0: at the fast corner the core registers are clocked
+about 0.5 ns after the fabric registers, so with both pulsed the bridge's
+request, address and write data could change before the core side's first
+stages sample them. The ``func`` mode holds both low. Flops are swapped for scan flops
 after the floorplan and stitched by location after the first global placement.
 No chain ends on a synchronizer's first stage. The RTL declares the scan ports
 and drives ``scan_out`` low until the chains are stitched.
