@@ -10,7 +10,8 @@ title: "First synthesis and placement", "First full pass", "Register bridge
 after a fabric reset", "Tie sharing, repair buffers and clock wire widening"
 "Closure: outline, clock routing and margins", "Release 1.0 build", "Four-lane grade: first
 layout", "Release 1.1 build", "Release 1.2: the segment field by functional ECO", "Release 1.2 build",
-"Release 1.3: stall causes in STATUS by metal-only ECO" or "Release 1.3 build". The trials of the closure record, each run through the ECO and the rule checks only, are
+"Release 1.3: stall causes in STATUS by metal-only ECO", "Release 1.3 build", "Release 1.4: the tester's cycle order for
+every grade" or "Release 1.4 build". The trials of the closure record, each run through the ECO and the rule checks only, are
 listed there. Rows marked (4 lanes) are of the four-lane grade.
 
 .. list-table::
@@ -412,3 +413,47 @@ listed there. Rows marked (4 lanes) are of the four-lane grade.
      - 915,677 um2
      - 55.0%
      - Release 1.3 build
+   * - test-protocol (2 lanes)
+     - final layout rebuilt, equal to its release's DEF; hand-off with the new protocol; sign-off slack before and after the shift constraints, project checks and their bad inputs
+     - 0.873 ns (met)
+     - 0.00 ns
+     - 0.091 ns
+     - not recorded
+     - not run
+     - 44,605
+     - 822,341 um2
+     - 52.2%
+     - Release 1.4: the tester's cycle order for every grade
+   * - test-protocol (4 lanes)
+     - final layout rebuilt, equal to its release's DEF; hand-off with the new protocol; sign-off slack before and after the shift constraints, project checks and their bad inputs
+     - 0.942 ns (met)
+     - 0.00 ns
+     - 0.068 ns
+     - not recorded
+     - not run
+     - 49,223
+     - 904,487 um2
+     - 54.7%
+     - Release 1.4: the tester's cycle order for every grade
+   * - test-protocol (4 lanes, ECO)
+     - final layout rebuilt, equal to its release's DEF; hand-off with the new protocol; sign-off slack before and after the shift constraints, project checks and their bad inputs
+     - 0.942 ns (met)
+     - 0.00 ns
+     - 0.068 ns
+     - not recorded
+     - not run
+     - 49,992
+     - 915,677 um2
+     - 55.0%
+     - Release 1.4: the tester's cycle order for every grade
+   * - test-protocol (4 lanes, metal fix)
+     - final layout rebuilt, equal to its release's DEF; hand-off with the new protocol; sign-off slack before and after the shift constraints, project checks and their bad inputs
+     - 0.798 ns (met)
+     - 0.00 ns
+     - 0.069 ns
+     - not recorded
+     - not run
+     - 49,992
+     - 915,677 um2
+     - 55.0%
+     - Release 1.4: the tester's cycle order for every grade
