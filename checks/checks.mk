@@ -500,7 +500,7 @@ check-cases-netlist:
 	$(PYTHON) tests/cases/netlist_cases.py scan_def $(CHECK_NETLIST) $(CASES_BUILD)/flow --scan-def $(SCAN_DEF)
 	$(EXPECT_FAIL) scan_def_swapped "FAIL  chain 5 (chain_5" -- \
 		$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --scan-def $(CASES_BUILD)/flow/scan_def_swapped.def \
-		--work $(CASES_BUILD)/flow/scan_def_swapped
+		--protocol $(SCAN_PROTOCOL) --work $(CASES_BUILD)/flow/scan_def_swapped
 	$(EXPECT_FAIL) scan_def_short "FAIL  chain 7 (chain_7" -- \
 		$(SCAN_SHIFT) --netlist $(CHECK_NETLIST) --scan-def $(CASES_BUILD)/flow/scan_def_short.def \
 		--protocol $(SCAN_PROTOCOL) --work $(CASES_BUILD)/flow/scan_def_short
