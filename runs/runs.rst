@@ -457,3 +457,47 @@ listed there. Rows marked (4 lanes) are of the four-lane grade.
      - 915,677 um2
      - 55.0%
      - Release 1.4: the tester's cycle order for every grade
+   * - release-1.4-lanes2 (2 lanes)
+     - clean checkout of ``eb13505``: ``make signoff GRADE=lanes2 SIGNOFF_ARGS=--record``, ``SIGNOFF PASS`` and every project check; ``--release`` passed
+     - 0.873 ns (met)
+     - 0.00 ns
+     - 0.091 ns
+     - not recorded
+     - 0 (KLayout deck)
+     - 44,605
+     - 822,341 um2
+     - 52.2%
+     - Release 1.4 build
+   * - release-1.4-lanes4 (4 lanes)
+     - clean checkout of ``eb13505``: ``make signoff GRADE=lanes4 SIGNOFF_ARGS=--record``, ``SIGNOFF PASS`` and every project check; ``--release`` passed
+     - 0.942 ns (met)
+     - 0.00 ns
+     - 0.068 ns
+     - not recorded
+     - 0 (KLayout deck)
+     - 49,223
+     - 904,487 um2
+     - 54.7%
+     - Release 1.4 build
+   * - release-1.4-lanes4_eco (4 lanes, ECO)
+     - clean checkout of ``eb13505``: ``make signoff GRADE=lanes4_eco SIGNOFF_ARGS=--record``, ``SIGNOFF PASS`` and every project check; ``--release`` passed
+     - 0.942 ns (met)
+     - 0.00 ns
+     - 0.068 ns
+     - not recorded
+     - 0 (KLayout deck)
+     - 49,992
+     - 915,677 um2
+     - 55.0%
+     - Release 1.4 build
+   * - release-1.4-lanes4_metal (4 lanes, metal fix)
+     - clean checkout of ``eb13505``: ``make signoff GRADE=lanes4_metal SIGNOFF_ARGS=--record``, ``SIGNOFF PASS`` and every project check; ``--release`` passed
+     - 0.798 ns (met)
+     - 0.00 ns
+     - 0.069 ns
+     - not recorded
+     - 0 (KLayout deck)
+     - 49,992
+     - 915,677 um2
+     - 55.0%
+     - Release 1.4 build

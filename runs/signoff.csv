@@ -22,7 +22,7 @@ cherenkov_engine-lanes4,core_area_um2,3.37117e+06
 cherenkov_engine-lanes4,die_area_um2,3.48714e+06
 cherenkov_engine-lanes4,excepted_endpoints,31135
 cherenkov_engine-lanes4,exceptions,15
-cherenkov_engine-lanes4,hold_slack_ns,0.068195
+cherenkov_engine-lanes4,hold_slack_ns,0.0682
 cherenkov_engine-lanes4,lane_cycles_per_track,4096
 cherenkov_engine-lanes4,max_delays_ns,8.3167
 cherenkov_engine-lanes4,period_ns,8.3167
@@ -38,7 +38,7 @@ cherenkov_engine-lanes4_eco,core_area_um2,3.37117e+06
 cherenkov_engine-lanes4_eco,die_area_um2,3.48714e+06
 cherenkov_engine-lanes4_eco,excepted_endpoints,31231
 cherenkov_engine-lanes4_eco,exceptions,15
-cherenkov_engine-lanes4_eco,hold_slack_ns,0.068235
+cherenkov_engine-lanes4_eco,hold_slack_ns,0.068241
 cherenkov_engine-lanes4_eco,lane_cycles_per_track,4096
 cherenkov_engine-lanes4_eco,max_delays_ns,8.3167
 cherenkov_engine-lanes4_eco,patch_cells_added,142
@@ -56,13 +56,13 @@ cherenkov_engine-lanes4_metal,core_area_um2,3.37117e+06
 cherenkov_engine-lanes4_metal,die_area_um2,3.48714e+06
 cherenkov_engine-lanes4_metal,excepted_endpoints,31231
 cherenkov_engine-lanes4_metal,exceptions,15
-cherenkov_engine-lanes4_metal,hold_slack_ns,0.069116
+cherenkov_engine-lanes4_metal,hold_slack_ns,0.069122
 cherenkov_engine-lanes4_metal,lane_cycles_per_track,4096
 cherenkov_engine-lanes4_metal,mapped_nets_rerouted,51
 cherenkov_engine-lanes4_metal,max_delays_ns,8.3167
 cherenkov_engine-lanes4_metal,period_ns,8.3167
 cherenkov_engine-lanes4_metal,power_mw,55.9405
-cherenkov_engine-lanes4_metal,setup_slack_ns,0.797767
+cherenkov_engine-lanes4_metal,setup_slack_ns,0.797769
 cherenkov_engine-lanes4_metal,synth_cells,41720
 cherenkov_engine-lanes4_metal,timed_endpoints,59973
 cherenkov_engine-lanes4_metal,wire_length_um,3.12788e+06
