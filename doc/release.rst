@@ -1,6 +1,103 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 corrects the hand-off's test protocol and the shift constraints
+together, for all four grades, and moves no layout. Until release 1.3 the
+protocol's one waveform table took the shift constraints' clock (high from 0
+to 20 ns of the 40 ns cycle), forced the scan inputs at 10 ns and strobed at
+35 ns, so the clocks pulsed before the forces: the first shift of every load
+took a scan input that had not been forced yet, and a capture would have
+taken the inputs of the cycle before. Release 1.4 orders every cycle as a
+pattern tool does, force, strobe, pulse:
+
+- every input is forced at 0 ns, every output strobed at 15 ns, and both
+  clocks are high from 20 to 30 ns (``-waveform {20 30}``);
+- the shift constraints give every input, scan and functional alike, an input
+  delay of at most 20 ns and every output an output delay of at most 10 ns,
+  minimums 0 ns (derived in the specification's section on clocks and
+  resets); ``scan_en`` is timed against both clocks; ``test_mode`` stays at 1
+  and the resets keep their bound and reasons; the functional constraints are
+  unchanged;
+- the protocol lists every port, holds ``test_mode`` at 1 and both resets
+  inactive in ``test_setup`` with the clocks stopped, pulses both clocks in
+  ``load_unload``'s ``Shift``, and has one capture procedure for each clock
+  (``capture_core_clk``, ``capture_ahb_hclk``) that pulses that clock and
+  holds the other at 0. The clocks never pulse in the same capture cycle,
+  which is now the written reason for the shift mode's false hold paths
+  between them.
+
+Release 1.4 is commit ``eb13505``; the record of the release 1.4 build gives
+its eight clean-checkout runs (``make signoff`` with ``--record`` and
+``signoff run --release`` for each grade), and the record of run
+``test-protocol`` the change's checks and shift figures. The scan DEF, every
+final DEF, the abstracts and the timing models are unchanged: each grade's final DEF equals its release's byte for byte, the
+release 1.3 grade's included. The integration notes give the chip's test
+engineers the cycle, the procedures and the port delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - item
+     - ``lanes2``
+     - ``lanes4``
+     - ``lanes4_eco``
+     - ``lanes4_metal``
+   * - final DEF
+     - release 1.1's
+     - release 1.1's
+     - release 1.2's
+     - release 1.3's
+   * - shift setup, slow, before and after
+     - +1.951, +1.951 ns
+     - +1.400, +1.400 ns
+     - +1.353, +1.353 ns
+     - +0.798, +0.798 ns
+   * - shift hold, fast, before and after
+     - +0.091, +0.091 ns
+     - +0.068, +0.068 ns
+     - +0.068, +0.068 ns
+     - +0.069, +0.069 ns
+   * - worst listed input port setup in shift (``scan_en``), before and after
+     - +25.808, +15.808 ns
+     - +25.633, +15.633 ns
+     - +25.390, +15.390 ns
+     - +25.372, +15.372 ns
+   * - release build
+     - ``SIGNOFF PASS``, ``--release`` passed
+     - ``SIGNOFF PASS``, ``--release`` passed
+     - ``SIGNOFF PASS``, ``--release`` passed
+     - ``SIGNOFF PASS``, ``--release`` passed
+
+Changes from release 1.3:
+
+- ``make protocol-timing`` checks every waveform table and cycle: a force or
+  strobe at or after the clocks' rising edge, a capture procedure that
+  pulses both clocks, and a table that differs from the shift constraints
+  each fail it, each shown on a bad input.
+- ``make scan-shift`` reads the force, strobe and pulse times from the
+  protocol and applies them in that order, and adds a capture for each clock
+  after a load: ``pass_in[0]`` into the pass-through's first stage on the
+  core clock, ``ahb_haddr[2]`` into the bridge's address register on the
+  fabric clock, each held after the capture cycle, unloaded and compared,
+  with the other clock's chains unchanged. With release 1.3's cycle the
+  captured flops hold their previous value and it fails.
+- ``make release-def-compare`` holds each grade's own final DEF to its
+  release's checksum as well as its bases, with release 1.3's checksum
+  (``runs/release_1_3_def.sha256``).
+- The clock-first routing passes take the router's antenna option from the
+  tool settings (``tools/layout.mk``) instead of naming it in the script.
+  Every grade's layout, rebuilt from the clock tree on, stayed byte for byte
+  the same.
+
+Open and unchanged in this release: no pattern tool has read the protocol
+(none is installed); its timing rests on sign-off's shift-mode analysis of
+the same waveform. No ATPG tool has read the scan DEF. The pass-through's
+stage 2 stands in the south half.
+
 Release 1.3
 -----------
 

@@ -16,7 +16,8 @@ segment in `result_data[61:58]`, and 49 islands of spare cells stand ready for
 metal-only changes (grade `lanes4_eco`). Release 1.3 is such a change: 30 of
 those spares give `STATUS` three stall-cause bits and `CAPABILITY` a metal
 revision, and only metal and via layers differ from release 1.2 (grade
-`lanes4_metal`).
+`lanes4_metal`). Release 1.4 puts every grade's test protocol and shift
+constraints in the tester's cycle order and moves no layout.
 
 <p>
 <img src="runs/lanes4_metal/layout.png" width="49%" alt="Routed layout of the release 1.3 grade: map banks along the north and south edges, hit buffers on the west edge">
@@ -43,6 +44,47 @@ notes in [doc/release.rst](doc/release.rst). The tools that run each step,
 and their versions, are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
+
+**Release 1.4** is commit `eb13505`. It corrects the hand-off's STIL test
+protocol and the shift constraints together, for all four grades: every
+tester cycle now forces every input at 0 ns, strobes every output at 15 ns
+and pulses the clocks from 20 to 30 ns (until release 1.3 the clocks rose
+first, so the first shift of every load took an input not yet forced), the
+shift constraints give every input 20 ns and every output 10 ns
+(`-waveform {20 30}`), and capture has one procedure for each clock, with the
+other held at 0. No layout moved: every grade's final DEF equals its
+release's, byte for byte (`make release-def-compare`, which now holds each
+grade's own DEF too), and the abstracts and timing models equal the
+committed views. From a clean checkout of that commit, `make signoff
+SIGNOFF_ARGS=--record` and then `signoff run --release` ran for each grade,
+one whole sign-off at a time (record: [runs/release_1_4.rst](runs/release_1_4.rst);
+the change, its checks and the shift figures before and after:
+[runs/test_protocol.rst](runs/test_protocol.rst)). The commits after it add
+documents and run records, and `795613b` mends one bad-input case's command
+line (the swapped scan DEF case lacked the protocol argument that the scan
+shift check now needs); no input of any layout, hand-off view or sign-off
+check changed.
+
+| grade | build | final DEF | shift setup at slow, before and after | shift hold at fast, before and after | release 1.4 sign-off |
+|---|---|---|---|---|---|
+| two-lane | `make signoff` | release 1.1's | +1.951 ns, +1.951 ns | +0.091 ns, +0.091 ns | `SIGNOFF PASS`, run `release-1.4-lanes2`; `--release` passed |
+| four-lane | `make signoff GRADE=lanes4` | release 1.1's | +1.400 ns, +1.400 ns | +0.068 ns, +0.068 ns | `SIGNOFF PASS`, run `release-1.4-lanes4`; `--release` passed |
+| four-lane with the segment | `make signoff GRADE=lanes4_eco` | release 1.2's | +1.353 ns, +1.353 ns | +0.068 ns, +0.068 ns | `SIGNOFF PASS`, run `release-1.4-lanes4_eco`; `--release` passed |
+| metal fix | `make signoff GRADE=lanes4_metal` | release 1.3's | +0.798 ns, +0.798 ns | +0.069 ns, +0.069 ns | `SIGNOFF PASS`, run `release-1.4-lanes4_metal`; `--release` passed |
+
+The worst shift paths rest on bounds that the waveform does not move: the
+bridge's one-core-period maximum delay between the clocks (and on the ECO
+grade the reset's bound from its pin) for setup, and a pass-through input or
+a register pair with 0 ns minimum for hold (run `test-protocol`, sign-off's
+slack check on the same layouts with release 1.3's and release 1.4's
+constraints). The input port paths lost the 10 ns that their budget grew:
+the worst listed one, `scan_en` into a register, went from +25.8 to
++15.8 ns on the two-lane grade and from +25.4 to +15.4 ns on the metal grade.
+`make protocol-timing` (every table and cycle, each capture one clock) and
+`make scan-shift` (the protocol's cycle, a capture for each clock) pass on
+every grade, and each of their new bad inputs fails, the cycle of release 1.3
+among them. No pattern tool is installed, so none has read the protocol; its
+timing rests on sign-off's shift-mode analysis of the same waveform.
 
 **Release 1.3** is commit `0f993cd`. It adds the stall causes to `STATUS`
 (`TRACK_PENDING`, `RESULT_WAITING`, `HIT_EVENT_HELD`) and `REVISION` = 1 to
@@ -168,7 +210,7 @@ grade's own rate target stands in its sign-off variant.
 | hold | slow and fast | +0.091 ns (fast) | +0.068 ns (fast) | sign-off slack |
 | core clock insertion, skew | 3.5 ns, 0.6 ns | 1.689 ns, 0.448 ns at slow; 0.717 ns, 0.191 ns at fast | 1.873 ns, 0.443 ns at slow; 0.796 ns, 0.192 ns at fast | `make clock-tree-report` |
 | SRAM clock lead | about 0.3 ns | 0.29 to 0.36 ns at slow | 0.32 to 0.39 ns at slow | `make clock-tree-report` |
-| fabric clock, port delays | 50 MHz; 3.3, 3.7, 4.2 and 8 ns budgets | met in every mode and corner | met in every mode and corner | sign-off slack, clocks |
+| fabric clock, port delays | 50 MHz; 3.3, 3.7, 4.2 and 8 ns budgets in `func`; since release 1.4, 20 ns in and 10 ns out in `shift` | met in every mode and corner | met in every mode and corner | sign-off slack, clocks |
 | track interval, locked bench | at most 2,048 cycles, `LANES` x interval at most 4,096; four-lane grade at most 1,024 | 2,048, `LANES` = 2 | 1,024, `LANES` = 4 | bench `test=workload` |
 | track interval, 2,048-hit events at one beat a cycle | 4,096 / `LANES` | 2,048.0 | 1,024.0 | `make bench-large-events` |
 | pass-through | exactly 2 cycles | 2 flops on every bit | 2 flops on every bit | `make pass-through-check`, bench |
@@ -234,10 +276,11 @@ To rebuild the views after a change of the layout, run `make handoff views`
 (with the grade) and commit them. `PLACE_SEED=N` on the make command line
 places the design with another seed, for a second draw of a change.
 
-`make signoff THREADS=8` on a clean clone took 35 minutes for the
-two-lane grade, 34 for the four-lane grade, 41 for the ECO grade (its
-base included) and 43 for the metal grade (both of its bases included),
-most of it sign-off's DRC. With `THREADS=8`, synthesis to the hand-off views takes about three
+`make signoff THREADS=8` on a clean clone took 34 minutes for the
+two-lane grade, 35 for the four-lane grade, 38 for the ECO grade and 41 for
+the metal grade, most of it sign-off's DRC, with the layouts already built in
+that clone (release 1.4's runs; at release 1.3 the metal grade took 43 minutes
+with both of its bases built in the same run). With `THREADS=8`, synthesis to the hand-off views takes about three
 minutes.
 
 Each stage reruns when the content of its own sources changes, not their
@@ -247,8 +290,11 @@ count: four and eight threads gave the same DEF, byte for byte.
 
 `.ci/run` installs the packages that `make ci` uses and runs it. Every target
 runs on four threads unless `THREADS` says otherwise. On a clean clone of
-commit `6e35e73`, CI took 19.5 minutes: 3 for the two-lane grade, 8 for the
-four-lane grade, 2 for release 1.2's grade and 7 for the metal grade.
+commit `795613b`, with an empty home folder, CI took 16.5 minutes: 2.5 for
+the two-lane grade, 7 for the four-lane grade, 1.5 for release 1.2's grade
+and 5 for the metal grade (run beside a release sign-off). It builds no
+routed layout and no hand-off, so the protocol and scan checks run in
+`make signoff` and `make check-cases`, not in CI.
 
 ## Open items
 
@@ -312,10 +358,20 @@ Nothing stands in `tb/pending`. These are known and left as they are:
   written reasons and are not verified. Power leaves out glitches. Metal
   density and fill are not checked, and DRC and LVS see the SRAMs as the
   kit's black boxes.
-- No ATPG tool has read the scan DEF or the STIL protocol. The protocol's
-  clocks take the shift constraints' waveform (high from 0 to 20 ns of the
-  40 ns cycle), so in each shift cycle the inputs are forced after the clocks
-  rise. An ATPG tool that expects them before the pulse must be told so.
+- No pattern or ATPG tool has read the scan DEF or the STIL protocol: none
+  is installed. The protocol's timing rests on sign-off's shift-mode
+  analysis of the same waveform, and its order on the scan simulation, which
+  models no delays. The cycle order itself (clocks before the forces until
+  release 1.3) is closed in release 1.4. The scan simulation's captures
+  follow one input bit of each clock (`pass_in[0]`, `ahb_haddr[2]`); the
+  fabric capture rests on the bridge taking an address phase in its idle
+  state after a reset, and its path's polarity is judged by the flop
+  following 0 then 1, not by a computed parity.
+- `make check-cases` at the release 1.4 commit fails the swapped scan DEF
+  case on a missing argument, not on the swap; commit `795613b` mends the
+  case's command line, and at that commit `make check-cases` passed on the
+  metal and two-lane grades. Neither the sign-off nor the project checks that
+  `make signoff` runs use that case.
 - The large-event bench uses one bank pattern for every event, covers neither
   back-pressure nor several tracks an event, and has run only in the
   simulator that sign-off uses.
