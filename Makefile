@@ -48,9 +48,24 @@ SPARE_USED = eco/metal_spares.txt
 PLANNED_INSTANCES = 50000
 PLANNED_UTILIZATION = 55
 ECO_PATCHES = eco/bench.patch eco/rtl.patch eco/metal_bench.patch eco/metal_rtl.patch
+else ifeq ($(GRADE),lanes4_compact)
+# Release 2.0: release 1.3's function laid out anew in a smaller slot. Its sources are release 1.3's patched copy,
+# synthesized afresh, and its layout runs the whole flow from its own settings, which take the shared ones and add the
+# outline, the bank rows' shift, the spare islands, the pass-through regions and the planned reset and scan enable trees.
+BUILD_DIR = build/lanes4_compact
+VIEWS_DIR = views/lanes4_compact
+DESIGN_JSON = design_lanes4_compact.json
+FLOW_CONFIG = flow/compact/config.mk
+PLANNED_INSTANCES = 50000
+PLANNED_UTILIZATION = 65
+ECO_PATCHES = eco/bench.patch eco/rtl.patch eco/metal_bench.patch eco/metal_rtl.patch
+POWER_SOURCES = signoff/power_sources_lanes4_compact.toml
 else
-$(error GRADE is lanes2, lanes4, lanes4_eco or lanes4_metal, not $(GRADE))
+$(error GRADE is lanes2, lanes4, lanes4_eco, lanes4_metal or lanes4_compact, not $(GRADE))
 endif
+# Flow settings of the grade
+FLOW_CONFIG ?= flow/config.mk
+FLOW_SCRIPTS = $(wildcard $(dir $(FLOW_CONFIG))*.tcl)
 # The grade whose flow placed and routed the layout; an ECO grade has no placed or routed stages of its own
 LAYOUT_GRADE = $(if $(BASE_GRADE),lanes4,$(GRADE))
 RTL_DEFINES := $(shell jq -r '(.defines // [])[]' $(DESIGN_JSON))
@@ -113,7 +128,7 @@ HANDOFF_CLOCKS = core_clk ahb_hclk
 HANDOFF_RULES = clock_routing cell_spacing metal5_tracks
 HANDOFF = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef _func.sdc _shift.sdc _model.sdc _scan.def _scan.stil \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) $(HANDOFF_RULES:%=$(HANDOFF_DIR)/%.rpt)
-POWER_SOURCES = signoff/power_sources.toml
+POWER_SOURCES ?= signoff/power_sources.toml
 # The grid's feed points, written by the floorplan; the ECO grade keeps its base's grid
 FEED_POINTS = $(if $(BASE_GRADE),build/$(LAYOUT_GRADE)/flow/results/ihp-sg13g2/$(TOP)/base,$(FLOW_RESULTS))/feed_points.toml
 SIGNOFF_DIR = $(BUILD_DIR)/signoff
@@ -134,7 +149,7 @@ open(sys.argv[2], "w").write(text)
 endef
 export STRIP_SCAN_OUT
 
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) WORK_HOME=$(FLOW_DIR) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) LANES=$(LANES) \
 	$(PNR_FLOW_VARS)
 
@@ -200,7 +215,8 @@ $(STAMP_DIR)/$(1).sha: FORCE
 endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk))
-$(eval $(call content_stamp,place,$(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS)))
+$(eval $(call content_stamp,place,$(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS) \
+	$(filter-out flow/config.mk,$(FLOW_CONFIG)) $(filter-out $(PLACE_SCRIPTS),$(FLOW_SCRIPTS))))
 $(eval $(call content_stamp,cts,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_first.tcl tools/layout.mk))
 $(eval $(call content_stamp,grt,flow/scripts/pre_global_route.tcl $(PNR_CLOCK_ROUTING)))
 $(eval $(call content_stamp,route,flow/scripts/pre_detail_route.tcl flow/scripts/clock_first.tcl \
@@ -225,8 +241,9 @@ $(eval $(call content_stamp,placement-picture,flow/scripts/placement_picture.py 
 	checks/netlist.py checks/clock_network.py))
 
 # Patched copy of the sources
-# The ECO grade's RTL and bench are the committed ones with the patches in eco/ applied, in a copy of its own.
-ifdef BASE_GRADE
+# The RTL and bench of a grade with patches are the committed ones with the patches in eco/ applied, in a copy of its
+# own.
+ifdef ECO_PATCHES
 SOURCE_DIR = $(BUILD_DIR)/src
 SOURCE_PATCHED = $(SOURCE_DIR)/patched
 $(eval $(call content_stamp,eco-sources,$(ECO_PATCHES) $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/*.sv))))

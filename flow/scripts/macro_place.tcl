@@ -47,13 +47,25 @@ set bank_height [[[dict get $map_a 0] getMaster] getHeight]
 set gap [expr { 2 * $site_width * round(250.0 * $dbu / (2 * $site_width)) }]
 set pair_spacing [expr { 6 * $site_width }]
 set middle [expr { ([$core xMin] + [$core xMax]) / 2 }]
+
+# Shift both rows west together where the grade's settings ask for it
+# A narrow core leaves the track port too little room east of bank B3 with the
+# gaps centered. The shift is a whole number of sites, so the banks stay on
+# the site grid.
+if { [info exists ::env(MAP_ROW_SHIFT)] } {
+  set middle [expr { $middle - $site_width * round($::env(MAP_ROW_SHIFT) * $dbu / $site_width) }]
+}
 set bank_x [dict create \
   1 [expr { $middle - $gap / 2 - $bank_width }] \
   0 [expr { $middle - $gap / 2 - 2 * $bank_width - $pair_spacing }] \
   2 [expr { $middle + $gap / 2 }] \
   3 [expr { $middle + $gap / 2 + $bank_width + $pair_spacing }]]
 set row_end [expr { [dict get $bank_x 0] - [$core xMin] }]
-if { $row_end < 100 * $dbu } {
+set row_end_min 100
+if { [info exists ::env(MAP_ROW_END_MIN)] } {
+  set row_end_min $::env(MAP_ROW_END_MIN)
+}
+if { $row_end < $row_end_min * $dbu } {
   utl::error FLW 812 "Core too narrow for the map rows: [expr { $row_end / $dbu }] um left at the row ends."
 }
 

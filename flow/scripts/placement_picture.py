@@ -124,6 +124,7 @@ def main():
     parser.add_argument("--image", nargs=2, action="append", required=True, metavar=("FILE", "WIDTH"))
     parser.add_argument("--eco-base", metavar="DEF")
     parser.add_argument("--used", metavar="LIST", help="spare cells in use, one name a line")
+    parser.add_argument("--placed", action="store_true", help="draw a placement before routing, without the clock trunk")
     args = parser.parse_args()
 
     for path in [args.def_file] + args.lef + args.liberty + ([args.eco_base] if args.eco_base else []):
@@ -257,7 +258,7 @@ def main():
             if net in trunk:
                 trunk_wires.append(box)
     print(f"  clock trunk: {len(trunk)} nets, {len(trunk_wires)} wire pieces")
-    if not trunk_wires:
+    if not trunk_wires and not args.placed:
         sys.exit("Placement picture: the clock trunk has no wires; the layout is not routed")
 
     for path, width_text in args.image:

@@ -87,11 +87,18 @@ proc order_band {units east_first} {
 # Collect the scan flops by clock
 set flops {}
 set unplaced 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
         continue
     }
     set root [clock_root [$inst findITerm CLK]]
+
+    # Leave out spare flops, which are tied off and unclocked until a metal fix uses them
+    if {$root eq "" && [regexp {^spare_\d+_flop$} [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     if {$root eq ""} {
         error "scan_stitch: no clock port found behind [$inst getName]"
     }
@@ -107,6 +114,9 @@ foreach inst [$block getInsts] {
 }
 if {$unplaced > 0} {
     error "scan_stitch: $unplaced scan flops are not placed; stitching needs a global placement first"
+}
+if {$spare_flops > 0} {
+    puts "scan_stitch: $spare_flops spare flops left out of the chains"
 }
 foreach port {core_clk ahb_hclk} {
     if {![dict exists $flops $port]} {

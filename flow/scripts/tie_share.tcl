@@ -21,6 +21,11 @@ foreach master_name {sg13g2_tielo sg13g2_tiehi} {
     if { [[$inst getMaster] getName] ne $master_name } {
       continue
     }
+
+    # Keep the spare islands' own ties
+    if { [regexp {^spare_\d+_tie_\d+$} [$inst getName]] } {
+      continue
+    }
     set output [lindex [$inst getITerms] 0]
     foreach iterm [$inst getITerms] {
       if { [$iterm isOutputSignal] } {
