@@ -39,8 +39,9 @@ CLOCK_DEF ?= $(FINAL_DEF)
 SCAN_DEF ?= $(HANDOFF_DIR)/$(TOP)_scan.def
 SCAN_PROTOCOL ?= $(HANDOFF_DIR)/$(TOP)_scan.stil
 
-# Die size in um as "W H", fixed at 1.6:1 on the frozen area
-FROZEN_OUTLINE ?= 2362.08 1476.30
+# Die size in um as "W H", fixed at 1.6:1 on the frozen area; the compact grade's own outline is frozen from its first
+# placement
+FROZEN_OUTLINE ?= $(if $(filter lanes4_compact,$(GRADE)),2162.40 1351.56,2362.08 1476.30)
 
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
@@ -48,7 +49,9 @@ FROZEN_OUTLINE ?= 2362.08 1476.30
 	check-cases-views check-cases-paths check-cases-protocol bench-clock-ratio abstract-check abstract-compare \
 	view-compare bench-large-events path-classes clock-trace check-cases-clock-trace check-cases-spare protocol-timing \
 	release-def-compare check-cases-release-def spare-check check-cases-spare-islands check-cases-spare-used \
-	clock-wire-check check-cases-clock-wire mask-compare check-cases-masks
+	clock-wire-check check-cases-clock-wire mask-compare check-cases-masks tree-levels check-cases-tree-levels \
+	abstract-pins check-cases-abstract-pins check-cases-spare-endpoints check-cases-flow-spares \
+	check-cases-clock-spares
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift protocol-timing pass-through-check hit-latency-check utilization-check \
@@ -75,6 +78,17 @@ LAYOUT_CHECKS += spare-check
 # Each island is placed at one point and spread only by the legalizer, so a cell more than SPARE_SPREAD um from its
 # island's centre shows that the legalizer found no room there.
 SPARE_ISLANDS ?= 49
+endif
+
+# Spare cell islands, planned trees and pins of the compact grade
+# Its 40 islands are laid in rows before global placement, in release 1.2's kinds. Its abstract is held to release
+# 1.3's pins, since its slot is new, and its DEF to no released one.
+ifeq ($(GRADE),lanes4_compact)
+SPARE_ISLANDS = 40
+NETLIST_CHECKS += tree-levels
+LAYOUT_CHECKS := $(filter-out abstract-compare,$(LAYOUT_CHECKS)) spare-check abstract-pins
+endif
+ifneq ($(SPARE_ISLANDS),)
 SPARE_MIX ?= sg13g2_nand2_1=2 sg13g2_nor2_1=2 sg13g2_inv_1=2 sg13g2_mux2_1=2 sg13g2_buf_1=1 sg13g2_sdfrbpq_1=1
 SPARE_TIES ?= sg13g2_tielo=3
 SPARE_REACH ?= 300
@@ -97,7 +111,9 @@ RELEASE_DEF_lanes2 ?= build/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
 RELEASE_DEF_lanes4 ?= build/lanes4/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
 RELEASE_DEF_lanes4_eco ?= build/lanes4_eco/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
 RELEASE_DEF_PAIRS = $(foreach grade,$(RELEASE_DEF_GRADES),$(grade)=$(RELEASE_DEF_$(grade)))
+ifneq ($(GRADE),lanes4_compact)
 LAYOUT_CHECKS += release-def-compare
+endif
 
 release-def-compare:
 	@test -n "$(RELEASE_DEF_GRADES)" || { echo "FAIL  release DEF: GRADE=$(GRADE) rests on no released grade"; exit 1; }; \
@@ -279,7 +295,7 @@ rule-metal5-tracks:
 
 # Floorplan check on the final layout, with the hand-off abstract and the grid's feed points
 floorplan-check-final:
-	env CHECK_DESIGN=$(FINAL_DEF) CHECK_FINAL=1 CHECK_ABSTRACT=$(HANDOFF_DIR)/$(TOP).lef \
+	env CHECK_DESIGN=$(FINAL_DEF) CHECK_CONFIG=$(FLOW_CONFIG) CHECK_FINAL=1 CHECK_ABSTRACT=$(HANDOFF_DIR)/$(TOP).lef \
 		CHECK_FEEDS=$(FEED_POINTS) $(SPARE_USED:%=CHECK_SPARE_USED=%) \
 		$(OPENROAD) -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
 
@@ -475,9 +491,10 @@ CASES_SDC ?= $(FUNC_SDC)
 EXPECT_FAIL = tests/cases/expect_fail.sh
 EXPECT_PASS = tests/cases/expect_pass.sh
 
-check-cases: check-cases-netlist check-cases-spare check-cases-layout check-cases-views check-cases-paths \
-	check-cases-protocol check-cases-release-def floorplan-cases $(if $(BASE_GRADE),check-cases-clock-trace check-cases-spare-islands) \
-	$(if $(METAL_ECO),check-cases-clock-wire check-cases-masks)
+check-cases: check-cases-netlist check-cases-spare check-cases-spare-endpoints check-cases-layout check-cases-views \
+	check-cases-paths check-cases-protocol floorplan-cases \
+	$(if $(filter lanes4_compact,$(GRADE)),check-cases-tree-levels check-cases-abstract-pins,check-cases-release-def) \
+	$(if $(BASE_GRADE),check-cases-clock-trace check-cases-spare-islands) $(if $(METAL_ECO),check-cases-clock-wire check-cases-masks)
 
 check-cases-netlist:
 	rm -rf $(CASES_BUILD)/synth $(CASES_BUILD)/flow
@@ -742,6 +759,169 @@ check-cases-views:
 	$(EXPECT_FAIL) model_without_port "problem scan_en: no pin in the model" -- \
 		$(call VIEW_COMPARE,slow) --model $(CASES_BUILD)/views/model_without_scan_en.lib \
 		--work $(CASES_BUILD)/views/work --report $(CASES_BUILD)/views/compare_without_scan_en.rpt
+
+# Buffer levels of the planned reset and scan-enable trees
+# Each register pin must lie at most TREE_MAX_LEVELS buffers and inverters below its root: the test-mode mux of its
+# reset, or the scan-enable port. A logic load on a tree is listed and not followed. The bridge's caught flop is reset
+# from the fabric reset pin itself, since the RTL catches a transfer accepted while the synchronizer still holds the
+# bridge in reset.
+TREE_RESETS = core_rst_n ahb_hresetn
+TREE_PORT_RESETS = u_ahb_bridge.caught
+TREE_MAX_LEVELS ?= 8
+TREE_LEVELS = $(PYTHON) checks/tree_levels.py --liberty $(SLOW_LIBS) $(TREE_RESETS:%=--reset %) \
+	$(TREE_PORT_RESETS:%=--port-reset %) --test-mode test_mode --scan-enable scan_en
+
+tree-levels:
+	$(TREE_LEVELS) --netlist $(or $(CHECK_NETLIST),$(FINAL_NETLIST)) --max-levels $(TREE_MAX_LEVELS) \
+		$(SPARE_USED:%=--used %) --report $(CHECKS_BUILD)/tree_levels/levels.rpt
+
+# The tree levels on a copy of the netlist with the core reset and scan-enable trees rebuilt as one level of buffers,
+# which it must pass, and on copies of that one: nine buffers from the core reset mux to one flop's reset, and eight,
+# which it must pass, one scan flop's scan enable tied low, a spare island added, whose flop it must name and pass,
+# that spare flop clocked, one flop's reset on a logic net, one behind an inverter and one on the reset port, a cell
+# that no library has, the netlist cut short, and the core reset mux's select tied. Each runs with the default limit
+# of 8 levels.
+TREE_CASES = $(CASES_BUILD)/tree_levels
+TREE_CASE_CHECK = $(TREE_LEVELS) $(SPARE_USED:%=--used %)
+
+check-cases-tree-levels:
+	rm -rf $(TREE_CASES)
+	$(PYTHON) tests/cases/tree_level_cases.py $(CHECK_NETLIST) $(TREE_CASES)
+	$(EXPECT_PASS) tree_shallow "Tree levels: PASS" -- $(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_shallow.v
+	flop=$$(cat $(TREE_CASES)/tree_deep_reset.txt); \
+	$(EXPECT_FAIL) tree_deep_reset "FAIL  core_rst_n: $$flop/RESET_B at level 9, over 8" -- \
+		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_deep_reset.v
+	$(EXPECT_PASS) tree_limit_reset "Tree levels: PASS, deepest levels core_rst_n 8," -- \
+		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_limit_reset.v
+	flop=$$(cat $(TREE_CASES)/tree_scan_tied.txt); \
+	$(EXPECT_FAIL) tree_scan_tied "FAIL  scan flop $$flop: SCE tied to 0, not on scan_en" -- \
+		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_scan_tied.v
+	$(EXPECT_PASS) tree_spare_flop \
+		"spare flop spare_99_flop: reset, scan enable and clock tied to its island's tie cells" -- \
+		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_spare_flop.v
+	$(EXPECT_FAIL) tree_spare_clocked "FAIL  spare flop spare_99_flop: CLK on the port core_clk" -- \
+		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_spare_clocked.v
+	pin=$$(cat $(TREE_CASES)/tree_reset_elsewhere.txt); \
+	$(EXPECT_FAIL) tree_reset_elsewhere "FAIL  $$pin, not on a reset root" -- \
+		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_reset_elsewhere.v
+	flop=$$(cat $(TREE_CASES)/tree_reset_inverted.txt); \
+	$(EXPECT_FAIL) tree_reset_inverted "FAIL  core_rst_n: $$flop/RESET_B is reached inverted" -- \
+		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_reset_inverted.v
+	flop=$$(cat $(TREE_CASES)/tree_reset_port.txt); \
+	$(EXPECT_FAIL) tree_reset_port "FAIL  core_rst_n port: $$flop/RESET_B is reset from the port itself" -- \
+		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_reset_port.v
+	$(EXPECT_FAIL) tree_unknown_cell "no library view of sg13g2_tiezero" -- \
+		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_unknown_cell.v
+	$(EXPECT_FAIL) tree_truncated "tree_truncated.v: file ends early" -- \
+		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_truncated.v
+	$(EXPECT_FAIL) tree_no_root "FAIL  core_rst_n: 0 test-mode muxes" -- \
+		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_no_root.v
+
+
+# Hand-off abstract's pins against release 1.3's abstract
+# A grade in another slot keeps every pin by name, edge, layer, direction and use, and each edge's pin order, with no
+# two neighbours closer than the reference's smallest pitch or gap on their edge. The supply pins keep their layers and
+# counts of shapes. The size and the pin positions are printed and not judged.
+ABSTRACT_PIN_REFERENCE ?= views/lanes4_metal/$(TOP).lef
+ABSTRACT_PINS = $(KLAYOUT_PYTHON) checks/abstract_pins.py --reference $(ABSTRACT_PIN_REFERENCE)
+
+abstract-pins:
+	mkdir -p $(CHECKS_BUILD)/views
+	$(ABSTRACT_PINS) --lef $(HANDOFF_DIR)/$(TOP).lef --report $(CHECKS_BUILD)/views/abstract_pins.rpt
+
+# The pin comparison on the reference itself, on release 1.0's abstract and on a copy of the reference in the smaller
+# slot, then on copies of that with two neighbours swapped, a pin on another layer, on another edge, dropped, brought
+# too close to its neighbour, trimmed to a short pitch, widened to a short gap, off its edge, on two edges or without
+# shapes, an output as an input and the core clock as a signal, the VDD straps on another layer, no pins at all, and a
+# missing file
+ABSTRACT_PIN_CASES = $(CASES_BUILD)/abstract_pins
+check-cases-abstract-pins:
+	rm -rf $(ABSTRACT_PIN_CASES)
+	$(PYTHON) tests/cases/abstract_pin_cases.py $(ABSTRACT_PIN_REFERENCE) $(ABSTRACT_PIN_CASES)
+	$(EXPECT_PASS) abstract_pins_same "Abstract pins: PASS" -- $(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_REFERENCE)
+	$(EXPECT_PASS) abstract_pins_release_1_0 "Abstract pins: PASS" -- $(ABSTRACT_PINS) --lef views/$(TOP).lef
+	$(EXPECT_PASS) abstract_compact "Abstract pins: PASS" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_compact.lef
+	$(EXPECT_FAIL) abstract_pins_swapped "pass_in[5] here, pass_in[4] in the reference" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pins_swapped.lef
+	$(EXPECT_FAIL) abstract_pin_layer "hit_valid: layers Metal4 here, Metal3 in the reference" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_layer.lef
+	$(EXPECT_FAIL) abstract_pin_other_edge "track_valid: edge north here, south in the reference" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_other_edge.lef
+	$(EXPECT_FAIL) abstract_pin_dropped "scan_en: missing here" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_without_scan_en.lef
+	$(EXPECT_FAIL) abstract_pins_closer "hit_data[0] to hit_data[1] pitch 0.86 um" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pins_closer.lef
+	$(EXPECT_FAIL) abstract_pin_trimmed "hit_data[0] to hit_data[1] pitch 1.21 um, gap 1.06 um" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_trimmed.lef
+	$(EXPECT_FAIL) abstract_pin_widened "hit_data[0] to hit_data[1] pitch 1.26 um, gap 0.96 um" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_widened.lef
+	$(EXPECT_FAIL) abstract_pin_off_edge "hit_last: touches no edge here" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_off_edge.lef
+	$(EXPECT_FAIL) abstract_pin_two_edges "hit_first: touches south and west here" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_two_edges.lef
+	$(EXPECT_FAIL) abstract_pin_without_shapes "result_valid: no shapes here" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_without_shapes.lef
+	for text in "track_ready: DIRECTION INPUT here" "core_clk: USE SIGNAL here"; do \
+		$(EXPECT_FAIL) abstract_pin_kinds "$$text" -- $(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_kinds.lef; \
+	done
+	$(EXPECT_FAIL) abstract_straps_on_metal5 "VDD: 31 on Metal5 here, 31 on TopMetal1 in the reference" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_straps_on_metal5.lef
+	$(EXPECT_FAIL) abstract_without_pins "abstract_without_pins.lef has no pins" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_without_pins.lef
+	$(EXPECT_FAIL) abstract_missing "No such file or directory" -- \
+		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/missing.lef
+
+# The flow check on the placed database with one spare island added, which it must pass in each mode, naming the
+# spare flop's clock pin, and on the same database with that flop listed in use and with a logic flop's clock pin cut,
+# which it must fail; and the clock tree report on CLOCK_DEF, which it must pass, naming every spare flop that is not
+# in use, and on a copy with a logic flop's clock pin cut, which it must fail
+SPARE_ENDPOINT_CASES = $(CASES_BUILD)/spare_endpoints
+
+check-cases-spare-endpoints: check-cases-flow-spares check-cases-clock-spares
+
+check-cases-flow-spares:
+	@test -f $(PLACED_ODB) || { echo "Spare endpoint cases: no $(PLACED_ODB)"; exit 1; }
+	rm -rf $(SPARE_ENDPOINT_CASES)/flow
+	mkdir -p $(SPARE_ENDPOINT_CASES)/flow
+	env CASE_INPUT=$(PLACED_ODB) CASE_OUTPUT=$(SPARE_ENDPOINT_CASES)/flow/spare_island.odb $(PNR_RUN) tests/cases/spare_island.tcl
+	env CASE_INPUT=$(SPARE_ENDPOINT_CASES)/flow/spare_island.odb CASE_OUTPUT=$(SPARE_ENDPOINT_CASES)/flow/unclocked_flop.odb \
+		$(PNR_RUN) tests/cases/unclocked_flop.tcl
+	echo spare_99_flop > $(SPARE_ENDPOINT_CASES)/flow/spare_used.txt
+	flop=$$(cat $(SPARE_ENDPOINT_CASES)/flow/unclocked_flop.flop); \
+	for mode in flow func shift; do \
+		sdc=$$([ $$mode = shift ] && echo $(SHIFT_SDC) || echo $(FUNC_SDC)); \
+		$(EXPECT_PASS) spare_island_$$mode "spare pin spare_99_flop/CLK, unclocked register/latch pin: spare flop" -- \
+			env CHECK_ODB=$(SPARE_ENDPOINT_CASES)/flow/spare_island.odb CHECK_MODE=$$mode CHECK_SDC=$$sdc \
+			CHECK_LIBS="$(SLOW_LIBS)" $(PNR_RUN) checks/flow_check.tcl; \
+		$(EXPECT_FAIL) spare_island_used_$$mode "FAIL check_setup: unclocked register/latch pin spare_99_flop/CLK" -- \
+			env CHECK_ODB=$(SPARE_ENDPOINT_CASES)/flow/spare_island.odb CHECK_MODE=$$mode CHECK_SDC=$$sdc \
+			CHECK_LIBS="$(SLOW_LIBS)" CHECK_SPARE_USED=$(SPARE_ENDPOINT_CASES)/flow/spare_used.txt \
+			$(PNR_RUN) checks/flow_check.tcl; \
+		$(EXPECT_FAIL) unclocked_flop_$$mode "FAIL check_setup: unclocked register/latch pin $$flop/CLK" -- \
+			env CHECK_ODB=$(SPARE_ENDPOINT_CASES)/flow/unclocked_flop.odb CHECK_MODE=$$mode CHECK_SDC=$$sdc \
+			CHECK_LIBS="$(SLOW_LIBS)" $(PNR_RUN) checks/flow_check.tcl; \
+	done
+
+check-cases-clock-spares:
+	@test -f $(CLOCK_DEF) || { echo "Spare endpoint cases: no $(CLOCK_DEF)"; exit 1; }
+	rm -rf $(SPARE_ENDPOINT_CASES)/clock
+	mkdir -p $(SPARE_ENDPOINT_CASES)/clock
+	env CASE_INPUT=$(CLOCK_DEF) CASE_OUTPUT=$(SPARE_ENDPOINT_CASES)/clock/clock_unclocked_flop.def CASE_LEFS="$(LAYOUT_LEFS)" \
+		$(OPENROAD) -no_init -threads $(THREADS) -exit tests/cases/unclocked_flop.tcl
+	spares=$$(grep -cE '^ *- spare_[0-9]+_flop ' $(CLOCK_DEF) || true); \
+	used=$$(cat $(SPARE_USED) /dev/null | grep -cE '^spare_[0-9]+_flop$$' || true); \
+	$(EXPECT_PASS) clock_spare_flops "unclocked spare flops $$(( spares - used )), not counted" -- \
+		env CHECK_DEF=$(CLOCK_DEF) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_CORNER=slow \
+		CHECK_SDC=$(FUNC_SDC) CHECK_SPEF="$(FINAL_SPEF)" CHECK_RC=$(RC_SETTINGS) $(SPARE_USED:%=CHECK_SPARE_USED=%) \
+		CHECK_REPORT=$(SPARE_ENDPOINT_CASES)/clock/clock_spare_flops.rpt \
+		$(OPENROAD) -no_init -threads $(THREADS) -exit checks/clock_tree_report.tcl
+	flop=$$(cat $(SPARE_ENDPOINT_CASES)/clock/clock_unclocked_flop.flop); \
+	$(EXPECT_FAIL) clock_unclocked_flop "register clock pins reach no clock: $$flop/CLK" -- \
+		env CHECK_DEF=$(SPARE_ENDPOINT_CASES)/clock/clock_unclocked_flop.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" \
+		CHECK_CORNER=slow CHECK_SDC=$(FUNC_SDC) CHECK_SPEF= CHECK_RC=$(RC_SETTINGS) $(SPARE_USED:%=CHECK_SPARE_USED=%) \
+		CHECK_REPORT=$(SPARE_ENDPOINT_CASES)/clock/clock_unclocked_flop.rpt \
+		$(OPENROAD) -no_init -threads $(THREADS) -exit checks/clock_tree_report.tcl
 
 # Sustained rate with large events
 # Single-track events of 2,048 hits, offered at one beat a cycle, through the

@@ -3,7 +3,8 @@
 # Inputs come from the environment, since openroad passes a script no
 # arguments: CHECK_DEF, CHECK_LEFS, CHECK_LIBS (one corner), CHECK_CORNER,
 # CHECK_SDC, CHECK_SPEF (optional), CHECK_RC (estimate without SPEF),
-# CHECK_REPORT, and CHECK_CLOCK (default core_clk).
+# CHECK_REPORT, CHECK_CLOCK (default core_clk), and CHECK_SPARE_USED
+# (optional), the list of spares in use, which count as logic.
 set insertion_limit 3.5
 set skew_limit 0.6
 set sram_plan -0.3
@@ -106,6 +107,93 @@ if { [llength $sinks] == 0 } {
   fail "no register clock pins on $clock_name"
 }
 
+# Read the spares in use
+set spares_used [dict create]
+if { [info exists ::env(CHECK_SPARE_USED)] && $::env(CHECK_SPARE_USED) != "" } {
+  set used_file $::env(CHECK_SPARE_USED)
+  if { [catch { open $used_file } stream] } {
+    fail "cannot read the list of spares in use $used_file"
+  }
+  set number 0
+  foreach line [split [read $stream] \n] {
+    incr number
+    set line [string trim $line]
+    if { $line == "" || [string index $line 0] == "#" } {
+      continue
+    }
+    if { ![regexp {^spare_[0-9]+_\w+$} $line] || [dict exists $spares_used $line] } {
+      fail "$used_file:$number: '$line' is not a spare (spare_<island>_<kind>) listed once"
+    }
+    dict set spares_used $line 1
+  }
+  close $stream
+  puts "  read $used_file: [dict size $spares_used] spares in use"
+}
+
+# Find the register clock pins that no clock reaches
+# all_registers -clock leaves such registers out, so every leaf instance is read. A clock pin is a register clock
+# (flop, latch, SRAM) or, on a cell with none, a clock input (clock gate). A spare flop whose clock pin is on a tie of
+# its own island is unclocked by design and is named, not counted; every other unclocked clock pin is a failure.
+set clock_ports [dict create]
+set spare_lines {}
+set unclocked {}
+set iterator [sta::leaf_instance_iterator]
+while { [$iterator has_next] } {
+  set inst [$iterator next]
+  set cell [$inst liberty_cell]
+  if { $cell == "NULL" } {
+    continue
+  }
+  set cell_name [get_name $cell]
+  if { ![dict exists $clock_ports $cell_name] } {
+    set registers {}
+    set inputs {}
+    set ports [$cell liberty_port_iterator]
+    while { [$ports has_next] } {
+      set lport [$ports next]
+      if { [get_property $lport is_register_clock] } {
+        lappend registers [get_name $lport]
+      } elseif { [get_property $lport is_clock] && [get_property $lport direction] == "input" } {
+        lappend inputs [get_name $lport]
+      }
+    }
+    $ports finish
+    dict set clock_ports $cell_name [expr { $registers != {} ? $registers : $inputs }]
+  }
+  foreach port [dict get $clock_ports $cell_name] {
+    set pin [$inst find_pin $port]
+    if { $pin == "NULL" || [get_property $pin clocks] != "" } {
+      continue
+    }
+    set name [get_full_name $inst]
+    set reason ""
+    if { [regexp {^spare_([0-9]+)_\w+$} $name -> island] } {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set ties {}
+      if { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+        foreach iterm [$net getITerms] {
+          if { [$iterm isOutputSignal] } {
+            lappend ties [$iterm getInst]
+          }
+        }
+      }
+      if { [dict exists $spares_used $name] } {
+        set reason "a spare in use, which counts as logic"
+      } elseif { [llength $ties] != 1 || ![regexp "^spare_${island}_tie_\[0-9\]+\$" [[lindex $ties 0] getName]]
+        || ![string match sg13g2_tie* [[[lindex $ties 0] getMaster] getName]] } {
+        set where [expr { $net == "NULL" ? "on no net" : "on [$net getName]" }]
+        set reason "a spare whose $port is $where, not on a tie of island $island"
+      } else {
+        lappend spare_lines "spare $name/$port ($cell_name) unclocked: $port on [$net getName], a tie of island $island;\
+          unclocked by design, not a register of any clock"
+        continue
+      }
+    }
+    lappend unclocked [list "$name/$port" $cell_name $reason]
+  }
+}
+$iterator finish
+
 # Measure arrivals from the clock pin
 set origin [get_property [sta::get_port_pin [get_ports $clock_name]] arrival_max_rise]
 if { $origin == "" } {
@@ -135,6 +223,13 @@ lappend lines "corner $corner"
 lappend lines "clock $clock_name"
 lappend lines "design $::env(CHECK_DEF)"
 lappend lines [format "clock pins %d, of them SRAM %d" [llength $sinks] [llength $srams]]
+lappend lines [format "unclocked spare flops %d, not counted" [llength $spare_lines]]
+lappend lines {*}$spare_lines
+lappend lines [format "unclocked register clock pins %d" [llength $unclocked]]
+foreach entry $unclocked {
+  lassign $entry pin cell_name reason
+  lappend lines "unclocked $pin ($cell_name), no clock reaches it[expr { $reason == "" ? "" : ", $reason" }]"
+}
 lappend lines [format "latest %.3f ns at %s" {*}$latest]
 lappend lines [format "earliest %.3f ns at %s" {*}$earliest]
 lappend lines [format "insertion %.3f ns, limit %.1f" $insertion $insertion_limit]
@@ -252,6 +347,11 @@ if { $insertion > $insertion_limit } {
 }
 if { $skew > $skew_limit } {
   lappend failures [format "skew %.3f ns over %.1f" $skew $skew_limit]
+}
+if { $unclocked != {} } {
+  set names [lmap entry [lrange $unclocked 0 4] { lindex $entry 0 }]
+  set more [expr { [llength $unclocked] > 5 ? ", ..." : "" }]
+  lappend failures "[llength $unclocked] register clock pins reach no clock: [join $names {, }]$more"
 }
 lappend lines "violations [llength $failures]"
 file mkdir [file dirname $::env(CHECK_REPORT)]

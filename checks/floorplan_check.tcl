@@ -84,7 +84,7 @@ set hooks {POST_FLOORPLAN_TCL MACRO_PLACEMENT_TCL POST_MACRO_PLACE_TCL PRE_TAPCE
   PRE_DETAIL_PLACE_TCL PRE_REPAIR_TIMING_POST_PLACE_TCL PRE_CTS_TCL POST_CTS_TCL
   PRE_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL}
 set names [concat {TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES ADDITIONAL_LIBS RESULTS_DIR
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS} $hooks]
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER FILL_CELLS MAP_ROW_SHIFT MAP_ROW_END_MIN FLOORPLAN_UTILIZATION} $hooks]
 set targets {}
 foreach name $names {
   lappend targets print-$name
@@ -104,6 +104,20 @@ foreach name $names {
   }
 }
 puts "  read $config_file"
+
+# Take a grade's own outline targets
+# A grade whose settings shift the map rows or plan another utilization is
+# held to those; the shift then also moves the gaps and the clock pin.
+set row_shift 0
+if { [dict get $config MAP_ROW_SHIFT] != "" } {
+  set row_shift [dict get $config MAP_ROW_SHIFT]
+}
+if { [dict get $config MAP_ROW_END_MIN] != "" } {
+  set row_end_min_um [dict get $config MAP_ROW_END_MIN]
+}
+if { [dict get $config FLOORPLAN_UTILIZATION] != "" } {
+  set utilization_target [dict get $config FLOORPLAN_UTILIZATION]
+}
 
 # Load the design and its libraries
 if { [file extension $design_file] == ".odb" } {
@@ -242,7 +256,9 @@ foreach i {0 1} {
 # Gaps and the clock pin
 
 puts "Gaps"
-set middle [expr { ([$core xMin] + [$core xMax]) / 2 }]
+set core_middle [expr { ([$core xMin] + [$core xMax]) / 2 }]
+set middle [expr { $core_middle - round($row_shift * $dbu) }]
+set shift_text [expr { $row_shift == 0 ? "the core's middle" : [format "%.2f um west of the core's middle" $row_shift] }]
 set gaps [dict create]
 foreach row {map_a map_b} {
   set left [[[dict get $macros ${row}_bank1] getBBox] xMax]
@@ -250,12 +266,15 @@ foreach row {map_a map_b} {
   set width [expr { ($right - $left) * $um }]
   set offset [expr { ($left + $right) / 2 - $middle }]
   dict set gaps $row [list $left $right]
-  ::report "gap $row" [expr { $width >= [lindex $gap_um 0] && $width <= [lindex $gap_um 1] && abs($offset) <= $site_width }] \
-    [format "%.2f um wide, center %.2f um from the core's middle" $width [expr { $offset * $um }]]
+  ::report "gap $row" [expr { $width >= [lindex $gap_um 0] && $width <= [lindex $gap_um 1] && abs($offset) <= $site_width
+      && $left < $core_middle && $right > $core_middle }] \
+    [format "%.2f um wide, center %.2f um from %s, the core's middle inside it" $width [expr { $offset * $um }] $shift_text]
   set west [expr { ([[[dict get $macros ${row}_bank0] getBBox] xMin] - [$core xMin]) * $um }]
   set east [expr { ([$core xMax] - [[[dict get $macros ${row}_bank3] getBBox] xMax]) * $um }]
-  ::report "row ends $row" [expr { min($west, $east) >= $row_end_min_um && abs($west - $east) <= $site_width * $um }] \
-    [format "%.2f um west, %.2f um east, equal and at least %.0f um" $west $east $row_end_min_um]
+  ::report "row ends $row" [expr { min($west, $east) >= $row_end_min_um
+      && abs($east - $west - 2 * $row_shift) <= $site_width * $um }] \
+    [format "%.2f um west, %.2f um east, %s and at least %.0f um" $west $east \
+      [expr { $row_shift == 0 ? "equal" : [format "%.2f um apart" [expr { 2 * $row_shift }]] }] $row_end_min_um]
 }
 set clock_pin [$block findBTerm core_clk]
 if { $clock_pin == "NULL" } {
@@ -271,8 +290,8 @@ if { $clock_pin == "NULL" } {
     }
   }
   set ok [expr { $inside == {} && [$box yMin] == [$die yMin] && abs($x - $middle) <= 4 * $site_width }]
-  ::report clock_pin $ok [format "core_clk at x %.2f um on the south edge, %.2f um from the middle%s" \
-    [expr { $x * $um }] [expr { ($x - $middle) * $um }] [expr { $inside == {} ? ", in the gap" : ", inside $inside" }]]
+  ::report clock_pin $ok [format "core_clk at x %.2f um on the south edge, %.2f um from %s%s" \
+    [expr { $x * $um }] [expr { ($x - $middle) * $um }] $shift_text [expr { $inside == {} ? ", in the gap" : ", inside $inside" }]]
 }
 
 # Keep-outs

@@ -43,15 +43,156 @@ foreach query $empty_queries {
     fail "a constraint matches nothing, $query"
 }
 
-# Check that every endpoint and port is constrained
-# A clean check_setup prints nothing, so each line that is not an indented name is a failure.
-with_output_to_variable setup_report {check_setup -verbose}
-puts $setup_report
-foreach line [split $setup_report "\n"] {
-    if {[string trim $line] ne "" && ![string match " *" $line]} {
-        fail "check_setup: [regsub {^Warning: } $line {}]"
+# Read the spares in use, which are judged as logic
+set spares_used [dict create]
+if {[info exists ::env(CHECK_SPARE_USED)] && $::env(CHECK_SPARE_USED) ne ""} {
+    set used_file $::env(CHECK_SPARE_USED)
+    if {[catch {open $used_file} stream]} {
+        fail "cannot read the list of spares in use $used_file"
+    } else {
+        set number 0
+        foreach line [split [read $stream] "\n"] {
+            incr number
+            set name [string trim $line]
+            if {$name eq "" || [string index $name 0] eq "#"} {
+                continue
+            }
+            if {[llength [regexp -all -inline {\S+} $name]] != 1} {
+                fail "$used_file:$number: '$name' is not one instance name"
+            } elseif {![regexp {^spare_[0-9]+_\w+$} $name]} {
+                fail "$used_file:$number: $name is not a spare (spare_<island>_<kind>)"
+            } elseif {[dict exists $spares_used $name]} {
+                fail "$used_file:$number: $name is listed twice"
+            } elseif {[$block findInst $name] eq "NULL"} {
+                fail "$used_file:$number: $name is not in the database"
+            } else {
+                dict set spares_used $name 1
+            }
+        }
+        close $stream
+        puts "flow_check: [dict size $spares_used] spares in use from $used_file, judged as logic"
     }
 }
+
+# Return whether a spare cell stands as the ECO leaves it, and what was found
+# Such a cell has every input on a tie net of its own island and every output open.
+proc judge_spare {name} {
+    set block [ord::get_db_block]
+    regexp {^spare_([0-9]+)_} $name -> island
+    if {[dict exists $::spares_used $name]} {
+        return [list 0 "a spare in use, judged as logic"]
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        return [list 0 "not in the database"]
+    }
+    set tied {}
+    set open {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} {
+                return [list 0 "its input $pin is on no net"]
+            }
+            set drivers {}
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    lappend drivers [$other getInst]
+                }
+            }
+            set driver [lindex $drivers 0]
+            if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0
+                || ![regexp "^spare_${island}_tie_\[0-9\]+\$" [$driver getName]]
+                || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+                return [list 0 "its input $pin is on [$net getName], not on a tie of island $island"]
+            }
+            lappend tied $pin
+        } elseif {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                return [list 0 "its output $pin drives [$net getName]"]
+            }
+            lappend open $pin
+        }
+    }
+    set master [[$inst getMaster] getName]
+    set cell [sta::find_liberty_cell $master]
+    if {$cell eq "NULL"} {
+        return [list 0 "$master has no timing view"]
+    }
+    set flop 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        set port [$cell find_liberty_port [$mterm getName]]
+        if {$port ne "NULL" && [get_property $port is_register_clock]} {
+            set flop 1
+        }
+    }
+    set found "inputs [join $tied {, }] on tie nets of island $island, [join $open {, }] open"
+    if {$flop} {
+        return [list 1 "spare flop $name ($master): $found; unclocked by design, not a register of any clock"]
+    }
+    return [list 1 "spare gate $name ($master): $found; unconstrained by design, drives nothing"]
+}
+
+# Check that every endpoint and port is constrained
+# A clean check_setup prints nothing. Each warning gives a count and then its pins, one to an indented line. Pins of
+# unclocked registers and unconstrained endpoints on spare cells as the ECO leaves them are named with the reason and
+# pass. Every other pin of those two warnings fails, and so does every other warning or line.
+with_output_to_variable setup_report {check_setup -verbose}
+puts $setup_report
+set sections {}
+set kind ""
+set header {^Warning: There (?:is|are) ([0-9]+) (unclocked register/latch pins?|unconstrained endpoints?)\.$}
+foreach line [split $setup_report "\n"] {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {[regexp $header $line -> count kind]} {
+        lappend sections [list $kind $count {}]
+    } elseif {![string match " *" $line]} {
+        fail "check_setup: [regsub {^Warning: } $line {}]"
+        set kind other
+    } elseif {$kind eq ""} {
+        fail "check_setup: unparsed line '$line'"
+    } elseif {$kind ne "other"} {
+        if {![regexp {^ +(\S+)$} $line -> pin]} {
+            fail "check_setup: unparsed line '$line' under $kind"
+            continue
+        }
+        lset sections end 2 end+1 $pin
+    }
+}
+set spare_pins 0
+set spare_cells [dict create]
+foreach section $sections {
+    lassign $section kind count pins
+    set kind [regsub {s$} $kind {}]
+    if {[llength $pins] != $count} {
+        fail "check_setup: the warning of ${kind}s counts $count and lists [llength $pins]"
+    }
+    foreach pin $pins {
+        if {![regexp {^(spare_[0-9]+_\w+)/(\w+)$} $pin -> name]} {
+            fail "check_setup: $kind $pin"
+            continue
+        }
+        if {![dict exists $spare_cells $name]} {
+            dict set spare_cells $name [judge_spare $name]
+        }
+        lassign [dict get $spare_cells $name] spare reason
+        if {!$spare} {
+            fail "check_setup: $kind $pin, a spare name but $reason"
+            continue
+        }
+        puts "flow_check: spare pin $pin, $kind: $reason"
+        incr spare_pins
+    }
+}
+set spare_count 0
+dict for {name judged} $spare_cells {
+    incr spare_count [lindex $judged 0]
+}
+puts "flow_check: $spare_pins spare pins on $spare_count spare cells pass as unclocked or unconstrained by design,\
+    none counted as a register"
 
 # Check the macros: placed and fixed, inside the core, on the grid, apart from each other
 set core [$block getCoreArea]
