@@ -1,7 +1,8 @@
 # Grades
 # The two-lane grade of release 1.0 is the default. -D grade=lanes4 judges the four-lane grade, whose file names its
-# own design description, build folder, views and target.
-include = ["signoff/cherenkov_engine.limits.toml", "signoff/power_sources.toml", "signoff/grade_$grade.toml"]
+# own design description, build folder, views and target. Each grade's file also includes the feed points of its own
+# power grid.
+include = ["signoff/cherenkov_engine.limits.toml", "signoff/grade_$grade.toml"]
 
 [vars]
 grade = "lanes2"

@@ -1,5 +1,7 @@
 # Two-lane grade, release 1.0
 
+include = "signoff/power_sources.toml"
+
 name = "cherenkov_engine"
 design = "design.json"
 

@@ -1,5 +1,7 @@
 # Four-lane grade, release 1.1
 
+include = "signoff/power_sources.toml"
+
 name = "cherenkov_engine-lanes4"
 design = "design_lanes4.json"
 

@@ -1,5 +1,7 @@
 # Four-lane grade with the result's segment field, release 1.2
 
+include = "signoff/power_sources.toml"
+
 name = "cherenkov_engine-lanes4_eco"
 design = "design_lanes4_eco.json"
 

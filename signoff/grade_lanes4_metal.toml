@@ -1,5 +1,7 @@
 # Release 1.2's grade with the stall causes in STATUS, release 1.3
 
+include = "signoff/power_sources.toml"
+
 name = "cherenkov_engine-lanes4_metal"
 design = "design_lanes4_metal.json"
 
