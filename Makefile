@@ -159,23 +159,26 @@ define timed
 	@start=$$(date +%s); $(MAKE) --no-print-directory $(2); echo "== $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: all ci ci-grade ci-eco eco-sources synth flow flow-check equiv early floorplan-check floorplan-cases signoff-ci cts grt route gds eco handoff views \
+.PHONY: all ci ci-grade ci-eco ci-layout eco-sources synth flow flow-check equiv early floorplan-check floorplan-cases signoff-ci cts grt route gds eco handoff views \
 	power-sources signoff picture placement-picture clean
 
 all: flow
 
-# Continuous integration of both grades
+# Continuous integration of every grade
 # What CI runs for each grade
-# Every grade's sources and bench pass the bench. Coverage runs on the three four-lane grades, and mutants on the
-# metal grade's twice-patched sources alone, which hold every line of the other grades' RTL. The release 1.1 grades
-# are synthesized and placed, with flow checks, equivalence, early sign-off and the floorplan check; the floorplan
-# check's bad inputs are made from the four-lane grade's placement. The ECO grades' layouts start from routed bases,
-# which CI does not build, so they stop at synthesis.
+# Every released grade's sources and bench pass the bench. Coverage runs on the three four-lane grades, and mutants on
+# the metal grade's twice-patched sources alone, which hold every line of the other grades' RTL. The release 1.1
+# grades are synthesized and placed, with flow checks, equivalence, early sign-off and the floorplan check; the
+# floorplan check's bad inputs are made from the four-lane grade's placement. The ECO grades' layouts start from routed
+# bases, which CI does not build, so they stop at synthesis. The compact grade has the metal grade's sources and bench,
+# which CI has already run, so it is synthesized afresh and placed with its spare islands, with the flow checks and
+# their spare cases, equivalence, early sign-off and the floorplan check.
 ci:
 	$(call timed,two-lane grade,ci-grade GRADE=lanes2 CI_SIGNOFF=lock$(comma)design$(comma)bench CI_CASES=)
 	$(call timed,four-lane grade,ci-grade GRADE=lanes4 CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
 	$(call timed,four-lane grade with the ECO's patches,ci-eco GRADE=lanes4_eco CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
 	$(call timed,four-lane grade with the metal fix's patches,ci-eco GRADE=lanes4_metal)
+	$(call timed,four-lane grade in the compact slot,ci-layout GRADE=lanes4_compact CI_SIGNOFF=lock$(comma)design)
 
 # The sign-off groups and the floorplan cases that a CI target runs, all of them unless a grade's line says less
 CI_SIGNOFF ?= lock,design,bench,coverage,mutants
@@ -197,6 +200,17 @@ ci-grade:
 	$(call timed,early sign-off,early)
 	$(call timed,floorplan check,floorplan-check)
 	$(if $(CI_CASES),$(call timed,floorplan check on bad inputs,$(CI_CASES)))
+
+# A grade whose sources and bench CI has run under another grade: synthesis and placement only
+ci-layout:
+	$(call timed,sign-off of the design description ($(CI_SIGNOFF)),signoff-ci)
+	$(call timed,synthesis,synth)
+	$(call timed,flow through placement,flow)
+	$(call timed,flow checks,flow-check)
+	$(call timed,flow checks on spare cells and a loose flop,check-cases-flow-spares)
+	$(call timed,equivalence,equiv)
+	$(call timed,early sign-off,early)
+	$(call timed,floorplan check,floorplan-check)
 
 # Sign-off of the sources, the bench, its coverage and its mutants
 signoff-ci:
@@ -320,13 +334,13 @@ early: $(PLACED_DEF)
 # Floorplan and scan targets
 # The check reads the DEF in OpenROAD, which knows the scan cells' test views.
 floorplan-check: $(PLACED_DEF)
-	env CHECK_DESIGN=$(PLACED_DEF) openroad -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
+	env CHECK_DESIGN=$(PLACED_DEF) CHECK_CONFIG=$(FLOW_CONFIG) openroad -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
 
 # The floorplan check on six bad copies of the placed design, each of which it must fail, and on one with a spare
 # flop added, which it must pass
 floorplan-cases: $(PLACED_DEF)
 	env CASE_LEFS="$(LAYOUT_LEFS)" CASE_OUT=$(BUILD_DIR)/floorplan_cases CASE_FEEDS=$(FEED_POINTS) \
-		sh tests/cases/floorplan_cases.sh $(PLACED_DEF)
+		sh tests/cases/floorplan_cases.sh $(PLACED_DEF) $(FLOW_CONFIG)
 
 # Clock tree, with the timing repair that follows it
 cts: $(CTS_ODB)
