@@ -107,19 +107,23 @@ if { ![info exists ::env(VIEW_CORNER)] || $::env(VIEW_CORNER) == "" } {
   if { [llength $straps] == 0 } {
     utl::error FLW 932 "No VDD or VSS pin on [$top getName]."
   }
-  set straps [lsort -integer -index 0 $straps]
-  set rects {}
-  set x [$die xMin]
+  # Take the straps of one column together
+  # The grid's channel repair can leave a strap in pieces along a column, as
+  # beside the compact grade's shortest row end.
+  set columns [dict create]
   foreach strap $straps {
     lassign $strap x0 y0 x1 y1
+    dict lappend columns [list $x0 $x1] [list $y0 $y1]
+  }
+  set rects {}
+  set x [$die xMin]
+  foreach column [lsort -integer -index 0 [dict keys $columns]] {
+    lassign $column x0 x1
     if { $x0 > $x } {
       lappend rects [list $x [$die yMin] $x0 [$die yMax]]
     }
-    if { $y0 > [$die yMin] } {
-      lappend rects [list $x0 [$die yMin] $x1 $y0]
-    }
-    if { $y1 < [$die yMax] } {
-      lappend rects [list $x0 $y1 $x1 [$die yMax]]
+    foreach band [::open_complement [dict get $columns $column] [$die yMin] [$die yMax]] {
+      lappend rects [list $x0 [lindex $band 0] $x1 [lindex $band 1]]
     }
     set x $x1
   }
