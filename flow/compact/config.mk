@@ -24,3 +24,7 @@ export POST_GLOBAL_PLACE_TCL = flow/compact/post_global_place.tcl
 
 # Global route set-up, with TopMetal1 derated less
 export PRE_GLOBAL_ROUTE_TCL = flow/compact/pre_global_route.tcl
+
+# Floorplan check
+# The check holds the outline to this grade's planned utilization.
+export FLOORPLAN_UTILIZATION = 65
