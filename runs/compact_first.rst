@@ -63,7 +63,7 @@ Floorplan
 
 Both map rows moved 48.00 um (100 sites) west, so bank B3 ends 145.44 um
 from the core's east edge and the 130 track pins, 123.84 um from first to
-last, stand 10.80 um clear of the bank and of the core's edge. The west row
+last, stand 11.04 um clear of the bank and 10.56 um of the core's edge. The west row
 end is 49.44 um. The south gap spans 908.16 to 1,157.76 um and holds the core
 clock pin at 1,032.96 um. The macro placement and pin scripts found every
 object by query and stopped on no check.
