@@ -509,3 +509,81 @@ check and the run that cover each.
        strobe join them.
      - ``make check-cases`` with the protocol cases, on every grade. Run
        ``test-protocol``.
+
+Release 2.0 compact grade
+-------------------------
+
+The plan for release 2.0 (the four-lane engine of release 1.3 laid out anew
+in a slot about 15% smaller, as the grade ``lanes4_compact``) was reviewed
+with four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The plan said that the limits apply unchanged while it moves the
+       outline from the specification's 52% to 65%. At 52%, release 1.2's
+       placed area (1,853,644 um2) needs a core of about 3.56 mm2, so no die
+       of 2.964 mm2 meets both.
+     - medium
+     - The 65% outline is the grade's own target, in place of the 52% for
+       this grade alone, as the specification (section Release 2.0 compact
+       grade) and the README say. The released grades keep the 52% outline,
+       and the locked die-area goal binds the compact grade too, beside its
+       own goal of 2,964,000 um2 and a utilization of at least 64.5%.
+     - The grade's sign-off goals (``die_area_um2`` and
+       ``core_utilization``) and the locked die-area goal, with the
+       utilization and die area beside the released grades' in the README.
+       Runs ``compact-first`` and ``compact-closure``.
+   * - D2
+     - A script shared with the released grades that derives the bank row
+       from the boxes can land half a site away on release 1.0's die, which
+       is 4,921 tracks wide, and move all eight banks of every released
+       DEF. The same holds for regions, trees and spares placed by a shared
+       stage.
+     - high
+     - The grade's new steps are its own scripts (``flow/compact``) or
+       settings that only its configuration gives: the row shift and the
+       shorter row end in the shared macro placement, the abstract's supply
+       layer, the floorplan check's targets. The shared scan stitch and tie
+       sharing leave out spare cells by name, which the released grades do
+       not have before their ECOs. Each change to a shared script was made
+       after ``make release-def-compare`` showed all four release DEFs
+       equal.
+     - ``make release-def-compare`` on all four released grades, in the
+       records of runs ``compact-first`` and ``compact-closure`` and in the
+       release run.
+   * - D3
+     - Spares now stand in the design before global placement, which CI's
+       flow reaches. Their flops have tied data, scan and reset pins and no
+       clock, so CI's endpoint check, the clock tree report and the level
+       count would meet them as registers, and the endpoint check would
+       fail.
+     - medium
+     - The flow check, the clock tree report and the level count name each
+       spare pin and unclocked spare flop with the reason and do not count
+       it, and still fail on any other unconstrained endpoint or unclocked
+       register.
+     - CI's flow check on the compact grade's placement, and
+       ``make check-cases-flow-spares`` (in CI) with its bad inputs: a
+       spare listed in use and a logic flop with its clock cut, in each
+       mode. ``check-cases-clock-spares`` and ``check-cases-tree-levels``
+       do the same for the clock tree report and the level count.
+   * - D4
+     - A bank row centered in the 2,131 um core leaves about 128 um from B3
+       to the die's east edge, and the 130 track pins at 0.96 um with 10 um
+       from the bank need about 135 um.
+     - high
+     - Both rows move west together, by 48.00 um, since the pin script
+       centers the track port between B3 and the core's east edge with 10 um
+       on each side. Bank A_k stays above B_k, both gaps keep 249.60 um, and
+       the core's middle stays inside the south gap.
+     - The floorplan check's gap, row end, clock pin and track pin items on
+       the compact grade, and the pin table in the floorplan document
+       (section Compact grade). Run ``compact-closure``.

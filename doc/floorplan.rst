@@ -693,6 +693,185 @@ four-lane layout, so it shows release 1.2's patch cells in magenta and the
 numbered spare islands. The spares in use are green, and their islands are
 framed in green.
 
+Compact grade
+-------------
+
+Release 2.0's grade ``lanes4_compact`` lays release 1.3's four-lane function
+out anew in a slot about 16% smaller. Its plan is release 1.0's, scaled to a
+core that holds the placed netlist at 65% utilization. This outline is the
+grade's own target and takes the place of the specification's 52% for this
+grade alone. The released grades keep theirs. The grade's settings are in
+``flow/compact/config.mk``, which includes the shared ``flow/config.mk`` and
+sets only what differs, so the released grades run their flow unchanged.
+
+Outline
+~~~~~~~
+
+The outline was derived from the grade's first placement (run
+``compact-first``), which held 891,634 um2 of standard cells, spares and tree
+buffers included, and the ten SRAMs' 937,964 um2. At 65% that needs a core of
+2,814,766 um2. The margins are release 1.0's (22.56 um west, 23.04 um east,
+11.34 um south and 9.66 um north), so a core of n rows and the die around it
+are 1.6:1 when the core is 6.048 n - 12.00 um wide:
+
+- 352 rows of 3.78 um give a core 1,330.56 um high, and 2,116.90 um wide,
+  rounded to an even number of sites: 4,410 sites, 2,116.80 um
+- the core is 2,816,529 um2, and the first placement fills 64.96% of it (351
+  rows would give 65.36% and 353 rows 64.60%)
+- the die is 2,162.40 x 1,351.56 um (4,505 tracks of 0.48 um and 3,218 of
+  0.42 um), 2,922,613 um2 at 1.5999:1, which is 83.8% of release 1.1's die
+  and within the grade's goal of 2,964,000 um2
+
+The core is 22.56, 11.34 to 2,139.36, 1,341.90 um and its middle is at x =
+1,080.96 um. Both boxes are frozen in ``flow/compact/config.mk``. Placed again
+on them, the netlist filled 64.9% of the core.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The banks and hit buffers stand as in release 1.0, with the same
+orientations, halos and 249.60 um gaps. Both map rows are shifted 48.00 um
+(100 sites) west of the core's middle (``MAP_ROW_SHIFT``), because a row
+centered in this core leaves 97.44 um between bank B3 and the core's east
+edge, and the track port needs 143.84 um there: 123.84 um for its 130 pins at
+0.96 um and 10 um on each side. The west row end is then 49.44 um and the
+east one 145.44 um, so the shared script's lower bound on the row end is
+given as 40 um for this grade (``MAP_ROW_END_MIN``). Bank A_k stays above B_k,
+and the core's middle lies inside the south gap, 76.80 um from its east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - x
+     - y
+     - orient
+   * - ``u_map_a_bank0.u_sram`` .. ``bank3``
+     - 72.00, 491.52, 1,157.76, 1,577.28
+     - 1,150.56
+     - R0
+   * - ``u_map_b_bank0.u_sram`` .. ``bank3``
+     - 72.00, 491.52, 1,157.76, 1,577.28
+     - 11.34
+     - MX
+   * - ``u_hit_buffer0.u_sram``
+     - 22.56
+     - 778.68
+     - R0
+   * - ``u_hit_buffer1.u_sram``
+     - 22.56
+     - 383.22
+     - MX
+
+The gaps span 908.16 to 1,157.76 um and the hit buffers' channel 574.56 to
+778.68 um (204.12 um). The band between the rows' halos is 868 um high, and
+the strips between the hit buffers and the map rows' halos are 136 um high
+(205 um in release 1.0).
+
+Pins
+~~~~
+
+Every pin keeps its edge, layer, order and spacing, and the positions follow
+the new gaps and channel. ``make abstract-pins`` holds the hand-off abstract
+to release 1.3's abstract by name, edge, layer, direction, use, order and
+spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - place (um)
+   * - ``core_clk``
+     - south
+     - x = 1,032.96, the south gap's middle
+   * - ``core_rst_n``
+     - south
+     - x = 1,034.88
+   * - ``pass_in[71:0]``, ``pass_in[143:72]``
+     - south
+     - x = 962.88 to 1,031.04 and 1,036.80 to 1,104.96, bit 0 westmost
+   * - ``pass_out[143:0]``
+     - north
+     - the same x as ``pass_in``, bit for bit
+   * - ``result_valid``, ``result_ready``, ``result_data[30:0]``
+     - north
+     - x = 960.96 down to 930.24
+   * - ``result_data[63:31]``
+     - north
+     - x = 1,106.88 to 1,137.60
+   * - ``track_valid``, ``track_ready``, ``track_data[127:0]``
+     - south
+     - x = 2,004.96 to 2,128.80, 11.04 um from bank B3 and 10.56 um from
+       the core's east edge
+   * - ``hit_*`` (80 ports)
+     - west
+     - y = 627.06 to 726.60, centered on the hit buffers' channel
+   * - ``ahb_hclk``
+     - east
+     - y = 676.62, Metal5, the middle track of its group
+   * - AHB inputs (53 ports)
+     - east
+     - y = 674.10 down to 608.58
+   * - AHB outputs (34 ports)
+     - east
+     - y = 679.14 up to 720.72
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - east
+     - y = 742.14 to 766.08
+
+The north gap carries 210 pins in 207.36 um, 22.08 um from bank A1 and 20.16
+um from bank A2.
+
+Power grid
+~~~~~~~~~~
+
+The TopMetal1 straps keep their 2.2 um width, 37.8 um spacing and the first
+VDD strap 13.6 um from the core's west edge, so the grid has 58 straps. The
+feed points are written again by ``pdn.tcl`` from the new core: 504 VDD and
+476 VSS points, in ``signoff/power_sources_lanes4_compact.toml``.
+
+Pass-through fences
+~~~~~~~~~~~~~~~~~~~
+
+Stage 1 of the pass-through is fenced in the south gap and stage 2 in the
+north gap, so the die crossing falls on the register-to-register stage and
+not on the north output budget. Each fence is 149.76 um wide (312 sites),
+centered on its gap, about as wide as the pass-through pins, and 132.30 um
+high, which fills it to about half with its 144 scan flops. It starts 22.68
+um (six rows) from the pin edge, so that the port buffers and the clock root,
+which join no fence, stand between it and the pins: (958.08, 34.02) to
+(1,107.84, 166.32) um in the south gap and (958.08, 1,186.92) to (1,107.84,
+1,319.22) um in the north gap. The rest of each gap, 45 um on each side
+inside the banks' 4.80 um halos, stays open to the result port's logic and to the wires that cross the gap's
+mouth. A fence that holds cells is closed to every other cell, so a region
+over each half of the core cannot be used: the rest of the netlist then has
+no rows.
+
+Spare islands
+~~~~~~~~~~~~~
+
+The 40 islands of release 1.2's kinds (520 cells, about 1% of the placed cells)
+stand on an 8 by 5 grid over the core, each moved to the nearest row piece
+with room, laid out in one row of cells with a free site on each side of the
+flop, and fixed before the first global placement. Release 1.2's spare check
+(``make spare-check``, reach 300 um) holds them.
+
+Reset and scan enable trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the first global placement and the chain stitch,
+``flow/compact/post_global_place.tcl`` takes out the buffers that the
+timing-driven placement put on the core reset, the fabric reset and
+``scan_en``, and builds each tree again from its loads: each level groups the
+nodes below it by place, at most eight to a group, and puts a buffer at the
+group's centre (``sg13g2_buf_4`` at the leaves, ``sg13g2_buf_8`` and
+``sg13g2_buf_16`` above). The roots are each reset's test-mode multiplexer
+and the port buffer of ``scan_en``. The trees' buffers and nets are then kept
+from the repairs, which would otherwise string buffers along the longer nets
+against crosstalk into reset pins. ``make tree-levels`` counts at most 8
+levels from each root to every register.
+
 Status
 ------
 

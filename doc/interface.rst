@@ -395,10 +395,11 @@ register.
    * - 0x220
      - ``CAPABILITY``
      - RO
-     - ``LANES``, and 0x14 in ``lanes4_metal``
+     - ``LANES``, and 0x14 in ``lanes4_metal`` and ``lanes4_compact``
      - bits 3:0 ``LANES``, the number of builder lanes (4 or 2). Bits 7:4
-       ``REVISION``, the layout's metal revision: 1 in ``lanes4_metal``, 0 in
-       every other grade
+       ``REVISION``, the revision of this register map: 1 where ``STATUS``
+       carries the stall causes (``lanes4_metal`` and ``lanes4_compact``), 0
+       in every other grade
 
 The segment table's defaults are the same for every segment: ``coc_x`` and
 ``coc_y`` 2048 (the detector's middle), ``focal`` 8192, ``corr_x`` and

@@ -46,9 +46,11 @@ The block is built in two grades from one RTL, and the four-lane grade has
 two later forms from ECOs on its routed layout (release 1.2 and release 1.3,
 in the table below and their own sections). The top's ``LANES`` default is
 the macro ``CHERENKOV_LANES``, 2 when it is not defined. Each grade has its
-own design description, build folder, sign-off variant and hand-off views, and
-both fill the same slot: die, pins, supply straps, reserved Metal5 tracks and
-the three layout rules are the same.
+own design description, build folder, sign-off variant and hand-off views.
+These four grades fill the same slot: die, pins, supply straps, reserved
+Metal5 tracks and the three layout rules are the same. Release 2.0 lays
+release 1.3's function out anew in a smaller slot, as the grade
+``lanes4_compact`` (section Release 2.0 compact grade).
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +80,11 @@ the three layout rules are the same.
      - 1,024
      - ``make signoff GRADE=lanes4_metal``
      - ``cherenkov_engine-lanes4_metal``
+   * - four-lane in the compact slot (release 2.0)
+     - 4
+     - 1,024
+     - ``make signoff GRADE=lanes4_compact``
+     - ``cherenkov_engine-lanes4_compact``
 
 Release 1.2 changes the four-lane grade by a functional ECO on its routed
 database, as a block is changed after its layout is frozen, and calls the
@@ -866,7 +873,8 @@ When the trigger stalls, slow control reads ``STATUS`` to find which side
 holds the engine, and the ``IDLE`` bit alone cannot tell. Release 1.3 gives
 ``STATUS`` three stall bits (bit 1 ``TRACK_PENDING``, bit 2
 ``RESULT_WAITING``, bit 3 ``HIT_EVENT_HELD``) and ``CAPABILITY`` bits 7:4 the
-layout's metal revision (``REVISION``, 1 in this grade). The interface
+revision of the register map (``REVISION``, 1 wherever ``STATUS`` carries the
+stall causes, so in this grade and in release 2.0's). The interface
 document defines the bits, the stall that shows each and the one-cycle lag of
 ``IDLE`` behind bits 1 and 2 (section Stall causes). No other bit, port,
 register, latency or rate changes.
@@ -1001,6 +1009,40 @@ abstract equals release 1.2's, and the timing models are rebuilt in
 ``views/lanes4_metal``. The three layout rules must hold at 0, as in every
 grade. The record of run ``metal-first`` gives the figures of the whole
 sign-off, among them the rules, IR drop, power and the clock tree.
+
+Release 2.0 compact grade
+-------------------------
+
+Release 2.0 has release 1.3's function, bit for bit at the ports and
+registers (four lanes, the segment in ``result_data[61:58]``, the stall causes
+in ``STATUS`` and ``CAPABILITY`` = 0x14), in a new layout about 16% smaller
+than the slot of releases 1.0 to 1.4. Its sources are the frozen RTL with
+release 1.2's and release 1.3's RTL patches applied in that order to a copy,
+synthesized afresh, and its bench is the locked testbench with the two bench
+patches. No database of an earlier grade is a starting point, so every mask
+is new. The released grades stay as they are and build to their release DEFs.
+
+The grade's outline is its own target and takes the place of this
+specification's 52% for this grade alone: the core holds the placed netlist,
+spares and SRAMs at 65% utilization (at least 64.5%), and the die is 1.6:1 on
+the track grid with release 1.0's margins. The floorplan document derives it
+from the grade's first placement: a die of 2,162.40 x 1,351.56 um (2,922,613
+um2) around a core of 2,116.80 x 1,330.56 um. The grade's sign-off goals hold
+the die to at most 2,964,000 um2, 85% of release 1.1's die, and the final
+utilization to at least 64.5%. The locked die-area goal still binds it. The
+released grades keep the 52% outline, and the compact grade does not meet
+it.
+
+The floorplan is release 1.0's, smaller, with three changes. Both map rows
+move 48 um west, so that the track port fits east of bank B3. Stage 1 of the
+pass-through stands in the south gap and stage 2 in the north gap, each in a
+fence of its own, so the die crossing is the register-to-register stage with
+its full period. The core reset and ``scan_en`` reach their registers through
+planned buffer trees of at most 8 levels (fanout 8 over about 8,000 flops
+needs 5), in place of the strings of about 20 repair buffers of release 1.1.
+The grade carries 40 spare islands of release 1.2's kinds from its first
+placement. The shift constraints and the test protocol are release 1.4's,
+and every locked limit applies unchanged.
 
 Floorplan
 ---------
