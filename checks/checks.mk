@@ -51,7 +51,7 @@ FROZEN_OUTLINE ?= $(if $(filter lanes4_compact,$(GRADE)),2162.40 1351.56,2362.08
 	release-def-compare check-cases-release-def spare-check check-cases-spare-islands check-cases-spare-used \
 	clock-wire-check check-cases-clock-wire mask-compare check-cases-masks tree-levels check-cases-tree-levels \
 	abstract-pins check-cases-abstract-pins check-cases-spare-endpoints check-cases-flow-spares \
-	check-cases-clock-spares
+	check-cases-clock-spares check-cases-pass-halves
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift protocol-timing pass-through-check hit-latency-check utilization-check \
@@ -243,8 +243,20 @@ protocol-timing:
 	$(PROTOCOL_TIMING) --protocol $(SCAN_PROTOCOL) --shift-sdc $(SHIFT_CONSTRAINTS)
 
 # Netlist structure
+# The compact grade's stages are also held to their halves of the core
+PASS_THROUGH_HALVES = $(if $(filter lanes4_compact,$(GRADE)),--def $(or $(CHECK_LAYOUT),$(FINAL_DEF)))
+
 pass-through-check:
-	$(PYTHON) checks/pass_through_check.py --netlist $(or $(CHECK_NETLIST),$(FINAL_NETLIST)) --liberty $(SLOW_LIBS)
+	$(PYTHON) checks/pass_through_check.py --netlist $(or $(CHECK_NETLIST),$(FINAL_NETLIST)) --liberty $(SLOW_LIBS) \
+		$(PASS_THROUGH_HALVES)
+
+# The halves on a copy of the compact grade's layout with one stage 2 flop moved to the south half
+check-cases-pass-halves:
+	rm -rf $(CASES_BUILD)/pass_halves
+	$(PYTHON) tests/cases/layout_cases.py pass_halves $(or $(CHECK_LAYOUT),$(FINAL_DEF)) $(CASES_BUILD)/pass_halves
+	$(EXPECT_FAIL) pass_stage_south "bit 5: stage 2 u_pass_through.stage2[5]" -- \
+		$(PYTHON) checks/pass_through_check.py --netlist $(or $(CHECK_NETLIST),$(FINAL_NETLIST)) --liberty $(SLOW_LIBS) \
+		--def $(CASES_BUILD)/pass_halves/pass_stage_south.def
 
 hit-latency-check:
 	$(PYTHON) checks/hit_latency_check.py --netlist $(or $(CHECK_NETLIST),$(FINAL_NETLIST)) --liberty $(SLOW_LIBS)
@@ -493,7 +505,7 @@ EXPECT_PASS = tests/cases/expect_pass.sh
 
 check-cases: check-cases-netlist check-cases-spare check-cases-spare-endpoints check-cases-layout check-cases-views \
 	check-cases-paths check-cases-protocol floorplan-cases \
-	$(if $(filter lanes4_compact,$(GRADE)),check-cases-tree-levels check-cases-abstract-pins,check-cases-release-def) \
+	$(if $(filter lanes4_compact,$(GRADE)),check-cases-tree-levels check-cases-abstract-pins check-cases-pass-halves,check-cases-release-def) \
 	$(if $(BASE_GRADE),check-cases-clock-trace check-cases-spare-islands) $(if $(METAL_ECO),check-cases-clock-wire check-cases-masks)
 
 check-cases-netlist:

@@ -7,6 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import layout  # noqa: E402
 import netlist  # noqa: E402
 
 WIDTH = 144
@@ -78,11 +79,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--def", dest="def_file",
+                        help="placed layout, whose stage 1 flops must stand in the core's south half and stage 2 "
+                             "flops in its north half")
     args = parser.parse_args()
 
     print(f"Pass-through: pass_in[i] reaches pass_out[i] through exactly two flops, buffers and inverter pairs, "
           f"on {CLOCK} without a gate or enable, cleared by the core reset")
-    for path in [args.netlist] + args.liberty:
+    for path in [args.netlist] + args.liberty + ([args.def_file] if args.def_file else []):
         if not os.path.isfile(path):
             sys.exit(f"Pass-through: FAIL, {path} not found")
     try:
@@ -92,6 +96,7 @@ def main():
     print(f"  read {args.netlist}: {len(design.instances)} instances")
     trace = Trace(design)
     problems = []
+    stages = {1: [], 2: []}
 
     def flop_checks(bit, stage, instance):
         cell = design.cell_of(instance)
@@ -158,6 +163,7 @@ def main():
         polarity = cell.output_polarity(source[2])
         if polarity is None or (inversions + polarity) % 2:
             problems.append(f"bit {bit}: {port} inverts {stage2}")
+        stages[2].append((bit, stage2))
         data = flop_checks(bit, 2, stage2)
         if data is None:
             continue
@@ -175,6 +181,7 @@ def main():
         polarity = cell.output_polarity(source[2])
         if polarity is None or (inversions + polarity) % 2:
             problems.append(f"bit {bit}: stage 2 {stage2} takes an inverted copy of {stage1}")
+        stages[1].append((bit, stage1))
         data = flop_checks(bit, 1, stage1)
         if data is None:
             continue
@@ -185,6 +192,41 @@ def main():
             problems.append(f"bit {bit}: stage 1 {stage1} takes {source}, not pass_in[{bit}]")
         elif inversions % 2:
             problems.append(f"bit {bit}: stage 1 {stage1} takes pass_in[{bit}] inverted")
+
+    # Hold each stage to its half of the core
+    if args.def_file:
+        try:
+            design_layout = layout.Def(args.def_file)
+        except (layout.ParseError, OSError) as error:
+            sys.exit(f"Pass-through: FAIL, {error}")
+        if not design_layout.rows:
+            sys.exit(f"Pass-through: FAIL, {args.def_file} has no rows")
+        bottom = min(row["y"] for row in design_layout.rows)
+        heights = sorted({row["y"] for row in design_layout.rows})
+        height = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+        top = max(row["y"] for row in design_layout.rows) + height
+        middle = (bottom + top) / 2
+        units = design_layout.units
+        placed = {name.replace("\\", ""): component for name, component in design_layout.components.items()}
+        print(f"  read {args.def_file}: the core's rows span {bottom / units:.2f} to {top / units:.2f} um, "
+              f"middle {middle / units:.2f} um")
+        for stage, half in ((1, "south"), (2, "north")):
+            ys = []
+            outside = 0
+            for bit, instance in stages[stage]:
+                component = placed.get(instance)
+                if component is None or component.y is None:
+                    problems.append(f"bit {bit}: stage {stage} {instance} is not placed in {args.def_file}")
+                    continue
+                ys.append(component.y)
+                inside = component.y + height <= middle if half == "south" else component.y >= middle
+                if not inside:
+                    outside += 1
+                    problems.append(f"bit {bit}: stage {stage} {instance} stands at y = {component.y / units:.2f} um, "
+                                    f"outside the {half} half")
+            if ys:
+                print(f"  stage {stage}: {len(ys)} flops from y = {min(ys) / units:.2f} to {max(ys) / units:.2f} um, "
+                      f"{len(ys) - outside} in the {half} half")
 
     for line in problems[:40]:
         print(f"  {line}")

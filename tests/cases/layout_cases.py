@@ -174,9 +174,24 @@ def truncated(lines, out):
     write(os.path.join(out, "truncated.def"), lines[:(start + end) // 2])
 
 
+def pass_stage_south(lines, out):
+    # Stage 2 of pass-through bit 5 moved to the core's lowest row, in the south half
+    pattern = re.compile(r"^(\s*-\s+u_pass_through\.stage2\\\[5\\\]\S*\s+\S+.*\+\s+PLACED\s+\(\s*-?\d+\s+)(-?\d+)")
+    bottom = str(min(int(line.split()[4]) for line in lines if line.startswith("ROW ")))
+    moved = 0
+    for index, line in enumerate(lines):
+        match = pattern.match(line)
+        if match:
+            lines[index] = line[:match.start(2)] + bottom + line[match.end(2):]
+            moved += 1
+    if moved != 1:
+        sys.exit(f"found {moved} placed stage 2 flops of bit 5, not one")
+    write(os.path.join(out, "pass_stage_south.def"), lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("case", choices=["rules", "clock", "outline"])
+    parser.add_argument("case", choices=["rules", "clock", "outline", "pass_halves"])
     parser.add_argument("def_file")
     parser.add_argument("out")
     parser.add_argument("--cell-lef")
@@ -193,6 +208,8 @@ def main():
         padded_cells_abutted(list(text), args.out, macro_sizes(args.cell_lef), units)
     elif args.case == "clock":
         clock_delay_chain(list(text), args.out, args.clock)
+    elif args.case == "pass_halves":
+        pass_stage_south(list(text), args.out)
     else:
         no_srams(list(text), args.out)
         truncated(list(text), args.out)
