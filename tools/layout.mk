@@ -27,3 +27,9 @@ PNR_FLOW_VARS = CTS_ARGS="$(PNR_CTS_ARGS)" CLOCK_ROUTING_TCL=$(PNR_CLOCK_ROUTING
 # Without it the placer keeps its default seed.
 PLACE_SEED ?=
 PNR_FLOW_VARS += $(if $(PLACE_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACE_SEED)")
+
+# Global route options of the compact grade
+# The router's own last resort for an overfull die, closer tracks on the upper layers, routes them off the track grid
+# on which the clock rule's via stacks and the reserved Metal5 tracks rest; the compact grade's denser core reached it.
+# Its global routes keep to the tracks, with the stock options beside.
+PNR_COMPACT_GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -keep_to_tracks
