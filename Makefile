@@ -60,6 +60,8 @@ PLANNED_INSTANCES = 50000
 PLANNED_UTILIZATION = 65
 ECO_PATCHES = eco/bench.patch eco/rtl.patch eco/metal_bench.patch eco/metal_rtl.patch
 POWER_SOURCES = signoff/power_sources_lanes4_compact.toml
+# Its global routes keep to the track grid (tools/layout.mk)
+GRADE_FLOW_VARS = GLOBAL_ROUTE_ARGS="$(PNR_COMPACT_GLOBAL_ROUTE_ARGS)"
 else
 $(error GRADE is lanes2, lanes4, lanes4_eco, lanes4_metal or lanes4_compact, not $(GRADE))
 endif
@@ -151,7 +153,7 @@ export STRIP_SCAN_OUT
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) WORK_HOME=$(FLOW_DIR) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) LANES=$(LANES) \
-	$(PNR_FLOW_VARS)
+	$(PNR_FLOW_VARS) $(GRADE_FLOW_VARS)
 
 # Print each step and its time
 define timed
@@ -232,7 +234,8 @@ $(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/
 $(eval $(call content_stamp,place,$(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS) \
 	$(filter-out flow/config.mk,$(FLOW_CONFIG)) $(filter-out $(PLACE_SCRIPTS),$(FLOW_SCRIPTS))))
 $(eval $(call content_stamp,cts,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_first.tcl tools/layout.mk))
-$(eval $(call content_stamp,grt,flow/scripts/pre_global_route.tcl $(PNR_CLOCK_ROUTING)))
+$(eval $(call content_stamp,grt,flow/scripts/pre_global_route.tcl $(PNR_CLOCK_ROUTING) \
+	$(if $(GRADE_FLOW_VARS),tools/layout.mk)))
 $(eval $(call content_stamp,route,flow/scripts/pre_detail_route.tcl flow/scripts/clock_first.tcl \
 	flow/scripts/post_detail_route.tcl))
 ifndef BASE_GRADE

@@ -192,3 +192,6 @@ foreach root [list [::reset_root core_rst_n] [::reset_root ahb_hresetn] $scan_en
   puts "Trees: $name, [::flatten_net $root] earlier buffers taken out"
   ::build_tree $root $name $masters 8
 }
+
+# Join the new buffers to the supplies
+global_connect
