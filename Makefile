@@ -337,7 +337,8 @@ early: $(PLACED_DEF)
 # Floorplan and scan targets
 # The check reads the DEF in OpenROAD, which knows the scan cells' test views.
 floorplan-check: $(PLACED_DEF)
-	env CHECK_DESIGN=$(PLACED_DEF) CHECK_CONFIG=$(FLOW_CONFIG) openroad -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
+	env CHECK_DESIGN=$(PLACED_DEF) CHECK_CONFIG=$(FLOW_CONFIG) CHECK_FEEDS=$(FEED_POINTS) \
+		openroad -no_init -threads $(THREADS) -exit checks/floorplan_check.tcl
 
 # The floorplan check on six bad copies of the placed design, each of which it must fail, and on one with a spare
 # flop added, which it must pass

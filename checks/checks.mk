@@ -592,7 +592,7 @@ check-cases-layout: $(CASES_PLACED_DEF)
 		--frozen-outline none
 	$(EXPECT_FAIL) outline_changed "Utilization: FAIL, outline" -- \
 		$(PYTHON) checks/utilization_check.py --def $(CASES_PLACED_DEF) --lef $(LAYOUT_LEFS) \
-		--frozen-outline "2362.56 1476.30"
+		--planned $(PLANNED_UTILIZATION) --frozen-outline "2362.56 1476.30"
 	$(EXPECT_FAIL) instances_no_srams "0 SRAMs" -- \
 		$(PYTHON) checks/instance_count.py --def $(CASES_BUILD)/layout/placed_no_srams.def --lef $(LAYOUT_LEFS) --lanes 0
 	$(EXPECT_FAIL) instances_truncated "no END DESIGN" -- \
