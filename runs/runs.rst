@@ -11,7 +11,8 @@ after a fabric reset", "Tie sharing, repair buffers and clock wire widening"
 "Closure: outline, clock routing and margins", "Release 1.0 build", "Four-lane grade: first
 layout", "Release 1.1 build", "Release 1.2: the segment field by functional ECO", "Release 1.2 build",
 "Release 1.3: stall causes in STATUS by metal-only ECO", "Release 1.3 build", "Release 1.4: the tester's cycle order for
-every grade" or "Release 1.4 build". The trials of the closure record, each run through the ECO and the rule checks only, are
+every grade", "Release 1.4 build", "Compact grade: first placement and outline", "Compact grade: closure" or
+"Release 2.0 build". The trials of the closure record, each run through the ECO and the rule checks only, are
 listed there. Rows marked (4 lanes) are of the four-lane grade.
 
 .. list-table::
@@ -501,3 +502,36 @@ listed there. Rows marked (4 lanes) are of the four-lane grade.
      - 915,677 um2
      - 55.0%
      - Release 1.4 build
+   * - compact-first (4 lanes, compact)
+     - detailed placement, provisional outline of 354 rows, then the frozen outline of 352 rows
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 47,795, then 47,803
+     - 891,634 um2, then 891,054 um2
+     - 64.2%, then 64.9%
+     - Compact grade: first placement and outline
+   * - compact-closure (4 lanes, compact)
+     - whole sign-off of the layout before the supply and track fixes, ``SIGNOFF PASS`` (30 checks) and every project check; then the final layout, ``--only slack,electrical``
+     - 0.827 ns, then 0.875 ns (met)
+     - 0.00 ns
+     - 0.039 ns, then 0.037 ns
+     - 1 edge at capacity, then 1 edge one track over
+     - 0 (KLayout deck), then not run
+     - 49,464, then 49,468
+     - 932,752 um2, then 932,839 um2
+     - 66.4%
+     - Compact grade: closure
+   * - release-2.0 (4 lanes, compact)
+     - clean checkout of ``cdc3da2``: ``make signoff GRADE=lanes4_compact SIGNOFF_ARGS=--record``, ``SIGNOFF PASS`` and every project check; ``--release`` passed; the four released grades built in the same clone with ``make release-def-compare`` passing on each
+     - 0.875 ns (met)
+     - 0.00 ns
+     - 0.037 ns
+     - 1 edge one track over
+     - 0 (KLayout deck)
+     - 49,468
+     - 932,839 um2
+     - 66.4%
+     - Release 2.0 build

@@ -33,21 +33,21 @@ cherenkov_engine-lanes4,timed_endpoints,59749
 cherenkov_engine-lanes4,wire_length_um,3.09187e+06
 cherenkov_engine-lanes4_compact,bench_lanes,4
 cherenkov_engine-lanes4_compact,bench_track_cycles,1024
-cherenkov_engine-lanes4_compact,cell_area_um2,932752
+cherenkov_engine-lanes4_compact,cell_area_um2,932839
 cherenkov_engine-lanes4_compact,core_area_um2,2.81653e+06
-cherenkov_engine-lanes4_compact,core_utilization,0.664192
+cherenkov_engine-lanes4_compact,core_utilization,0.664223
 cherenkov_engine-lanes4_compact,die_area_um2,2.92261e+06
 cherenkov_engine-lanes4_compact,excepted_endpoints,31231
 cherenkov_engine-lanes4_compact,exceptions,15
-cherenkov_engine-lanes4_compact,hold_slack_ns,0.038617
+cherenkov_engine-lanes4_compact,hold_slack_ns,0.036562
 cherenkov_engine-lanes4_compact,lane_cycles_per_track,4096
 cherenkov_engine-lanes4_compact,max_delays_ns,8.3167
 cherenkov_engine-lanes4_compact,period_ns,8.3167
-cherenkov_engine-lanes4_compact,power_mw,56.3687
-cherenkov_engine-lanes4_compact,setup_slack_ns,0.826562
+cherenkov_engine-lanes4_compact,power_mw,56.3854
+cherenkov_engine-lanes4_compact,setup_slack_ns,0.875409
 cherenkov_engine-lanes4_compact,synth_cells,41720
 cherenkov_engine-lanes4_compact,timed_endpoints,59973
-cherenkov_engine-lanes4_compact,wire_length_um,3.18766e+06
+cherenkov_engine-lanes4_compact,wire_length_um,3.19428e+06
 cherenkov_engine-lanes4_eco,bench_lanes,4
 cherenkov_engine-lanes4_eco,bench_track_cycles,1024
 cherenkov_engine-lanes4_eco,cell_area_um2,915677
