@@ -896,7 +896,10 @@ Not yet done or known to be open:
   the flow's last report deletes routing obstructions. It reports that item
   as not checked, and the clearance of every routed Metal5 shape and the
   hand-off abstract's corridors hold the reserved tracks there.
-- The pass-through's two flop stages both stand in the southern half of the
-  block, not stage 2 at the north pins. Holding each stage in its gap (run
-  ``pass-regions``) left 47 overflowed global-route edges at the lower edge
-  of the north gap, so it was not kept.
+- In the released grades the pass-through's two flop stages both stand in
+  the southern half of the block, not stage 2 at the north pins. Holding
+  each stage in its gap (run ``pass-regions``) left 47 overflowed
+  global-route edges at the lower edge of the north gap, so it was not kept
+  there. The compact grade fences each stage in its gap at half fill, with
+  room at the gap's sides and pin edge, and its global route has no edge at
+  or over capacity in either gap or the corridor (run ``compact-closure``).

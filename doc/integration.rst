@@ -197,6 +197,70 @@ drawing datatype, and the other 26 equal to release 1.2's.
    * - TopMetal1
      - 126/0
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is release 1.3's function in a smaller slot, built with
+``GRADE=lanes4_compact``. It is a new layout: synthesis, placement, clock
+tree, power grid, scan chains and routing were made again, so every mask is
+new, and no mask of an earlier release can be reused. The function at the
+ports and registers is release 1.3's, ``CAPABILITY`` included (0x14). If you
+place release 2.0 in place of an earlier grade, change the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - what changes
+   * - slot
+     - The die is 2,162.40 x 1,351.56 um (2,922,613 um2, 84% of the earlier
+       slot), 1.6:1, with the core at 22.56, 11.34 to 2,139.36, 1,341.90 um.
+       Read the size from the grade's abstract.
+   * - pins
+     - Every pin keeps its edge, layer, order and spacing, and its position
+       follows the new gaps and channel (the floorplan document, section
+       Compact grade, lists them). ``core_clk`` stands at x = 1,032.96 um,
+       the south gap's middle, which lies 48 um west of the core's middle,
+       and ``ahb_hclk`` at y = 676.62 um on the east edge, on a Metal5 middle
+       track. ``make abstract-pins`` holds the abstract's pins to release
+       1.3's.
+   * - supply straps
+     - The TopMetal1 straps keep their 2.2 um width, their 37.8 um spacing
+       (VDD and VSS alternating, 75.6 um a net) and the first VDD strap
+       13.6 um from the core's west edge, so your TopMetal2 straps keep
+       their pitch and offset rule. There are 58 strap columns, one of them
+       a VSS strap in two pieces beside banks A0 and B0 (x = 44.96 um),
+       which the grid adds where the west row end is too short for a strap
+       of each net.
+   * - feed points
+     - 504 VDD and 476 VSS points, where the chip's straps cross the block's
+       straps of the same net, in ``signoff/power_sources_lanes4_compact.toml``
+       (written by ``make power-sources GRADE=lanes4_compact``). The static
+       drop with these points was 0.125% on VDD and 0.344% on VSS at the
+       bench workload (run ``release-2.0``).
+   * - reserved Metal5 tracks
+     - Every fourth Metal5 track from the die's first track, as before, 805
+       tracks in this die.
+   * - timing models
+     - ``views/lanes4_compact/`` and ``build/lanes4_compact/handoff``. The
+       logic behind every port was placed anew, so time the chip with these
+       models. The pass-through's stage 2 now stands at the north pins, so
+       ``pass_out`` leaves from a flop within 165 um of its pin.
+   * - scan chains
+     - Nine chains as before, eight of 1,019 core flops and one of 81
+       fabric flops, with a new order. The 40 spare flops are on no chain.
+       Take the grade's scan DEF and STIL protocol.
+   * - spare cells
+     - 40 islands of release 1.2's kinds (520 cells), placed with the
+       layout, named ``spare_*``, inputs tied low and outputs open. Keep
+       them in the netlist. The spare flops are neither clocked nor on a
+       scan chain.
+   * - size and power
+     - 49,468 instances (fill aside) at 66.4% of the core, 56.39 mW at the
+       typical corner on the bench workload (run ``release-2.0``).
+
+
 Views
 -----
 

@@ -1,6 +1,44 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 lays release 1.3's four-lane engine out anew in a slot about 16%
+smaller, as the grade ``lanes4_compact``. Its function at the ports and
+registers is release 1.3's, ``CAPABILITY`` (0x14) included, and its shift
+constraints and test protocol are release 1.4's. The four released grades
+are unchanged and still build to their release DEFs byte for byte.
+
+- Outline: a die of 2,162.40 x 1,351.56 um (2,922,613 um2, 83.8% of release
+  1.1's) around a core that holds the first placement's netlist, spares and
+  SRAMs at 65%. This outline is the grade's own target in place of the
+  specification's 52%, for this grade alone. Its sign-off goals hold the die
+  to at most 2,964,000 um2 and the final utilization to at least 64.5%.
+- Floorplan: release 1.0's, smaller, with both map rows 48 um west so that
+  the track port fits east of bank B3. Pins keep their edges, layers, order
+  and spacing, the straps their width, pitch and offset rule, and the feed
+  points are written again.
+- Pass-through: stage 1 fenced in the south gap and stage 2 in the north
+  gap, so the die crossing is the register-to-register stage.
+- Reset and scan enable: planned buffer trees of 4 levels below the core
+  reset's test-mode multiplexer and 5 below the ``scan_en`` pin (release 1.1
+  reached 19 and 18).
+- Spares: 40 islands of release 1.2's kinds from the first placement, before
+  global placement.
+- Every mask is new. The abstract, timing models, scan DEF and protocol are
+  in ``views/lanes4_compact`` and ``build/lanes4_compact/handoff``.
+
+New and changed checks: ``make tree-levels`` counts the tree levels;
+``make abstract-pins`` holds the abstract's pins to release 1.3's by name,
+edge, layer and order; ``make pass-through-check`` holds the compact grade's
+stages to their halves; the flow check and the clock tree report name spare
+pins and unclocked spare flops and still fail on any other unconstrained
+endpoint or unclocked register; the floorplan check takes a grade's row
+shift and planned utilization from its settings. Each is shown to fail on a
+bad input. CI adds the compact grade through placement with its flow checks
+and their spare cases, equivalence, early sign-off and the floorplan check.
+
 Release 1.4
 -----------
 

@@ -17,20 +17,25 @@ metal-only changes (grade `lanes4_eco`). Release 1.3 is such a change: 30 of
 those spares give `STATUS` three stall-cause bits and `CAPABILITY` a metal
 revision, and only metal and via layers differ from release 1.2 (grade
 `lanes4_metal`). Release 1.4 puts every grade's test protocol and shift
-constraints in the tester's cycle order and moves no layout.
+constraints in the tester's cycle order and moves no layout. Release 2.0
+lays release 1.3's function out anew in a slot 16% smaller, at 66% core
+utilization, with the pass-through's second stage at the north pins, planned
+reset and scan enable trees and spare islands from the first placement
+(grade `lanes4_compact`).
 
 <p>
-<img src="runs/lanes4_metal/layout.png" width="49%" alt="Routed layout of the release 1.3 grade: map banks along the north and south edges, hit buffers on the west edge">
-<img src="runs/lanes4_metal/placement_small.png" width="49%" alt="Placement of the release 1.3 grade: cells colored by RTL unit, release 1.2's patch cells in magenta, the 49 numbered spare islands, and the 11 islands whose spares are in use framed in green">
+<img src="runs/lanes4_compact/layout.png" width="49%" alt="Routed layout of the release 2.0 grade: map banks along the north and south edges, hit buffers on the west edge, in the smaller slot">
+<img src="runs/lanes4_compact/placement_small.png" width="49%" alt="Placement of the release 2.0 grade: cells colored by RTL unit, the pass-through's two stages in the south and north gaps">
 </p>
 
-The release 1.3 grade (run `metal-first`): the routed layout on the left
-(`make picture GRADE=lanes4_metal`), and on the right its placement with
-cells colored by RTL unit, release 1.2's patch cells in magenta, the spare
-islands numbered and the islands whose spares the metal fix uses framed in
-green (`make placement-picture GRADE=lanes4_metal`,
-[larger](runs/lanes4_metal/placement.png)). The earlier grades' pictures are
-in [runs/lanes4_eco/](runs/lanes4_eco/), [runs/lanes4/](runs/lanes4/) and
+The release 2.0 grade (run `compact-closure`): the routed layout on the left
+(`make picture GRADE=lanes4_compact`), and on the right its placement with
+cells colored by RTL unit and the clock trunk in black
+(`make placement-picture GRADE=lanes4_compact`,
+[larger](runs/lanes4_compact/placement.png)); the pass-through's stage 1
+stands in the south gap and stage 2 in the north gap. The earlier grades'
+pictures are in [runs/lanes4_metal/](runs/lanes4_metal/),
+[runs/lanes4_eco/](runs/lanes4_eco/), [runs/lanes4/](runs/lanes4/) and
 [runs/layout.png](runs/layout.png), [runs/placement.png](runs/placement.png).
 Cells that synthesis left without a hierarchical name take the unit of their
 neighbours in the netlist.
@@ -44,6 +49,47 @@ notes in [doc/release.rst](doc/release.rst). The tools that run each step,
 and their versions, are listed in [tools/README.rst](tools/README.rst).
 
 ## Status
+
+**Release 2.0** is commit `cdc3da2`. It lays release 1.3's four-lane
+function out anew in a slot 16% smaller, as the grade `lanes4_compact`: a die
+of 2,162.40 x 1,351.56 um around a core that holds the first placement at
+65%, both map rows 48 um west so that the track port fits east of bank B3,
+the pass-through's stage 1 fenced in the south gap and stage 2 in the north
+gap, planned reset and scan enable trees, and 40 spare islands placed before
+global placement. This outline is the grade's own target and takes the place
+of the specification's 52% for this grade alone; the released grades keep
+the 52% outline, and the locked die-area goal binds the compact grade too.
+Every mask is new. From a clean checkout of that commit, `make signoff
+GRADE=lanes4_compact SIGNOFF_ARGS=--record` gave `SIGNOFF PASS` (30 checks)
+with every project check passing, `signoff run --release` passed (31
+checks), and the four released grades, built in the same clone, each passed
+`make release-def-compare` (record: [runs/release_2_0.rst](runs/release_2_0.rst);
+the outline's derivation: [runs/compact_first.rst](runs/compact_first.rst);
+what failed on the way, its cause and fix:
+[runs/compact_closure.rst](runs/compact_closure.rst)). Commit `1a5341b` after
+it gives CI's floorplan check and one bad-input case the grade's own inputs;
+no input of a layout, view or sign-off check changed.
+
+| target | limit | release 1.3, `lanes4_metal` | release 2.0, `lanes4_compact` | source |
+|---|---|---|---|---|
+| die area | at most 2,964,000 um2 (the grade's goal), 3,490,000 um2 (locked) | 3,487,139 um2 | 2,922,613 um2 (2,162.40 x 1,351.56 um, 1.5999:1) | sign-off goals |
+| core utilization | at least 64.5%, planned 65% | 55.0% | 66.4% (64.9% as first placed) | sign-off goals, `make utilization-check` |
+| core clock, setup | 8.3167 ns at slow | +0.798 ns `func` and `shift` | +0.875 ns `func`, +1.846 ns `shift` | sign-off slack |
+| hold | fast | +0.069 ns | +0.037 ns in both modes | sign-off slack |
+| reset recovery, removal | met | met | core reset recovery +4.799 ns slow, +6.652 ns fast; fabric reset removal +1.226 ns slow, +0.456 ns fast | sign-off slack |
+| pass-through | exactly 2 cycles; stage 1 south, stage 2 north | 2 flops, both in the south half | 2 flops; 144 stage 1 flops in the south half, 144 stage 2 flops in the north half; stage 1 to 2 +5.569 ns over 1,168 um | `make pass-through-check`, `make path-classes` |
+| reset and `scan_en` trees | at most 8 levels | 19 and 18 | 4 and 5 (fabric reset 1) | `make tree-levels` |
+| clock insertion, skew at slow | 3.5 ns, 0.6 ns | 1.916 ns, 0.482 ns | 1.609 ns, 0.445 ns (fast 0.690, 0.191 ns) | `make clock-tree-report` |
+| static IR drop | 3% | 0.089% VDD, 0.101% VSS | 0.125% VDD, 0.344% VSS | sign-off ir |
+| power, typical, workload | not limited | 55.94 mW | 56.39 mW | sign-off power |
+| global route | no overflow | 1 edge at capacity (release 1.1's layout) | 1 edge one track over its adjusted capacity, with free tracks, at hit buffer 0's corner; none in the corridor or gaps | global route report |
+| rules: clock routing, cell spacing, Metal5 tracks | 0 each | 0, 0, 0 | 0, 0, 0 | `make rule-checks` |
+| DRC, LVS, antenna | clean | clean | clean | sign-off drc, lvs, antenna |
+| spares | islands of release 1.2's kinds within 300 um of logic | 49 islands | 40 islands, logic within 215 um | `make spare-check` |
+| pins | release 1.3's by name, edge, layer and order | | 9 of 9 items equal | `make abstract-pins` |
+| instances | planned 50,000 within 5% | 49,992 | 49,468 | `make instance-count` |
+| track interval | 1,024 cycles | 1,024 | 1,024; large events 1,024.0 | bench, `make bench-large-events` |
+| released DEFs | byte for byte | | all four equal | `make release-def-compare` |
 
 **Release 1.4** is commit `eb13505`. It corrects the hand-off's STIL test
 protocol and the shift constraints together, for all four grades: every
@@ -246,11 +292,15 @@ the patched copy of the sources (`design_lanes4_eco.json`, patches in
 `eco/`) and keeps its views in `views/lanes4_eco`, or `GRADE=lanes4_metal`
 for release 1.3, which builds in `build/lanes4_metal` from the copy with
 release 1.2's patches and the metal fix's (`design_lanes4_metal.json`) and
-keeps its views in `views/lanes4_metal`.
+keeps its views in `views/lanes4_metal`, or `GRADE=lanes4_compact` for release
+2.0, which builds in `build/lanes4_compact` from the same twice-patched copy
+(`design_lanes4_compact.json`) with its own flow settings
+(`flow/compact/config.mk`, which includes `flow/config.mk`) and keeps its
+views in `views/lanes4_compact`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command. Two-lane grade: the bench, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off and the floorplan check. Four-lane grade: the same with coverage, and the floorplan check on six bad copies of the placement and on one with a spare flop. Release 1.2 grade: the bench with coverage, the large-event run and the patched synthesis. Release 1.3 grade: the bench with coverage and mutants, the large-event run and the twice-patched synthesis. Every grade's bench includes sign-off's lock and design checks. Mutants run on the twice-patched sources alone, which hold every line of the other grades' RTL. |
+| `make ci` | the test command. Two-lane grade: the bench, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off and the floorplan check. Four-lane grade: the same with coverage, and the floorplan check on six bad copies of the placement and on one with a spare flop. Release 1.2 grade: the bench with coverage, the large-event run and the patched synthesis. Release 1.3 grade: the bench with coverage and mutants, the large-event run and the twice-patched synthesis. Compact grade (release 2.0): sign-off's lock and design checks, its own synthesis, the flow through detailed placement with its spare islands and trees, flow checks and their spare cases, equivalence, early sign-off and the floorplan check. Every grade's bench includes sign-off's lock and design checks. Mutants run on the twice-patched sources alone, which hold every line of the other grades' RTL. |
 | `make synth` | synthesis only |
 | `make flow` | floorplan to detailed placement |
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global route, detailed route (the clock nets first), GDS |
@@ -269,7 +319,8 @@ keeps its views in `views/lanes4_metal`.
 | `make clock-violation-table` | each clock routing violation explained by the shapes around it |
 | `make bench-lanes2`, `make bench-lanes4` | the locked testbench at either lane count, outside sign-off |
 | `make bench-clock-ratio` | the bench's fabric reset run at eight core clock periods from 8.3167 to 60 ns |
-| `make power-sources` | the sign-off feed points, written to `signoff/power_sources.toml` |
+| `make power-sources` | the sign-off feed points, written to `signoff/power_sources.toml` (the compact grade's to `signoff/power_sources_lanes4_compact.toml`) |
+| `make tree-levels`, `make abstract-pins` | the compact grade's tree levels, and its abstract's pins against release 1.3's |
 | `make picture`, `make placement-picture` | the routed layout picture, and the placement by RTL unit |
 
 To rebuild the views after a change of the layout, run `make handoff views`
@@ -278,7 +329,8 @@ places the design with another seed, for a second draw of a change.
 
 `make signoff THREADS=8` on a clean clone took 34 minutes for the
 two-lane grade, 35 for the four-lane grade, 38 for the ECO grade and 41 for
-the metal grade, most of it sign-off's DRC, with the layouts already built in
+the metal grade (35 for the compact grade, run `release-2.0`, its whole flow
+included), most of it sign-off's DRC, with the layouts already built in
 that clone (release 1.4's runs; at release 1.3 the metal grade took 43 minutes
 with both of its bases built in the same run). With `THREADS=8`, synthesis to the hand-off views takes about three
 minutes.
@@ -300,6 +352,33 @@ routed layout and no hand-off, so the protocol and scan checks run in
 
 Nothing stands in `tb/pending`. These are known and left as they are:
 
+- At the release 2.0 commit `cdc3da2`, CI fails the compact grade's
+  floorplan check, which read the two-lane grade's feed points, and
+  `make check-cases` fails its changed-outline case on the 52% target as
+  well; commit `1a5341b` gives both the grade's own inputs. Neither is part
+  of `make signoff`.
+
+- Release 2.0's layout is one draw of the placer, and its outline was
+  derived from the first placement of that draw. Its trees' buffers and nets
+  are kept from every repair, so a slew or load miss on a tree would stand
+  until the tree script sizes it (sign-off's electrical check found none).
+  The fabric reset's removal at fast (+0.456 ns) and the shift hold at fast
+  (+0.037 ns, on a chain link) are the grade's smallest margins. The VSS
+  drop (0.344%) is over three times release 1.3's, from the smaller grid,
+  still far under 3%. The grid's channel repair adds a VSS strap in two
+  pieces beside banks A0 and B0; the views script opens the abstract over
+  both. One gcell edge stays one track over its adjusted capacity after global
+  route, with free tracks, at hit buffer 0's north-east corner; none is in
+  the pass-through corridor or a gap. The grade's global routes keep to the
+  track grid, since the router's last resort for an overfull die, closer
+  tracks off the grid, broke the clock rule in one layout of the grade. TopMetal1 is not derated in this grade's global route, so signal
+  wires cross the hit buffers there. The track port stands 10.56 um from
+  the core's east edge, since the pin script keeps it inside the core, so
+  the rows moved 48 um west rather than the 15 um that counts the die's
+  margin.
+- The compact grade reuses release 1.2's spare check, whose reach of 300 um
+  and spread of 50 um are the project's own figures. Spares are recognised
+  by name, as in the earlier grades.
 - Release 1.3's metal fix was drawn once. Its map is checked by random
   simulation before the layout and proved by sign-off's equivalence after
   it. The new worst setup path (+0.798 ns) runs from the fabric clock's word
@@ -330,10 +409,13 @@ Nothing stands in `tb/pending`. These are known and left as they are:
   the south end of the pass-through corridor: lanes 0 and 1 east of the hit
   buffers as planned, lanes 2 and 3 not in their own columns. The writes meet
   timing with 2.8 ns or more to spare, so no guide was added.
-- The pass-through's two flop stages both stand in the southern half of the
-  block, while the plan puts stage 2 at the north pins. Holding each stage in
-  its gap (run `pass-regions`) left 47 overflowed global-route edges, so it
-  was not kept. The long wire lies after stage 2, inside the output budget.
+- In the released grades the pass-through's two flop stages both stand in
+  the southern half of the block, while the plan puts stage 2 at the north
+  pins. Holding each stage in its gap (run `pass-regions`) left 47
+  overflowed global-route edges, so it was not kept there. The long wire
+  lies after stage 2, inside the output budget. Release 2.0's grade fences
+  each stage in its gap at half fill and closes this
+  ([runs/compact_closure.rst](runs/compact_closure.rst)).
 - The clock routing rule was measured at 0 on the final layout of each grade
   and on a second placement draw of each. On the two-lane grade's second draw
   (`PLACE_SEED=2`), sign-off's antenna check first failed on one clock net
