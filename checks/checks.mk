@@ -749,6 +749,9 @@ check-cases-masks:
 # moved, one with its supply straps blocked and one with core_clk back to USE SIGNAL, the comparison with release
 # 1.0's abstract, on one with a pin moved a track, a strap narrowed and a Metal5 corridor closed, and the comparison
 # of the timing models with the block, on a slow model with one setup arc 0.5 ns longer and on one that lacks a port
+# The compact grade's slot is its own, so its changed copy is compared with its committed abstract
+ABSTRACT_CASE_REFERENCE = $(if $(filter lanes4_compact,$(GRADE)),--reference $(VIEWS_DIR)/$(TOP).lef)
+
 check-cases-views:
 	rm -rf $(CASES_BUILD)/views
 	$(PYTHON) tests/cases/view_cases.py abstract $(HANDOFF_DIR)/$(TOP).lef $(CASES_BUILD)/views
@@ -762,7 +765,7 @@ check-cases-views:
 		$(ABSTRACT_CHECK) --lef $(CASES_BUILD)/views/abstract_clock_as_signal.lef
 	for text in "hit_valid on Metal3" "VDD on TopMetal1" "open in the reference only"; do \
 		$(EXPECT_FAIL) abstract_slot_changed "$$text" -- \
-			$(ABSTRACT_COMPARE) --lef $(CASES_BUILD)/views/abstract_slot_changed.lef; \
+			$(ABSTRACT_COMPARE) $(ABSTRACT_CASE_REFERENCE) --lef $(CASES_BUILD)/views/abstract_slot_changed.lef; \
 	done
 	$(PYTHON) tests/cases/view_cases.py liberty $(HANDOFF_DIR)/$(TOP)_slow.lib $(CASES_BUILD)/views
 	$(EXPECT_FAIL) model_setup_edited "problem hit_data[3] setup: block" -- \

@@ -342,11 +342,11 @@ count: four and eight threads gave the same DEF, byte for byte.
 
 `.ci/run` installs the packages that `make ci` uses and runs it. Every target
 runs on four threads unless `THREADS` says otherwise. On a clean clone of
-commit `795613b`, with an empty home folder, CI took 16.5 minutes: 2.5 for
-the two-lane grade, 7 for the four-lane grade, 1.5 for release 1.2's grade
-and 5 for the metal grade (run beside a release sign-off). It builds no
-routed layout and no hand-off, so the protocol and scan checks run in
-`make signoff` and `make check-cases`, not in CI.
+commit `1a5341b`, with an empty home folder, CI took 20.1 minutes: 3.0 for
+the two-lane grade, 7.3 for the four-lane grade, 1.9 for release 1.2's grade,
+5.8 for the metal grade and 2.2 for the compact grade (run beside other
+checks). It builds no routed layout and no hand-off, so the protocol and
+scan checks run in `make signoff` and `make check-cases`, not in CI.
 
 ## Open items
 
