@@ -79,8 +79,9 @@ the global route option that it then needed are in the closure record. CI
 on commit ``cdc3da2`` then failed the compact grade's floorplan check in CI,
 which read the two-lane grade's feed points, and ``make check-cases`` failed
 one of its own cases (the changed outline also failed the 52% target).
-Commit ``1a5341b``, after the release, gives both the grade's own inputs; no
-input of a layout, view or sign-off check changed.
+Commit ``1a5341b``, after the release, gives both the grade's own inputs, and
+commit ``edc15eb`` gives the changed-slot case the grade's own abstract as its
+reference; no input of a layout, view or sign-off check changed.
 
 Not run: the released grades' own sign-offs, which release 1.4 ran on the
 same DEFs; their views were compared byte for byte with the committed ones in

@@ -66,9 +66,9 @@ checks), and the four released grades, built in the same clone, each passed
 `make release-def-compare` (record: [runs/release_2_0.rst](runs/release_2_0.rst);
 the outline's derivation: [runs/compact_first.rst](runs/compact_first.rst);
 what failed on the way, its cause and fix:
-[runs/compact_closure.rst](runs/compact_closure.rst)). Commit `1a5341b` after
-it gives CI's floorplan check and one bad-input case the grade's own inputs;
-no input of a layout, view or sign-off check changed.
+[runs/compact_closure.rst](runs/compact_closure.rst)). Commits `1a5341b` and
+`edc15eb` after it give CI's floorplan check and two bad-input cases the
+grade's own inputs; no input of a layout, view or sign-off check changed.
 
 | target | limit | release 1.3, `lanes4_metal` | release 2.0, `lanes4_compact` | source |
 |---|---|---|---|---|
@@ -355,7 +355,8 @@ Nothing stands in `tb/pending`. These are known and left as they are:
 - At the release 2.0 commit `cdc3da2`, CI fails the compact grade's
   floorplan check, which read the two-lane grade's feed points, and
   `make check-cases` fails its changed-outline case on the 52% target as
-  well; commit `1a5341b` gives both the grade's own inputs. Neither is part
+  well and its changed-slot case against release 1.0's slot; commits
+  `1a5341b` and `edc15eb` give them the grade's own inputs. Neither is part
   of `make signoff`.
 
 - Release 2.0's layout is one draw of the placer, and its outline was
