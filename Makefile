@@ -62,12 +62,28 @@ ECO_PATCHES = eco/bench.patch eco/rtl.patch eco/metal_bench.patch eco/metal_rtl.
 POWER_SOURCES = signoff/power_sources_lanes4_compact.toml
 # Its global routes keep to the track grid (tools/layout.mk)
 GRADE_FLOW_VARS = GLOBAL_ROUTE_ARGS="$(PNR_COMPACT_GLOBAL_ROUTE_ARGS)"
+COMPACT_SLOT = 1
+else ifeq ($(GRADE),lanes4_lp)
+# Release 2.1: release 1.3's function with the power changes of a third patch, laid out afresh in release 2.0's slot
+# through the compact grade's settings
+BUILD_DIR = build/lanes4_lp
+VIEWS_DIR = views/lanes4_lp
+DESIGN_JSON = design_lanes4_lp.json
+# Its own settings include the compact grade's, whose scripts its stamps hold too
+FLOW_CONFIG = flow/lp/config.mk
+FLOW_BASE_CONFIG = flow/compact/config.mk
+PLANNED_INSTANCES = 50000
+PLANNED_UTILIZATION = 65
+ECO_PATCHES = eco/bench.patch eco/rtl.patch eco/metal_bench.patch eco/metal_rtl.patch eco/power_rtl.patch
+POWER_SOURCES = signoff/power_sources_lanes4_compact.toml
+GRADE_FLOW_VARS = GLOBAL_ROUTE_ARGS="$(PNR_COMPACT_GLOBAL_ROUTE_ARGS)"
+COMPACT_SLOT = 1
 else
-$(error GRADE is lanes2, lanes4, lanes4_eco, lanes4_metal or lanes4_compact, not $(GRADE))
+$(error GRADE is lanes2, lanes4, lanes4_eco, lanes4_metal, lanes4_compact or lanes4_lp, not $(GRADE))
 endif
 # Flow settings of the grade
 FLOW_CONFIG ?= flow/config.mk
-FLOW_SCRIPTS = $(wildcard $(dir $(FLOW_CONFIG))*.tcl)
+FLOW_SCRIPTS = $(wildcard $(dir $(FLOW_CONFIG))*.tcl) $(if $(FLOW_BASE_CONFIG),$(wildcard $(dir $(FLOW_BASE_CONFIG))*.tcl))
 # The grade whose flow placed and routed the layout; an ECO grade has no placed or routed stages of its own
 LAYOUT_GRADE = $(if $(BASE_GRADE),lanes4,$(GRADE))
 RTL_DEFINES := $(shell jq -r '(.defines // [])[]' $(DESIGN_JSON))
@@ -232,7 +248,7 @@ endef
 
 $(eval $(call content_stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk))
 $(eval $(call content_stamp,place,$(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS) \
-	$(filter-out flow/config.mk,$(FLOW_CONFIG)) $(filter-out $(PLACE_SCRIPTS),$(FLOW_SCRIPTS))))
+	$(filter-out flow/config.mk,$(FLOW_CONFIG)) $(FLOW_BASE_CONFIG) $(filter-out $(PLACE_SCRIPTS),$(FLOW_SCRIPTS))))
 $(eval $(call content_stamp,cts,flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_first.tcl tools/layout.mk))
 $(eval $(call content_stamp,grt,flow/scripts/pre_global_route.tcl $(PNR_CLOCK_ROUTING) \
 	$(if $(GRADE_FLOW_VARS),tools/layout.mk)))
