@@ -5,6 +5,7 @@
 # is missing; none of them runs the flow.
 
 include tools/checks_tools.mk
+include checks/gate_edges.mk
 
 CHECKS_BUILD = $(BUILD_DIR)/checks
 CASES_BUILD = $(CHECKS_BUILD)/cases
@@ -39,9 +40,9 @@ CLOCK_DEF ?= $(FINAL_DEF)
 SCAN_DEF ?= $(HANDOFF_DIR)/$(TOP)_scan.def
 SCAN_PROTOCOL ?= $(HANDOFF_DIR)/$(TOP)_scan.stil
 
-# Die size in um as "W H", fixed at 1.6:1 on the frozen area; the compact grade's own outline is frozen from its first
-# placement
-FROZEN_OUTLINE ?= $(if $(filter lanes4_compact,$(GRADE)),2162.40 1351.56,2362.08 1476.30)
+# Die size in um as "W H", fixed at 1.6:1 on the frozen area; the compact slot's own outline is frozen from release
+# 2.0's first placement
+FROZEN_OUTLINE ?= $(if $(COMPACT_SLOT),2162.40 1351.56,2362.08 1476.30)
 
 .PHONY: checks checks-netlist checks-layout reset-x-check scan-shift pass-through-check hit-latency-check \
 	clock-tree-report utilization-check instance-count rule-checks rule-clock-routing rule-cell-spacing \
@@ -80,10 +81,10 @@ LAYOUT_CHECKS += spare-check
 SPARE_ISLANDS ?= 49
 endif
 
-# Spare cell islands, planned trees and pins of the compact grade
-# Its 40 islands are laid in rows before global placement, in release 1.2's kinds. Its abstract is held to release
-# 1.3's pins, since its slot is new, and its DEF to no released one.
-ifeq ($(GRADE),lanes4_compact)
+# Spare cell islands, planned trees and pins of the compact slot
+# Its 40 islands are laid in rows before global placement, in release 1.2's kinds. The compact grade's abstract is held
+# to release 1.3's pins, since its slot was new, and the low-power grade's to release 2.0's.
+ifdef COMPACT_SLOT
 SPARE_ISLANDS = 40
 NETLIST_CHECKS += tree-levels
 LAYOUT_CHECKS := $(filter-out abstract-compare,$(LAYOUT_CHECKS)) spare-check abstract-pins
@@ -100,18 +101,26 @@ endif
 # Every grade must build to its own released DEF byte for byte, and so must every grade that an ECO grade's layout
 # rests on, the grade itself first and then its bases, nearest first. A grade's checksum is the one line of the
 # checksum files that names it.
-RELEASE_DEF_SUMS = runs/release_1_1_def.sha256 runs/release_1_2_def.sha256 runs/release_1_3_def.sha256
+RELEASE_DEF_SUMS = runs/release_1_1_def.sha256 runs/release_1_2_def.sha256 runs/release_1_3_def.sha256 \
+	runs/release_2_0_def.sha256
 RELEASE_DEF_GRADES_lanes2 = lanes2
 RELEASE_DEF_GRADES_lanes4 = lanes4
 RELEASE_DEF_GRADES_lanes4_eco = lanes4_eco lanes4
 RELEASE_DEF_GRADES_lanes4_metal = lanes4_metal lanes4_eco lanes4
+RELEASE_DEF_GRADES_lanes4_compact = lanes4_compact
 RELEASE_DEF_GRADES = $(RELEASE_DEF_GRADES_$(GRADE))
 RELEASE_DEF_$(GRADE) ?= $(FINAL_DEF)
 RELEASE_DEF_lanes2 ?= build/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
 RELEASE_DEF_lanes4 ?= build/lanes4/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
 RELEASE_DEF_lanes4_eco ?= build/lanes4_eco/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
 RELEASE_DEF_PAIRS = $(foreach grade,$(RELEASE_DEF_GRADES),$(grade)=$(RELEASE_DEF_$(grade)))
-ifneq ($(GRADE),lanes4_compact)
+# Clock gates of the low-power grade, each closed over the workload's idle window
+ifeq ($(GRADE),lanes4_lp)
+NETLIST_CHECKS += gate-edges
+endif
+
+# The low-power grade's layout is new, and rests on no released DEF
+ifneq ($(RELEASE_DEF_GRADES),)
 LAYOUT_CHECKS += release-def-compare
 endif
 
@@ -244,7 +253,7 @@ protocol-timing:
 
 # Netlist structure
 # The compact grade's stages are also held to their halves of the core
-PASS_THROUGH_HALVES = $(if $(filter lanes4_compact,$(GRADE)),--def $(or $(CHECK_LAYOUT),$(FINAL_DEF)))
+PASS_THROUGH_HALVES = $(if $(COMPACT_SLOT),--def $(or $(CHECK_LAYOUT),$(FINAL_DEF)))
 
 pass-through-check:
 	$(PYTHON) checks/pass_through_check.py --netlist $(or $(CHECK_NETLIST),$(FINAL_NETLIST)) --liberty $(SLOW_LIBS) \
@@ -505,7 +514,8 @@ EXPECT_PASS = tests/cases/expect_pass.sh
 
 check-cases: check-cases-netlist check-cases-spare check-cases-spare-endpoints check-cases-layout check-cases-views \
 	check-cases-paths check-cases-protocol floorplan-cases \
-	$(if $(filter lanes4_compact,$(GRADE)),check-cases-tree-levels check-cases-abstract-pins check-cases-pass-halves,check-cases-release-def) \
+	$(if $(COMPACT_SLOT),check-cases-tree-levels check-cases-abstract-pins check-cases-pass-halves) \
+	$(if $(RELEASE_DEF_GRADES),check-cases-release-def) $(if $(filter lanes4_lp,$(GRADE)),check-cases-gate-edges) \
 	$(if $(BASE_GRADE),check-cases-clock-trace check-cases-spare-islands) $(if $(METAL_ECO),check-cases-clock-wire check-cases-masks)
 
 check-cases-netlist:
@@ -749,8 +759,8 @@ check-cases-masks:
 # moved, one with its supply straps blocked and one with core_clk back to USE SIGNAL, the comparison with release
 # 1.0's abstract, on one with a pin moved a track, a strap narrowed and a Metal5 corridor closed, and the comparison
 # of the timing models with the block, on a slow model with one setup arc 0.5 ns longer and on one that lacks a port
-# The compact grade's slot is its own, so its changed copy is compared with its committed abstract
-ABSTRACT_CASE_REFERENCE = $(if $(filter lanes4_compact,$(GRADE)),--reference $(VIEWS_DIR)/$(TOP).lef)
+# The compact slot is its own, so a changed copy there is compared with the grade's committed abstract
+ABSTRACT_CASE_REFERENCE = $(if $(COMPACT_SLOT),--reference $(VIEWS_DIR)/$(TOP).lef)
 
 check-cases-views:
 	rm -rf $(CASES_BUILD)/views
@@ -833,11 +843,11 @@ check-cases-tree-levels:
 		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_no_root.v
 
 
-# Hand-off abstract's pins against release 1.3's abstract
+# Hand-off abstract's pins against release 1.3's abstract, and the low-power grade's against release 2.0's
 # A grade in another slot keeps every pin by name, edge, layer, direction and use, and each edge's pin order, with no
 # two neighbours closer than the reference's smallest pitch or gap on their edge. The supply pins keep their layers and
 # counts of shapes. The size and the pin positions are printed and not judged.
-ABSTRACT_PIN_REFERENCE ?= views/lanes4_metal/$(TOP).lef
+ABSTRACT_PIN_REFERENCE ?= $(if $(filter lanes4_lp,$(GRADE)),views/lanes4_compact,views/lanes4_metal)/$(TOP).lef
 ABSTRACT_PINS = $(KLAYOUT_PYTHON) checks/abstract_pins.py --reference $(ABSTRACT_PIN_REFERENCE)
 
 abstract-pins:
