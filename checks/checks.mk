@@ -5,7 +5,7 @@
 # is missing; none of them runs the flow.
 
 include tools/checks_tools.mk
-include checks/gate_edges.mk
+include checks/power.mk checks/gate_edges.mk
 
 CHECKS_BUILD = $(BUILD_DIR)/checks
 CASES_BUILD = $(CHECKS_BUILD)/cases
@@ -515,7 +515,7 @@ EXPECT_PASS = tests/cases/expect_pass.sh
 check-cases: check-cases-netlist check-cases-spare check-cases-spare-endpoints check-cases-layout check-cases-views \
 	check-cases-paths check-cases-protocol floorplan-cases \
 	$(if $(COMPACT_SLOT),check-cases-tree-levels check-cases-abstract-pins check-cases-pass-halves) \
-	$(if $(RELEASE_DEF_GRADES),check-cases-release-def) $(if $(filter lanes4_lp,$(GRADE)),check-cases-gate-edges) \
+	$(if $(RELEASE_DEF_GRADES),check-cases-release-def) $(if $(filter lanes4_lp,$(GRADE)),check-cases-gate-edges check-cases-power-breakdown) \
 	$(if $(BASE_GRADE),check-cases-clock-trace check-cases-spare-islands) $(if $(METAL_ECO),check-cases-clock-wire check-cases-masks)
 
 check-cases-netlist:
