@@ -78,6 +78,8 @@ ECO_PATCHES = eco/bench.patch eco/rtl.patch eco/metal_bench.patch eco/metal_rtl.
 POWER_SOURCES = signoff/power_sources_lanes4_compact.toml
 GRADE_FLOW_VARS = GLOBAL_ROUTE_ARGS="$(PNR_COMPACT_GLOBAL_ROUTE_ARGS)"
 COMPACT_SLOT = 1
+# Its widened clock wires keep the kit's spacing to their own net's vias that they do not touch
+CLOCK_WIDEN_ARGS = --own-spacing
 else
 $(error GRADE is lanes2, lanes4, lanes4_eco, lanes4_metal, lanes4_compact or lanes4_lp, not $(GRADE))
 endif
@@ -153,6 +155,7 @@ SIGNOFF_DIR = $(BUILD_DIR)/signoff
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/equiv_release.mk
 export EQUIV_JOB
 
 # Take the scan outputs off a copy of a netlist, since the RTL ties them low
@@ -188,15 +191,18 @@ all: flow
 # the metal grade's twice-patched sources alone, which hold every line of the other grades' RTL. The release 1.1
 # grades are synthesized and placed, with flow checks, equivalence, early sign-off and the floorplan check; the
 # floorplan check's bad inputs are made from the four-lane grade's placement. The ECO grades' layouts start from routed
-# bases, which CI does not build, so they stop at synthesis. The compact grade has the metal grade's sources and bench,
-# which CI has already run, so it is synthesized afresh and placed with its spare islands, with the flow checks and
-# their spare cases, equivalence, early sign-off and the floorplan check.
+# bases, which CI does not build, so they stop at synthesis. The low-power grade's sources are its own, so their bench
+# and coverage run, with the large-event rate and the clock gates' edge count and its bad inputs; its layout takes the
+# compact slot's settings, which it shares with the compact grade, so it stands in for both: synthesis, placement with
+# the spare islands, the flow checks and their spare cases, equivalence, early sign-off and the floorplan check. The
+# compact grade's own sources are the metal grade's, and its layout inputs are frozen.
 ci:
 	$(call timed,two-lane grade,ci-grade GRADE=lanes2 CI_SIGNOFF=lock$(comma)design$(comma)bench CI_CASES=)
 	$(call timed,four-lane grade,ci-grade GRADE=lanes4 CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
 	$(call timed,four-lane grade with the ECO's patches,ci-eco GRADE=lanes4_eco CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
 	$(call timed,four-lane grade with the metal fix's patches,ci-eco GRADE=lanes4_metal)
-	$(call timed,four-lane grade in the compact slot,ci-layout GRADE=lanes4_compact CI_SIGNOFF=lock$(comma)design)
+	$(call timed,low-power grade in the compact slot,ci-layout GRADE=lanes4_lp CI_POWER=1 \
+		CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
 
 # The sign-off groups and the floorplan cases that a CI target runs, all of them unless a grade's line says less
 CI_SIGNOFF ?= lock,design,bench,coverage,mutants
@@ -219,9 +225,13 @@ ci-grade:
 	$(call timed,floorplan check,floorplan-check)
 	$(if $(CI_CASES),$(call timed,floorplan check on bad inputs,$(CI_CASES)))
 
-# A grade whose sources and bench CI has run under another grade: synthesis and placement only
+# A grade laid out afresh: its sources' sign-off groups, with the power checks of the low-power grade, then synthesis
+# and placement
 ci-layout:
-	$(call timed,sign-off of the design description ($(CI_SIGNOFF)),signoff-ci)
+	$(call timed,sign-off of the design description and sources ($(CI_SIGNOFF)),signoff-ci)
+	$(if $(CI_POWER),$(call timed,large-event rate,bench-large-events))
+	$(if $(CI_POWER),$(call timed,clock gate edges,gate-edges))
+	$(if $(CI_POWER),$(call timed,clock gate edges on bad inputs,check-cases-gate-edges))
 	$(call timed,synthesis,synth)
 	$(call timed,flow through placement,flow)
 	$(call timed,flow checks,flow-check)
@@ -391,7 +401,7 @@ endif
 # then becomes the database again.
 # Widen the tapered clock wires in the DEF, and make the result the database again
 define WIDEN_AND_READ
-$(KLAYOUT_PYTHON) flow/scripts/widen_clock_wires.py --def $(ECO_RESULTS)/6_0_eco.def --lef $(LAYOUT_LEFS) \
+$(KLAYOUT_PYTHON) flow/scripts/widen_clock_wires.py --def $(ECO_RESULTS)/6_0_eco.def --lef $(LAYOUT_LEFS) $(CLOCK_WIDEN_ARGS) \
 	--out $(ECO_RESULTS)/6_0_clock_wires.def | tee $(ECO_LOGS)/6_0_clock_wires.log
 rm $@
 $(FLOW_MAKE) FLOW_VARIANT=eco LAYOUT_DEF=$(abspath $(ECO_RESULTS))/6_0_clock_wires.def LAYOUT_DB=$(abspath $@) \

@@ -114,9 +114,9 @@ RELEASE_DEF_lanes2 ?= build/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
 RELEASE_DEF_lanes4 ?= build/lanes4/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
 RELEASE_DEF_lanes4_eco ?= build/lanes4_eco/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
 RELEASE_DEF_PAIRS = $(foreach grade,$(RELEASE_DEF_GRADES),$(grade)=$(RELEASE_DEF_$(grade)))
-# Clock gates of the low-power grade, each closed over the workload's idle window
+# Clock gates of the low-power grade, each closed over the workload's idle window, and its RTL against release 1.3's
 ifeq ($(GRADE),lanes4_lp)
-NETLIST_CHECKS += gate-edges
+NETLIST_CHECKS += gate-edges equiv-release
 endif
 
 # The low-power grade's layout is new, and rests on no released DEF
@@ -515,7 +515,7 @@ EXPECT_PASS = tests/cases/expect_pass.sh
 check-cases: check-cases-netlist check-cases-spare check-cases-spare-endpoints check-cases-layout check-cases-views \
 	check-cases-paths check-cases-protocol floorplan-cases \
 	$(if $(COMPACT_SLOT),check-cases-tree-levels check-cases-abstract-pins check-cases-pass-halves) \
-	$(if $(RELEASE_DEF_GRADES),check-cases-release-def) $(if $(filter lanes4_lp,$(GRADE)),check-cases-gate-edges check-cases-power-breakdown) \
+	$(if $(RELEASE_DEF_GRADES),check-cases-release-def) $(if $(filter lanes4_lp,$(GRADE)),check-cases-gate-edges check-cases-power-breakdown check-cases-equiv-release) \
 	$(if $(BASE_GRADE),check-cases-clock-trace check-cases-spare-islands) $(if $(METAL_ECO),check-cases-clock-wire check-cases-masks)
 
 check-cases-netlist:

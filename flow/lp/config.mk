@@ -8,3 +8,6 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/lp/pre_place.tcl
 
 # Global route set-up, with Metal2 derated less than the shared setting
 export PRE_GLOBAL_ROUTE_TCL = flow/lp/pre_global_route.tcl
+
+# Detailed route set-up, with the clock nets kept the rule's spacing from the ends of the Metal5 reservations
+export PRE_DETAIL_ROUTE_TCL = flow/lp/pre_detail_route.tcl

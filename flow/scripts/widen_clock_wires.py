@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--layers", nargs="+", default=["Metal4", "Metal5"])
     parser.add_argument("--out", required=True)
+    parser.add_argument("--own-spacing", action="store_true",
+                        help="hold the net's own vias that the widened wire does not touch to the kit's spacing")
     args = parser.parse_args()
 
     print(f"Clock wires: widen tapered clock wires on {' and '.join(args.layers)} where the rule's spacing is free")
@@ -83,6 +85,7 @@ def main():
     with open(args.def_file) as stream:
         lines = stream.readlines()
     rules = read_rules(lines)
+    own_spacing = {layer: round(lef.layer(layer).min_spacing() * design.units) for layer in args.layers}
     print(f"  read {args.def_file}: {len(design.nets)} nets, rules {', '.join(rules) or 'none'}")
 
     # Collect what a widened wire must keep clear of
@@ -147,12 +150,14 @@ def main():
                 box = (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
                 clear = True
                 for other, owner in obstacles[layer].near(box, spacing):
-                    if owner == net:
-                        continue
                     gap = distance(box, other)
                     if gap >= spacing:
                         continue
-                    if owner is None and any(distance(mine, other) == 0 for mine in own[layer].get(net, [])):
+                    # Wires of the net itself merge with the widened wire, and so do its vias. With
+                    # --own-spacing, a via of the net that the widened wire does not touch keeps the kit's
+                    # spacing, since a via enclosure beside a widened wire leaves a notch.
+                    via = owner is None and any(distance(wire, other) == 0 for wire in own[layer].get(net, []))
+                    if owner == net or (via and (gap == 0 or not args.own_spacing or gap >= own_spacing[layer])):
                         continue
                     clear = False
                     break
