@@ -860,6 +860,19 @@ abstract-pins:
 # shapes, an output as an input and the core clock as a signal, the VDD straps on another layer, no pins at all, and a
 # missing file
 ABSTRACT_PIN_CASES = $(CASES_BUILD)/abstract_pins
+# The pitches, gaps and strap counts that the cases' messages give, from the reference's pins: release 2.0's stand on
+# the smaller slot's grid and its straps, release 1.3's on release 1.0's
+ifeq ($(filter lanes4_lp,$(GRADE)),)
+ABSTRACT_CASE_CLOSER = pitch 0.86 um
+ABSTRACT_CASE_TRIMMED = pitch 1.21 um, gap 1.06 um
+ABSTRACT_CASE_WIDENED = pitch 1.26 um, gap 0.96 um
+ABSTRACT_CASE_STRAPS = 31
+else
+ABSTRACT_CASE_CLOSER = pitch 0.87 um
+ABSTRACT_CASE_TRIMMED = pitch 1.22 um, gap 1.07 um
+ABSTRACT_CASE_WIDENED = pitch 1.27 um, gap 0.97 um
+ABSTRACT_CASE_STRAPS = 28
+endif
 check-cases-abstract-pins:
 	rm -rf $(ABSTRACT_PIN_CASES)
 	$(PYTHON) tests/cases/abstract_pin_cases.py $(ABSTRACT_PIN_REFERENCE) $(ABSTRACT_PIN_CASES)
@@ -875,11 +888,11 @@ check-cases-abstract-pins:
 		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_other_edge.lef
 	$(EXPECT_FAIL) abstract_pin_dropped "scan_en: missing here" -- \
 		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_without_scan_en.lef
-	$(EXPECT_FAIL) abstract_pins_closer "hit_data[0] to hit_data[1] pitch 0.86 um" -- \
+	$(EXPECT_FAIL) abstract_pins_closer "hit_data[0] to hit_data[1] $(ABSTRACT_CASE_CLOSER)" -- \
 		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pins_closer.lef
-	$(EXPECT_FAIL) abstract_pin_trimmed "hit_data[0] to hit_data[1] pitch 1.21 um, gap 1.06 um" -- \
+	$(EXPECT_FAIL) abstract_pin_trimmed "hit_data[0] to hit_data[1] $(ABSTRACT_CASE_TRIMMED)" -- \
 		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_trimmed.lef
-	$(EXPECT_FAIL) abstract_pin_widened "hit_data[0] to hit_data[1] pitch 1.26 um, gap 0.96 um" -- \
+	$(EXPECT_FAIL) abstract_pin_widened "hit_data[0] to hit_data[1] $(ABSTRACT_CASE_WIDENED)" -- \
 		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_widened.lef
 	$(EXPECT_FAIL) abstract_pin_off_edge "hit_last: touches no edge here" -- \
 		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_off_edge.lef
@@ -890,7 +903,7 @@ check-cases-abstract-pins:
 	for text in "track_ready: DIRECTION INPUT here" "core_clk: USE SIGNAL here"; do \
 		$(EXPECT_FAIL) abstract_pin_kinds "$$text" -- $(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_pin_kinds.lef; \
 	done
-	$(EXPECT_FAIL) abstract_straps_on_metal5 "VDD: 31 on Metal5 here, 31 on TopMetal1 in the reference" -- \
+	$(EXPECT_FAIL) abstract_straps_on_metal5 "VDD: $(ABSTRACT_CASE_STRAPS) on Metal5 here, $(ABSTRACT_CASE_STRAPS) on TopMetal1 in the reference" -- \
 		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_straps_on_metal5.lef
 	$(EXPECT_FAIL) abstract_without_pins "abstract_without_pins.lef has no pins" -- \
 		$(ABSTRACT_PINS) --lef $(ABSTRACT_PIN_CASES)/abstract_without_pins.lef
