@@ -102,12 +102,13 @@ endif
 # rests on, the grade itself first and then its bases, nearest first. A grade's checksum is the one line of the
 # checksum files that names it.
 RELEASE_DEF_SUMS = runs/release_1_1_def.sha256 runs/release_1_2_def.sha256 runs/release_1_3_def.sha256 \
-	runs/release_2_0_def.sha256
+	runs/release_2_0_def.sha256 runs/release_2_1_def.sha256
 RELEASE_DEF_GRADES_lanes2 = lanes2
 RELEASE_DEF_GRADES_lanes4 = lanes4
 RELEASE_DEF_GRADES_lanes4_eco = lanes4_eco lanes4
 RELEASE_DEF_GRADES_lanes4_metal = lanes4_metal lanes4_eco lanes4
 RELEASE_DEF_GRADES_lanes4_compact = lanes4_compact
+RELEASE_DEF_GRADES_lanes4_lp = lanes4_lp
 RELEASE_DEF_GRADES = $(RELEASE_DEF_GRADES_$(GRADE))
 RELEASE_DEF_$(GRADE) ?= $(FINAL_DEF)
 RELEASE_DEF_lanes2 ?= build/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
@@ -119,7 +120,7 @@ ifeq ($(GRADE),lanes4_lp)
 NETLIST_CHECKS += gate-edges equiv-release
 endif
 
-# The low-power grade's layout is new, and rests on no released DEF
+# Every released grade holds its own DEF
 ifneq ($(RELEASE_DEF_GRADES),)
 LAYOUT_CHECKS += release-def-compare
 endif

@@ -12,7 +12,8 @@ after a fabric reset", "Tie sharing, repair buffers and clock wire widening"
 layout", "Release 1.1 build", "Release 1.2: the segment field by functional ECO", "Release 1.2 build",
 "Release 1.3: stall causes in STATUS by metal-only ECO", "Release 1.3 build", "Release 1.4: the tester's cycle order for
 every grade", "Release 1.4 build", "Compact grade: first placement and outline", "Compact grade: closure" or
-"Release 2.0 build". The trials of the closure record, each run through the ECO and the rule checks only, are
+"Release 2.0 build", "Power breakdown of release 2.0", "Low-power grade: closure" or "Release 2.1
+build". The trials of the closure record, each run through the ECO and the rule checks only, are
 listed there. Rows marked (4 lanes) are of the four-lane grade.
 
 .. list-table::
@@ -535,3 +536,69 @@ listed there. Rows marked (4 lanes) are of the four-lane grade.
      - 932,839 um2
      - 66.4%
      - Release 2.0 build
+   * - power-breakdown-2.0 (4 lanes, compact)
+     - ``make power-breakdown`` on release 2.0's ``--release`` sign-off folder and final netlist, with its own workload run of release 2.0's RTL
+     - 0.875 ns (release 2.0's)
+     - 0.00 ns
+     - 0.037 ns
+     - 1 edge one track over
+     - 0 (KLayout deck)
+     - 49,468
+     - 932,839 um2
+     - 66.4%
+     - Power breakdown of release 2.0
+   * - lp-mutants (4 lanes, low power)
+     - sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` on the patched sources, before any layout
+     - not laid out
+     - not laid out
+     - not laid out
+     - not routed
+     - not routed
+     - not laid out
+     - not laid out
+     - not laid out
+     - Low-power grade: closure
+   * - lp-first (4 lanes, low power)
+     - global route with the compact grade's settings alone
+     - +1.07 ns at global route (met)
+     - 0.00 ns
+     - repaired at global route
+     - 2 edges 2 tracks over their adjusted capacity
+     - not routed
+     - not recorded
+     - not recorded
+     - 66.9%
+     - Low-power grade: closure
+   * - lp-signoff-1 (4 lanes, low power)
+     - whole sign-off and project checks of the layout with the corner keep-out and the lighter Metal2 derating: fails routing and DRC (M4.b, 2) and two rules on one net each
+     - 0.179 ns (met)
+     - 0.00 ns
+     - 0.069 ns
+     - none
+     - 2 (M4.b, KLayout deck)
+     - 49,460
+     - 940,195 um2
+     - 66.7%
+     - Low-power grade: closure
+   * - lp-closure (4 lanes, low power)
+     - final layout: ``--only routing,slack,electrical,power``, the rule checks, the power breakdown and the pictures
+     - 0.179 ns (met)
+     - 0.00 ns
+     - 0.069 ns
+     - none
+     - 0 (router's check); deck run in ``release-2.1``
+     - 49,460
+     - 940,195 um2
+     - 66.7%
+     - Low-power grade: closure
+   * - release-2.1 (4 lanes, low power)
+     - clean checkout of ``19f6968``: ``make signoff GRADE=lanes4_lp SIGNOFF_ARGS=--record``, ``SIGNOFF PASS`` and every project check; ``--release`` passed; the five released grades built in the same clone with ``make release-def-compare`` passing on each
+     - 0.179 ns (met)
+     - 0.00 ns
+     - 0.069 ns
+     - none
+     - 0 (KLayout deck)
+     - 49,460
+     - 940,195 um2
+     - 66.7%
+     - Release 2.1 build

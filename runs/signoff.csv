@@ -66,6 +66,22 @@ cherenkov_engine-lanes4_eco,setup_slack_ns,0.942014
 cherenkov_engine-lanes4_eco,synth_cells,41747
 cherenkov_engine-lanes4_eco,timed_endpoints,59973
 cherenkov_engine-lanes4_eco,wire_length_um,3.11955e+06
+cherenkov_engine-lanes4_lp,bench_lanes,4
+cherenkov_engine-lanes4_lp,bench_track_cycles,1024
+cherenkov_engine-lanes4_lp,cell_area_um2,940195
+cherenkov_engine-lanes4_lp,core_area_um2,2.81653e+06
+cherenkov_engine-lanes4_lp,die_area_um2,2.92261e+06
+cherenkov_engine-lanes4_lp,excepted_endpoints,31640
+cherenkov_engine-lanes4_lp,exceptions,15
+cherenkov_engine-lanes4_lp,hold_slack_ns,0.068936
+cherenkov_engine-lanes4_lp,lane_cycles_per_track,4096
+cherenkov_engine-lanes4_lp,max_delays_ns,8.3167
+cherenkov_engine-lanes4_lp,period_ns,8.3167
+cherenkov_engine-lanes4_lp,power_mw,36.7218
+cherenkov_engine-lanes4_lp,setup_slack_ns,0.179012
+cherenkov_engine-lanes4_lp,synth_cells,41458
+cherenkov_engine-lanes4_lp,timed_endpoints,60248
+cherenkov_engine-lanes4_lp,wire_length_um,3.32044e+06
 cherenkov_engine-lanes4_metal,bench_lanes,4
 cherenkov_engine-lanes4_metal,bench_track_cycles,1024
 cherenkov_engine-lanes4_metal,cell_area_um2,915677
