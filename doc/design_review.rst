@@ -587,3 +587,81 @@ with four findings.
      - The floorplan check's gap, row end, clock pin and track pin items on
        the compact grade, and the pin table in the floorplan document
        (section Compact grade). Run ``compact-closure``.
+
+Release 2.1 low-power grade
+---------------------------
+
+The plan for release 2.1 (release 1.3's function with its power spent for
+nothing taken out in the RTL, laid out in release 2.0's slot as the grade
+``lanes4_lp``) was reviewed with five findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Sign-off prices the SRAM clock pin's ``when`` states from the product
+       of pin duties, as if ``A_MEN``, ``A_WEN`` and ``A_REN`` were
+       independent, while the wrappers tie ``A_REN`` to the inverse of
+       ``A_WEN``. A change of the enable functions alone could move the
+       figure by several mW with no access saved, and write-combining is
+       credited with less than 42 pJ a write predicts. Each ``A_BM`` and
+       ``A_DIN`` toggle costs energy whether or not the bank is enabled, and
+       the lanes' half select flipped 256 mask pins in both buffers in every
+       walking cycle.
+     - high
+     - The wrappers keep release 2.0's enable functions. The breakdown gives
+       an access-counted SRAM energy beside sign-off's macro figure, and each
+       SRAM change is credited with the smaller of its two savings. The mask
+       is a constant full word, and the data pins of a bank that is not
+       written are held at 0.
+     - ``make power-breakdown`` before and after (runs
+       ``power-breakdown-2.0`` and ``lp-closure``), and the patch's diff, in
+       which ``sram_512x32.v`` and ``sram_512x64.v`` do not change.
+   * - L2
+     - A lane writes a word's two pixels in consecutive cycles and every line
+       ends on half 1, so a flush of a held half at a walk's end or a buffer
+       swap can never fire, and would leave an unreachable branch and mutant
+       survivors. Map reads and hit replay already skip invalid slots and
+       beats.
+     - low
+     - No flush and no change to reads. Each port asserts that a held half
+       is completed in the next cycle (``hold_pixel |=> write``).
+     - That assertion in every run of the bench, with the large-event bench.
+   * - L3
+     - The plan held the grade to every target of release 2.0, whose own
+       goal was a utilization of at least 64.5%, while the slot is fixed and
+       no change removes cells (combining adds flops).
+     - low
+     - The grade's goals are power, rate and die area. Utilization is
+       reported.
+     - The grade's sign-off goals (``power_mw``, ``bench_track_cycles``,
+       ``die_area_um2``).
+   * - L4
+     - A new gate's enable stuck at 1 changes no function in most units, so
+       no functional bench sees it, and sign-off's mutant draw can draw it.
+     - medium
+     - Each new gate carries an RTL assertion that its clock rises only on
+       its enable, and ``make gate-edges`` counts each new gate's edges over
+       the workload's idle window. Sign-off's mutant check ran on the patched
+       copy before the first layout. The entry gate of the track queue is an
+       exception: open, it writes the youngest track over the head entry
+       when all four are full, and the bench fails too.
+     - ``make gate-edges`` and ``make check-cases-gate-edges`` (a map port's
+       read gate and the track queue's entry gate tied open, the pin gate
+       renamed), both in CI, and sign-off's mutants on the grade (run
+       ``lp-mutants``: 28 of 30 and 19 of 20, bars 26 and 14).
+   * - L5
+     - A fifth layout grade's synthesis, placement and checks would add about
+       2.2 minutes to CI's 20.1.
+     - low
+     - The low-power grade's flow takes the compact grade's place in CI,
+       since both take the compact slot's settings and release 2.0's inputs
+       are frozen. CI also runs the grade's bench, coverage, large-event rate
+       and the gate edge count. The README says what CI runs for each grade.
+     - CI's time in the README.

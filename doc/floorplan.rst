@@ -872,6 +872,29 @@ from the repairs, which would otherwise string buffers along the longer nets
 against crosstalk into reset pins. ``make tree-levels`` counts at most 8
 levels from each root to every register.
 
+Low-power grade
+---------------
+
+Release 2.1's grade ``lanes4_lp`` takes the compact grade's floorplan whole:
+its settings (``flow/lp/config.mk``) include the compact grade's, so the die,
+core, bank rows, pins, straps, feed points, pass-through fences, spare
+islands and planned trees are release 2.0's, and ``make abstract-pins``
+holds its abstract to release 2.0's. Its own settings add four things.
+
+- A keep-out of 50 x 80 um at hit buffer 0's north-east corner, from the
+  buffer's east edge and 40 um below to 40 um above its top. The channel
+  above the buffer opens to the core only east of that corner, and cells
+  packed against it took the vertical tracks of the nets that turn there.
+- A Metal2 derating of 0.55 in global routing, where the shared setting
+  is 0.65, for the die margin west of hit buffer 0 and the corner, where no
+  cell needs Metal2 for pin access and free tracks remain.
+- Caps on the ends of the Metal5 reservations while the clock nets are
+  routed, 0.31 um long, so that a clock jog beside a strap keeps the clock
+  rule's 0.42 um from a reserved track's end.
+- Clock wire widening that keeps the kit's spacing to the net's own vias.
+
+Global route ends without overflow (run ``release-2.1``).
+
 Status
 ------
 

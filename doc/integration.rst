@@ -261,6 +261,51 @@ place release 2.0 in place of an earlier grade, change the following.
        typical corner on the bench workload (run ``release-2.0``).
 
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is release 1.3's function with less power, built with
+``GRADE=lanes4_lp``, in release 2.0's slot. It drops into the place of
+release 2.0 unchanged: the die, core, pins (by name, edge, layer, order and
+position), supply straps, feed points, reserved Metal5 tracks and keep-outs
+are release 2.0's, and ``make abstract-pins GRADE=lanes4_lp`` holds its
+abstract to release 2.0's. The layout inside is new, so every mask is new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - what changes
+   * - power
+     - 36.72 mW at the typical corner on the bench workload (run
+       ``release-2.1``), against 56.39 mW for release 2.0: 9.06 mW in the
+       SRAMs, 7.73 mW in the clock network and 0.014 mW of leakage. Map
+       writes now write a whole word once a pixel pair, so each map bank
+       takes half the writes of release 2.0, with a full mask.
+   * - static IR drop
+     - 0.113% (1.35 mV) on ``VDD`` and 0.666% (8.0 mV) on ``VSS`` with release 2.0's feed points
+       (run ``release-2.1``). The worst ``VSS`` point lies in the north-west
+       corner west of bank A0, fed only through the VSS strap piece at
+       x = 44.96 um, which has no feed point. If your VSS straps cross that
+       piece, feed it there too.
+   * - timing models
+     - ``views/lanes4_lp/`` and ``build/lanes4_lp/handoff``. Time the chip with
+       these models, since the logic behind every port was placed anew.
+   * - clock gates
+     - 184, 25 more than release 2.0, each the kit's latch-based gate with its
+       test enable on ``scan_en``. Every gated flop shifts with ``scan_en``
+       high, as before.
+   * - scan chains
+     - Nine chains, with a new order; take the grade's scan DEF and STIL
+       protocol. The 40 spare flops are on no chain.
+   * - spare cells
+     - 40 islands of release 1.2's kinds, as in release 2.0, placed anew with
+       the layout.
+   * - size
+     - 49,460 instances (fill aside) at 66.7% of the core.
+
+
 Views
 -----
 
@@ -779,6 +824,13 @@ apply until the block is rerun with its strap offset moved to match.
    * - power, typical corner, bench workload run, four-lane grade
      - 55.74 mW, of it 18.36 mW in the SRAMs, 11.15 mW in the clock network
        and 0.013 mW of leakage
+   * - static IR drop, ``VDD`` and ``VSS``, low-power grade in release
+       2.0's slot, with release 2.0's feed points (run ``release-2.1``)
+     - 0.113% (1.35 mV) and 0.666% (8.0 mV) of 1.2 V
+   * - power, typical corner, bench workload run, low-power grade
+       (run ``release-2.1``)
+     - 36.72 mW, of it 9.06 mW in the SRAMs, 7.73 mW in the clock network
+       and 0.014 mW of leakage
 
 The limit of 3% per rail belongs to this block alone. It is measured from
 ideal sources at the feed points, so the drop of your grid up to the feed

@@ -1044,6 +1044,118 @@ The grade carries 40 spare islands of release 1.2's kinds from its first
 placement. The shift constraints and the test protocol are release 1.4's,
 and every locked limit applies unchanged.
 
+Release 2.1 low-power grade
+---------------------------
+
+Release 2.1 lowers the four-lane engine's power on the workload by at least
+15%, to at most 47.9 mW at the typical corner (release 2.0 drew 56.39 mW, run
+``release-2.0``), as the grade ``lanes4_lp``. Its function is release 1.3's
+at the ports and registers: every result, register read and reset behaviour,
+``CAPABILITY`` = 0x14, 1,024 cycles per track, a hit latency of at most 8
+cycles and the two-cycle pass-through. Cycle timing inside the engine moves
+only where a map write now lands one cycle later. Its sources are release
+1.3's patched copy with a third patch, ``eco/power_rtl.patch``, applied last,
+and its bench is the locked testbench with the two bench patches, unchanged.
+
+The layout is release 2.0's slot through the compact grade's settings: die,
+core, pins, straps, feed points, bank positions, pass-through fences, planned
+reset and ``scan_en`` trees and spare islands. Its own settings
+(``flow/lp``) add a keep-out of 50 x 80 um at hit buffer 0's north-east
+corner and derate Metal2 by 0.55 instead of 0.65 in global routing, so that
+global routing ends without overflow. Synthesis, placement, clock tree and
+routing are made afresh. The grade's goals are the power, the rate and
+release 2.0's die area. Utilization is reported and not bounded, since the
+slot is fixed.
+
+Each change was chosen from the breakdown of release 2.0's power (run
+``power-breakdown-2.0``) and is listed here by unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - change
+   * - ``map_bank_port``
+     - A lane writes the two pixels of a word in consecutive cycles (word
+       ``{outer, inner[4:1]}``, half ``inner[0]``, and every line ends on
+       half 1). The port holds the first pixel in ``held_entry`` and writes
+       both halves with the second, so each bank takes 512 writes a track in
+       place of 1,024. The mask is a constant full word. The data pins are
+       driven only while the lane writes this bank, and read 0 otherwise,
+       and the address selects the write address for the whole walk, so the
+       pins of a bank that is not written stay still. ``q_data`` loads only
+       on the edge after a read, through a clock gate. The SRAM wrappers keep
+       release 2.0's ``A_MEN``, ``A_WEN`` and ``A_REN`` functions.
+   * - ``track_input``
+     - The pin register and the four queue entries load through clock
+       gates, on a transfer and on ``pin_valid``.
+   * - ``ring_setup``
+     - The track and segment fields, the multiplier operands, products,
+       center, squares and lane start values load through one clock gate,
+       open while a track is taken in or set up (15 cycles a track).
+   * - ``engine_control``
+     - The result order queue loads through a clock gate on a push, and the
+       entries' hit counts through another on a pairing.
+   * - ``builder_lane``
+     - The next track's start values load through a clock gate on
+       ``load_next``, in place of the lane clock that runs for the whole
+       walk.
+
+The flop counts are the final netlist's (run ``lp-closure``): synthesis keeps
+26 of each read register's 32 bits, since the others read bits that every map
+entry holds constant. Every new gate is the library's latch-based gate (``sg13g2_slgcp_1``, in the
+``clock_gate`` wrapper) with its test enable from ``scan_en``, as the 159 of
+release 2.0 are, so the gated flops shift as every other. The grade has 184.
+Each carries an RTL assertion that its clock rises only when the stated
+enable was high (or in scan shift), and the bench's runs reach the closed
+state of each. ``make gate-edges`` counts each new gate's edges over the
+workload's idle window and fails on a gate that stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 30 24
+
+   * - gate
+     - flops
+     - enable
+     - idle state
+   * - ``u_map_{a,b}_port{0..3}.g_pairs.u_hold_gate``
+     - 16 each
+     - the lane writes this bank and the pixel is a word's first half
+     - closed while the lane writes the other buffer or rests
+   * - ``u_map_{a,b}_port{0..3}.u_read_gate``
+     - 26 each
+     - a read of this bank in the cycle before
+     - closed without a read
+   * - ``u_track_input.u_pin_gate``
+     - 94
+     - a track transfer is taken
+     - closed between transfers
+   * - ``u_track_input.u_entry_gate``
+     - 376
+     - ``pin_valid``
+     - closed between transfers
+   * - ``u_ring_setup.u_data_gate``
+     - 434
+     - a track is taken in, or the set-up runs
+     - closed between set-ups
+   * - ``u_engine_control.u_order_gate``
+     - 248
+     - a push into the result order queue
+     - closed between track transfers
+   * - ``u_engine_control.u_count_gate``
+     - 96
+     - a pairing with a hit event
+     - closed between pairings
+   * - ``u_map_builder.g_lane[0..3].u_lane.u_next_gate``
+     - 56 each
+     - ``load_next``
+     - closed between track hand-overs
+
+The assertion ``hold_pixel |=> write`` in each port states that a held half
+is completed in the next cycle. No flush is needed, so the port has none.
+
 Floorplan
 ---------
 
