@@ -151,6 +151,9 @@ Release 2.1's weaknesses, in its [release notes](doc/release.rst):
   writes leave the SRAM contents as release 1.3's; the locked bench stands for
   that. The gate edge count sees the workload's idle windows at its start and
   end only.
+- CI takes 24.1 minutes, 4 more than at release 2.0: the low-power grade's
+  bench and coverage (1.9 minutes) are new, and the other grades ran slower
+  than at `1a5341b` by 1.2 minutes in all.
 - At the release commit, `make check-cases` fails one abstract pin case on
   its expected pitch (mended in commit `0476a01`, not part of `make
   signoff`).
@@ -214,21 +217,26 @@ runs on four threads unless `THREADS` says otherwise. CI builds no routed
 layout and no hand-off, so the protocol and scan checks run in `make signoff`
 and `make check-cases`, not in CI. Every grade's bench includes sign-off's
 lock and design checks, and mutants run on the twice-patched sources alone,
-which hold every line of the other grades' RTL.
+which hold every line of the other released grades' RTL; the low-power
+grade's mutants run in its `make signoff`. The low-power grade's layout
+through placement stands for the compact grade's too, since both take the
+compact slot's settings and release 2.0's inputs are frozen.
 
-CI ran on a clean clone of commit `1a5341b` with an empty home folder, beside
-other checks. `make signoff THREADS=8` ran on a clean clone, most of it in
+CI ran on a clean clone of commit `cb4a607` with an empty home folder, alone
+on the machine, in 24.1 minutes (at `1a5341b`, with the compact grade in place
+of the low-power grade, it took 20.1 minutes). `make signoff THREADS=8` ran on a clean clone, most of it in
 sign-off's DRC, with release 1.4's layouts already built in it. At release
 1.3 the metal grade took 43 minutes, both bases built (run `release-1.3`).
 
 | grade | what `make ci` runs | CI | `make signoff` |
 |---|---|---|---|
-| `lanes2` | the bench, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off and the floorplan check | 3.0 min | 34 min, run `release-1.4-lanes2` |
-| `lanes4` | the same with coverage, and the floorplan check on six bad copies of the placement and on one with a spare flop | 7.3 min | 35 min, run `release-1.4-lanes4` |
-| `lanes4_eco` | the bench with coverage, the large-event run and the patched synthesis | 1.9 min | 38 min, run `release-1.4-lanes4_eco` |
-| `lanes4_metal` | the bench with coverage and mutants, the large-event run and the twice-patched synthesis | 5.8 min | 41 min, run `release-1.4-lanes4_metal` |
-| `lanes4_compact` | sign-off's lock and design checks, its own synthesis, the flow through detailed placement with its spare islands and trees, flow checks and their spare cases, equivalence, early sign-off and the floorplan check | 2.2 min | 35 min with its whole flow, run `release-2.0` |
-| all grades | | 20.1 min | |
+| `lanes2` | the bench, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off and the floorplan check | 3.3 min | 34 min, run `release-1.4-lanes2` |
+| `lanes4` | the same with coverage, and the floorplan check on six bad copies of the placement and on one with a spare flop | 8.2 min | 35 min, run `release-1.4-lanes4` |
+| `lanes4_eco` | the bench with coverage, the large-event run and the patched synthesis | 1.8 min | 38 min, run `release-1.4-lanes4_eco` |
+| `lanes4_metal` | the bench with coverage and mutants, the large-event run and the twice-patched synthesis | 6.2 min | 41 min, run `release-1.4-lanes4_metal` |
+| `lanes4_compact` | nothing of its own: its sources are the metal grade's, and the low-power grade's layout steps take its settings | | 35 min with its whole flow, run `release-2.0` |
+| `lanes4_lp` | its bench with coverage (1.9 min), the large-event run, the gate edge count and its bad inputs, its own synthesis, the flow through detailed placement with its spare islands, trees and corner keep-out, flow checks and their spare cases, equivalence, early sign-off and the floorplan check | 4.6 min | 43 min with its whole flow, run `release-2.1` |
+| all grades | | 24.1 min | |
 
 ## Documents
 
