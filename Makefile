@@ -89,6 +89,13 @@ FLOW_SCRIPTS = $(wildcard $(dir $(FLOW_CONFIG))*.tcl) $(if $(FLOW_BASE_CONFIG),$
 # The grade whose flow placed and routed the layout; an ECO grade has no placed or routed stages of its own
 LAYOUT_GRADE = $(if $(BASE_GRADE),lanes4,$(GRADE))
 RTL_DEFINES := $(shell jq -r '(.defines // [])[]' $(DESIGN_JSON))
+# The grade's core clock period in ns, from its design description, which the bench runs at too. The constraints read
+# it as CORE_PERIOD, in synthesis, the layout flow, the project's checks and sign-off.
+CORE_PERIOD := $(shell jq -r '.clocks[] | select(.port == "core_clk") | .period_ns' $(DESIGN_JSON))
+ifeq ($(CORE_PERIOD),)
+$(error $(DESIGN_JSON) gives no period for core_clk)
+endif
+export CORE_PERIOD
 LANES := $(or $(patsubst CHERENKOV_LANES=%,%,$(filter CHERENKOV_LANES=%,$(RTL_DEFINES))),2)
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -97,7 +104,7 @@ export PDK_ROOT FLOW_HOME
 RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 FUNC_SDC = constraints/$(TOP)_func.sdc
 SHIFT_SDC = constraints/$(TOP)_shift.sdc
-SIGNOFF_CONFIG = signoff/$(TOP).toml -D grade=$(GRADE)
+SIGNOFF_CONFIG = signoff/$(TOP).toml -D grade=$(GRADE) -D core_period=$(CORE_PERIOD)
 
 # Kit views
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2

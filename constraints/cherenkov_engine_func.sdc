@@ -1,7 +1,13 @@
 # Cherenkov engine, functional mode
 
 # Core clock
-create_clock -name core_clk -period 8.3167 [get_ports core_clk]
+# The period is the grade's, the core clock's period in its design description. The build and sign-off give it as
+# CORE_PERIOD (8.3167 ns for every grade of releases 1.0 to 2.1), and every one-period bound below takes the same figure.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD, the grade's core clock period in ns, is not set"
+}
+set core_period $::env(CORE_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -87,7 +93,7 @@ if {$test_ports_free} {
     set_input_delay {*}$fabric_edge -min 0.0 -add_delay [get_ports scan_en]
     set_input_delay {*}$core_edge 0.0 [get_ports test_mode]
     # test_mode changes only with both clocks stopped, so the flow bounds it like a reset, within one core period and without a recovery check.
-    set_max_delay 8.3167 -ignore_clock_latency -from [get_ports test_mode]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports test_mode]
     # The same static input needs no hold check.
     set_false_path -hold -from [get_ports test_mode]
 } else {
@@ -100,15 +106,15 @@ set reset_inputs [get_ports {core_rst_n ahb_hresetn}]
 set_input_delay {*}$core_edge 0.0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_edge 0.0 [get_ports ahb_hresetn]
 # Both resets are asynchronous inputs, bounded at one core period. Each reaches its reset synchronizer, the fabric reset also one bridge flop, and in test mode every register of its domain.
-set_max_delay 8.3167 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # Assertion is asynchronous, and release passes the synchronizer or meets a flop whose input is then 0, so the reset inputs have no hold check.
 set_false_path -hold -from $reset_inputs
 
 # Register bridge between the fabric and core clocks
 # Request, acknowledge and ready levels cross through two-flop synchronizers, and held address, write data and read data are read only after their level. One core period bounds each path, so held data settles before its level leaves the synchronizer.
-set_max_delay 8.3167 -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # The same bound holds for acknowledge, ready and read data on their way back.
-set_max_delay 8.3167 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 # The two clocks have no phase relation, so a hold check across the bridge has no meaning.
 set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 # The same holds in the other direction.

@@ -14,6 +14,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Functional core clock period
+# The one-period bounds below are the grade's functional core clock period, CORE_PERIOD, as in functional mode.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD, the grade's core clock period in ns, is not set"
+}
+set core_period $::env(CORE_PERIOD)
+
 # Test mode
 # Hold test_mode high, as the tester does through shift and capture, so that the resets come straight from their pins.
 set_case_analysis 1 [get_ports test_mode]
@@ -56,7 +63,7 @@ set reset_inputs [get_ports {core_rst_n ahb_hresetn}]
 set_input_delay {*}$core_edge 0.0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_edge 0.0 [get_ports ahb_hresetn]
 # Both resets are asynchronous inputs. In test mode each reaches every register of its domain straight from the pin, within one core period.
-set_max_delay 8.3167 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # The tester changes the resets only with the clocks stopped, so they have no hold check.
 set_false_path -hold -from $reset_inputs
 
@@ -65,9 +72,9 @@ set_false_path -hold -from $reset_inputs
 # The bound is set between registers only. scan_en is timed against both clocks, with its input budget into either domain.
 set fabric_registers [all_registers -clock ahb_hclk]
 set core_registers [all_registers -clock core_clk]
-set_max_delay 8.3167 -ignore_clock_latency -from $fabric_registers -to $core_registers
+set_max_delay $core_period -ignore_clock_latency -from $fabric_registers -to $core_registers
 # The same bound holds for acknowledge, ready and read data on their way back.
-set_max_delay 8.3167 -ignore_clock_latency -from $core_registers -to $fabric_registers
+set_max_delay $core_period -ignore_clock_latency -from $core_registers -to $fabric_registers
 # The two clocks never pulse in the same capture cycle: each capture procedure of the test protocol pulses one clock
 # and holds the other at 0, and the protocol check fails one that pulses both. Shift pulses both, but then every scan
 # flop takes its chain neighbour, which no chain takes across the clocks. So no register of one clock samples a path

@@ -6,14 +6,19 @@ include = ["signoff/cherenkov_engine.limits.toml", "signoff/grade_$grade.toml"]
 
 [vars]
 grade = "lanes2"
+# The grade's core clock period in ns, which the constraints read as CORE_PERIOD; the build gives each grade's from its
+# design description (-D core_period=...), and 8.3167 ns is that of every grade of releases 1.0 to 2.1
+core_period = "8.3167"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/cherenkov_engine_func.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cherenkov_engine_shift.sdc"]
+vars = { CORE_PERIOD = "$core_period" }
 
 # Clock, reset and test pins, driven like every other pin
 [[timing.port]]
