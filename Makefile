@@ -80,12 +80,27 @@ GRADE_FLOW_VARS = GLOBAL_ROUTE_ARGS="$(PNR_COMPACT_GLOBAL_ROUTE_ARGS)"
 COMPACT_SLOT = 1
 # Its widened clock wires keep the kit's spacing to their own net's vias that they do not touch
 CLOCK_WIDEN_ARGS = --own-spacing
+else ifeq ($(GRADE),lanes4_fast)
+# Release 2.2: release 2.1's engine at a core clock of 7.5 ns, with the speed changes of a sixth patch, laid out afresh
+# in release 2.0's slot through the low-power grade's settings, which include the compact grade's
+BUILD_DIR = build/lanes4_fast
+VIEWS_DIR = views/lanes4_fast
+DESIGN_JSON = design_lanes4_fast.json
+FLOW_CONFIG = flow/fast/config.mk
+FLOW_BASE_CONFIG = flow/lp/config.mk flow/compact/config.mk
+PLANNED_INSTANCES = 50000
+PLANNED_UTILIZATION = 65
+ECO_PATCHES = eco/bench.patch eco/rtl.patch eco/metal_bench.patch eco/metal_rtl.patch eco/power_rtl.patch
+POWER_SOURCES = signoff/power_sources_lanes4_compact.toml
+GRADE_FLOW_VARS = GLOBAL_ROUTE_ARGS="$(PNR_COMPACT_GLOBAL_ROUTE_ARGS)"
+COMPACT_SLOT = 1
+CLOCK_WIDEN_ARGS = --own-spacing
 else
-$(error GRADE is lanes2, lanes4, lanes4_eco, lanes4_metal, lanes4_compact or lanes4_lp, not $(GRADE))
+$(error GRADE is lanes2, lanes4, lanes4_eco, lanes4_metal, lanes4_compact, lanes4_lp or lanes4_fast, not $(GRADE))
 endif
 # Flow settings of the grade
 FLOW_CONFIG ?= flow/config.mk
-FLOW_SCRIPTS = $(wildcard $(dir $(FLOW_CONFIG))*.tcl) $(if $(FLOW_BASE_CONFIG),$(wildcard $(dir $(FLOW_BASE_CONFIG))*.tcl))
+FLOW_SCRIPTS = $(wildcard $(dir $(FLOW_CONFIG))*.tcl) $(foreach base,$(FLOW_BASE_CONFIG),$(wildcard $(dir $(base))*.tcl))
 # The grade whose flow placed and routed the layout; an ECO grade has no placed or routed stages of its own
 LAYOUT_GRADE = $(if $(BASE_GRADE),lanes4,$(GRADE))
 RTL_DEFINES := $(shell jq -r '(.defines // [])[]' $(DESIGN_JSON))

@@ -281,12 +281,16 @@ instance-count:
 		--lanes $(LANES) --planned $(PLANNED_INSTANCES)
 
 # Clock tree, one corner a session
-# One SPEF serves both corners where the flow writes one.
+# One SPEF serves both corners where the flow writes one. The SRAM clock lead that the report prints beside each
+# macro's measured lead is the grade's flow setting.
+SRAM_CLOCK_LEAD = $(shell $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+	print-SRAM_CLOCK_LEAD 2>/dev/null | sed -n 's/^SRAM_CLOCK_LEAD: *//p')
+
 clock-tree-report:
 	status=0; \
 	for corner in slow fast; do \
 		libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-		env CHECK_DEF=$(CLOCK_DEF) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$$libs" CHECK_CORNER=$$corner \
+		env CHECK_DEF=$(CLOCK_DEF) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$$libs" CHECK_CORNER=$$corner CHECK_SRAM_LEAD=$(SRAM_CLOCK_LEAD) \
 			CHECK_SDC=$(FUNC_SDC) CHECK_SPEF="$(FINAL_SPEF)" CHECK_RC=$(RC_SETTINGS) \
 			CHECK_REPORT=$(CHECKS_BUILD)/clock/$$corner.rpt \
 			$(OPENROAD) -no_init -threads $(THREADS) -exit checks/clock_tree_report.tcl || status=1; \
@@ -478,8 +482,10 @@ bench-lanes%:
 # The bridge_reset run of the two-lane bench, with the fabric clock at 20 ns
 # and the core clock at each period below. A fabric reset that cuts a request
 # short must be over before the core acts on that request, so a core clock
-# slower than the fabric clock is the hard case.
-BRIDGE_PERIODS = 8.3167 20 30 40 48 50 55 60
+# slower than the fabric clock is the hard case. At the speed grade's 7.5 ns the
+# two clocks stand exactly 8 to 3, so their edges meet in three alignments only,
+# and two periods just off it let the edges drift through every phase again.
+BRIDGE_PERIODS = 7.4925 7.5 7.5075 8.3167 20 30 40 48 50 55 60
 
 bench-clock-ratio:
 	rm -rf $(CHECKS_BUILD)/bench_ratio
@@ -587,11 +593,11 @@ check-cases-layout: $(CASES_PLACED_DEF)
 	$(PYTHON) tests/cases/layout_cases.py clock $(CASES_DEF) $(CASES_BUILD)/layout
 	$(EXPECT_FAIL) clock_delay_chain "ns over 3.5" -- \
 		env CHECK_DEF=$(CASES_BUILD)/layout/clock_delay_chain.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" \
-		CHECK_CORNER=slow CHECK_SDC=$(CASES_SDC) CHECK_SPEF= CHECK_RC=$(RC_SETTINGS) \
+		CHECK_CORNER=slow CHECK_SRAM_LEAD=$(SRAM_CLOCK_LEAD) CHECK_SDC=$(CASES_SDC) CHECK_SPEF= CHECK_RC=$(RC_SETTINGS) \
 		CHECK_REPORT=$(CASES_BUILD)/layout/clock_slow.rpt \
 		$(OPENROAD) -no_init -threads $(THREADS) -exit checks/clock_tree_report.tcl
 	$(EXPECT_FAIL) clock_without_tree "the database has no clock tree" -- \
-		env CHECK_DEF=$(CASES_PLACED_DEF) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_CORNER=slow \
+		env CHECK_DEF=$(CASES_PLACED_DEF) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_CORNER=slow CHECK_SRAM_LEAD=$(SRAM_CLOCK_LEAD) \
 		CHECK_SDC=$(FUNC_SDC) CHECK_SPEF= CHECK_RC=$(RC_SETTINGS) CHECK_REPORT=$(CASES_BUILD)/layout/placed_slow.rpt \
 		$(OPENROAD) -no_init -threads $(THREADS) -exit checks/clock_tree_report.tcl
 	$(PYTHON) tests/cases/layout_cases.py outline $(CASES_PLACED_DEF) $(CASES_BUILD)/layout
@@ -844,11 +850,11 @@ check-cases-tree-levels:
 		$(TREE_CASE_CHECK) --netlist $(TREE_CASES)/tree_no_root.v
 
 
-# Hand-off abstract's pins against release 1.3's abstract, and the low-power grade's against release 2.0's
+# Hand-off abstract's pins against release 1.3's abstract, and the low-power and speed grades' against release 2.0's
 # A grade in another slot keeps every pin by name, edge, layer, direction and use, and each edge's pin order, with no
 # two neighbours closer than the reference's smallest pitch or gap on their edge. The supply pins keep their layers and
 # counts of shapes. The size and the pin positions are printed and not judged.
-ABSTRACT_PIN_REFERENCE ?= $(if $(filter lanes4_lp,$(GRADE)),views/lanes4_compact,views/lanes4_metal)/$(TOP).lef
+ABSTRACT_PIN_REFERENCE ?= $(if $(filter lanes4_lp lanes4_fast,$(GRADE)),views/lanes4_compact,views/lanes4_metal)/$(TOP).lef
 ABSTRACT_PINS = $(KLAYOUT_PYTHON) checks/abstract_pins.py --reference $(ABSTRACT_PIN_REFERENCE)
 
 abstract-pins:
@@ -863,7 +869,7 @@ abstract-pins:
 ABSTRACT_PIN_CASES = $(CASES_BUILD)/abstract_pins
 # The pitches, gaps and strap counts that the cases' messages give, from the reference's pins: release 2.0's stand on
 # the smaller slot's grid and its straps, release 1.3's on release 1.0's
-ifeq ($(filter lanes4_lp,$(GRADE)),)
+ifeq ($(filter lanes4_lp lanes4_fast,$(GRADE)),)
 ABSTRACT_CASE_CLOSER = pitch 0.86 um
 ABSTRACT_CASE_TRIMMED = pitch 1.21 um, gap 1.06 um
 ABSTRACT_CASE_WIDENED = pitch 1.26 um, gap 0.96 um
@@ -951,14 +957,14 @@ check-cases-clock-spares:
 	spares=$$(grep -cE '^ *- spare_[0-9]+_flop ' $(CLOCK_DEF) || true); \
 	used=$$(cat $(SPARE_USED) /dev/null | grep -cE '^spare_[0-9]+_flop$$' || true); \
 	$(EXPECT_PASS) clock_spare_flops "unclocked spare flops $$(( spares - used )), not counted" -- \
-		env CHECK_DEF=$(CLOCK_DEF) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_CORNER=slow \
+		env CHECK_DEF=$(CLOCK_DEF) CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" CHECK_CORNER=slow CHECK_SRAM_LEAD=$(SRAM_CLOCK_LEAD) \
 		CHECK_SDC=$(FUNC_SDC) CHECK_SPEF="$(FINAL_SPEF)" CHECK_RC=$(RC_SETTINGS) $(SPARE_USED:%=CHECK_SPARE_USED=%) \
 		CHECK_REPORT=$(SPARE_ENDPOINT_CASES)/clock/clock_spare_flops.rpt \
 		$(OPENROAD) -no_init -threads $(THREADS) -exit checks/clock_tree_report.tcl
 	flop=$$(cat $(SPARE_ENDPOINT_CASES)/clock/clock_unclocked_flop.flop); \
 	$(EXPECT_FAIL) clock_unclocked_flop "register clock pins reach no clock: $$flop/CLK" -- \
 		env CHECK_DEF=$(SPARE_ENDPOINT_CASES)/clock/clock_unclocked_flop.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_LIBS="$(SLOW_LIBS)" \
-		CHECK_CORNER=slow CHECK_SDC=$(FUNC_SDC) CHECK_SPEF= CHECK_RC=$(RC_SETTINGS) $(SPARE_USED:%=CHECK_SPARE_USED=%) \
+		CHECK_CORNER=slow CHECK_SRAM_LEAD=$(SRAM_CLOCK_LEAD) CHECK_SDC=$(FUNC_SDC) CHECK_SPEF= CHECK_RC=$(RC_SETTINGS) $(SPARE_USED:%=CHECK_SPARE_USED=%) \
 		CHECK_REPORT=$(SPARE_ENDPOINT_CASES)/clock/clock_unclocked_flop.rpt \
 		$(OPENROAD) -no_init -threads $(THREADS) -exit checks/clock_tree_report.tcl
 

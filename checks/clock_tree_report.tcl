@@ -3,11 +3,11 @@
 # Inputs come from the environment, since openroad passes a script no
 # arguments: CHECK_DEF, CHECK_LEFS, CHECK_LIBS (one corner), CHECK_CORNER,
 # CHECK_SDC, CHECK_SPEF (optional), CHECK_RC (estimate without SPEF),
-# CHECK_REPORT, CHECK_CLOCK (default core_clk), and CHECK_SPARE_USED
-# (optional), the list of spares in use, which count as logic.
+# CHECK_REPORT, CHECK_CLOCK (default core_clk), CHECK_SRAM_LEAD (the grade's
+# planned SRAM clock lead in ns) and CHECK_SPARE_USED (optional), the list of
+# spares in use, which count as logic.
 set insertion_limit 3.5
 set skew_limit 0.6
-set sram_plan -0.3
 
 proc fail { message } {
   puts "Clock tree: FAIL, $message"
@@ -19,6 +19,10 @@ foreach name {CHECK_DEF CHECK_LEFS CHECK_LIBS CHECK_CORNER CHECK_SDC CHECK_REPOR
     fail "$name is not set"
   }
 }
+if { ![info exists ::env(CHECK_SRAM_LEAD)] || ![string is double -strict $::env(CHECK_SRAM_LEAD)] } {
+  fail "CHECK_SRAM_LEAD, the planned SRAM clock lead in ns, is not a number"
+}
+set sram_plan [expr { -$::env(CHECK_SRAM_LEAD) }]
 set clock_name core_clk
 if { [info exists ::env(CHECK_CLOCK)] && $::env(CHECK_CLOCK) != "" } {
   set clock_name $::env(CHECK_CLOCK)
@@ -335,7 +339,7 @@ foreach entry [lsort -index 0 $srams] {
     continue
   }
   set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
-  lappend lines [format "sram %s clock %.3f ns, %d flops at its pins %.3f to %.3f ns, %+.3f ns from their mean (plan %+.1f)" \
+  lappend lines [format "sram %s clock %.3f ns, %d flops at its pins %.3f to %.3f ns, %+.3f ns from their mean (plan %+.2f)" \
     $name $own [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
     [expr { $own - $mean }] $sram_plan]
 }

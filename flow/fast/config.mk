@@ -1,0 +1,12 @@
+# Speed grade layout settings, at a core clock of 7.5 ns
+# Release 2.1's settings stand (the low-power grade's, which include the compact grade's), and only what this layout
+# changes follows.
+
+include flow/lp/config.mk
+
+# Clock tree
+# Each SRAM is clocked ahead of the flops at its pins. At 7.5 ns the macro's derated clock-to-output of 6.92 ns leaves
+# a read 0.03 ns plus this lead (specification, section "Speed grade timing budgets"). The lead is planned skew and
+# counts against the 0.6 ns skew target over every register and SRAM clock pin, which caps it.
+export SRAM_CLOCK_LEAD = 0.45
+
