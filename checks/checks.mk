@@ -52,7 +52,7 @@ FROZEN_OUTLINE ?= $(if $(COMPACT_SLOT),2162.40 1351.56,2362.08 1476.30)
 	release-def-compare check-cases-release-def spare-check check-cases-spare-islands check-cases-spare-used \
 	clock-wire-check check-cases-clock-wire mask-compare check-cases-masks tree-levels check-cases-tree-levels \
 	abstract-pins check-cases-abstract-pins check-cases-spare-endpoints check-cases-flow-spares \
-	check-cases-clock-spares check-cases-pass-halves
+	check-cases-clock-spares check-cases-pass-halves path-classes-placed gate-latency check-cases-paths-placed
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift protocol-timing pass-through-check hit-latency-check utilization-check \
@@ -402,9 +402,9 @@ PATHS_BUILD = $(CHECKS_BUILD)/paths
 PATHS_SPEF ?= $(ECO_RESULTS)/6_final.spef
 PATHS_CAPACITANCE = 1.12 0.88
 
-PATH_CLASSES = $(PYTHON) checks/path_classes.py --spef $(PATHS_SPEF) --sdc $(FUNC_SDC) --lanes $(LANES) \
-	--grade $(GRADE) --timer "$(DB_TIMER)" --slow-liberty $(SLOW_LIBS) --fast-liberty $(FAST_LIBS) \
-	--capacitance $(PATHS_CAPACITANCE)
+PATH_TIMER = $(PYTHON) checks/path_classes.py --sdc $(FUNC_SDC) --lanes $(LANES) --grade $(GRADE) \
+	--timer "$(DB_TIMER)" --slow-liberty $(SLOW_LIBS)
+PATH_CLASSES = $(PATH_TIMER) --spef $(PATHS_SPEF) --fast-liberty $(FAST_LIBS) --capacitance $(PATHS_CAPACITANCE)
 
 # The metal fix's paths run through the outputs of the spares that it uses
 PATH_EXTRA_CLASSES = $(if $(METAL_ECO),--class metal_fix - "pin:spare_*/X pin:spare_*/Y" -)
@@ -412,6 +412,37 @@ PATH_EXTRA_CLASSES = $(if $(METAL_ECO),--class metal_fix - "pin:spare_*/X pin:sp
 path-classes:
 	$(PATH_CLASSES) --database $(FINAL_ODB) --work $(PATHS_BUILD)/work --report $(PATHS_BUILD)/classes.rpt \
 		$(PATH_EXTRA_CLASSES)
+
+# Worst paths by class on the placed database
+# Setup at the slow corner only, before the clock tree, with the wires estimated from the placement and ideal clocks.
+# Each SRAM clock pin is set ahead by the SRAM clock lead of the grade's flow settings, as the tree builder is asked to
+# place it, and each clock gate's clock pin by PATHS_GATE_LATENCY, since the built tree reaches a gate before the
+# registers behind it and so shortens the time for its enable. It is a report and fails only when it cannot run.
+PATHS_PLACED_BUILD = $(CHECKS_BUILD)/paths_placed
+PATHS_PLACED_ODB ?= $(PLACED_ODB)
+PATHS_SRAM_LEAD ?= $(SRAM_CLOCK_LEAD)
+# Median clock gate arrival less the mean register arrival on release 2.1's final layout (make gate-latency)
+PATHS_GATE_LATENCY = -0.356
+PATH_CLASSES_PLACED = $(PATH_TIMER) --placed --rc $(RC_SETTINGS)
+
+path-classes-placed:
+	$(PATH_CLASSES_PLACED) --sram-lead "$(PATHS_SRAM_LEAD)" --gate-latency "$(PATHS_GATE_LATENCY)" \
+		--database $(PATHS_PLACED_ODB) --work $(PATHS_PLACED_BUILD)/work --report $(PATHS_PLACED_BUILD)/classes.rpt \
+		$(PATH_EXTRA_CLASSES)
+
+# Clock gate latency on a routed layout
+# Each clock gate's clock arrival less the mean arrival at the core clock's registers, at the slow corner with the
+# final SPEF as written, on release 2.1's final layout and at its core period unless told otherwise.
+GATE_LATENCY_RESULTS ?= build/lanes4_lp/flow/results/ihp-sg13g2/$(TOP)/eco
+GATE_LATENCY_ODB ?= $(GATE_LATENCY_RESULTS)/6_final.odb
+GATE_LATENCY_SPEF ?= $(GATE_LATENCY_RESULTS)/6_final.spef
+GATE_LATENCY_PERIOD ?= 8.3167
+GATE_LATENCY = env CORE_PERIOD=$(GATE_LATENCY_PERIOD) LATENCY_LIBS="$(SLOW_LIBS)" LATENCY_SDC=$(FUNC_SDC) \
+	LATENCY_CLOCK=core_clk
+
+gate-latency:
+	$(GATE_LATENCY) LATENCY_DB=$(GATE_LATENCY_ODB) LATENCY_SPEF=$(GATE_LATENCY_SPEF) \
+		LATENCY_REPORT=$(PATHS_PLACED_BUILD)/gate_latency.rpt $(DB_TIMER) checks/gate_latency.tcl
 
 # The path report on a database that does not exist and with a class whose pattern matches no register
 check-cases-paths:
@@ -422,6 +453,36 @@ check-cases-paths:
 	$(EXPECT_FAIL) paths_unmatched_class "data pattern 'u_map_builder.g_lane[$(LANES)].u_lane.*/D' (to) matches nothing" -- \
 		$(PATH_CLASSES) --database $(FINAL_ODB) --class missing_lane - - "data:u_map_builder.g_lane[$(LANES)].u_lane.*/D" \
 		--work $(CASES_BUILD)/paths/work --report $(CASES_BUILD)/paths/unmatched.rpt
+
+# The placed path report on a database that does not exist, with an empty SRAM clock lead, with flow settings that
+# give none and with a lead that is not a number, and with a gate latency that is not a number, then the timer's script
+# given a lead that is not a number, and the gate latency measure on a database that does not exist
+PATH_PLACED_CASES = $(CASES_BUILD)/paths_placed
+PATH_PLACED_CASE = $(PATH_CLASSES_PLACED) --work $(PATH_PLACED_CASES)/work --report $(PATH_PLACED_CASES)/case.rpt
+
+check-cases-paths-placed:
+	rm -rf $(PATH_PLACED_CASES)
+	mkdir -p $(PATH_PLACED_CASES)
+	$(EXPECT_FAIL) paths_placed_missing_database "missing.odb not found" -- \
+		$(PATH_PLACED_CASE) --sram-lead 0.45 --gate-latency -0.356 --database $(PATH_PLACED_CASES)/missing.odb
+	$(EXPECT_FAIL) paths_placed_lead_empty "no SRAM clock lead given, in ns" -- \
+		$(PATH_PLACED_CASE) --sram-lead "" --gate-latency -0.356 --database $(PATHS_PLACED_ODB)
+	printf 'export PLATFORM = ihp-sg13g2\nexport DESIGN_NAME = $(TOP)\n' > $(PATH_PLACED_CASES)/no_lead.mk
+	$(EXPECT_FAIL) paths_placed_lead_unset "no SRAM clock lead given, in ns" -- \
+		$(MAKE) --no-print-directory path-classes-placed FLOW_CONFIG=$(PATH_PLACED_CASES)/no_lead.mk \
+		PATHS_PLACED_BUILD=$(PATH_PLACED_CASES)
+	$(EXPECT_FAIL) paths_placed_lead_text "SRAM clock lead 'fast' is not a number of ns" -- \
+		$(PATH_PLACED_CASE) --sram-lead fast --gate-latency -0.356 --database $(PATHS_PLACED_ODB)
+	$(EXPECT_FAIL) paths_placed_gate_text "clock gate latency 'early' is not a number of ns" -- \
+		$(PATH_PLACED_CASE) --sram-lead 0.45 --gate-latency early --database $(PATHS_PLACED_ODB)
+	$(EXPECT_FAIL) paths_placed_timer_lead "PATHS_SRAM_LEAD 'fast' is not a number of ns" -- \
+		env PATHS_MODE=placed PATHS_LIBS="$(SLOW_LIBS)" PATHS_DB=$(PATHS_PLACED_ODB) PATHS_SDC=$(FUNC_SDC) \
+		PATHS_CORNER=slow PATHS_DELAY=max PATHS_CLASSES=$(PATH_PLACED_CASES)/classes.txt PATHS_WORK=$(PATH_PLACED_CASES) \
+		PATHS_OUT=$(PATH_PLACED_CASES)/slow.txt PATHS_RC=$(RC_SETTINGS) PATHS_SRAM_LEAD=fast PATHS_GATE_LATENCY=-0.356 \
+		$(DB_TIMER) checks/path_classes.tcl
+	$(EXPECT_FAIL) gate_latency_missing_database "missing.odb not found" -- \
+		$(GATE_LATENCY) LATENCY_DB=$(PATH_PLACED_CASES)/missing.odb LATENCY_SPEF=$(GATE_LATENCY_SPEF) \
+		LATENCY_REPORT=$(PATH_PLACED_CASES)/gate_latency.rpt $(DB_TIMER) checks/gate_latency.tcl
 
 # The protocol timing check on the cycle of release 1.1 (clocks high for 10 ns from 30 ns), on the cycle of releases
 # 1.1 to 1.3 (pulse, force, strobe), on a strobe after the clocks' rising edge, on inputs forced with the edge, on a
@@ -520,7 +581,7 @@ EXPECT_FAIL = tests/cases/expect_fail.sh
 EXPECT_PASS = tests/cases/expect_pass.sh
 
 check-cases: check-cases-netlist check-cases-spare check-cases-spare-endpoints check-cases-layout check-cases-views \
-	check-cases-paths check-cases-protocol floorplan-cases \
+	check-cases-paths check-cases-paths-placed check-cases-protocol floorplan-cases \
 	$(if $(COMPACT_SLOT),check-cases-tree-levels check-cases-abstract-pins check-cases-pass-halves) \
 	$(if $(RELEASE_DEF_GRADES),check-cases-release-def) $(if $(filter lanes4_lp,$(GRADE)),check-cases-gate-edges check-cases-power-breakdown check-cases-equiv-release) \
 	$(if $(BASE_GRADE),check-cases-clock-trace check-cases-spare-islands) $(if $(METAL_ECO),check-cases-clock-wire check-cases-masks)

@@ -2,6 +2,7 @@
 """Worst paths by class"""
 
 import argparse
+import math
 import os
 import re
 import shlex
@@ -39,7 +40,12 @@ NO_PATH_NOTES = {
     "scan_out": "the functional constraints set a false path to the chain ends",
     "test_in": "case analysis holds scan_en and test_mode low",
     "reset_in": "the constraints set no hold check from the reset inputs",
+    "fabric_to_core": "the constraints set no hold check across the bridge",
+    "core_to_fabric": "the constraints set no hold check across the bridge",
 }
+
+# Classes timed with the clocks together, against the bounds of the register bridge
+CROSSINGS = ("fabric_to_core", "core_to_fabric")
 
 
 def path_classes(lanes):
@@ -138,6 +144,12 @@ def path_classes(lanes):
         ("core_reset", "core reset recovery/removal", "reg:u_core_reset_sync.*", "-", "async:*"),
         ("fabric_reset", "fabric reset recovery/removal", "reg:u_ahb_reset_sync.*", "-", "async:*"),
     ]
+
+    # Register bridge crossings
+    classes += [
+        ("fabric_to_core", "bridge crossings, fabric to core", "clock:ahb_hclk", "-", "clock:core_clk"),
+        ("core_to_fabric", "bridge crossings, core to fabric", "clock:core_clk", "-", "clock:ahb_hclk"),
+    ]
     return classes
 
 
@@ -148,9 +160,13 @@ def run_corner(args, classes_file, check, corner, delay):
     if os.path.exists(output):
         os.remove(output)
     env = dict(os.environ, PATHS_LIBS=" ".join(getattr(args, f"{corner}_liberty")), PATHS_DB=args.database,
-               PATHS_SPEF=args.spef, PATHS_SDC=args.sdc, PATHS_CORNER=corner, PATHS_DELAY=delay,
-               PATHS_CAP_SCALE=args.capacitance[corner], PATHS_CLASSES=classes_file,
+               PATHS_SDC=args.sdc, PATHS_CORNER=corner, PATHS_DELAY=delay, PATHS_CLASSES=classes_file,
                PATHS_WORK=os.path.join(args.work, "spef"), PATHS_OUT=output)
+    if args.placed:
+        env.update(PATHS_MODE="placed", PATHS_RC=args.rc, PATHS_SRAM_LEAD=args.sram_lead,
+                   PATHS_GATE_LATENCY=args.gate_latency)
+    else:
+        env.update(PATHS_MODE="routed", PATHS_SPEF=args.spef, PATHS_CAP_SCALE=args.capacitance[corner])
     print(f"Path classes: {check} at the {corner} corner, log in {log}", flush=True)
     began = time.monotonic()
     with open(log, "w") as stream:
@@ -349,19 +365,19 @@ def coverage(classes, results):
     if overall["status"] != "path":
         fail("the block has no timed path")
     worst = overall["figures"]["slack"]
-    holders = [title for name, title, *_ in classes[1:] if results[name]["status"] == "path"
-               and abs(results[name]["figures"]["slack"] - worst) < 0.0005]
+    holders = [title for name, title, *_ in classes[1:] if name not in CROSSINGS
+               and results[name]["status"] == "path" and abs(results[name]["figures"]["slack"] - worst) < 0.0005]
     if not holders:
         return [f"The worst path of the block ({worst:.3f} ns) falls in no class."]
     return [f"The worst path of the block ({worst:.3f} ns) is the worst of: {', '.join(holders)}."]
 
 
-def details(classes, results):
+def details(classes, results, corners):
     lines = []
     for name, title, *_ in classes:
         lines.append(title)
         note = NO_PATH_NOTES.get(name)
-        for check, corner, _ in CORNERS:
+        for check, corner, _ in corners:
             record = results[check][name]
             counts = record["counts"]
             if record["status"] == "unconstrained":
@@ -385,28 +401,68 @@ def details(classes, results):
     return lines
 
 
+def number(text, what):
+    """A setting in ns, which must be given and be a finite number"""
+    if text is None or not text.strip():
+        fail(f"no {what} given, in ns")
+    try:
+        value = float(text)
+    except ValueError:
+        value = math.nan
+    if not math.isfinite(value):
+        fail(f"{what} '{text}' is not a number of ns")
+    return value
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--database", required=True, help="final database of the router")
-    parser.add_argument("--spef", required=True, help="nominal parasitics of the final layout")
+    parser.add_argument("--database", required=True, help="final database of the router, or the placed one")
+    parser.add_argument("--placed", action="store_true",
+                        help="time the placed database before the clock tree: setup only, estimated wires, "
+                             "ideal clocks with the planned SRAM lead and clock gate latency")
+    parser.add_argument("--spef", help="nominal parasitics of the final layout (routed database)")
+    parser.add_argument("--rc", help="layer and wire RC settings for the placement estimate (placed database)")
+    parser.add_argument("--sram-lead", help="SRAM clock lead in ns, set as minus the lead on every A_CLK pin "
+                                            "(placed database)")
+    parser.add_argument("--gate-latency", help="clock latency in ns of every clock gate's clock pin against the "
+                                               "registers (placed database)")
     parser.add_argument("--sdc", required=True, help="functional constraints")
     parser.add_argument("--lanes", type=int, required=True, help="builder lanes of the grade")
     parser.add_argument("--grade", required=True, help="grade named in the report")
     parser.add_argument("--timer", required=True, help="command that runs a timing script on the database")
     parser.add_argument("--slow-liberty", nargs="+", required=True, help="slow corner views, SRAMs included")
-    parser.add_argument("--fast-liberty", nargs="+", required=True, help="fast corner views, SRAMs included")
-    parser.add_argument("--capacitance", nargs=2, required=True, metavar="SCALE",
-                        help="capacitance scale of the slow and of the fast corner")
+    parser.add_argument("--fast-liberty", nargs="+", default=[],
+                        help="fast corner views, SRAMs included (routed database)")
+    parser.add_argument("--capacitance", nargs=2, metavar="SCALE",
+                        help="capacitance scale of the slow and of the fast corner (routed database)")
     parser.add_argument("--class", dest="extra", nargs=4, action="append", default=[],
                         metavar=("NAME", "FROM", "THROUGH", "TO"),
                         help="a further class, with selectors as kind:pattern, or - for any")
     parser.add_argument("--work", required=True, help="folder for the class list, logs and raw results")
     parser.add_argument("--report", required=True, help="text report to write")
     args = parser.parse_args()
-    args.capacitance = dict(zip(("slow", "fast"), args.capacitance))
     if os.path.exists(args.report):
         os.remove(args.report)
-    for path in [args.database, args.spef, args.sdc] + args.slow_liberty + args.fast_liberty:
+
+    # Check the inputs of the mode
+    if args.placed:
+        if args.spef:
+            fail("the placed database is timed with estimated wires and takes no SPEF")
+        if not args.rc:
+            fail("the placed database needs the RC settings (--rc)")
+        lead = number(args.sram_lead, "SRAM clock lead")
+        if lead < 0:
+            fail(f"SRAM clock lead {args.sram_lead} is negative; give the lead, which is set as minus the lead")
+        number(args.gate_latency, "clock gate latency")
+        corners = CORNERS[:1]
+        inputs = [args.database, args.rc, args.sdc] + args.slow_liberty
+    else:
+        if not args.spef or not args.fast_liberty or not args.capacitance:
+            fail("the routed database needs --spef, --fast-liberty and --capacitance")
+        args.capacitance = dict(zip(("slow", "fast"), args.capacitance))
+        corners = CORNERS
+        inputs = [args.database, args.spef, args.sdc] + args.slow_liberty + args.fast_liberty
+    for path in inputs:
         if not os.path.isfile(path):
             fail(f"{path} not found")
     if args.lanes < 1:
@@ -422,14 +478,16 @@ def main():
     classes_file = os.path.join(args.work, "classes.txt")
     with open(classes_file, "w") as stream:
         for name, _, start, through, end in classes:
-            stream.write(f"{name}\t{start}\t{through}\t{end}\n")
-    print(f"Path classes: {len(classes)} classes of the {args.grade} grade ({args.lanes} lanes)")
+            clocks = "across" if name in CROSSINGS else "inside"
+            stream.write(f"{name}\t{start}\t{through}\t{end}\t{clocks}\n")
+    print(f"Path classes: {len(classes)} classes of the {args.grade} grade ({args.lanes} lanes)"
+          + (", placed database, setup only" if args.placed else ""))
 
     # Time setup at the slow corner and hold at the fast one, a session each
     results = {}
     seconds = {}
     warnings = {}
-    for check, corner, delay in CORNERS:
+    for check, corner, delay in corners:
         records, seconds[corner], warnings[corner] = run_corner(args, classes_file, check, corner, delay)
         missing = [name for name, *_ in classes if name not in records]
         extra = [name for name in records if name not in {entry[0] for entry in classes}]
@@ -443,19 +501,34 @@ def main():
               f"classes with a path, {seconds[corner]:.0f} s")
 
     # Write the report
-    lines = [
-        f"Worst paths by class, cherenkov_engine, grade {args.grade} ({args.lanes} lanes)",
-        "",
-        f"Database:    {args.database}",
-        f"Parasitics:  {args.spef}, capacitance scaled by {args.capacitance['slow']} at slow and "
-        f"{args.capacitance['fast']} at fast",
-        f"Constraints: {args.sdc}, functional mode, propagated clocks",
-        f"Timer runs:  setup at slow {seconds['slow']:.0f} s, hold at fast {seconds['fast']:.0f} s, one corner a session,",
-        f"             {len(warnings['slow'])} and {len(warnings['fast'])} timer warnings",
-        "Left out:    every path between core_clk and ahb_hclk (the register bridge crossings), which are set",
-        "             asynchronous as clock groups for this report",
+    lines = [f"Worst paths by class, cherenkov_engine, grade {args.grade} ({args.lanes} lanes)", ""]
+    if args.placed:
+        lines += [
+            f"Database:    {args.database}, placed, before the clock tree",
+            f"Parasitics:  estimated from the placement with {args.rc}",
+            f"Constraints: {args.sdc}, functional mode, ideal clocks, core period "
+            f"{os.environ.get('CORE_PERIOD', '-')} ns",
+            f"Clock plan:  every SRAM clock pin (A_CLK) at -{args.sram_lead} ns, the grade's SRAM clock lead, every",
+            f"             clock gate's clock pin at {args.gate_latency} ns, the registers behind the gates at 0",
+            f"Timer run:   setup at slow {seconds['slow']:.0f} s, {len(warnings['slow'])} timer warnings",
+            "Left out:    hold, which means little with ideal clocks before the tree",
+        ]
+    else:
+        lines += [
+            f"Database:    {args.database}",
+            f"Parasitics:  {args.spef}, capacitance scaled by {args.capacitance['slow']} at slow and "
+            f"{args.capacitance['fast']} at fast",
+            f"Constraints: {args.sdc}, functional mode, propagated clocks",
+            f"Timer runs:  setup at slow {seconds['slow']:.0f} s, hold at fast {seconds['fast']:.0f} s, "
+            "one corner a session,",
+            f"             {len(warnings['slow'])} and {len(warnings['fast'])} timer warnings",
+        ]
+    lines += [
+        "Crossings:   the paths between core_clk and ahb_hclk (the register bridge crossings) fall in the two",
+        "             bridge classes only, timed against the constraints' bounds; for every other class the",
+        "             two clocks are set asynchronous as clock groups",
     ]
-    for corner in ("slow", "fast"):
+    for _, corner, _ in corners:
         lines += [f"Timer warning at {corner}: {warning.strip()}" for warning in warnings[corner]]
     lines += [
         "",
@@ -474,17 +547,18 @@ def main():
         "slack is the launching register's clock-to-output and the few cells after it.",
         "",
     ]
-    for check, corner, _ in CORNERS:
-        title = f"{check.capitalize()}, {corner} corner"
+    for check, corner, _ in corners:
+        title = f"{check.capitalize()}, {corner} corner" + (", placed, ideal clocks" if args.placed else "")
         lines += [title, ""] + table(classes, results[check]) + [""] + coverage(classes, results[check]) + [""]
-    lines += ["Start and end points", ""] + details(classes, results)
+    lines += ["Start and end points", ""] + details(classes, results, corners)
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
     with open(args.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    worst = {check: min((record["figures"]["slack"] for record in results[check].values()
-                         if record["status"] == "path"), default=None) for check, _, _ in CORNERS}
-    print(f"Path classes: report in {args.report}, worst setup {worst['setup']:.3f} ns, worst hold "
-          f"{worst['hold']:.3f} ns")
+    worst = {check: min((record["figures"]["slack"] for name, record in results[check].items()
+                         if record["status"] == "path" and name not in CROSSINGS), default=None)
+             for check, _, _ in corners}
+    print(f"Path classes: report in {args.report}, "
+          + ", ".join(f"worst {check} {value:.3f} ns" for check, value in worst.items()))
 
 
 if __name__ == "__main__":

@@ -6,13 +6,32 @@ proc fail { message } {
 }
 
 # Check the inputs from the environment
-foreach name {PATHS_LIBS PATHS_DB PATHS_SPEF PATHS_SDC PATHS_CORNER PATHS_DELAY PATHS_CAP_SCALE PATHS_CLASSES
-  PATHS_WORK PATHS_OUT} {
+if { ![info exists ::env(PATHS_MODE)] || $::env(PATHS_MODE) ni {routed placed} } {
+  fail "PATHS_MODE is routed or placed"
+}
+set mode $::env(PATHS_MODE)
+set inputs [dict get {
+  routed {PATHS_SPEF PATHS_CAP_SCALE}
+  placed {PATHS_RC PATHS_SRAM_LEAD PATHS_GATE_LATENCY}
+} $mode]
+foreach name [concat {PATHS_LIBS PATHS_DB PATHS_SDC PATHS_CORNER PATHS_DELAY PATHS_CLASSES PATHS_WORK PATHS_OUT} \
+  $inputs] {
   if { ![info exists ::env($name)] || $::env($name) == "" } {
     fail "$name is not set"
   }
 }
-foreach file [concat $::env(PATHS_LIBS) $::env(PATHS_DB) $::env(PATHS_SPEF) $::env(PATHS_SDC) $::env(PATHS_CLASSES)] {
+set files [concat $::env(PATHS_LIBS) $::env(PATHS_DB) $::env(PATHS_SDC) $::env(PATHS_CLASSES)]
+if { $mode == "routed" } {
+  lappend files $::env(PATHS_SPEF)
+} else {
+  lappend files $::env(PATHS_RC)
+  foreach name {PATHS_SRAM_LEAD PATHS_GATE_LATENCY} {
+    if { ![string is double -strict $::env($name)] } {
+      fail "$name '$::env($name)' is not a number of ns"
+    }
+  }
+}
+foreach file $files {
   if { ![file exists $file] } {
     fail "$file not found"
   }
@@ -22,7 +41,7 @@ set delay $::env(PATHS_DELAY)
 if { $delay ni {max min} } {
   fail "PATHS_DELAY is max or min, not $delay"
 }
-puts "Path classes: $delay paths at the $corner corner of $::env(PATHS_DB)"
+puts "Path classes: $delay paths at the $corner corner of the $mode database $::env(PATHS_DB)"
 
 # Load one corner
 foreach lib $::env(PATHS_LIBS) {
@@ -30,40 +49,99 @@ foreach lib $::env(PATHS_LIBS) {
 }
 read_db $::env(PATHS_DB)
 
-# Scale the extracted capacitance to the corner
-# The final SPEF holds the nominal extraction, which the flow scales for each
-# corner in its C_UNIT line, so a copy with the corner's unit is read here.
-set stream [open $::env(PATHS_SPEF)]
-set text [read $stream]
-close $stream
-set unit [string first "*C_UNIT 1 PF" $text]
-if { $unit < 0 } {
-  fail "$::env(PATHS_SPEF) has no *C_UNIT 1 PF line to scale"
+if { $mode == "routed" } {
+  # Scale the extracted capacitance to the corner
+  # The final SPEF holds the nominal extraction, which the flow scales for each
+  # corner in its C_UNIT line, so a copy with the corner's unit is read here.
+  set stream [open $::env(PATHS_SPEF)]
+  set text [read $stream]
+  close $stream
+  set unit [string first "*C_UNIT 1 PF" $text]
+  if { $unit < 0 } {
+    fail "$::env(PATHS_SPEF) has no *C_UNIT 1 PF line to scale"
+  }
+  file mkdir $::env(PATHS_WORK)
+  set scaled [file join $::env(PATHS_WORK) ${corner}.spef]
+  set stream [open $scaled w]
+  puts -nonewline $stream [string replace $text $unit [expr { $unit + 11 }] "*C_UNIT $::env(PATHS_CAP_SCALE) PF"]
+  close $stream
+  unset text
+  read_spef $scaled
+  puts "  parasitics from $::env(PATHS_SPEF), capacitance scaled by $::env(PATHS_CAP_SCALE)"
+
+  # Read the functional constraints against the built tree
+  # The port budgets count from the registers' mean clock arrival only once the
+  # constraints are told that the tree exists.
+  set ::clock_tree_built 1
+  read_sdc $::env(PATHS_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  # Estimate the wires from the placement
+  source $::env(PATHS_RC)
+  estimate_parasitics -placement
+  puts "  parasitics estimated from placement with $::env(PATHS_RC)"
+
+  # Read the functional constraints with ideal clocks
+  # Before the tree the port budgets count from the clock edge.
+  read_sdc $::env(PATHS_SDC)
+
+  # Clock each SRAM ahead by the planned lead
+  set sram_pins {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if { [[$instance getMaster] isBlock] } {
+      set pin [get_pins -quiet [$instance getName]/A_CLK]
+      if { $pin == "" } {
+        fail "[$instance getName] has no pin A_CLK"
+      }
+      lappend sram_pins $pin
+    }
+  }
+  set_clock_latency [expr { -$::env(PATHS_SRAM_LEAD) }] $sram_pins
+
+  # Clock each gate ahead of the registers behind it
+  # An ideal latency set on a pin carries on to the pins that it clocks, so
+  # each gate's output is set back to 0 to leave its registers where they were.
+  set gate_clocks {}
+  set gate_outputs {}
+  foreach cell [get_cells -quiet *] {
+    if { [get_property [get_lib_cells -of_objects $cell] is_clock_gate] != 1 } {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if { [get_property $pin direction] == "output" } {
+        lappend gate_outputs $pin
+      } elseif { [sta::is_clock $pin] } {
+        lappend gate_clocks $pin
+      }
+    }
+  }
+  if { [llength $gate_clocks] == 0 || [llength $gate_outputs] != [llength $gate_clocks] } {
+    fail "[llength $gate_clocks] clock gate clock pins and [llength $gate_outputs] outputs found"
+  }
+  set_clock_latency $::env(PATHS_GATE_LATENCY) $gate_clocks
+  set_clock_latency 0 $gate_outputs
+  puts "  ideal clocks, [llength $sram_pins] SRAM clock pins at -$::env(PATHS_SRAM_LEAD) ns,\
+    [llength $gate_clocks] clock gate clock pins at $::env(PATHS_GATE_LATENCY) ns"
 }
-file mkdir $::env(PATHS_WORK)
-set scaled [file join $::env(PATHS_WORK) ${corner}.spef]
-set stream [open $scaled w]
-puts -nonewline $stream [string replace $text $unit [expr { $unit + 11 }] "*C_UNIT $::env(PATHS_CAP_SCALE) PF"]
-close $stream
-unset text
-read_spef $scaled
-puts "  parasitics from $::env(PATHS_SPEF), capacitance scaled by $::env(PATHS_CAP_SCALE)"
 
-# Read the functional constraints against the built tree
-# The port budgets count from the registers' mean clock arrival only once the
-# constraints are told that the tree exists.
-set ::clock_tree_built 1
-read_sdc $::env(PATHS_SDC)
-set_propagated_clock [all_clocks]
-
-# Leave out the register bridge crossings
+# Keep the clocks apart
 # The two clocks have no phase relation and the bridge synchronizes every
-# level that crosses, so the report keeps to the paths inside each clock.
+# level that crosses, so every class but the crossings keeps to the paths
+# inside each clock. The crossings are timed with the groups lifted, against
+# the constraints' bounds.
 set groups {}
 foreach clock [all_clocks] {
   lappend groups -group [get_name $clock]
 }
-set_clock_groups -asynchronous {*}$groups
+proc keep_apart { apart } {
+  if { $apart } {
+    set_clock_groups -name clock_domains -asynchronous {*}$::groups
+  } else {
+    unset_clock_groups -asynchronous -name clock_domains
+  }
+  set ::apart $apart
+}
+keep_apart 1
 
 # Index registers, macros, their pins, clock gates and ports by name
 set macros [dict create]
@@ -142,6 +220,11 @@ proc resolve { class role selectors } {
       set found [get_pins -quiet [literal $pattern]]
       foreach pin $found {
         dict set chosen pin:[get_full_name $pin] $pin
+      }
+    } elseif { $kind == "clock" && $role != "through" } {
+      set found [get_clocks -quiet [literal $pattern]]
+      foreach clock $found {
+        dict set chosen clock:[get_name $clock] $clock
       }
     } elseif { [dict exists $kinds $kind] } {
       set found {}
@@ -232,7 +315,17 @@ proc write_path { stream class end } {
   } else {
     set instance [$first instance]
     set start_kind [expr { [is_macro $instance] ? "macro" : "register" }]
-    set launch [launch_latency $instance]
+    # The timer's pin arrivals do not hold the latencies of ideal clocks, so
+    # the placed database takes the launch latency from the path itself. A
+    # bound that ignores the clock latency, as the bridge crossings' do, has
+    # none at the capture either and times its path from the clock edge.
+    if { $::mode == "placed" } {
+      set launch [sta::time_sta_ui [$end source_clk_latency]]
+    } elseif { [$end is_path_delay] && [$end target_clk_delay] == 0 } {
+      set launch 0
+    } else {
+      set launch [launch_latency $instance]
+    }
     if { $launch == "" } {
       fail "class $class: no clock arrival at the start [get_full_name $instance]"
     }
@@ -314,10 +407,16 @@ puts $out [join [list corner $corner $delay] \t]
 set classes 0
 foreach line $lines {
   set fields [split $line \t]
-  if { [llength $fields] != 4 } {
-    fail "$::env(PATHS_CLASSES): '$line' has not four fields"
+  if { [llength $fields] != 5 } {
+    fail "$::env(PATHS_CLASSES): '$line' has not five fields"
   }
-  lassign $fields class from through to
+  lassign $fields class from through to clocks
+  if { $clocks ni {inside across} } {
+    fail "$::env(PATHS_CLASSES): class $class keeps inside or across the clocks, not '$clocks'"
+  }
+  if { ($clocks == "across") == $apart } {
+    keep_apart [expr { !$apart }]
+  }
   set options [list -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
   set sides {}
   foreach role {from through to} {
