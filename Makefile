@@ -81,8 +81,8 @@ COMPACT_SLOT = 1
 # Its widened clock wires keep the kit's spacing to their own net's vias that they do not touch
 CLOCK_WIDEN_ARGS = --own-spacing
 else ifeq ($(GRADE),lanes4_fast)
-# Release 2.2: release 2.1's engine at a core clock of 7.5 ns, with the speed changes of a sixth patch, laid out afresh
-# in release 2.0's slot through the low-power grade's settings, which include the compact grade's
+# Release 2.2: release 2.1's engine, its sources and patches, at a core clock of 7.5 ns, laid out afresh in release
+# 2.0's slot through the low-power grade's settings, which include the compact grade's
 BUILD_DIR = build/lanes4_fast
 VIEWS_DIR = views/lanes4_fast
 DESIGN_JSON = design_lanes4_fast.json
@@ -209,21 +209,23 @@ all: flow
 
 # Continuous integration of every grade
 # What CI runs for each grade
-# Every released grade's sources and bench pass the bench. Coverage runs on the three four-lane grades, and mutants on
-# the metal grade's twice-patched sources alone, which hold every line of the other grades' RTL. The release 1.1
-# grades are synthesized and placed, with flow checks, equivalence, early sign-off and the floorplan check; the
-# floorplan check's bad inputs are made from the four-lane grade's placement. The ECO grades' layouts start from routed
-# bases, which CI does not build, so they stop at synthesis. The low-power grade's sources are its own, so their bench
-# and coverage run, with the large-event rate and the clock gates' edge count and its bad inputs; its layout takes the
-# compact slot's settings, which it shares with the compact grade, so it stands in for both: synthesis, placement with
-# the spare islands, the flow checks and their spare cases, equivalence, early sign-off and the floorplan check. The
-# compact grade's own sources are the metal grade's, and its layout inputs are frozen.
+# Every released grade's sources and bench pass the bench. Coverage runs on the four-lane grades of releases 1.1 and
+# 1.2 and on the speed grade, and mutants on the metal grade's twice-patched sources alone, which hold every line of
+# the release 1.x RTL. The release 1.1 grades are synthesized and placed, with flow checks, equivalence, early sign-off
+# and the floorplan check; the floorplan check's bad inputs are made from the four-lane grade's placement. The ECO
+# grades' layouts start from routed bases, which CI does not build, so they stop at synthesis. The compact and
+# low-power grades' layout inputs are frozen and make release-def-compare holds their DEFs outside CI, so only the
+# low-power grade's bench runs, at its own period. The speed grade runs release 2.1's sources at 7.5 ns: their bench
+# and coverage, the large-event rate and the clock gates' edge count and its bad inputs, and its layout through the
+# compact slot's settings with release 2.1's additions: synthesis, placement with the spare islands, the flow checks
+# and their spare cases, equivalence, early sign-off and the floorplan check.
 ci:
 	$(call timed,two-lane grade,ci-grade GRADE=lanes2 CI_SIGNOFF=lock$(comma)design$(comma)bench CI_CASES=)
 	$(call timed,four-lane grade,ci-grade GRADE=lanes4 CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
 	$(call timed,four-lane grade with the ECO's patches,ci-eco GRADE=lanes4_eco CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
 	$(call timed,four-lane grade with the metal fix's patches,ci-eco GRADE=lanes4_metal)
-	$(call timed,low-power grade in the compact slot,ci-layout GRADE=lanes4_lp CI_POWER=1 \
+	$(call timed,low-power grade's sources,signoff-ci GRADE=lanes4_lp CI_SIGNOFF=lock$(comma)design$(comma)bench)
+	$(call timed,speed grade in the compact slot,ci-layout GRADE=lanes4_fast CI_POWER=1 \
 		CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
 
 # The sign-off groups and the floorplan cases that a CI target runs, all of them unless a grade's line says less
@@ -247,7 +249,7 @@ ci-grade:
 	$(call timed,floorplan check,floorplan-check)
 	$(if $(CI_CASES),$(call timed,floorplan check on bad inputs,$(CI_CASES)))
 
-# A grade laid out afresh: its sources' sign-off groups, with the power checks of the low-power grade, then synthesis
+# A grade laid out afresh: its sources' sign-off groups, with the power checks of the low-power changes, then synthesis
 # and placement
 ci-layout:
 	$(call timed,sign-off of the design description and sources ($(CI_SIGNOFF)),signoff-ci)

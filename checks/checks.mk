@@ -116,8 +116,12 @@ RELEASE_DEF_lanes4 ?= build/lanes4/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.de
 RELEASE_DEF_lanes4_eco ?= build/lanes4_eco/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
 RELEASE_DEF_PAIRS = $(foreach grade,$(RELEASE_DEF_GRADES),$(grade)=$(RELEASE_DEF_$(grade)))
 # Clock gates of the low-power grade, each closed over the workload's idle window, and its RTL against release 1.3's
+# The speed grade's RTL is release 2.1's, so its gates are counted too.
 ifeq ($(GRADE),lanes4_lp)
 NETLIST_CHECKS += gate-edges equiv-release
+endif
+ifeq ($(GRADE),lanes4_fast)
+NETLIST_CHECKS += gate-edges
 endif
 
 # Every released grade holds its own DEF
@@ -584,6 +588,7 @@ check-cases: check-cases-netlist check-cases-spare check-cases-spare-endpoints c
 	check-cases-paths check-cases-paths-placed check-cases-protocol floorplan-cases \
 	$(if $(COMPACT_SLOT),check-cases-tree-levels check-cases-abstract-pins check-cases-pass-halves) \
 	$(if $(RELEASE_DEF_GRADES),check-cases-release-def) $(if $(filter lanes4_lp,$(GRADE)),check-cases-gate-edges check-cases-power-breakdown check-cases-equiv-release) \
+	$(if $(filter lanes4_fast,$(GRADE)),check-cases-gate-edges check-cases-power-breakdown) \
 	$(if $(BASE_GRADE),check-cases-clock-trace check-cases-spare-islands) $(if $(METAL_ECO),check-cases-clock-wire check-cases-masks)
 
 check-cases-netlist:
