@@ -665,3 +665,76 @@ nothing taken out in the RTL, laid out in release 2.0's slot as the grade
        are frozen. CI also runs the grade's bench, coverage, large-event rate
        and the gate edge count. The README says what CI runs for each grade.
      - CI's time in the README.
+
+Release 2.2 speed grade
+-----------------------
+
+The plan for release 2.2 (release 2.1's engine at 7.5 ns in release 2.0's
+slot, as the grade ``lanes4_fast``) was reviewed with six findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The SRAM clock lead is planned skew, and the 0.6 ns skew target counts
+       every register and SRAM clock pin. A lead of 0.6 ns on release 2.1's
+       tree would have given about 0.75 ns of skew.
+     - high
+     - The target stays over every sink and caps the lead. The lead is the
+       grade's flow setting (``SRAM_CLOCK_LEAD``), and the clock tree report
+       prints it beside each macro's measured lead.
+     - ``make clock-tree-report``: 0.629 ns at slow with 0.45 ns asked (run
+       ``fast-trial``, fails), 0.548 ns with 0.38 ns (run ``fast-final``);
+       each macro's lead in the closure record.
+   * - F2
+     - The read budget was derived from a mean clock-to-output, where the
+       worst slew and load give 6.61 ns and 6.92 ns with the derate, so it
+       is 0.03 ns plus the lead at 7.5 ns.
+     - medium
+     - The specification states 6.92 ns, and the lead is sized from the
+       measured read slack.
+     - The read classes at slow in the closure record's final table.
+   * - F3
+     - The path class report needed a routed database and left out the
+       bridge crossings, and without the lead and the gates' latency the
+       trial's SRAM reads and gate enables read wrong.
+     - medium
+     - ``make path-classes-placed`` reads a placed database with estimated
+       parasitics, ideal clocks, the grade's lead on every SRAM clock pin
+       and -0.356 ns on every gate's clock pin (``make gate-latency`` on
+       release 2.1's layout), and both modes gained the two crossing
+       classes.
+     - The trial record's class table, and ``make
+       check-cases-paths-placed`` (seven bad inputs).
+   * - F4
+     - The hit path has seven cycles against the limit of 8, so only one
+       class can take a stage, and a pipelined bin update breaks register
+       matching with release 2.1.
+     - medium
+     - The bin update reached +0.895 ns once routed, so no stage was added
+       and the hit path keeps seven cycles. The grade takes no RTL change,
+       so every unit is release 2.1's.
+     - ``make hit-latency-check`` (seven stages), the locked bench, and the
+       grade's patch list, which is release 2.1's.
+   * - F5
+     - At 7.5 ns the fabric clock's 20 ns is exactly 8 core periods to 3, so
+       the bench's clocks meet in three alignments only.
+     - low
+     - The bridge clock-ratio runs add 7.4925, 7.5 and 7.5075 ns. The
+       sign-off bench sees three alignments.
+     - ``make bench-clock-ratio`` (eleven periods, all pass).
+   * - F6
+     - The plan set CI at about 25 minutes and gave a false reason for the
+       low-power grade's layout leaving CI.
+     - low
+     - CI aims at 20 minutes. The low-power grade's layout leaves CI because
+       its inputs are frozen and ``make release-def-compare`` holds its DEF,
+       and its bench stays. The speed grade's bench, coverage and layout
+       through placement enter.
+     - CI's time in the README.

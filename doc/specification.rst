@@ -50,7 +50,10 @@ own design description, build folder, sign-off variant and hand-off views.
 These four grades fill the same slot: die, pins, supply straps, reserved
 Metal5 tracks and the three layout rules are the same. Release 2.0 lays
 release 1.3's function out anew in a smaller slot, as the grade
-``lanes4_compact`` (section Release 2.0 compact grade).
+``lanes4_compact`` (section Release 2.0 compact grade). Release 2.1 lowers
+its power as ``lanes4_lp``, and release 2.2 runs that engine at 7.5 ns as
+``lanes4_fast`` (sections Release 2.1 low-power grade and Release 2.2 speed
+grade).
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +88,16 @@ release 1.3's function out anew in a smaller slot, as the grade
      - 1,024
      - ``make signoff GRADE=lanes4_compact``
      - ``cherenkov_engine-lanes4_compact``
+   * - low-power four-lane in the compact slot (release 2.1)
+     - 4
+     - 1,024
+     - ``make signoff GRADE=lanes4_lp``
+     - ``cherenkov_engine-lanes4_lp``
+   * - speed grade at 7.5 ns in the compact slot (release 2.2)
+     - 4
+     - 1,024
+     - ``make signoff GRADE=lanes4_fast``
+     - ``cherenkov_engine-lanes4_fast``
 
 Release 1.2 changes the four-lane grade by a functional ECO on its routed
 database, as a block is changed after its layout is frozen, and calls the
@@ -1112,6 +1125,13 @@ enable was high (or in scan shift), and the bench's runs reach the closed
 state of each. ``make gate-edges`` counts each new gate's edges over the
 workload's idle window and fails on a gate that stays open.
 
+A gate held open changes no result for every gate but one, so only the
+assertions and the edge count can see it. The exception is the track queue's
+entry gate (``u_track_input.u_entry_gate``): its entries have no load enable
+of their own, so with the gate open the pin register is written into the
+entry at the write pointer on every edge. Once all four entries are full,
+the youngest track then overwrites the head entry, and the bench fails.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 10 30 24
@@ -1155,6 +1175,101 @@ workload's idle window and fails on a gate that stays open.
 
 The assertion ``hold_pixel |=> write`` in each port states that a held half
 is completed in the next cycle. No flush is needed, so the port has none.
+
+Release 2.2 speed grade
+-----------------------
+
+Release 2.2 runs release 2.1's engine at a core clock of 7.5 ns (133.33 MHz)
+in place of 8.3167 ns, as the grade ``lanes4_fast``, in release 2.0's slot.
+At 1,024 cycles per track that is 130,208 tracks a second. The RTL, the
+bench and the function are release 2.1's: the grade applies release 2.1's
+five patches and no other, so every unit is release 2.1's. The core period is
+the grade's design description's, which the constraints read as
+``CORE_PERIOD``, so the clock and every one-period bound (``test_mode`` in the
+flow, the reset inputs and the bridge crossings) are 7.5 ns for this grade
+and stay 8.3167 ns for the others. The port budgets are the locked absolute
+figures.
+
+The layout is the low-power grade's: release 2.0's die, core, pins, straps,
+feed points, bank positions, pass-through fences, planned trees and spare
+islands, with release 2.1's corner keep-out and Metal2 derating. The only
+setting of the grade's own (``flow/fast``) is the SRAM clock lead of
+0.38 ns, sized as below.
+
+Speed grade timing budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the slow corner, with 5% derate and 0.25 ns uncertainty, at 7.5 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path
+     - budget
+   * - SRAM read to capture flop
+     - 7.5 - 6.92 - 0.25 - 0.30 (setup), 0.03 ns, plus the SRAM clock lead,
+       for the pin wire and local skew. The macro's clock-to-output is 6.43
+       to 6.61 ns over the layout's slews and loads, 6.92 ns with the derate
+       at the worst.
+   * - register to register
+     - 7.5 - 0.25 - 0.37 (setup) - 0.31 (clock-to-output), about 6.6 ns of
+       logic and wire
+   * - track or pass-through pin to first flop
+     - 7.5 - 3.3 - 0.25, about 3.95 ns
+   * - last flop to north pin
+     - 7.5 - 3.7 - 0.25, about 3.55 ns
+   * - hit pin to first flop
+     - 7.5 - 4.2 - 0.25, about 3.05 ns
+   * - bridge crossing
+     - one core period, 7.5 ns, from the held word to its reader
+   * - AHB pin to flop or flop to pin
+     - 20 - 8 - 0.6, about 11.4 ns, as before
+
+The SRAM clock lead is the core clock's planned skew, so it counts against
+the 0.6 ns skew target over every register and SRAM clock pin, which caps it
+at about 0.45 ns less the registers' own spread. Asked for 0.45 ns, the
+routed tree clocked the macros 0.48 to 0.55 ns ahead of the flops at their
+pins, and the skew was 0.629 ns (run ``fast-trial``). The grade asks for
+0.38 ns, which gave 0.36 to 0.44 ns, a skew of 0.548 ns and 0.157 ns of read
+slack at the hit buffers (run ``fast-final``, the flow's extraction).
+``make clock-tree-report`` prints each macro's measured lead beside the
+grade's setting.
+
+The bench meets the two clocks at 20 to 7.5 ns, exactly 8 to 3, so its
+fabric and core edges fall in three alignments only. ``make
+bench-clock-ratio`` runs the bridge reset case at 7.4925, 7.5 and 7.5075 ns
+as well as at the earlier periods, so that the edges drift through every
+phase.
+
+Speed changes
+~~~~~~~~~~~~~
+
+The trial (run ``fast-trial``) found the builder lanes' angle scale and the
+ring setup's product the worst register-to-register classes once routed,
+both limited by logic depth, and the SRAM reads limited by the macro's
+clock-to-output. A patch that splits both multiplies across their two
+stages, with no change of latency, passed the bench and coverage, but its
+placement stood the hit buffer channel's logic across hit buffer 0 and
+detailed routing failed there (run record "Speed grade: closure"). The grade
+therefore takes no RTL change, and the logic-depth classes close with the
+margins of the final table. The SRAM reads are met by the lead.
+
+Rate at 7.5 ns
+~~~~~~~~~~~~~~
+
+The builder starts a walk every 1,024 cycles at 7.5 ns as at 8.3167 ns, so
+the sustained rate is unchanged. The bench's workload figure is the mean
+interval between the first and last measured results, and each result
+follows its walk by its lookup and peak search, which vary with the event's
+hits (234 to 241 cycles on the workload). At 7.5 ns the bench's random
+draws fall otherwise than at 8.3167 ns (27 measured results in place of 23),
+and its last measured result comes 4 cycles later after its walk than the
+first. The figure is then 1,024.15 cycles over 27 intervals, and
+sign-off reads 1,024.1. That misses the locked bound of 4,096 lane cycles a
+track (4,096.4) and the grade's goals of 1,024 cycles and 130.2 thousand
+tracks a second (130.19), so the grade is not signed off at 7.5 ns. At
+8.3167 ns the same RTL and bench give 1,023.96 cycles over 23 intervals.
 
 Floorplan
 ---------

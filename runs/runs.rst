@@ -12,8 +12,9 @@ after a fabric reset", "Tie sharing, repair buffers and clock wire widening"
 layout", "Release 1.1 build", "Release 1.2: the segment field by functional ECO", "Release 1.2 build",
 "Release 1.3: stall causes in STATUS by metal-only ECO", "Release 1.3 build", "Release 1.4: the tester's cycle order for
 every grade", "Release 1.4 build", "Compact grade: first placement and outline", "Compact grade: closure" or
-"Release 2.0 build", "Power breakdown of release 2.0", "Low-power grade: closure" or "Release 2.1
-build". The trials of the closure record, each run through the ECO and the rule checks only, are
+"Release 2.0 build", "Power breakdown of release 2.0", "Low-power grade: closure", "Release 2.1
+build", "Core clock period as a grade setting", "Speed grade: trial at 7.5 ns", "Speed grade: closure" or
+"Release 2.2 build". The trials of the closure record, each run through the ECO and the rule checks only, are
 listed there. Rows marked (4 lanes) are of the four-lane grade.
 
 .. list-table::
@@ -602,3 +603,80 @@ listed there. Rows marked (4 lanes) are of the four-lane grade.
      - 940,195 um2
      - 66.7%
      - Release 2.1 build
+   * - period-setting (every released grade)
+     - clean clone with the core period read from the grade's setting: ``make eco`` and ``make release-def-compare`` on the six released grades, all equal; the low-power grade's timing groups with its record
+     - 0.179 ns (met, low power)
+     - 0.00 ns
+     - 0.069 ns
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - Core clock period as a grade setting
+   * - fast-trial (4 lanes, 7.5 ns)
+     - release 2.1's RTL synthesized and placed at 7.5 ns, ``make path-classes-placed``, then carried through the ECO; ``--only slack,electrical,clocks,routing,power`` passed; the clock tree report failed the skew (0.629 ns)
+     - 0.304 ns placed (lead 0.45, gates -0.356); 0.324 ns sign-off
+     - 0.00 ns
+     - 0.078 ns
+     - none
+     - 0 (router's check)
+     - not recorded
+     - not recorded
+     - 66.9%
+     - Speed grade: trial at 7.5 ns
+   * - trial-region (4 lanes, 7.5 ns)
+     - the trial with the hit input's beat registers fenced between the hit buffers, timed at placement; dropped
+     - -0.188 ns placed (hit replay)
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - Speed grade: trial at 7.5 ns
+   * - speed-1 (4 lanes, 7.5 ns)
+     - the speed patch with the grade's settings and a lead of 0.38 ns, through detailed routing; 320 violations, the final report stopped
+     - -0.809 ns at global route before repair
+     - not recorded
+     - not recorded
+     - 439 edges after the repair
+     - 320 (router's check)
+     - not recorded
+     - not recorded
+     - not recorded
+     - Speed grade: closure
+   * - speed-2 (4 lanes, 7.5 ns)
+     - the speed patch with the histogram fenced in the band's middle, through global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 4,340 edges
+     - not routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - Speed grade: closure
+   * - speed-3 (4 lanes, 7.5 ns)
+     - the speed patch with the histogram kept off the band above hit buffer 0; global placement stopped (GPL-0301)
+     - not placed
+     - not placed
+     - not placed
+     - not routed
+     - not routed
+     - not placed
+     - not placed
+     - not placed
+     - Speed grade: closure
+   * - fast-final (4 lanes, 7.5 ns)
+     - final layout: ``--only slack,electrical,clocks,routing,power,ir,antenna,placement,macros,grid``, ``make checks``, the rule checks, the path classes and the pictures
+     - 0.205 ns (met)
+     - 0.00 ns
+     - 0.064 ns
+     - none
+     - 0 (router's check); deck run in ``release-2.2``
+     - 49,687
+     - 942,385 um2
+     - 66.8%
+     - Speed grade: closure
