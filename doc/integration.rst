@@ -305,6 +305,56 @@ abstract to release 2.0's. The layout inside is new, so every mask is new.
    * - size
      - 49,460 instances (fill aside) at 66.7% of the core.
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is release 2.1's engine at a core clock of 7.5 ns (133.33 MHz),
+built with ``GRADE=lanes4_fast``, in release 2.0's slot. Its RTL, function,
+register map and ports are release 2.1's, and its die, core, pins, supply
+straps, feed points, reserved Metal5 tracks and keep-outs are release 2.0's
+(``make abstract-pins GRADE=lanes4_fast`` holds its abstract to release
+2.0's). The layout inside is new, so every mask and every timing model is
+new. The grade is not signed off: sign-off's workload reads 1,024.1 cycles a
+track at 7.5 ns, over the locked bound (specification, section Rate at
+7.5 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - what changes
+   * - core clock
+     - 7.5 ns. Every one-period bound of the constraints (``test_mode`` in
+       the flow, the reset inputs and the register bridge crossings) is
+       7.5 ns too. ``ahb_hclk`` stays at 20 ns.
+   * - clock tree
+     - insertion 1.952 ns and skew 0.548 ns at slow, 0.814 ns and 0.223 ns at
+       fast, over every register and SRAM clock pin. The SRAMs are clocked
+       0.36 to 0.44 ns ahead of the flops at their pins (0.38 ns asked).
+   * - port timing
+     - the locked absolute budgets of every grade, met with +0.681 ns on the
+       hit inputs, +0.839 ns on ``result_ready``, +2.245 ns on the track
+       inputs and +1.825 ns or more on every output at slow, and +0.115 ns
+       or more of hold at fast (run ``fast-final``, the flow's extraction).
+       The budgets leave your side the same absolute time as before, in a
+       period 0.817 ns shorter.
+   * - power
+     - 41.23 mW at the typical corner on the bench workload at 7.5 ns (run
+       ``fast-final``): 10.04 mW in the SRAMs, 9.14 mW in the clock network
+       and 0.014 mW of leakage.
+   * - static IR drop
+     - 0.138% (1.65 mV) on ``VDD`` and 0.541% (6.5 mV) on ``VSS`` with
+       release 2.0's feed points, the worst ``VSS`` point again west of
+       bank A0 (run ``fast-final``).
+   * - timing models
+     - ``views/lanes4_fast/`` and ``build/lanes4_fast/handoff``, at 7.5 ns.
+   * - clock gates, scan, spares
+     - as release 2.1: 184 gates, nine chains in a new order (take the
+       grade's scan DEF and STIL protocol), 40 spare islands placed anew.
+   * - size
+     - 49,687 instances (fill aside) at 66.8% of the core.
+
 
 Views
 -----

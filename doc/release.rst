@@ -1,6 +1,124 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 is commit ``856fd39``. It runs release 2.1's four-lane engine at
+a core clock of 7.5 ns (133.33 MHz) in place of 8.3167 ns, as the grade
+``lanes4_fast`` in release 2.0's slot, so that it drops into release 2.1's
+place on the chip. It is not signed off: sign-off's workload reads 1,024.1
+cycles a track at 7.5 ns, which misses the locked bound of 4,096 lane cycles
+a track and the grade's own goals of 1,024 cycles and 130.2 thousand tracks
+a second. Its function, RTL, bench, register map and ports are release
+2.1's. The six released grades are unchanged and still build to their
+release DEFs byte for byte.
+
+- Constraints: the core clock's period and every one-period bound come from
+  one setting, the grade's design description's period, which the build
+  gives the constraints as ``CORE_PERIOD`` and sign-off as ``core_period``.
+  The six released grades rebuilt to their release DEFs with it (run
+  ``period-setting``).
+- RTL: none. A speed patch that split the builder lanes' angle scale and the
+  ring setup's product across their two stages passed the bench and
+  coverage, but its layout did not route in three attempts, so it is kept
+  as a record only (``runs/lanes4_fast/speed_rtl_tried.patch``).
+- Layout: the low-power grade's settings, with an SRAM clock lead of
+  0.38 ns, sized so that the skew over every register and SRAM clock pin
+  stays within 0.6 ns. Global route ends without overflow.
+- Views in ``views/lanes4_fast`` and ``build/lanes4_fast/handoff``. The
+  abstract's pins equal release 2.0's.
+
+New checks: ``make path-classes-placed`` reads the path classes on a placed
+database with the lead and the clock gates' latency (``make gate-latency``),
+and both path reports time the bridge crossings against their bounds; the
+clock tree report takes the lead from the grade's settings; ``make
+bench-clock-ratio`` adds 7.4925, 7.5 and 7.5075 ns. CI runs the speed grade's
+bench, coverage, power checks and layout through placement, and the
+low-power grade's bench alone.
+
+From a clean checkout of ``856fd39``, ``make signoff GRADE=lanes4_fast
+SIGNOFF_ARGS=--record`` gave ``SIGNOFF FAIL`` (29 checks passed, goals
+failed) with every project check passing, and ``signoff run --release``
+gave ``SIGNOFF FAIL`` (30 passed, goals failed). The six released grades,
+built in the same clone, each passed ``make release-def-compare``. The
+records `Release 2.2 build <../runs/release_2_2.rst>`__, `Speed grade: trial
+at 7.5 ns <../runs/fast_trial.rst>`__ and `Speed grade: closure
+<../runs/fast_closure.rst>`__ give these runs, the trial's path classes and
+what each change bought.
+
+The speed grade's targets beside release 2.1's (runs ``release-2.1`` and
+``release-2.2``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 22 18
+
+   * - target
+     - limit
+     - release 2.1
+     - release 2.2
+     - source
+   * - core clock
+     - at most 7.5 ns
+     - 8.3167 ns
+     - 7.5 ns
+     - sign-off ``period_ns``
+   * - track interval
+     - 1,024 cycles
+     - 1,024
+     - 1,024.1, missed
+     - sign-off bench
+   * - tracks a second
+     - at least 130.2 thousand
+     - 117.4 thousand
+     - 130.196 thousand, missed
+     - sign-off goals
+   * - setup at slow
+     - 0
+     - +0.179 ns ``func``, +1.711 ns ``shift``
+     - +0.205 ns ``func``, +1.468 ns ``shift``
+     - sign-off slack
+   * - hold at fast
+     - 0
+     - +0.069 ns
+     - +0.064 ns
+     - sign-off slack
+   * - clock insertion, skew at slow
+     - 3.5 ns, 0.6 ns
+     - 1.776 ns, 0.475 ns
+     - 1.952 ns, 0.548 ns
+     - ``make clock-tree-report``
+   * - power on the workload
+     - at most 47.9 mW
+     - 36.72 mW
+     - 41.23 mW
+     - sign-off power
+   * - static IR drop
+     - 3%
+     - 0.666% (``VSS``)
+     - 0.541% (``VSS``)
+     - sign-off ir
+   * - DRC, LVS, rules
+     - clean, 0 each
+     - clean, 0, 0, 0
+     - clean, 0, 0, 0
+     - sign-off, ``make rule-checks``
+
+Known weaknesses:
+
+- The rate is missed by the bench's measurement at 7.5 ns: the walks start
+  1,024 cycles apart, and the mean interval over the measured results is
+  1,024.15, since the last result follows its walk 4 cycles later than the
+  first. The locked pending list takes only tool rows, so the goal stays
+  failed.
+- The speed patch is not applied, so the builder lanes (+0.274 ns) and the
+  ring setup (+0.365 ns) keep their logic depth, and the hit buffer reads
+  keep +0.157 ns. The lead is capped by the skew target.
+- The layout is one placement draw, in which the channel's logic stayed
+  clear of hit buffer 0; the speed patch's draw did not.
+- The sign-off bench sees the two clocks in three alignments only.
+
 Release 2.1
 -----------
 

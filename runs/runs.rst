@@ -680,3 +680,14 @@ listed there. Rows marked (4 lanes) are of the four-lane grade.
      - 942,385 um2
      - 66.8%
      - Speed grade: closure
+   * - release-2.2 (4 lanes, 7.5 ns)
+     - clean checkout of ``856fd39``: ``make signoff GRADE=lanes4_fast SIGNOFF_ARGS=--record`` and ``--release`` both ``SIGNOFF FAIL`` on the goals alone (the rate, 1,024.1 cycles a track), every project check passing; the six released grades built in the same clone with ``make release-def-compare`` passing on each
+     - 0.205 ns (met)
+     - 0.00 ns
+     - 0.064 ns
+     - none
+     - 0 (KLayout deck)
+     - 49,687
+     - 942,385 um2
+     - 66.8%
+     - Release 2.2 build

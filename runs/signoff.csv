@@ -66,6 +66,23 @@ cherenkov_engine-lanes4_eco,setup_slack_ns,0.942014
 cherenkov_engine-lanes4_eco,synth_cells,41747
 cherenkov_engine-lanes4_eco,timed_endpoints,59973
 cherenkov_engine-lanes4_eco,wire_length_um,3.11955e+06
+cherenkov_engine-lanes4_fast,bench_lanes,4
+cherenkov_engine-lanes4_fast,bench_track_cycles,1024.1
+cherenkov_engine-lanes4_fast,cell_area_um2,942385
+cherenkov_engine-lanes4_fast,core_area_um2,2.81653e+06
+cherenkov_engine-lanes4_fast,die_area_um2,2.92261e+06
+cherenkov_engine-lanes4_fast,excepted_endpoints,31640
+cherenkov_engine-lanes4_fast,exceptions,15
+cherenkov_engine-lanes4_fast,hold_slack_ns,0.063862
+cherenkov_engine-lanes4_fast,lane_cycles_per_track,4096.4
+cherenkov_engine-lanes4_fast,max_delays_ns,7.5
+cherenkov_engine-lanes4_fast,period_ns,7.5
+cherenkov_engine-lanes4_fast,power_mw,41.2317
+cherenkov_engine-lanes4_fast,setup_slack_ns,0.205024
+cherenkov_engine-lanes4_fast,synth_cells,41680
+cherenkov_engine-lanes4_fast,timed_endpoints,60248
+cherenkov_engine-lanes4_fast,track_rate_k,130.196
+cherenkov_engine-lanes4_fast,wire_length_um,3.22555e+06
 cherenkov_engine-lanes4_lp,bench_lanes,4
 cherenkov_engine-lanes4_lp,bench_track_cycles,1024
 cherenkov_engine-lanes4_lp,cell_area_um2,940195

@@ -14,20 +14,22 @@ grade's test protocol. The released grades fill one slot (die, pins, supply
 straps, reserved Metal5 tracks and layout rules), and release 2.0 lays
 release 1.3's function out anew in a slot 16% smaller. Release 2.1 takes 35%
 of the four-lane engine's power away in the RTL and lays it out in release
-2.0's slot.
+2.0's slot, and release 2.2 lays release 2.1's engine out in the same slot at
+a core clock of 7.5 ns (133.33 MHz), where it is not signed off.
 
 <p>
-<img src="runs/lanes4_lp/layout.png" width="49%" alt="Routed layout of the release 2.1 grade: map banks along the north and south edges, hit buffers on the west edge, in release 2.0's slot">
-<img src="runs/lanes4_lp/placement_small.png" width="49%" alt="Placement of the release 2.1 grade: cells colored by RTL unit, the pass-through's two stages in the south and north gaps">
+<img src="runs/lanes4_fast/layout.png" width="49%" alt="Routed layout of the release 2.2 grade: map banks along the north and south edges, hit buffers on the west edge, in release 2.0's slot">
+<img src="runs/lanes4_fast/placement_small.png" width="49%" alt="Placement of the release 2.2 grade: cells colored by RTL unit, the pass-through's two stages in the south and north gaps">
 </p>
 
-Release 2.1's grade in run `lp-closure`: the routed layout (left, `make
-picture GRADE=lanes4_lp`) and the placement by RTL unit with the clock trunk
-in black (right, `make placement-picture GRADE=lanes4_lp`,
-[larger](runs/lanes4_lp/placement.png)). Stage 1 of the pass-through stands
+Release 2.2's grade in run `fast-final`: the routed layout (left, `make
+picture GRADE=lanes4_fast`) and the placement by RTL unit with the clock
+trunk in black (right, `make placement-picture GRADE=lanes4_fast`,
+[larger](runs/lanes4_fast/placement.png)). Stage 1 of the pass-through stands
 in the south gap and stage 2 in the north gap, and the histogram fills the
-channel above hit buffer 0. Cells that synthesis left without a hierarchical
-name take the unit of their neighbours. Release 2.0's pictures are in
+band above hit buffer 0 and the middle. Cells that synthesis left without a
+hierarchical name take the unit of their neighbours. The earlier grades'
+pictures are in [runs/lanes4_lp/](runs/lanes4_lp/) and
 [runs/lanes4_compact/](runs/lanes4_compact/).
 
 ## Grades
@@ -40,6 +42,7 @@ name take the unit of their neighbours. Release 2.0's pictures are in
 | 1.3, 1.4 (signed off again) | `lanes4_metal`, metal fix (`GRADE=lanes4_metal`) | `0f993cd` (1.3), `eb13505` (1.4) | `release-1.4-lanes4_metal`, on release 1.3's layout | 3,487,139, 2,362.08 x 1,476.30 | 55.94 | +0.798, +0.798 | +0.069 |
 | 2.0 | `lanes4_compact`, compact (`GRADE=lanes4_compact`) | `cdc3da2` | `release-2.0` | 2,922,613, 2,162.40 x 1,351.56 | 56.39 | +0.875, +1.846 | +0.037 |
 | 2.1 | `lanes4_lp`, low power (`GRADE=lanes4_lp`) | `19f6968` | `release-2.1` | 2,922,613, 2,162.40 x 1,351.56 (release 2.0's slot) | 36.72 | +0.179, +1.711 | +0.069 |
+| 2.2, not signed off | `lanes4_fast`, 7.5 ns (`GRADE=lanes4_fast`) | `856fd39` | `release-2.2` | 2,922,613, 2,162.40 x 1,351.56 (release 2.0's slot) | 41.23 | +0.205, +1.468 | +0.064 |
 
 Every figure comes from the row's sign-off run but the shift setup, which run
 `test-protocol` measured on the older layouts with release 1.4's constraints
@@ -52,7 +55,16 @@ every other grade by appending its name (`cherenkov_engine-lanes4_lp`).
 
 ## Status
 
-Every grade of releases 1.0 to 2.1 is signed off. Each sign-off run gave
+Every grade of releases 1.0 to 2.1 is signed off. Release 2.2's speed grade
+is not: its layout passes every sign-off check but the goals, and every
+project check, but sign-off's workload reads 1,024.1 cycles a track at
+7.5 ns, which misses the locked bound of 4,096 lane cycles a track (4,096.4)
+and the grade's goals of 1,024 cycles and 130.2 thousand tracks a second
+(130.19). The engine starts a walk every 1,024 cycles at 7.5 ns; the figure
+is the mean over the workload's measured results, and the bench's random
+draws at 7.5 ns leave its last result 4 cycles later after its walk than its
+first (specification, section Rate at 7.5 ns). The locked pending list takes
+no row but a tool's, so the miss stands as a failing goal. Each sign-off run gave
 `SIGNOFF PASS` with every project check passing, and `signoff run --release`
 passed on the same build. Nothing stands in `tb/pending`, the one list of
 open items. The RTL has been frozen since commit `98bb2ab`, and a later change
@@ -139,6 +151,58 @@ inputs.
 | clock gates | each off when idle | 159 | 184; the 25 new ones closed over 2,239 idle cycles | `make gate-edges` |
 | released DEFs | byte for byte | four equal | five equal, release 2.0's among them | `make release-def-compare` |
 
+**Release 2.2** is commit `856fd39`, the grade `lanes4_fast`: release 2.1's
+RTL, bench and layout settings at a core clock of 7.5 ns (133.33 MHz), with
+an SRAM clock lead of 0.38 ns, in release 2.0's slot. It is **not signed
+off**. From a clean checkout of that commit, `make signoff GRADE=lanes4_fast
+SIGNOFF_ARGS=--record` and `signoff run --release` both gave `SIGNOFF FAIL`
+on the goals alone, since sign-off's workload reads 1,024.1 cycles a track
+(the locked bound of 4,096 lane cycles reads 4,096.4). Every other sign-off
+check and every project check passed, and the six released grades, built in
+the same clone, each passed `make release-def-compare` (record:
+[runs/release_2_2.rst](runs/release_2_2.rst); trial:
+[runs/fast_trial.rst](runs/fast_trial.rst); closure:
+[runs/fast_closure.rst](runs/fast_closure.rst)). A patch that split the
+builder lanes' and the ring setup's multiplies passed the bench but did not
+route in three attempts, so the grade takes no RTL change.
+
+| target | limit | release 2.1, `lanes4_lp` | release 2.2, `lanes4_fast` | source |
+|---|---|---|---|---|
+| core clock | at most 7.5 ns (2.2) | 8.3167 ns | 7.5 ns | sign-off `period_ns` |
+| track interval | 1,024 cycles | 1,024 | **1,024.1: missed** (walks 1,024 apart; large events 1,024.0) | sign-off bench, `make bench-large-events` |
+| tracks a second | at least 130.2 thousand (2.2) | 117.4 thousand | **130.196 thousand: missed** | sign-off goals |
+| setup at slow | 0 | +0.179 ns `func`, +1.711 ns `shift` | +0.205 ns `func`, +1.468 ns `shift` | sign-off slack |
+| hold at fast | 0 | +0.069 ns | +0.064 ns | sign-off slack |
+| SRAM reads at slow | 0 | +0.921 ns (hit buffers) | +0.157 ns (hit buffer 0), +0.447 ns (banks) | `make path-classes` |
+| SRAM clock lead | planned skew | 0.3 ns asked | 0.38 ns asked, 0.36 to 0.44 ns measured | `make clock-tree-report` |
+| clock insertion, skew at slow | 3.5 ns, 0.6 ns | 1.776 ns, 0.475 ns | 1.952 ns, 0.548 ns (fast 0.814, 0.223 ns) | `make clock-tree-report` |
+| power, typical, whole workload | at most 47.9 mW | 36.72 mW | 41.23 mW (SRAMs 10.04, clock network 9.14, sequential 17.69) | sign-off power |
+| static IR drop | 3% | 0.113% VDD, 0.666% VSS | 0.138% VDD, 0.541% VSS | sign-off ir |
+| die | release 2.0's | 2,922,613 um2 | 2,922,613 um2 (utilization 66.8%, reported) | sign-off goals |
+| global route | no overflow | none | none | global route log |
+| rules: clock routing, cell spacing, Metal5 tracks | 0 each | 0, 0, 0 | 0, 0, 0 | `make rule-checks` |
+| DRC, LVS, antenna | clean | clean | clean | sign-off |
+| reset and `scan_en` trees | at most 8 levels | 4 and 5 | 4 and 5 | `make tree-levels` |
+| pins | release 2.0's | 9 of 9 items equal | 9 of 9 items equal | `make abstract-pins` |
+| hit latency | at most 8 cycles | 7 | 7 | `make hit-latency-check` |
+| released DEFs | byte for byte | five equal | six equal, release 2.1's among them | `make release-def-compare` |
+
+Release 2.2's weaknesses and open items, in its [release notes](doc/release.rst):
+
+- The rate goal is missed by the workload's measurement at 7.5 ns, not by
+  the engine's walks. No change of this grade was found that moves it, and
+  the locked pending list takes only tool rows, so the grade stays not
+  signed off at 7.5 ns.
+- The speed patch (`runs/lanes4_fast/speed_rtl_tried.patch`) is not
+  applied: its placement stood channel logic just above hit buffer 0, and
+  detailed routing failed on TopMetal1 over the buffer. The builder lanes
+  (+0.274 ns) and the ring setup (+0.365 ns) keep their logic depth.
+- The hit buffer reads have +0.157 ns at slow, the smallest margin, and the
+  lead is capped by the skew target (0.548 ns of 0.6 ns).
+- The layout is one placement draw. The sign-off bench sees the two clocks
+  in three alignments only; `make bench-clock-ratio` runs periods just off
+  7.5 ns.
+
 Release 2.1's weaknesses, in its [release notes](doc/release.rst):
 
 - Its worst setup path (+0.179 ns) ends at a hit input register placed in the
@@ -175,6 +239,7 @@ Every target builds the two-lane grade unless `GRADE` names another:
 | `lanes4_metal` | 1.3 | `design_lanes4_metal.json`, the copy with release 1.2's patches and the metal fix's | `build/lanes4_metal` | `views/lanes4_metal` |
 | `lanes4_compact` | 2.0 | `design_lanes4_compact.json`, the same twice-patched copy, with its own flow settings (`flow/compact/config.mk`, which includes `flow/config.mk`) | `build/lanes4_compact` | `views/lanes4_compact` |
 | `lanes4_lp` | 2.1 | `design_lanes4_lp.json`, the twice-patched copy with `eco/power_rtl.patch` last, with its own flow settings (`flow/lp/config.mk`, which includes the compact grade's) | `build/lanes4_lp` | `views/lanes4_lp` |
+| `lanes4_fast` | 2.2 | `design_lanes4_fast.json` (core clock 7.5 ns), the low-power grade's patched copy, with its own flow settings (`flow/fast/config.mk`, which includes the low-power grade's) | `build/lanes4_fast` | `views/lanes4_fast` |
 
 | command | what it does |
 |---|---|
@@ -184,17 +249,18 @@ Every target builds the two-lane grade unless `GRADE` names another:
 | `make eco GRADE=lanes4_eco` | builds the four-lane base, computes the functional patch from the patched synthesis (`build/lanes4_eco/patch`), applies it with the spare islands on the base's routed layout and reroutes what changed |
 | `make eco GRADE=lanes4_metal` | builds release 1.2's layout, maps the metal fix onto its spares (`build/lanes4_metal/patch`, checked against the committed `eco/metal_connections.txt` and `eco/metal_spares.txt`, which `make metal-lists` renews), rewires them on release 1.2's routed database with every clock net held and reroutes what changed |
 | `make clock-wire-check`, `make mask-compare` | the metal grade's clock nets' wires against release 1.2's final DEF, and its GDS layer by layer against release 1.2's, failing outside the metal and via layers |
-| `make release-def-compare` | the grade's own final DEF and, for an ECO grade, that of each grade that it rests on, against its release's checksum in `runs/release_1_1_def.sha256`, `runs/release_1_2_def.sha256`, `runs/release_1_3_def.sha256`, `runs/release_2_0_def.sha256` or `runs/release_2_1_def.sha256` |
+| `make release-def-compare` | the grade's own final DEF and, for an ECO grade, that of each grade that it rests on, against its release's checksum in `runs/release_1_1_def.sha256`, `runs/release_1_2_def.sha256`, `runs/release_1_3_def.sha256`, `runs/release_2_0_def.sha256` or `runs/release_2_1_def.sha256` (the speed grade has none) |
 | `make spare-check`, `make clock-trace` | the ECO grades' spare islands, with the spares in use judged as logic for the metal grade, and the clock of each flop that release 1.2 added traced to `core_clk` |
 | `make handoff` | GDS, netlist, LEF abstract, the `func`, `shift` and model SDC, Liberty and SPEF at slow, typical and fast, the scan DEF and STIL protocol, and the three rule reports, in `build/handoff` |
 | `make views` | copies the abstract and the three Liberty views into the grade's views folder, where they are committed; sign-off checks that they equal the ones just built |
 | `make signoff` | synthesis to the hand-off views from a clean checkout, then the whole sign-off and the project's own checks; `SIGNOFF_ARGS=--record` renews the grade's rows of `runs/signoff.csv` |
 | `make checks`, `make check-cases` | the project's own checks, and each of them on a bad input |
-| `make path-classes`, `make clock-violation-table` | the worst setup and hold path of each class of paths and what limits it, and each clock routing violation explained by the shapes around it |
-| `make bench-large-events`, `make bench-clock-ratio` | the large-event rate run of the project's own bench, and the bench's fabric reset run at eight core clock periods from 8.3167 to 60 ns |
+| `make path-classes`, `make clock-violation-table` | the worst setup and hold path of each class of paths and what limits it, the bridge crossings included, and each clock routing violation explained by the shapes around it |
+| `make path-classes-placed`, `make gate-latency` | the same at setup on the placed database, with estimated wires, ideal clocks, the grade's SRAM clock lead and the clock gates' latency; that latency measured on release 2.1's final layout |
+| `make bench-large-events`, `make bench-clock-ratio` | the large-event rate run of the project's own bench, and the bench's fabric reset run at eleven core clock periods from 7.4925 to 60 ns |
 | `make bench-lanes2`, `make bench-lanes4` | the locked testbench at either lane count, outside sign-off |
 | `make power-sources` | the sign-off feed points, written to `signoff/power_sources.toml` (the compact grade's to `signoff/power_sources_lanes4_compact.toml`) |
-| `make tree-levels`, `make abstract-pins` | the compact slot's tree levels, and its abstract's pins against release 1.3's (the low-power grade's against release 2.0's) |
+| `make tree-levels`, `make abstract-pins` | the compact slot's tree levels, and its abstract's pins against release 1.3's (the low-power and speed grades' against release 2.0's) |
 | `make power-breakdown`, `make power-activity` | power by kind, by RTL unit, SRAM access and clock gate, from a sign-off folder (`POWER_SIGNOFF_DIR`) and the grade's workload run; the simulation's parts alone |
 | `make gate-edges`, `make equiv-release` | the low-power grade's new clock gates counted over the workload's idle window, and its changed units proved against release 1.3's |
 | `make picture`, `make placement-picture` | the routed layout picture, and the placement by RTL unit |
@@ -212,31 +278,36 @@ thread count: four and eight threads gave the same DEF, byte for byte. With
 `THREADS=8`, synthesis to the hand-off views takes about three minutes.
 
 `make ci` is the test command, and `.ci/run` installs the packages that it
-uses and runs it. Every target
-runs on four threads unless `THREADS` says otherwise. CI builds no routed
-layout and no hand-off, so the protocol and scan checks run in `make signoff`
-and `make check-cases`, not in CI. Every grade's bench includes sign-off's
-lock and design checks, and mutants run on the twice-patched sources alone,
-which hold every line of the other released grades' RTL; the low-power
-grade's mutants run in its `make signoff`. The low-power grade's layout
-through placement stands for the compact grade's too, since both take the
-compact slot's settings and release 2.0's inputs are frozen.
+uses and runs it. Every target runs on four threads unless `THREADS` says
+otherwise. CI builds no routed layout and no hand-off, so the protocol and
+scan checks run in `make signoff` and `make check-cases`, not in CI. Every
+grade's bench includes sign-off's lock and design checks, and mutants run on
+the twice-patched sources alone, which hold every line of the release 1.x
+RTL; the low-power and speed grades' mutants run in their `make signoff`.
+The compact and low-power grades' layout inputs are frozen, and `make
+release-def-compare` holds their DEFs outside CI, so their layouts leave CI;
+the low-power grade's bench stays. The speed grade's layout through
+placement takes their place.
 
-CI ran on a clean clone of commit `cb4a607` with an empty home folder, alone
-on the machine, in 24.1 minutes (at `1a5341b`, with the compact grade in place
-of the low-power grade, it took 20.1 minutes). `make signoff THREADS=8` ran on a clean clone, most of it in
-sign-off's DRC, with release 1.4's layouts already built in it. At release
-1.3 the metal grade took 43 minutes, both bases built (run `release-1.3`).
+CI ran on a clean clone of commit `856fd39` with an empty home folder in
+24.8 minutes, beside the release 2.2 sign-off on eight threads and an
+equivalence run on about five cores, so the machine was not idle (at
+`cb4a607`, idle, with the low-power grade's layout, it took 24.1 minutes).
+That is 4.8 minutes over the aim of 20. Most of it is the four-lane grade's
+floorplan check on bad copies (4.0 minutes) and the metal grade's mutants
+(6.1 minutes of its 6.3); the speed grade's share is 4.4 minutes. `make
+signoff THREADS=8` ran on a clean clone, most of it in sign-off's DRC.
 
 | grade | what `make ci` runs | CI | `make signoff` |
 |---|---|---|---|
-| `lanes2` | the bench, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off and the floorplan check | 3.3 min | 34 min, run `release-1.4-lanes2` |
-| `lanes4` | the same with coverage, and the floorplan check on six bad copies of the placement and on one with a spare flop | 8.2 min | 35 min, run `release-1.4-lanes4` |
-| `lanes4_eco` | the bench with coverage, the large-event run and the patched synthesis | 1.8 min | 38 min, run `release-1.4-lanes4_eco` |
-| `lanes4_metal` | the bench with coverage and mutants, the large-event run and the twice-patched synthesis | 6.2 min | 41 min, run `release-1.4-lanes4_metal` |
-| `lanes4_compact` | nothing of its own: its sources are the metal grade's, and the low-power grade's layout steps take its settings | | 35 min with its whole flow, run `release-2.0` |
-| `lanes4_lp` | its bench with coverage (1.9 min), the large-event run, the gate edge count and its bad inputs, its own synthesis, the flow through detailed placement with its spare islands, trees and corner keep-out, flow checks and their spare cases, equivalence, early sign-off and the floorplan check | 4.6 min | 43 min with its whole flow, run `release-2.1` |
-| all grades | | 24.1 min | |
+| `lanes2` | the bench, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off and the floorplan check | 2.9 min | 34 min, run `release-1.4-lanes2` |
+| `lanes4` | the same with coverage, and the floorplan check on six bad copies of the placement and on one with a spare flop | 8.0 min | 35 min, run `release-1.4-lanes4` |
+| `lanes4_eco` | the bench with coverage, the large-event run and the patched synthesis | 2.1 min | 38 min, run `release-1.4-lanes4_eco` |
+| `lanes4_metal` | the bench with coverage and mutants, the large-event run and the twice-patched synthesis | 6.3 min | 41 min, run `release-1.4-lanes4_metal` |
+| `lanes4_compact` | nothing of its own: its sources are the metal grade's, and its layout inputs are frozen | | 35 min with its whole flow, run `release-2.0` |
+| `lanes4_lp` | its bench at 8.3167 ns | 1.1 min | 43 min with its whole flow, run `release-2.1` |
+| `lanes4_fast` | its bench with coverage at 7.5 ns, the large-event run, the gate edge count and its bad inputs, synthesis, the flow through detailed placement with its spare islands, trees and corner keep-out, flow checks and their spare cases, equivalence, early sign-off and the floorplan check | 4.4 min | 37 min with its whole flow, run `release-2.2` (fails its goals) |
+| all grades | | 24.8 min | |
 
 ## Documents
 
