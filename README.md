@@ -47,7 +47,7 @@ pictures are in [runs/lanes4_lp/](runs/lanes4_lp/) and
 Every figure comes from the row's sign-off run but the shift setup, which run
 `test-protocol` measured on the older layouts with release 1.4's constraints
 and run `compact-closure` on release 2.0's. Release 2.1's shift setup is its
-own sign-off run's. Before release 1.4 the older
+own sign-off run's, and so is release 2.2's. Before release 1.4 the older
 grades were signed off in runs `release` (release 1.0's two-lane layout,
 since replaced), `release-1.1-lanes2`, `release-1.1-lanes4`, `release-1.2`
 and `release-1.3`. Sign-off names the two-lane grade `cherenkov_engine` and
@@ -64,9 +64,9 @@ and the grade's goals of 1,024 cycles and 130.2 thousand tracks a second
 is the mean over the workload's measured results, and the bench's random
 draws at 7.5 ns leave its last result 4 cycles later after its walk than its
 first (specification, section Rate at 7.5 ns). The locked pending list takes
-no row but a tool's, so the miss stands as a failing goal. Each sign-off run gave
-`SIGNOFF PASS` with every project check passing, and `signoff run --release`
-passed on the same build. Nothing stands in `tb/pending`, the one list of
+no row but a tool's, so the miss stands as a failing goal. For releases 1.0
+to 2.1 each sign-off run gave `SIGNOFF PASS` with every project check
+passing, and `signoff run --release` passed on the same build. Nothing stands in `tb/pending`, the one list of
 open items. The RTL has been frozen since commit `98bb2ab`, and a later change
 needs a reason from a report, a review or a failing test (three so far).
 
