@@ -289,25 +289,25 @@ release-def-compare` holds their DEFs outside CI, so their layouts leave CI;
 the low-power grade's bench stays. The speed grade's layout through
 placement takes their place.
 
-CI ran on a clean clone of commit `856fd39` with an empty home folder in
-24.8 minutes, beside the release 2.2 sign-off on eight threads and an
-equivalence run on about five cores, so the machine was not idle (at
-`cb4a607`, idle, with the low-power grade's layout, it took 24.1 minutes).
-That is 4.8 minutes over the aim of 20. Most of it is the four-lane grade's
-floorplan check on bad copies (4.0 minutes) and the metal grade's mutants
-(6.1 minutes of its 6.3); the speed grade's share is 4.4 minutes. `make
-signoff THREADS=8` ran on a clean clone, most of it in sign-off's DRC.
+CI ran on a clean clone of commit `b03671d` with an empty home folder, alone
+on the machine, in 22.8 minutes (at `856fd39`, beside the release 2.2
+sign-off and an equivalence run, 24.8 minutes; at `cb4a607`, idle, with the
+low-power grade's layout, 24.1 minutes). That is 2.8 minutes over the aim of
+20. Most of it is the four-lane grade's floorplan check on bad copies
+(3.9 minutes) and the metal grade's mutants (5.2
+minutes); the speed grade's share is 4.3 minutes. `make signoff THREADS=8`
+ran on a clean clone, most of it in sign-off's DRC.
 
 | grade | what `make ci` runs | CI | `make signoff` |
 |---|---|---|---|
-| `lanes2` | the bench, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off and the floorplan check | 2.9 min | 34 min, run `release-1.4-lanes2` |
-| `lanes4` | the same with coverage, and the floorplan check on six bad copies of the placement and on one with a spare flop | 8.0 min | 35 min, run `release-1.4-lanes4` |
-| `lanes4_eco` | the bench with coverage, the large-event run and the patched synthesis | 2.1 min | 38 min, run `release-1.4-lanes4_eco` |
-| `lanes4_metal` | the bench with coverage and mutants, the large-event run and the twice-patched synthesis | 6.3 min | 41 min, run `release-1.4-lanes4_metal` |
+| `lanes2` | the bench, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off and the floorplan check | 3.0 min | 34 min, run `release-1.4-lanes2` |
+| `lanes4` | the same with coverage, and the floorplan check on six bad copies of the placement and on one with a spare flop | 7.7 min | 35 min, run `release-1.4-lanes4` |
+| `lanes4_eco` | the bench with coverage, the large-event run and the patched synthesis | 1.7 min | 38 min, run `release-1.4-lanes4_eco` |
+| `lanes4_metal` | the bench with coverage and mutants, the large-event run and the twice-patched synthesis | 5.3 min | 41 min, run `release-1.4-lanes4_metal` |
 | `lanes4_compact` | nothing of its own: its sources are the metal grade's, and its layout inputs are frozen | | 35 min with its whole flow, run `release-2.0` |
-| `lanes4_lp` | its bench at 8.3167 ns | 1.1 min | 43 min with its whole flow, run `release-2.1` |
-| `lanes4_fast` | its bench with coverage at 7.5 ns, the large-event run, the gate edge count and its bad inputs, synthesis, the flow through detailed placement with its spare islands, trees and corner keep-out, flow checks and their spare cases, equivalence, early sign-off and the floorplan check | 4.4 min | 37 min with its whole flow, run `release-2.2` (fails its goals) |
-| all grades | | 24.8 min | |
+| `lanes4_lp` | its bench at 8.3167 ns | 1.0 min | 43 min with its whole flow, run `release-2.1` |
+| `lanes4_fast` | its bench with coverage at 7.5 ns, the large-event run, the gate edge count and its bad inputs, synthesis, the flow through detailed placement with its spare islands, trees and corner keep-out, flow checks and their spare cases, equivalence, early sign-off and the floorplan check | 4.3 min | 37 min with its whole flow, run `release-2.2` (fails its goals) |
+| all grades | | 22.8 min | |
 
 ## Documents
 
