@@ -65,3 +65,9 @@ The speed grade's final DEF from the clone has the SHA-256
 ``c177293e27482226ea5592674d03d54c8e332cc67590c34b152800120ea67d5f``, the
 same as the main build's of run ``fast-final``. Excerpts of the release run
 are in ``runs/lanes4_fast/signoff_excerpt.txt``.
+
+``make check-cases GRADE=lanes4_fast`` on the main build of the same layout
+passed every case until the power breakdown's, which stopped because that
+build holds no whole sign-off folder (``report.json not found``, as its
+inputs check says). Run again with ``POWER_SIGNOFF_DIR`` set to the release
+clone's sign-off folder, its five cases passed.
