@@ -36,6 +36,7 @@ module hit_input (
     // hit_ready falls in the cycle after the beat that fills the second
     // buffer, and a beat is only accepted when a buffer is free for it.
     reg        hunting;
+    reg        opened;
     reg  [1:0] port_full;
     reg        port_fill;
 
@@ -60,23 +61,27 @@ module hit_input (
     wire             skid_load = main_valid & ~consume & ~skid_valid;
     wire             skid_valid_next = skid_valid ? ~consume : accept & ~main_load;
 
+    // The port opens when ENABLE is first set after the core reset and
+    // stays open: clearing ENABLE closes the track port alone, so that the
+    // event of a track already accepted can still arrive and complete.
+    wire       opened_next = opened | enable;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hit_ready <= 1'b0;
             hunting <= 1'b1;
+            opened <= 1'b0;
             port_full <= 2'b00;
             port_fill <= 1'b0;
             main_valid <= 1'b0;
             skid_valid <= 1'b0;
         end else begin
-            hit_ready <= enable & ~port_full_next[port_fill_next] & ~skid_valid_next;
+            opened <= opened_next;
+            hit_ready <= opened_next & ~port_full_next[port_fill_next] & ~skid_valid_next;
 
-            // Discard beats up to a hit_first after reset, after ENABLE was
-            // low and between events. The beat is marked as it is accepted,
-            // so a beat taken before ENABLE fell is stored as usual.
-            if (~enable)
-                hunting <= 1'b1;
-            else if (accept)
+            // Discard beats up to the first hit_first after the core reset,
+            // and beats between events. The beat is marked as it is accepted.
+            if (accept)
                 hunting <= hit_last | (hunting & ~hit_first);
             port_full <= port_full_next;
             port_fill <= port_fill_next;
