@@ -550,7 +550,7 @@ bench-lanes%:
 # slower than the fabric clock is the hard case. At the speed grade's 7.5 ns the
 # two clocks stand exactly 8 to 3, so their edges meet in three alignments only,
 # and two periods just off it let the edges drift through every phase again.
-BRIDGE_PERIODS = 7.4925 7.5 7.5075 8.3167 20 30 40 48 50 55 60
+BRIDGE_PERIODS = 7.4925 7.5 7.5075 8.3167 9 9.99 10 10.02 20 30 40 48 50 55 60
 
 bench-clock-ratio:
 	rm -rf $(CHECKS_BUILD)/bench_ratio

@@ -28,6 +28,7 @@ module ahb_bridge (
     input  wire        acknowledge,
     input  wire        ready,
     input  wire [31:0] read_data,
+    output reg         tick_request,
     input  wire        tick
 );
 
@@ -41,6 +42,8 @@ module ahb_bridge (
     reg        ready_out;
     reg        caught;
     reg        caught_word;
+    reg  [9:0] phase_address;
+    reg        phase_write;
     wire acknowledge_sync;
     wire ready_sync;
 
@@ -67,13 +70,19 @@ module ahb_bridge (
 
     // Count core cycles after a fabric reset
     // A fabric reset can cut short a request that the core has already
-    // taken, and the core then answers it late. Sixteen changes of the core's
-    // tick, each at least one core cycle after the last, let the core finish
-    // that request and drop its acknowledge before the bridge requests again.
+    // taken, and the core then answers it late. The bridge asks for a change
+    // of the core's tick by setting tick_request to the tick's inverse, and
+    // the core returns tick_request through a two-flop synchronizer and one
+    // flop as its tick. The tick therefore changes only when asked, and each
+    // change comes at least three core edges after the request, which
+    // follows the change before it. Eight changes seen, the first of which
+    // may be the synchronizer's reset value, stand for at least 21 core
+    // cycles at any ratio of the clocks. They let the core finish that
+    // request and drop its acknowledge before the bridge requests again.
     wire tick_sync;
     reg  tick_seen;
-    reg  [4:0] core_cycles;
-    wire settled = core_cycles[4];
+    reg  [3:0] core_cycles;
+    wire settled = core_cycles[3];
 
     sync_2ff #(
         .RESET_VALUE (1'b0)
@@ -87,23 +96,33 @@ module ahb_bridge (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tick_seen <= 1'b0;
-            core_cycles <= 5'd0;
+            tick_request <= 1'b0;
+            core_cycles <= 4'd0;
         end else begin
             tick_seen <= tick_sync;
+            // Ask for the next change once the last one is seen, and stop
+            // asking once the count is reached
+            if (~settled)
+                tick_request <= ~tick_sync;
             if (~settled & (tick_sync ^ tick_seen))
-                core_cycles <= core_cycles + 5'd1;
+                core_cycles <= core_cycles + 4'd1;
         end
     end
 
     wire accept = (state == IDLE) & hsel & hready & htrans_active;
+    // The request rises once the core has dropped its acknowledge and, after
+    // a fabric reset, once the wait has passed
+    wire raise = ((state == DATA) | (state == WAIT)) & ready_sync & ~acknowledge_sync & settled;
     wire word_size = (hsize == 3'b010);
 
     // Catch a transfer accepted in the two edges that the reset
     // synchronizer adds after hresetn rises. A master released by the pin
     // may start at once, and the bridge would still be in reset and drop
-    // it. The flop is reset by the pin itself: at the release its input is
-    // 0, because the master is still idle, so the release needs no
-    // synchronizer. The bus is held until the caught transfer is taken.
+    // it. The flop is reset by the pin itself. Its input can be 1 at the
+    // release, when a master runs through the fabric reset, so hresetn must
+    // rise synchronously to clk, as AHB-Lite's HRESETn does, and the
+    // release is timed into this flop like any other input of the fabric.
+    // The bus is held until the caught transfer is taken.
     always @(posedge clk or negedge hresetn) begin
         if (!hresetn)
             caught <= 1'b0;
@@ -141,7 +160,7 @@ module ahb_bridge (
                     if (~ready_sync) begin
                         hresp <= 1'b1;
                         state <= ERROR;
-                    end else if (~acknowledge_sync & settled) begin
+                    end else if (raise) begin
                         request <= 1'b1;
                         state <= REQUEST;
                     end else begin
@@ -169,15 +188,29 @@ module ahb_bridge (
         end
     end
 
-    // Held registers have no reset. A request that reached the core just
-    // before a fabric reset must still see stable address and data.
+    // The address phase is taken into registers of the fabric's own. The
+    // master holds hwdata through the wait states of the data phase.
     always @(posedge clk) begin
         if (accept) begin
-            address <= haddr;
-            write <= hwrite;
+            phase_address <= haddr;
+            phase_write <= hwrite;
             caught_word <= word_size;
         end
-        if (state == DATA & write)
+    end
+
+    // Held registers towards the core have no reset and load only in the
+    // cycle that raises the request, after the core has dropped its
+    // acknowledge and, after a fabric reset, after the wait. They then stay
+    // until the next request rises, which is after the acknowledge falls.
+    // So a request that the core caught just before a fabric reset still
+    // sees its own address and data, and no transfer accepted during or
+    // after the reset changes them while the core may still act on it.
+    always @(posedge clk) begin
+        if (raise) begin
+            address <= phase_address;
+            write <= phase_write;
+        end
+        if (raise & phase_write)
             write_data <= hwdata;
     end
 

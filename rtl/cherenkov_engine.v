@@ -94,6 +94,7 @@ module cherenkov_engine #(
     wire         bridge_acknowledge;
     wire         bridge_ready;
     wire [31:0]  bridge_read_data;
+    wire         bridge_tick_request;
     wire         bridge_tick;
 
     // Track queue
@@ -235,6 +236,7 @@ module cherenkov_engine #(
         .acknowledge   (bridge_acknowledge),
         .ready         (bridge_ready),
         .read_data     (bridge_read_data),
+        .tick_request  (bridge_tick_request),
         .tick          (bridge_tick)
     );
 
@@ -252,6 +254,7 @@ module cherenkov_engine #(
         .bridge_acknowledge (bridge_acknowledge),
         .bridge_ready       (bridge_ready),
         .bridge_read_data   (bridge_read_data),
+        .bridge_tick_request (bridge_tick_request),
         .bridge_tick        (bridge_tick),
         .segment_index      (queue_data[67:64]),
         .segment_fields     (segment_fields),
