@@ -101,14 +101,17 @@ if {$test_ports_free} {
     set_false_path -to $scan_outputs
 }
 
-# Resets
-set reset_inputs [get_ports {core_rst_n ahb_hresetn}]
+# Core reset
 set_input_delay {*}$core_edge 0.0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_edge 0.0 [get_ports ahb_hresetn]
-# Both resets are asynchronous inputs, bounded at one core period. Each reaches its reset synchronizer, the fabric reset also one bridge flop, and in test mode every register of its domain.
-set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
-# Assertion is asynchronous, and release passes the synchronizer or meets a flop whose input is then 0, so the reset inputs have no hold check.
-set_false_path -hold -from $reset_inputs
+# The core reset is asynchronous and bounded at one core period. It reaches the core's reset synchronizer, and in test mode every register of the core.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# Assertion is asynchronous and release passes the synchronizer, so the core reset has no hold check.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Fabric reset
+# The fabric reset rises synchronously to ahb_hclk, as AHB-Lite's HRESETn does, within the budget of the other AHB-Lite inputs. Its release is timed with recovery and removal into the fabric's reset synchronizer and into the bridge's catch flop, whose input can be 1 at the release.
+set_input_delay {*}$fabric_edge -max 8.0 [get_ports ahb_hresetn]
+set_input_delay {*}$fabric_edge -min 0.0 [get_ports ahb_hresetn]
 
 # Register bridge between the fabric and core clocks
 # Request, acknowledge and ready levels cross through two-flop synchronizers, and held address, write data and read data are read only after their level. One core period bounds each path, so held data settles before its level leaves the synchronizer.

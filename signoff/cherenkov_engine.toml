@@ -83,7 +83,7 @@ reason = "In test mode the reset synchronizers are bypassed and each reset pin c
 scheme = "other"
 from = ["ahb_hresetn"]
 to = ["u_ahb_bridge.caught"]
-reason = "The flop that holds ahb_hreadyout low for a transfer accepted while the reset synchronizer releases the bridge is cleared by the pin itself. Its input is 0 at the release, since the master is idle then, so the release needs no synchronizer"
+reason = "The flop that holds ahb_hreadyout low for a transfer accepted while the reset synchronizer releases the bridge is cleared by the pin itself. The pin rises synchronously to ahb_hclk, as the integration notes require and as AHB-Lite's HRESETn does, and the functional constraints time its release into this flop with recovery and removal, since the flop's input can be 1 then"
 
 # Resets in functional operation
 [[crossing]]
@@ -105,14 +105,19 @@ reason = "The acknowledge and ready levels cross to the fabric through two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ahb_bridge.tick_request"]
+reason = "The fabric's request for a change of the tick crosses to the core through a two-flop synchronizer, and the core returns it as its tick"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_config_registers.bridge_tick"]
-reason = "The core's tick crosses to the fabric through a two-flop synchronizer, and the fabric only counts its changes, each of which stands for at least one core cycle"
+reason = "The core's tick crosses to the fabric through a two-flop synchronizer. It changes only after the fabric's request has reached the core, so the fabric sees every change and counts them, each at least three core edges after the last"
 
 # Register bridge, held words
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.address", "u_ahb_bridge.write", "u_ahb_bridge.write_data"]
-reason = "Address, direction and write data are held from before the request rises until after the acknowledge falls, and the core reads them only on the synchronized request"
+reason = "Address, direction and write data load only in the fabric cycle that raises the request and are held until the next request rises, after the acknowledge has fallen, and the core reads them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
