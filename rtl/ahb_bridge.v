@@ -28,8 +28,9 @@ module ahb_bridge (
     input  wire        acknowledge,
     input  wire        ready,
     input  wire [31:0] read_data,
-    output reg         tick_request,
-    input  wire        tick
+    input  wire        tick,
+    output reg         echo_request,
+    input  wire        echo
 );
 
     localparam IDLE = 3'd0;
@@ -70,19 +71,26 @@ module ahb_bridge (
 
     // Count core cycles after a fabric reset
     // A fabric reset can cut short a request that the core has already
-    // taken, and the core then answers it late. The bridge asks for a change
-    // of the core's tick by setting tick_request to the tick's inverse, and
-    // the core returns tick_request through a two-flop synchronizer and one
-    // flop as its tick. The tick therefore changes only when asked, and each
-    // change comes at least three core edges after the request, which
-    // follows the change before it. Eight changes seen, the first of which
-    // may be the synchronizer's reset value, stand for at least 21 core
-    // cycles at any ratio of the clocks. They let the core finish that
-    // request and drop its acknowledge before the bridge requests again.
+    // taken, and the core then answers it late. Sixteen changes of the core's
+    // tick, each at least one core cycle after the last, let the core finish
+    // that request and drop its acknowledge before the bridge requests again.
+    // The tick toggles in every core cycle, so near two core cycles to a
+    // fabric cycle its samples rarely change, and at exactly that ratio
+    // never. The echo ends the wait there: the bridge sets echo_request to
+    // the inverse of the echo that it sees, and the core returns the request
+    // through a two-flop synchronizer and one flop as its echo. The echo
+    // changes only when asked, at least three core edges after the change
+    // before it, so sixteen changes seen, the first of which may be the
+    // synchronizer's reset value, stand for at least 45 core cycles at any
+    // ratio of the clocks. Whichever count ends first ends the wait; away
+    // from that ratio the tick's is the first.
     wire tick_sync;
     reg  tick_seen;
-    reg  [3:0] core_cycles;
-    wire settled = core_cycles[3];
+    reg  [4:0] core_cycles;
+    wire echo_sync;
+    reg  echo_seen;
+    reg  [4:0] echo_changes;
+    wire settled = core_cycles[4] | echo_changes[4];
 
     sync_2ff #(
         .RESET_VALUE (1'b0)
@@ -93,19 +101,34 @@ module ahb_bridge (
         .q     (tick_sync)
     );
 
+    sync_2ff #(
+        .RESET_VALUE (1'b0)
+    ) u_echo_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (echo),
+        .q     (echo_sync)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tick_seen <= 1'b0;
-            tick_request <= 1'b0;
-            core_cycles <= 4'd0;
+            core_cycles <= 5'd0;
+            echo_seen <= 1'b0;
+            echo_request <= 1'b0;
+            echo_changes <= 5'd0;
         end else begin
             tick_seen <= tick_sync;
-            // Ask for the next change once the last one is seen, and stop
-            // asking once the count is reached
-            if (~settled)
-                tick_request <= ~tick_sync;
             if (~settled & (tick_sync ^ tick_seen))
-                core_cycles <= core_cycles + 4'd1;
+                core_cycles <= core_cycles + 5'd1;
+
+            // Ask for the next change of the echo once the last one is
+            // seen, until the wait ends
+            echo_seen <= echo_sync;
+            if (~settled)
+                echo_request <= ~echo_sync;
+            if (~settled & (echo_sync ^ echo_seen))
+                echo_changes <= echo_changes + 5'd1;
         end
     end
 

@@ -94,8 +94,9 @@ module cherenkov_engine #(
     wire         bridge_acknowledge;
     wire         bridge_ready;
     wire [31:0]  bridge_read_data;
-    wire         bridge_tick_request;
     wire         bridge_tick;
+    wire         bridge_echo_request;
+    wire         bridge_echo;
 
     // Track queue
     wire         queue_valid;
@@ -236,8 +237,9 @@ module cherenkov_engine #(
         .acknowledge   (bridge_acknowledge),
         .ready         (bridge_ready),
         .read_data     (bridge_read_data),
-        .tick_request  (bridge_tick_request),
-        .tick          (bridge_tick)
+        .tick          (bridge_tick),
+        .echo_request  (bridge_echo_request),
+        .echo          (bridge_echo)
     );
 
     // Registers
@@ -254,8 +256,9 @@ module cherenkov_engine #(
         .bridge_acknowledge (bridge_acknowledge),
         .bridge_ready       (bridge_ready),
         .bridge_read_data   (bridge_read_data),
-        .bridge_tick_request (bridge_tick_request),
         .bridge_tick        (bridge_tick),
+        .bridge_echo_request (bridge_echo_request),
+        .bridge_echo        (bridge_echo),
         .segment_index      (queue_data[67:64]),
         .segment_fields     (segment_fields),
         .enable             (enable),

@@ -15,8 +15,9 @@ module config_registers #(
     output reg         bridge_acknowledge,
     output reg         bridge_ready,
     output reg  [31:0] bridge_read_data,
-    input  wire        bridge_tick_request,
     output reg         bridge_tick,
+    input  wire        bridge_echo_request,
+    output reg         bridge_echo,
 
     // segment table read port
     input  wire [3:0]  segment_index,
@@ -40,7 +41,7 @@ module config_registers #(
     localparam [95:0] SEGMENT_DEFAULT = {16'd4096, 16'd0, 16'd0, 16'd8192, 16'd2048, 16'd2048};
 
     wire request_sync;
-    wire tick_request_sync;
+    wire echo_request_sync;
     reg  request_seen;
     reg  [4:0] hold_count;
 
@@ -86,25 +87,34 @@ module config_registers #(
         end
     end
 
-    // Return the fabric's tick request as the tick
-    // The fabric counts the tick's changes to know that enough core cycles
-    // have passed after a fabric reset, whatever the ratio of the clocks.
-    // The tick changes only when the fabric asks, after the request has
-    // passed this synchronizer, so the fabric sees every change.
-    sync_2ff #(
-        .RESET_VALUE (1'b0)
-    ) u_tick_request_sync (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .d     (bridge_tick_request),
-        .q     (tick_request_sync)
-    );
-
+    // Toggle the tick in every cycle out of reset
+    // The fabric counts the changes of the tick and of the echo to know that
+    // enough core cycles have passed after a fabric reset.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             bridge_tick <= 1'b0;
         else
-            bridge_tick <= tick_request_sync;
+            bridge_tick <= ~bridge_tick;
+    end
+
+    // Return the fabric's echo request as the echo
+    // The echo changes only when the fabric asks, after the request has
+    // passed this synchronizer, so the fabric sees every change at any ratio
+    // of the clocks.
+    sync_2ff #(
+        .RESET_VALUE (1'b0)
+    ) u_echo_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (bridge_echo_request),
+        .q     (echo_request_sync)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            bridge_echo <= 1'b0;
+        else
+            bridge_echo <= echo_request_sync;
     end
 
     // Four-phase handshake

@@ -105,13 +105,18 @@ reason = "The acknowledge and ready levels cross to the fabric through two-flop 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_bridge.tick_request"]
-reason = "The fabric's request for a change of the tick crosses to the core through a two-flop synchronizer, and the core returns it as its tick"
+from = ["u_config_registers.bridge_tick"]
+reason = "The core's tick crosses to the fabric through a two-flop synchronizer, and the fabric only counts its changes, each of which stands for at least one core cycle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_registers.bridge_tick"]
-reason = "The core's tick crosses to the fabric through a two-flop synchronizer. It changes only after the fabric's request has reached the core, so the fabric sees every change and counts them, each at least three core edges after the last"
+from = ["u_ahb_bridge.echo_request"]
+reason = "The fabric's request for a change of the echo crosses to the core through a two-flop synchronizer, and the core returns it as its echo"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_registers.bridge_echo"]
+reason = "The core's echo crosses to the fabric through a two-flop synchronizer. It changes only after the fabric's request has reached the core, so the fabric sees every change and counts them, each at least three core edges after the last"
 
 # Register bridge, held words
 [[crossing]]
