@@ -5,7 +5,7 @@
 # is missing; none of them runs the flow.
 
 include tools/checks_tools.mk
-include checks/power.mk checks/gate_edges.mk
+include checks/power.mk checks/gate_edges.mk checks/interface_bench.mk
 
 CHECKS_BUILD = $(BUILD_DIR)/checks
 CASES_BUILD = $(CHECKS_BUILD)/cases
