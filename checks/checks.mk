@@ -51,14 +51,15 @@ FROZEN_OUTLINE ?= $(if $(COMPACT_SLOT),2162.40 1351.56,2362.08 1476.30)
 	view-compare bench-large-events path-classes clock-trace check-cases-clock-trace check-cases-spare protocol-timing \
 	release-def-compare check-cases-release-def spare-check check-cases-spare-islands check-cases-spare-used \
 	clock-wire-check check-cases-clock-wire mask-compare check-cases-masks tree-levels check-cases-tree-levels \
-	abstract-pins check-cases-abstract-pins check-cases-spare-endpoints check-cases-flow-spares \
+	abstract-pins check-cases-abstract-pins check-cases-spare-endpoints check-cases-flow-spares reset-release-check \
+	check-cases-reset-release \
 	check-cases-clock-spares check-cases-pass-halves path-classes-placed gate-latency check-cases-paths-placed
 
 # Each group runs every check to the end and fails if any failed
 NETLIST_CHECKS = reset-x-check scan-shift protocol-timing pass-through-check hit-latency-check utilization-check \
-	instance-count bench-large-events
+	instance-count bench-large-events bench-interface
 LAYOUT_CHECKS = clock-tree-report rule-clock-routing rule-cell-spacing rule-metal5-tracks floorplan-check-final \
-	abstract-check abstract-compare view-compare
+	abstract-check abstract-compare view-compare reset-release-check
 
 # Base of an ECO grade
 # The ECO adds the result order queue's segment field, 4 bits in each of its 8 entries, so 32 flops.
@@ -98,22 +99,18 @@ SPARE_SHARE ?= 0.5 2
 endif
 
 # Released final DEFs
-# Every grade must build to its own released DEF byte for byte, and so must every grade that an ECO grade's layout
-# rests on, the grade itself first and then its bases, nearest first. A grade's checksum is the one line of the
-# checksum files that names it.
-RELEASE_DEF_SUMS = runs/release_1_1_def.sha256 runs/release_1_2_def.sha256 runs/release_1_3_def.sha256 \
-	runs/release_2_0_def.sha256 runs/release_2_1_def.sha256
+# Every offered grade must build to its own released DEF byte for byte. A grade's checksum is the one line of the
+# current release's checksum file that names it; the files of earlier releases are kept as their records. The ECO
+# grades and the compact grade are withdrawn and have no current DEF.
+RELEASE_DEF_SUMS = runs/release_2_3_def.sha256
 RELEASE_DEF_GRADES_lanes2 = lanes2
 RELEASE_DEF_GRADES_lanes4 = lanes4
-RELEASE_DEF_GRADES_lanes4_eco = lanes4_eco lanes4
-RELEASE_DEF_GRADES_lanes4_metal = lanes4_metal lanes4_eco lanes4
-RELEASE_DEF_GRADES_lanes4_compact = lanes4_compact
 RELEASE_DEF_GRADES_lanes4_lp = lanes4_lp
+RELEASE_DEF_GRADES_lanes4_fast = lanes4_fast
 RELEASE_DEF_GRADES = $(RELEASE_DEF_GRADES_$(GRADE))
 RELEASE_DEF_$(GRADE) ?= $(FINAL_DEF)
 RELEASE_DEF_lanes2 ?= build/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
 RELEASE_DEF_lanes4 ?= build/lanes4/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
-RELEASE_DEF_lanes4_eco ?= build/lanes4_eco/flow/results/ihp-sg13g2/$(TOP)/eco/6_final.def
 RELEASE_DEF_PAIRS = $(foreach grade,$(RELEASE_DEF_GRADES),$(grade)=$(RELEASE_DEF_$(grade)))
 # Clock gates of the low-power grade, each closed over the workload's idle window, and its RTL against release 1.3's
 # The speed grade's RTL is release 2.1's, so its gates are counted too.
@@ -585,7 +582,7 @@ EXPECT_FAIL = tests/cases/expect_fail.sh
 EXPECT_PASS = tests/cases/expect_pass.sh
 
 check-cases: check-cases-netlist check-cases-spare check-cases-spare-endpoints check-cases-layout check-cases-views \
-	check-cases-paths check-cases-paths-placed check-cases-protocol floorplan-cases \
+	check-cases-paths check-cases-paths-placed check-cases-protocol floorplan-cases check-cases-reset-release \
 	$(if $(COMPACT_SLOT),check-cases-tree-levels check-cases-abstract-pins check-cases-pass-halves) \
 	$(if $(RELEASE_DEF_GRADES),check-cases-release-def) $(if $(filter lanes4_lp,$(GRADE)),check-cases-gate-edges check-cases-power-breakdown check-cases-equiv-release) \
 	$(if $(filter lanes4_fast,$(GRADE)),check-cases-gate-edges check-cases-power-breakdown) \
@@ -1059,3 +1056,29 @@ bench-large-events:
 		echo "FAIL  LANES $(LANES) large events: $${figures:-no figure}, $$(grep -m 1 '^ERROR' $$log || echo "$${verdict:-no verdict}"), see $$log"; \
 		exit 1; \
 	fi
+
+# Fabric reset release
+# ahb_hresetn rises synchronously to ahb_hclk, so its release must meet recovery and removal at the fabric's reset
+# synchronizer and at the bridge's catch flop, at the slow corner under the functional constraints. The final database
+# is read once it exists, the placed one (ideal clocks, no wires) until then; sign-off's slack gives the routed figures.
+RESET_RELEASE_BUILD = $(CHECKS_BUILD)/reset_release
+RESET_RELEASE_DB ?= $(firstword $(wildcard $(FINAL_ODB)) $(PLACED_ODB))
+RESET_RELEASE_INPUTS = RELEASE_LIBS="$(SLOW_LIBS)" RELEASE_DB=$(RESET_RELEASE_DB)
+
+reset-release-check:
+	mkdir -p $(RESET_RELEASE_BUILD)
+	env $(RESET_RELEASE_INPUTS) RELEASE_SDC=$(FUNC_SDC) RELEASE_REPORT=$(RESET_RELEASE_BUILD)/report.txt \
+		$(DB_TIMER) checks/reset_release.tcl
+
+# The release bounded like an asynchronous input, as before release 2.3, and a missing database
+check-cases-reset-release:
+	rm -rf $(CASES_BUILD)/reset_release
+	mkdir -p $(CASES_BUILD)/reset_release
+	{ cat $(FUNC_SDC); echo 'set_max_delay $$core_period -ignore_clock_latency -from [get_ports ahb_hresetn]'; \
+		echo 'set_false_path -hold -from [get_ports ahb_hresetn]'; } > $(CASES_BUILD)/reset_release/bounded.sdc
+	$(EXPECT_FAIL) reset_release_bounded "bounded by a max_delay, not a recovery check against ahb_hclk" -- \
+		env $(RESET_RELEASE_INPUTS) RELEASE_SDC=$(CASES_BUILD)/reset_release/bounded.sdc \
+		RELEASE_REPORT=$(CASES_BUILD)/reset_release/bounded.txt $(DB_TIMER) checks/reset_release.tcl
+	$(EXPECT_FAIL) reset_release_missing_database "missing.odb not found" -- \
+		env RELEASE_LIBS="$(SLOW_LIBS)" RELEASE_DB=$(CASES_BUILD)/reset_release/missing.odb RELEASE_SDC=$(FUNC_SDC) \
+		RELEASE_REPORT=$(CASES_BUILD)/reset_release/missing.txt $(DB_TIMER) checks/reset_release.tcl
