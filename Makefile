@@ -98,6 +98,22 @@ CLOCK_WIDEN_ARGS = --own-spacing
 else
 $(error GRADE is lanes2, lanes4, lanes4_eco, lanes4_metal, lanes4_compact, lanes4_lp or lanes4_fast, not $(GRADE))
 endif
+# Withdrawn grades
+# Release 2.3 mends four faults of the RTL in the layouts of the grades that the project still offers (lanes2, lanes4,
+# lanes4_lp and lanes4_fast). The ECO grades and the compact grade are withdrawn: their released layouts keep the
+# faults, and their layouts, views and sign-off are built at their release commits. Their patched sources still take
+# the bench and synthesis here, since the offered four-lane grades' sources rest on them.
+WITHDRAWN_lanes4_eco = eb13505
+WITHDRAWN_lanes4_metal = eb13505
+WITHDRAWN_lanes4_compact = cdc3da2
+WITHDRAWN_GOALS = flow flow-check equiv early floorplan-check floorplan-cases cts grt route gds eco handoff views signoff \
+	power-sources picture placement-picture metal-lists metal-lists-check checks check-cases release-def-compare
+ifdef WITHDRAWN_$(GRADE)
+ifneq ($(filter $(WITHDRAWN_GOALS),$(MAKECMDGOALS)),)
+$(error GRADE=$(GRADE) is withdrawn in release 2.3 and keeps the faults that it mends; build its layout at commit $(WITHDRAWN_$(GRADE)))
+endif
+endif
+
 # Flow settings of the grade
 FLOW_CONFIG ?= flow/config.mk
 FLOW_SCRIPTS = $(wildcard $(dir $(FLOW_CONFIG))*.tcl) $(foreach base,$(FLOW_BASE_CONFIG),$(wildcard $(dir $(base))*.tcl))
@@ -209,22 +225,26 @@ all: flow
 
 # Continuous integration of every grade
 # What CI runs for each grade
-# Every released grade's sources and bench pass the bench. Coverage runs on the four-lane grades of releases 1.1 and
-# 1.2 and on the speed grade, and mutants on the metal grade's twice-patched sources alone, which hold every line of
-# the release 1.x RTL. The release 1.1 grades are synthesized and placed, with flow checks, equivalence, early sign-off
-# and the floorplan check; the floorplan check's bad inputs are made from the four-lane grade's placement. The ECO
-# grades' layouts start from routed bases, which CI does not build, so they stop at synthesis. The compact and
-# low-power grades' layout inputs are frozen and make release-def-compare holds their DEFs outside CI, so only the
-# low-power grade's bench runs, at its own period. The speed grade runs release 2.1's sources at 7.5 ns: their bench
+# Every offered grade's sources and bench pass the bench, and the interface bench runs on the two-lane sources and on
+# the low-power grade's, with the fabric reset run at fifteen core clock periods. Coverage runs on the four-lane grades
+# of releases 1.1 and 1.2 and on the speed grade, and mutants on the metal grade's twice-patched sources alone, which
+# hold every line of the release 1.x RTL. The withdrawn ECO grades' sources stay in CI up to synthesis, since the
+# offered four-lane grades' sources rest on them. The release 1.1 grades are synthesized and placed, with flow checks,
+# equivalence, early sign-off and the floorplan check; the floorplan check's bad inputs are made from the four-lane
+# grade's placement. The low-power grade's layout inputs are frozen and make release-def-compare holds its DEF outside
+# CI, so only its bench runs, at its own period. The speed grade runs release 2.1's sources at 7.5 ns: their bench
 # and coverage, the large-event rate and the clock gates' edge count and its bad inputs, and its layout through the
 # compact slot's settings with release 2.1's additions: synthesis, placement with the spare islands, the flow checks
 # and their spare cases, equivalence, early sign-off and the floorplan check.
 ci:
 	$(call timed,two-lane grade,ci-grade GRADE=lanes2 CI_SIGNOFF=lock$(comma)design$(comma)bench CI_CASES=)
+	$(call timed,interface bench at two lanes,bench-interface GRADE=lanes2)
+	$(call timed,fabric reset at fifteen core clock periods,bench-clock-ratio GRADE=lanes2)
 	$(call timed,four-lane grade,ci-grade GRADE=lanes4 CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
 	$(call timed,four-lane grade with the ECO's patches,ci-eco GRADE=lanes4_eco CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
 	$(call timed,four-lane grade with the metal fix's patches,ci-eco GRADE=lanes4_metal)
 	$(call timed,low-power grade's sources,signoff-ci GRADE=lanes4_lp CI_SIGNOFF=lock$(comma)design$(comma)bench)
+	$(call timed,interface bench on the low-power grade's sources,bench-interface GRADE=lanes4_lp)
 	$(call timed,speed grade in the compact slot,ci-layout GRADE=lanes4_fast CI_POWER=1 \
 		CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
 
@@ -247,6 +267,7 @@ ci-grade:
 	$(call timed,equivalence,equiv)
 	$(call timed,early sign-off,early)
 	$(call timed,floorplan check,floorplan-check)
+	$(call timed,fabric reset release and its bad inputs,reset-release-check check-cases-reset-release)
 	$(if $(CI_CASES),$(call timed,floorplan check on bad inputs,$(CI_CASES)))
 
 # A grade laid out afresh: its sources' sign-off groups, with the power checks of the low-power changes, then synthesis
@@ -263,6 +284,7 @@ ci-layout:
 	$(call timed,equivalence,equiv)
 	$(call timed,early sign-off,early)
 	$(call timed,floorplan check,floorplan-check)
+	$(call timed,fabric reset release,reset-release-check)
 
 # Sign-off of the sources, the bench, its coverage and its mutants
 signoff-ci:
