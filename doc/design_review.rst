@@ -148,8 +148,9 @@ Second reading
        with default centers of curvature and focal lengths until software
        has reloaded 96 fields, and their results look normal.
      - high
-     - ``CONTROL.ENABLE``, cleared by core reset, gates both streams. Load
-       the table, then set it.
+     - ``CONTROL.ENABLE``, cleared by core reset, gates the track port, and
+       the hit port opens when it is first set after the reset. Load the
+       table, then set it.
      - Bench run ``test=core_reset``: both ready outputs stay low after reset
        until ``ENABLE`` is written.
    * - S2
@@ -157,9 +158,9 @@ Second reading
        and beats 61 to 100 are then stored as the whole event 7. Its tracks
        match by number and are measured on 40% of the hits.
      - high
-     - A ``hit_first`` flag on the hit port. After a core reset, and when
-       ``ENABLE`` rises, beats are discarded and counted until one has
-       ``hit_first``; pairing then drops the tracks of the cut event.
+     - A ``hit_first`` flag on the hit port. After a core reset beats are
+       discarded and counted until one has ``hit_first``; pairing then drops
+       the tracks of the cut event.
      - Bench run ``test=core_reset`` (reset in mid-event, ``BEATS_DISCARDED``
        and the dropped results checked).
    * - S3
@@ -220,10 +221,11 @@ specification and the interface document describe each fix.
        50 and 55 ns against the fabric's 20 ns.
      - medium (the specified clocks have a wide margin)
      - The core toggles a tick level in every cycle. After a fabric reset the
-       bridge counts 16 of its changes before it requests again, so the core
-       has finished any request that it took.
-     - ``make bench-clock-ratio``: the fabric reset run at eight core clock
-       periods from 8.3167 to 60 ns.
+       bridge counts 16 of its changes, or 16 changes of an echo that the core
+       returns on request (row N2), before it requests again, so the core has
+       finished any request that it took.
+     - ``make bench-clock-ratio``: the fabric reset run at fifteen core clock
+       periods from 7.4925 to 60 ns.
 
 Four-lane grade
 ---------------
@@ -738,3 +740,67 @@ slot, as the grade ``lanes4_fast``) was reviewed with six findings.
        and its bench stays. The speed grade's bench, coverage and layout
        through placement enter.
      - CI's time in the README.
+
+Release 2.3
+-----------
+
+These faults were found by simulating the RTL against the interface
+document. Every grade up to release 2.2 has them. The interface document, the
+specification and the integration notes describe each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - ``ENABLE`` is cleared while an accepted track waits for its event.
+       ``hit_ready`` followed ``ENABLE``, so the event never arrived, ``IDLE``
+       never came and the table change procedure never reached its write.
+       Once ``ENABLE`` was set again, the rest of an event in arrival was
+       discarded and its track dropped.
+     - high
+     - ``ENABLE`` gates the track port alone. The hit port opens when
+       ``ENABLE`` is first set after a core reset and stays open, and beats
+       are discarded only after a core reset and between events.
+     - The locked bench's ``registers`` run, and ``make bench-interface``
+       (``enable_waiting``, ``enable_arrival``).
+   * - N2
+     - With the core clock at 10 ns, exactly twice the fabric's rate, the
+       tick's samples never change, so the first access after a fabric reset
+       waits for ever and holds the whole AHB bus.
+     - high
+     - The bridge also counts changes of an echo that the core returns on
+       request, which changes only when asked. Either count of 16 ends the
+       wait, and away from the 2:1 ratio the tick's ends first, so the wait
+       is unchanged there.
+     - ``make bench-clock-ratio`` (fifteen periods) and ``make
+       bench-interface`` (``fabric_reset_ratio`` at 9, 9.99, 10 and 10.02 ns).
+   * - N3
+     - A master that runs through a fabric reset puts its next write's
+       address phase on the bus while the bridge is in reset. The held
+       address took it, and the core, which had already caught the cut
+       write, wrote the cut write's data to the next write's field.
+     - high
+     - The address phase is taken into registers of the bridge's own. The
+       address, direction and write data towards the core load only in the
+       cycle that raises the request, after the acknowledge has fallen and
+       the wait has passed.
+     - ``make bench-interface`` (``fabric_reset_write``, 128 reset offsets at
+       8.3167, 7.5 and 7.507 ns).
+   * - N4
+     - The catch flop that holds ``ahb_hreadyout`` low is released by the
+       raw reset pin while its input can be 1, so a release inside its
+       recovery window could leave ``HREADYOUT`` undefined. The written
+       reasons claimed the input was 0.
+     - medium
+     - ``ahb_hresetn`` must rise synchronously to ``ahb_hclk``, as AHB-Lite's
+       HRESETn does, within the AHB-Lite inputs' 8.0 ns. The functional
+       constraints time its release with recovery and removal into the catch
+       flop and the fabric reset synchronizer.
+     - Sign-off slack (recovery and removal) of each offered grade, and
+       ``make reset-release-check``.

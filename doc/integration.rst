@@ -139,8 +139,9 @@ bits. If you place release 1.3, change the following.
        ``STATUS`` twice before you act on a 0. An idle engine that holds a
        hit event reads 0x9, so test ``IDLE`` as a bit, not the word as 0x1.
    * - ``CAPABILITY``
-     - Bits 7:4 are ``REVISION``, 1 in this grade and 0 in the others, so
-       the register reads 0x14. Take the lane count from bits 3:0 alone, and
+     - Bits 7:4 are ``REVISION``, 1 in this grade, ``lanes4_compact``,
+       ``lanes4_lp`` and ``lanes4_fast`` and 0 in the others, so the
+       register reads 0x14. Take the lane count from bits 3:0 alone, and
        ``REVISION`` to tell release 1.3 from release 1.2.
    * - masks
      - The 11 metal and via layers of the table below. The base layers are
@@ -326,8 +327,9 @@ track at 7.5 ns, over the locked bound (specification, section Rate at
      - what changes
    * - core clock
      - 7.5 ns. Every one-period bound of the constraints (``test_mode`` in
-       the flow, the reset inputs and the register bridge crossings) is
-       7.5 ns too. ``ahb_hclk`` stays at 20 ns.
+       the flow, the reset inputs, ``ahb_hresetn`` in the shift mode only,
+       and the register bridge crossings) is 7.5 ns too. ``ahb_hclk`` stays
+       at 20 ns.
    * - clock tree
      - insertion 1.952 ns and skew 0.548 ns at slow, 0.814 ns and 0.223 ns at
        fast, over every register and SRAM clock pin. The SRAMs are clocked
@@ -527,9 +529,10 @@ from the pin to its capturing flop. Every minimum delay is 0 ns. Sign-off
 drives every input from ``sg13g2_buf_4`` and loads every output with 50 fF.
 The slacks are the block's own, at the slow corner for setup and the fast
 corner for hold, in operation. They were read port by port from sign-off's
-database, parasitics and constraints of run ``closure``. The 53 inputs that
-reach no cell (``track_data[127:94]``, ``ahb_haddr[1:0]``, ``ahb_htrans[0]``
-and ``ahb_hwdata[31:16]``) have no slack.
+database, parasitics and constraints of run ``closure``, and those of
+``ahb_hresetn`` from run FIGURE-TBD. The 53 inputs that reach no cell
+(``track_data[127:94]``, ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and
+``ahb_hwdata[31:16]``) have no slack.
 
 .. list-table::
    :header-rows: 1
@@ -568,11 +571,16 @@ and ``ahb_hwdata[31:16]``) have no slack.
      - 2.0 ns in operation, 10.0 ns in shift
      - 28.6 ns in, 27.8 ns out, in shift
      - 0.084 ns in, 0.214 ns out, in shift
-   * - ``core_rst_n``, ``ahb_hresetn``
+   * - ``core_rst_n``
      - none
      - at most 8.3167 ns from the pin, no hold check
-     - 5.73 ns, 7.45 ns
+     - 5.73 ns
      - not checked
+   * - ``ahb_hresetn``
+     - fabric
+     - 8.0 ns, recovery and removal checked
+     - FIGURE-TBD recovery
+     - FIGURE-TBD removal
 
 Resets
 ------
@@ -590,17 +598,26 @@ Resets
        ERROR for at least 16 more core cycles.
    * - ``ahb_hresetn``
      - the register bridge only
-     - two ``ahb_hclk`` edges after the pin rises. The bridge then waits 16
-       core cycles, counted on a level that the core toggles, before it starts
-       a request, and gives wait states meanwhile.
+     - two ``ahb_hclk`` edges after the pin rises. The bridge then waits at
+       least 16 core cycles, counted as 16 changes of a level that the core
+       toggles or of one that it returns on request, and for the core's
+       acknowledge to be low before it starts a request. A transfer accepted from the first ``ahb_hclk`` edge
+       after the pin rises gets wait states meanwhile.
 
-Both resets are active low and assert at once, without a clock. Either may
-come straight from your reset logic, since each is released through a
-two-flop synchronizer in its own domain. No order of release is needed: each
-side waits for the other's handshake levels, as the interface document
-(Resets) describes. Keep both clocks running while you release the resets,
-because the synchronizers and the waits count their edges. No minimum reset
-pulse width is specified.
+Both resets are active low and assert at once, without a clock.
+``core_rst_n`` may come straight from your reset logic, since it is released
+through a two-flop synchronizer, and its pin is bounded at one core period
+with no hold check. ``ahb_hresetn`` must rise synchronously to ``ahb_hclk``, as
+AHB-Lite's HRESETn does, within the AHB-Lite inputs' budget of 8.0 ns after
+the fabric clock edge. The bridge's catch flop, which holds ``ahb_hreadyout``
+low for a transfer accepted in the two edges before the bridge's reset
+synchronizer releases it, is cleared by the pin itself, and its input can be 1
+at the release when a master runs through the reset. The release is therefore
+timed with recovery and removal into that flop and into the fabric reset
+synchronizer. No order of release is needed: each side waits for the other's
+handshake levels, as the interface document (Resets) describes. Keep both
+clocks running while you release the resets, because the synchronizers and the
+waits count their edges. No minimum reset pulse width is specified.
 
 Start-up
 --------
@@ -629,11 +646,14 @@ block answers ERROR.
        (Registers)
    * - 4
      - write 1 to ``CONTROL`` (0x200)
-     - ``ENABLE`` opens both streams, and the hit port discards beats up to
-       the next ``hit_first``
+     - ``ENABLE`` opens the track port. The hit port opens and stays open
+       until the next core reset, and discards beats up to the first
+       ``hit_first``
 
 To change the table under traffic, clear ``ENABLE``, wait for ``IDLE`` in
-``STATUS`` (0x204), write, and set ``ENABLE`` again.
+``STATUS`` (0x204), write, and set ``ENABLE`` again. Clearing ``ENABLE``
+closes the track port alone, so the events of accepted tracks still arrive and
+``IDLE`` comes, and your hit source may keep sending.
 
 Test
 ----
@@ -918,7 +938,7 @@ Pass-through
 
 ``pass_out`` gives ``pass_in`` two ``core_clk`` edges later, through two flop
 stages that are never gated or stalled. Core reset clears both stages, so
-``pass_out`` is 0 until two edges after the reset ends. Both stages are in
+``pass_out`` is 0 until two edges after the core restarts. Both stages are in
 the scan chains, so ``pass_out`` carries shift data in test mode.
 
 .. list-table::
@@ -984,7 +1004,6 @@ Not verified
   generated and no fault coverage was measured.
 - The power figure leaves out glitches. Dynamic IR drop and electromigration
   were not analysed.
-- The resets in test mode, and the fabric reset into the bridge's catch flop,
-  rest on their written reasons, not on a check.
+- The resets in test mode rest on their written reasons, not on a check.
 - The SRAM figures rest on the kit's views as they are (see Figures that rest
   on the SRAM models).

@@ -22,7 +22,7 @@ Ports
 -----
 
 Every port is synchronous to ``core_clk`` except the AHB-Lite port, which is
-synchronous to ``ahb_hclk``, and the asynchronous resets.
+synchronous to ``ahb_hclk``, and the resets.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +58,7 @@ synchronous to ``ahb_hclk``, and the asynchronous resets.
    * - ``ahb_hclk``, ``ahb_hresetn``
      - in
      - fabric clock, 50 MHz, and fabric reset (active low, asynchronous
-       assertion)
+       assertion, release synchronous to ``ahb_hclk``)
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
        ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
        ``ahb_hready``
@@ -136,15 +136,21 @@ An event is a sequence of beats whose first beat has ``hit_first`` set and
 whose last beat has ``hit_last`` set; a one-beat event has both. Its event
 number is ``hit_event`` of its first beat. The hits of an event are its kept
 slots, in beat order and slot order. An event without hits is one beat with
-``hit_keep`` 0000. An event keeps its first 2,048 hits; the rest are dropped
-and counted in ``HITS_DROPPED``.
+``hit_keep`` 0000. An event keeps its first 2,048 hits. The rest are dropped
+and counted in ``HITS_DROPPED`` as they arrive, also in an event that is later
+discarded as incomplete.
 
 A beat with ``hit_first`` set always starts a new event. If the event before it
 had no beat with ``hit_last``, that event is discarded as incomplete and its
-beats are counted in ``BEATS_DISCARDED``. After a core reset, and after
-``ENABLE`` is set, the engine discards and counts every beat until one has
-``hit_first`` set, so that it never stores the remainder of an event that a
-reset cut.
+beats are counted in ``BEATS_DISCARDED``. After a core reset the engine
+discards and counts every beat until one has ``hit_first`` set, so that it
+never stores the remainder of an event that a reset cut. Beats between events
+(after a ``hit_last``, up to the next ``hit_first``) are discarded and counted
+in the same way.
+
+``hit_ready`` is low from a core reset until ``ENABLE`` is first set. The port
+then stays open whatever ``ENABLE`` does, so the hit source may keep sending
+while ``ENABLE`` is clear.
 
 Result port
 -----------
@@ -210,7 +216,7 @@ Pass-through
 ``pass_out`` in the cycle after rising edge n equals ``pass_in`` as sampled at
 rising edge n - 1. It is exactly two flop stages and is never stalled. In core
 reset both stages are 0, so ``pass_out`` is 0 and stays 0 until two edges after
-the reset ends.
+the core restarts.
 
 Event pairing
 -------------
@@ -234,8 +240,8 @@ event of the oldest held hit event, once that hit event is complete:
      - the track is measured against that event's hits; the hit event is
        kept for the next track unless ``last`` is set
    * - equal, ``no_track`` set
-     - a result with ``no_track`` and ``end`` is sent; the hit event is
-       released
+     - a result with ``no_track`` and ``end`` is sent, the hit event is
+       released, and no counter moves
    * - track older
      - the track is not measured; its result has ``dropped`` set (and ``end``
        and ``no_track`` as the transfer says); ``TRACKS_DROPPED`` counts it
@@ -243,13 +249,15 @@ event of the oldest held hit event, once that hit event is complete:
      - the hit event is released unused; ``HIT_EVENTS_DROPPED`` counts it,
        and the track is compared with the next hit event
 
-A track's pairing waits as long as no complete hit event is held. The engine
-may take one track from the port and start its setup and map build before the
-track is paired, and takes the next track only after that; a track that pairing
-then drops costs one map build but gives the same result. A hit event that has
-been used by a track is released when a track with ``last`` uses it, or when a
-track of a newer event arrives (an event whose last track lost its ``last``
-mark); in the second case no counter moves. With two hit buffers, the hit port
+A track's pairing waits as long as no complete hit event is held. The track
+port takes tracks into a four-deep queue. The engine takes one track from the
+queue and starts its setup and map build before the track is paired, and takes
+the next only after that pairing, so up to five accepted tracks wait for
+pairing. A track that pairing then drops costs one map build but gives the
+same result. A hit event that has been used by a track is released when a
+track with ``last`` uses it, or when a track of a newer event arrives (an
+event whose last track lost its ``last`` mark); in the second case no counter
+moves. With two hit buffers, the hit port
 holds ``hit_ready`` low while both buffers hold events.
 
 After a core reset in mid-traffic both streams start again at arbitrary points.
@@ -359,7 +367,9 @@ register.
      - RO
      - 1
      - bit 0 ``IDLE``: no track transfer waits or is in the engine, no result
-       waits at the result port. In ``lanes4_metal`` only, bit 1
+       waits at the result port. ``IDLE`` is a register in every grade, one
+       core cycle behind the state that it shows. In ``lanes4_metal``,
+       ``lanes4_compact``, ``lanes4_lp`` and ``lanes4_fast``, bit 1
        ``TRACK_PENDING``, bit 2 ``RESULT_WAITING`` and bit 3
        ``HIT_EVENT_HELD`` (see Stall causes)
    * - 0x208
@@ -395,20 +405,27 @@ register.
    * - 0x220
      - ``CAPABILITY``
      - RO
-     - ``LANES``, and 0x14 in ``lanes4_metal`` and ``lanes4_compact``
+     - ``LANES``, and 0x14 in ``lanes4_metal``, ``lanes4_compact``,
+       ``lanes4_lp`` and ``lanes4_fast``
      - bits 3:0 ``LANES``, the number of builder lanes (4 or 2). Bits 7:4
        ``REVISION``, the revision of this register map: 1 where ``STATUS``
-       carries the stall causes (``lanes4_metal`` and ``lanes4_compact``), 0
-       in every other grade
+       carries the stall causes (``lanes4_metal``, ``lanes4_compact``,
+       ``lanes4_lp`` and ``lanes4_fast``), 0 in every other grade
 
 The segment table's defaults are the same for every segment: ``coc_x`` and
 ``coc_y`` 2048 (the detector's middle), ``focal`` 8192, ``corr_x`` and
 ``corr_y`` 0, ``scale`` 4096.
 
-``ENABLE`` gates both input streams. While it is clear, ``track_ready`` and
-``hit_ready`` are low, so no track is measured with a table that software has
-not loaded since the last core reset. Work already accepted completes and its
-results are sent. Load the table, then set ``ENABLE``.
+``ENABLE`` gates the track port only. While it is clear, ``track_ready`` is
+low, so no track is measured with a table that software has not loaded since
+the last core reset. The hit port stays open once ``ENABLE`` has been set after
+a core reset (see Hit port), so the event of a track already accepted arrives
+and completes while ``ENABLE`` is clear, the track is measured, its result is
+sent, and ``IDLE`` comes. Events that arrive while ``ENABLE`` is clear and that
+no waiting track needs are held, and are paired or dropped by the rules of
+Event pairing once tracks come again. Setting ``ENABLE`` never starts a
+discard of beats, and a write of 1 while it is set changes nothing. Load the
+table, then set ``ENABLE``.
 
 A write to a segment field takes effect for every track whose setup starts
 after the write completes. For a track whose setup is under way, the order of
@@ -418,7 +435,8 @@ the write and the setup is free. To change the table under traffic, clear
 Stall causes
 ~~~~~~~~~~~~
 
-The metal-fix grade of release 1.3 (``lanes4_metal``) shows in ``STATUS`` what
+The grades with release 1.3's register map (``lanes4_metal``,
+``lanes4_compact``, ``lanes4_lp`` and ``lanes4_fast``) show in ``STATUS`` what
 holds the engine when the trigger stalls. Bits 1 to 3 are taken in the core
 cycle in which the register is read. In every other grade they read 0.
 
@@ -439,12 +457,12 @@ cycle in which the register is read. In every other grade they read 0.
    * - 3
      - ``HIT_EVENT_HELD``
      - a complete hit event is held for pairing, in the hit input or as the
-       engine control's current event
+       engine control's current event, until a track with ``last`` (or
+       ``no_track``) is paired with it or a track of a newer event releases it
 
-Bits 1 and 2 are exactly the two conditions of ``IDLE``. ``IDLE`` keeps its
-register, so it follows them one core cycle later. Bit 3 is not part of
-``IDLE``, so an engine that holds a hit event and has no track or result in it
-reads ``IDLE``. Each stall shows its own bits:
+Bits 1 and 2 are exactly the two conditions of ``IDLE``, which follows them
+one core cycle later. Bit 3 is not part of ``IDLE``, so an engine that holds a
+hit event and has no track or result in it reads ``IDLE``. Each stall shows its own bits:
 
 .. list-table::
    :header-rows: 1
@@ -494,7 +512,11 @@ accepted transfer is answered in one of three ways:
      - ERROR, nothing is written
    * - the core domain is in reset, or has not yet signalled ready after a
        reset, when the transfer is accepted or while it waits
-     - ERROR, nothing is written
+     - ERROR, nothing is written. The bridge sees the core's reset and ready
+       level through its synchronizer, about two ``ahb_hclk`` cycles late,
+       and after a fabric reset takes the core as ready until it has sampled
+       the level, so a transfer within that delay of a change may get either
+       response.
    * - otherwise
      - wait states, then OKAY; a read returns the register in the last
        cycle, a write has taken effect when OKAY is given
@@ -523,25 +545,30 @@ Resets
      - the core restarts after two ``core_clk`` edges (reset
        synchronizer). The ready level towards the fabric stays low for at
        least 16 core cycles and then until the fabric's request is low, so
-       the fabric sees it low for at least one full transfer. Streams stay
-       blocked until software sets ``ENABLE``. Beats are then discarded up
-       to the next ``hit_first``.
+       the fabric sees it low for at least one full transfer.
+       ``track_ready`` and ``hit_ready`` stay low until software sets
+       ``ENABLE``, and the hit port discards beats up to the first
+       ``hit_first``.
    * - ``ahb_hresetn`` low
      - only the bridge is reset: ``ahb_hreadyout`` is high, ``ahb_hresp`` is
        OKAY, and a transfer in progress is abandoned. A write whose request
-       had reached the core may or may not have taken effect. The core
-       domain runs on and keeps its registers.
+       had reached the core may or may not have taken effect. A transfer
+       made while ``ahb_hresetn`` is low has no effect. The core domain runs
+       on and keeps its registers.
    * - ``ahb_hresetn`` released
-     - the bridge waits at least 16 ``core_clk`` cycles, counted by a
-       level that the core toggles in every cycle, and then until the core's
-       acknowledge from any abandoned transfer has fallen, before it starts a
-       new request. A transfer accepted meanwhile gets wait states. The wait
-       lets the core finish a request that the reset cut short, at any ratio
-       of the two clocks.
+     - the pin must rise synchronously to ``ahb_hclk``. The bridge leaves
+       reset two ``ahb_hclk`` edges after the pin. Before it starts a new
+       request, it waits for 16 changes of a level that the core toggles in
+       every cycle or of one that the core returns on request, whichever
+       come first, at least 16 ``core_clk`` cycles at any ratio of the two
+       clocks, and then until the core's acknowledge from any abandoned
+       transfer has fallen. A transfer accepted from the first ``ahb_hclk``
+       edge after the pin rises gets wait states meanwhile. The wait lets the
+       core finish a request that the reset cut short.
 
-No port accepts a transfer while the logic behind it is in reset: the stream
+No port acts on a transfer while the logic behind it is in reset: the stream
 ports hold ready low, the result port holds valid low, and the AHB port gives
-ERROR while the core is in reset and is idle while the fabric is in reset.
+ERROR while the core is in reset and is idle while ``ahb_hresetn`` is low.
 
 Throughput and latency
 ----------------------
@@ -555,6 +582,6 @@ that another bank holds up. The bank of a hit is
 ``{dv[0], du[0]}``. A beat whose hits share banks takes one cycle for each hit
 in the busiest bank.
 
-A measured track's result appears about 1,800 core cycles after its transfer
-with four lanes, when the engine was idle. The latency is not part of the
-interface.
+A measured track's result appears about 1,260 core cycles after its transfer
+into the idle engine with four lanes (1,258 to 1,267), and about 2,290 with
+two (2,283 to 2,288). The latency is not part of the interface.

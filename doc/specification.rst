@@ -692,14 +692,29 @@ pins, measured by the project's own script at the slow and fast corners.
 
 Each reset enters through ``reset_sync``: it asserts at once and releases two
 edges after the pin rises. In test mode the pin drives the reset directly.
+``core_rst_n`` may rise at any time. ``ahb_hresetn`` must rise synchronously to
+``ahb_hclk``, as AHB-Lite's HRESETn does, within the AHB-Lite inputs' 8.0 ns.
+The bridge's catch flop, which holds ``ahb_hreadyout`` low for a transfer
+accepted in the two edges before the synchronizer releases the bridge, is
+cleared by the pin itself, and its input can be 1 at the release when a master
+runs through the reset. The functional constraints therefore time the release
+with recovery and removal into that flop and into the fabric reset
+synchronizer.
 
 The register bridge is the only crossing between the clocks. The fabric side
-holds the address, write flag and write data in registers without reset and
-raises a request level. The core side synchronizes the request with
-``sync_2ff``, acts on its rising edge, holds the read data and raises an
-acknowledge level, which the fabric synchronizes in turn. Each side lowers its
-level when it sees the other's rise, so the handshake has four phases. The core
-side also drives a ready level. Reset clears it. After the reset the core keeps
+takes the address phase (address, write flag, size) into registers of its own
+when it accepts a transfer. The address, write flag and write data towards the
+core have no reset and load only in the fabric cycle that raises the request
+level (once the core's acknowledge is low and, after a fabric reset, once the
+wait below has passed), from those registers and from ``ahb_hwdata``, which the
+master holds through the wait states. They are held until the next request
+rises, so a transfer accepted during or just after a fabric reset cannot change
+the address or data of a request that the core has caught. The core side
+synchronizes the request with ``sync_2ff``, acts on its rising edge, holds the
+read data and raises an acknowledge level, which the fabric synchronizes in
+turn. Each side lowers its level when it sees the other's rise, so the
+handshake has four phases. The core side also drives a ready level. Reset
+clears it. After the reset the core keeps
 it low for 16 core cycles and then until it sees the request low, and it
 ignores the request while ready is low. The fabric answers every transfer
 with ERROR while it sees ready low, and ends a waiting transfer the same way
@@ -709,16 +724,31 @@ for a real low. The sixteen cycles exceed the fabric's synchronizer latency
 and one accepted transfer, so a short core reset is always seen.
 
 A fabric reset can cut a request short after the core has taken it, and the
-core then answers it late. The core therefore toggles a tick level in every
-cycle, which the fabric synchronizes. After a fabric reset the bridge counts
-16 changes of the tick, each at least one core cycle after the last, before
-it starts a request, and then waits for the acknowledge to be low as usual.
-By then the core has seen the request low and finished any request that it
-took, whatever the ratio of the clocks. Without this wait, the testbench's
-fabric reset run failed with the core clock at 50 and 55 ns against the
-fabric's 20 ns: a read after a fabric reset returned the data of the cut
-request. ``make bench-clock-ratio`` runs it at eight core clock periods from
-8.3167 to 60 ns.
+core then answers it late. Without a wait, a slow core would answer the cut
+request after the bridge had raised the next, and that read would return the
+data of the cut request, as the testbench's fabric reset run shows with the
+core clock at 50 and 55 ns against the fabric's 20 ns. The core therefore
+toggles a tick level in every cycle, which the fabric synchronizes, and after a
+fabric reset the bridge counts 16 changes of the tick, each at least one core
+cycle after the last. Near two core cycles to one fabric cycle the tick's
+samples seldom change, and at exactly that ratio never, so the bridge also
+counts changes of an echo level. It sets ``echo_request`` to the inverse of
+the echo that it sees, and the core returns the request through a two-flop
+synchronizer and one flop as its echo. The echo changes only when asked, the
+bridge sees every change, and each comes at least three core edges after the
+one before, so 16 echo changes stand for at least 45 core cycles at any ratio.
+The wait ends when either count reaches 16. Away from the 2:1 ratio the tick's
+count ends first. A read of ``CAPABILITY`` right after a fabric reset is
+answered 27 to 65 fabric cycles after the release with the core clock at 7.5,
+8.3167, 20, 40 or 60 ns, and 70 to 72 at 9 to 10.02 ns, where the echo's count
+ends the wait (the interface bench's fabric reset run). The bridge then waits for the
+acknowledge to be low as usual before it starts a request. By then the core
+has seen the request low and finished any request that it took. A transfer
+accepted meanwhile gets wait states. ``make bench-clock-ratio`` runs the
+locked bench's fabric reset run at fifteen core clock periods (7.4925, 7.5,
+7.5075, 8.3167, 9, 9.99, 10, 10.02, 20, 30, 40, 48, 50, 55 and 60 ns), and
+``make bench-interface`` reads ``CAPABILITY`` after a fabric reset at 9, 9.99,
+10 and 10.02 ns.
 
 Test
 ----
@@ -887,9 +917,10 @@ holds the engine, and the ``IDLE`` bit alone cannot tell. Release 1.3 gives
 ``STATUS`` three stall bits (bit 1 ``TRACK_PENDING``, bit 2
 ``RESULT_WAITING``, bit 3 ``HIT_EVENT_HELD``) and ``CAPABILITY`` bits 7:4 the
 revision of the register map (``REVISION``, 1 wherever ``STATUS`` carries the
-stall causes, so in this grade and in release 2.0's). The interface
-document defines the bits, the stall that shows each and the one-cycle lag of
-``IDLE`` behind bits 1 and 2 (section Stall causes). No other bit, port,
+stall causes, so in this grade, ``lanes4_compact``, ``lanes4_lp`` and
+``lanes4_fast``). The interface document defines the bits, the stall that
+shows each and the one-cycle lag of ``IDLE`` behind bits 1 and 2 (section
+Stall causes). No other bit, port,
 register, latency or rate changes.
 
 The change is a metal fix on release 1.2's routed layout. Spare cells placed
@@ -1186,7 +1217,8 @@ bench and the function are release 2.1's: the grade applies release 2.1's
 five patches and no other, so every unit is release 2.1's. The core period is
 the grade's design description's, which the constraints read as
 ``CORE_PERIOD``, so the clock and every one-period bound (``test_mode`` in the
-flow, the reset inputs and the bridge crossings) are 7.5 ns for this grade
+flow, the reset inputs, ``ahb_hresetn`` in the shift mode only, and the bridge
+crossings) are 7.5 ns for this grade
 and stay 8.3167 ns for the others. The port budgets are the locked absolute
 figures.
 
