@@ -225,34 +225,34 @@ all: flow
 
 # Continuous integration of every grade
 # What CI runs for each grade
-# Every offered grade's sources and bench pass the bench, and the interface bench runs on the two-lane sources and on
-# the low-power grade's, with the fabric reset run at fifteen core clock periods. Coverage runs on the four-lane grades
-# of releases 1.1 and 1.2 and on the speed grade, and mutants on the metal grade's twice-patched sources alone, which
-# hold every line of the release 1.x RTL. The withdrawn ECO grades' sources stay in CI up to synthesis, since the
-# offered four-lane grades' sources rest on them. The release 1.1 grades are synthesized and placed, with flow checks,
-# equivalence, early sign-off and the floorplan check; the floorplan check's bad inputs are made from the four-lane
-# grade's placement. The low-power grade's layout inputs are frozen and make release-def-compare holds its DEF outside
-# CI, so only its bench runs, at its own period. The speed grade runs release 2.1's sources at 7.5 ns: their bench
-# and coverage, the large-event rate and the clock gates' edge count and its bad inputs, and its layout through the
-# compact slot's settings with release 2.1's additions: synthesis, placement with the spare islands, the flow checks
-# and their spare cases, equivalence, early sign-off and the floorplan check.
+# CI runs the offered grades alone (lanes2, lanes4, lanes4_lp, lanes4_fast). Every one's sources and bench pass the
+# bench, and the interface bench runs on the two-lane sources and on the low-power grade's, with the fabric reset run
+# at fifteen core clock periods. Coverage runs on the four-lane grade and on the speed grade, and mutants on the speed
+# grade's sources, which apply every patch in eco/ and so hold every line of the offered grades' RTL. The withdrawn
+# grades (lanes4_eco, lanes4_metal, lanes4_compact) and their ECO scripts stay in the tree outside CI; their patches
+# still build the low-power and speed grades' sources. The release 1.1 grades are synthesized and placed, with flow
+# checks, equivalence, early sign-off, the floorplan check and the fabric reset's release; the floorplan check's bad
+# inputs are made from the four-lane grade's placement. The low-power grade's layout inputs are frozen and make
+# release-def-compare holds its DEF outside CI, so only its bench and the interface bench run, at its own period. The
+# speed grade runs its sources at 7.5 ns: their bench, coverage and mutants, the large-event rate and the clock gates'
+# edge count and its bad inputs, and its layout through the compact slot's settings with release 2.1's additions:
+# synthesis, placement with the spare islands, the flow checks and their spare cases, equivalence, early sign-off,
+# the floorplan check and the fabric reset's release.
 ci:
 	$(call timed,two-lane grade,ci-grade GRADE=lanes2 CI_SIGNOFF=lock$(comma)design$(comma)bench CI_CASES=)
 	$(call timed,interface bench at two lanes,bench-interface GRADE=lanes2)
 	$(call timed,fabric reset at fifteen core clock periods,bench-clock-ratio GRADE=lanes2)
 	$(call timed,four-lane grade,ci-grade GRADE=lanes4 CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
-	$(call timed,four-lane grade with the ECO's patches,ci-eco GRADE=lanes4_eco CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
-	$(call timed,four-lane grade with the metal fix's patches,ci-eco GRADE=lanes4_metal)
 	$(call timed,low-power grade's sources,signoff-ci GRADE=lanes4_lp CI_SIGNOFF=lock$(comma)design$(comma)bench)
 	$(call timed,interface bench on the low-power grade's sources,bench-interface GRADE=lanes4_lp)
 	$(call timed,speed grade in the compact slot,ci-layout GRADE=lanes4_fast CI_POWER=1 \
-		CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage)
+		CI_SIGNOFF=lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 
 # The sign-off groups and the floorplan cases that a CI target runs, all of them unless a grade's line says less
 CI_SIGNOFF ?= lock,design,bench,coverage,mutants
 CI_CASES ?= floorplan-cases
 
-# An ECO grade's patched sources, bench and synthesis
+# A withdrawn ECO grade's patched sources, bench and synthesis, run by hand (outside CI since release 2.3)
 ci-eco:
 	$(call timed,sign-off of the patched sources and bench ($(CI_SIGNOFF)),signoff-ci)
 	$(call timed,large-event rate,bench-large-events)
