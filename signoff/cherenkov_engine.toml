@@ -22,7 +22,20 @@ vars = { CORE_PERIOD = "$core_period" }
 
 # Clock, reset and test pins, driven like every other pin
 [[timing.port]]
-name = ["core_clk", "ahb_hclk", "core_rst_n", "ahb_hresetn", "test_mode", "scan_en"]
+name = ["core_clk", "ahb_hclk", "core_rst_n", "test_mode", "scan_en"]
+driver = "sg13g2_buf_4"
+
+# The fabric reset rises synchronously to ahb_hclk within the AHB-Lite inputs' 8.0 ns in operation (integration
+# notes, Resets), and its release is timed with recovery and removal; in shift it is bounded like the core reset.
+[[timing.port]]
+name = "ahb_hresetn"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ahb_hresetn"
+modes = ["shift"]
 driver = "sg13g2_buf_4"
 
 # Scan ports in functional operation, at the layout flow's budget
