@@ -78,8 +78,6 @@ ECO_PATCHES = eco/bench.patch eco/rtl.patch eco/metal_bench.patch eco/metal_rtl.
 POWER_SOURCES = signoff/power_sources_lanes4_compact.toml
 GRADE_FLOW_VARS = GLOBAL_ROUTE_ARGS="$(PNR_COMPACT_GLOBAL_ROUTE_ARGS)"
 COMPACT_SLOT = 1
-# Its widened clock wires keep the kit's spacing to their own net's vias that they do not touch
-CLOCK_WIDEN_ARGS = --own-spacing
 else ifeq ($(GRADE),lanes4_fast)
 # Release 2.2: release 2.1's engine, its sources and patches, at a core clock of 7.5 ns, laid out afresh in release
 # 2.0's slot through the low-power grade's settings, which include the compact grade's
@@ -94,7 +92,6 @@ ECO_PATCHES = eco/bench.patch eco/rtl.patch eco/metal_bench.patch eco/metal_rtl.
 POWER_SOURCES = signoff/power_sources_lanes4_compact.toml
 GRADE_FLOW_VARS = GLOBAL_ROUTE_ARGS="$(PNR_COMPACT_GLOBAL_ROUTE_ARGS)"
 COMPACT_SLOT = 1
-CLOCK_WIDEN_ARGS = --own-spacing
 else
 $(error GRADE is lanes2, lanes4, lanes4_eco, lanes4_metal, lanes4_compact, lanes4_lp or lanes4_fast, not $(GRADE))
 endif
@@ -447,7 +444,7 @@ endif
 # then becomes the database again.
 # Widen the tapered clock wires in the DEF, and make the result the database again
 define WIDEN_AND_READ
-$(KLAYOUT_PYTHON) flow/scripts/widen_clock_wires.py --def $(ECO_RESULTS)/6_0_eco.def --lef $(LAYOUT_LEFS) $(CLOCK_WIDEN_ARGS) \
+$(KLAYOUT_PYTHON) flow/scripts/widen_clock_wires.py --def $(ECO_RESULTS)/6_0_eco.def --lef $(LAYOUT_LEFS) \
 	--out $(ECO_RESULTS)/6_0_clock_wires.def | tee $(ECO_LOGS)/6_0_clock_wires.log
 rm $@
 $(FLOW_MAKE) FLOW_VARIANT=eco LAYOUT_DEF=$(abspath $(ECO_RESULTS))/6_0_clock_wires.def LAYOUT_DB=$(abspath $@) \

@@ -70,8 +70,6 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--layers", nargs="+", default=["Metal4", "Metal5"])
     parser.add_argument("--out", required=True)
-    parser.add_argument("--own-spacing", action="store_true",
-                        help="hold the net's own vias that the widened wire does not touch to the kit's spacing")
     args = parser.parse_args()
 
     print(f"Clock wires: widen tapered clock wires on {' and '.join(args.layers)} where the rule's spacing is free")
@@ -153,11 +151,11 @@ def main():
                     gap = distance(box, other)
                     if gap >= spacing:
                         continue
-                    # Wires of the net itself merge with the widened wire, and so do its vias. With
-                    # --own-spacing, a via of the net that the widened wire does not touch keeps the kit's
-                    # spacing, since a via enclosure beside a widened wire leaves a notch.
+                    # Wires of the net itself merge with the widened wire, and so do its vias that it touches.
+                    # A via of the net that the widened wire does not touch keeps the kit's spacing, since a via
+                    # enclosure beside a widened wire leaves a notch (M4.b).
                     via = owner is None and any(distance(wire, other) == 0 for wire in own[layer].get(net, []))
-                    if owner == net or (via and (gap == 0 or not args.own_spacing or gap >= own_spacing[layer])):
+                    if owner == net or (via and (gap == 0 or gap >= own_spacing[layer])):
                         continue
                     clear = False
                     break
