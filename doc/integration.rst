@@ -529,8 +529,9 @@ from the pin to its capturing flop. Every minimum delay is 0 ns. Sign-off
 drives every input from ``sg13g2_buf_4`` and loads every output with 50 fF.
 The slacks are the block's own, at the slow corner for setup and the fast
 corner for hold, in operation. They were read port by port from sign-off's
-database, parasitics and constraints of run ``closure``, and those of
-``ahb_hresetn`` from run FIGURE-TBD. The 53 inputs that reach no cell
+timing reports of the two-lane grade's run ``release-2.3``; the other grades'
+ports have their own figures in their sign-off folders, which are not tabled
+here. The 53 inputs that reach no cell
 (``track_data[127:94]``, ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and
 ``ahb_hwdata[31:16]``) have no slack.
 
@@ -547,40 +548,40 @@ database, parasitics and constraints of run ``closure``, and those of
        (out)
      - core
      - 3.3 ns
-     - 2.45 ns in, 2.87 ns out
-     - 0.097 ns in, 0.500 ns out
+     - 2.55 ns in, 3.04 ns out
+     - 0.100 ns in, 0.469 ns out
    * - ``result_ready`` (in), ``result_valid``, ``result_data``,
        ``pass_out`` (out)
      - core
      - 3.7 ns
-     - 1.50 ns in, 2.68 ns out
-     - 0.184 ns in, 0.208 ns out
+     - 1.26 ns in, 2.96 ns out
+     - 0.166 ns in, 0.190 ns out
    * - ``hit_*`` (in), ``hit_ready`` (out)
      - core
      - 4.2 ns
-     - 1.73 ns in, 2.70 ns out
-     - 0.090 ns in, 0.325 ns out
+     - 1.55 ns in, 2.71 ns out
+     - 0.082 ns in, 0.316 ns out
    * - AHB-Lite inputs and outputs
      - fabric
      - 8.0 ns
-     - 9.34 ns in, 10.45 ns out
-     - 0.119 ns in, 0.204 ns out
+     - 9.31 ns in, 10.46 ns out
+     - 0.137 ns in, 0.207 ns out
    * - ``scan_in``, ``scan_out``, chains 0 to 7 on the core clock and chain 8
        on the fabric clock
      - own chain's
      - 2.0 ns in operation, 10.0 ns in shift
-     - 28.6 ns in, 27.8 ns out, in shift
-     - 0.084 ns in, 0.214 ns out, in shift
+     - 18.13 ns in, 27.44 ns out, in shift
+     - 0.059 ns in, 0.206 ns out, in shift
    * - ``core_rst_n``
      - none
      - at most 8.3167 ns from the pin, no hold check
-     - 5.73 ns
+     - 5.61 ns
      - not checked
    * - ``ahb_hresetn``
      - fabric
      - 8.0 ns, recovery and removal checked
-     - FIGURE-TBD recovery
-     - FIGURE-TBD removal
+     - 10.88 ns recovery
+     - 0.094 ns removal
 
 Resets
 ------
@@ -614,7 +615,9 @@ low for a transfer accepted in the two edges before the bridge's reset
 synchronizer releases it, is cleared by the pin itself, and its input can be 1
 at the release when a master runs through the reset. The release is therefore
 timed with recovery and removal into that flop and into the fabric reset
-synchronizer. No order of release is needed: each side waits for the other's
+synchronizer, from 0 ns to 8.0 ns after the fabric clock edge at the pin. The
+removal margin is small (0.094 ns at the fast corner in the two-lane grade,
+Port budgets), so the release must never lead that clock edge. No order of release is needed: each side waits for the other's
 handshake levels, as the interface document (Resets) describes. Keep both
 clocks running while you release the resets, because the synchronizers and the
 waits count their edges. No minimum reset pulse width is specified.
