@@ -1,6 +1,134 @@
 Release notes
 =============
 
+Release 2.3
+-----------
+
+Release 2.3 is commit ``94b51bd``. It mends four faults of the RTL and the
+constraints that every earlier grade has, and lays out anew each grade that
+the project still offers: ``lanes2``, ``lanes4``, ``lanes4_lp`` and
+``lanes4_fast``. The design review's section Release 2.3 (rows N1 to N4)
+lists the faults, and the interface document, the specification and the
+integration notes give the behaviour that replaces them.
+
+- Table change under traffic (N1): ``ENABLE`` gates the track port alone.
+  The hit port opens when ``ENABLE`` is first set after a core reset and stays
+  open, and beats are discarded only after a core reset and between events.
+  Before, clearing ``ENABLE`` closed the hit port, so an accepted track's
+  event never arrived, ``IDLE`` never came, and once ``ENABLE`` was set again
+  the rest of an event in arrival was discarded and its track dropped.
+- Fabric reset at a 2:1 clock ratio (N2): after a fabric reset the bridge
+  counts 16 changes of the core's tick, as before, or 16 changes of an echo
+  that the core returns on request, whichever come first. With the core
+  clock at exactly twice the fabric's rate the tick's samples never changed,
+  and the first access after the reset hung the bus.
+- Transfers made in a fabric reset (N3): the bridge takes the address phase
+  into registers of its own, and the address, direction and write data
+  towards the core load only in the cycle that raises the request. A
+  transfer made while ``ahb_hresetn`` was low could before change the address
+  of a write that the core had already caught.
+- Release of the catch flop (N4): ``ahb_hresetn`` must rise synchronously to
+  ``ahb_hclk`` within the AHB-Lite inputs' 8.0 ns, and the functional
+  constraints time its release with recovery and removal into the catch
+  flop and the fabric reset synchronizer, where a one-period bound checked
+  no recovery before.
+
+Ports, register map, rates and the shift constraints do not change. The
+locked bench, reference model, large-event bench and pending list were taken
+as they now stand: the bench's monitor requires ``hit_ready`` low only from a
+core reset until ``ENABLE`` is set, and its model starts a discard of beats
+only at a core reset.
+
+The grades ``lanes4_eco`` (release 1.2), ``lanes4_metal`` (release 1.3) and
+``lanes4_compact`` (release 2.0) keep the four faults in their layouts and are
+withdrawn. Their ECO scripts and patches stay in the tree. The patches still
+build the low-power and speed grades' sources, but no target of this commit
+builds their layouts, views or sign-off: build those at their release commits
+(``eb13505`` for the ECO grades, ``cdc3da2`` for the compact grade). Their
+benches leave CI.
+
+New checks: ``make bench-interface`` runs a directed bench beside the locked
+one (``tb/interface_tb.sv``), with ``ENABLE`` cleared while a track waits for
+its event, a fabric reset swept over 128 offsets between two writes at three
+core periods, and the first read after a fabric reset at 9, 9.99, 10 and
+10.02 ns; eight of its nine runs fail on release 2.2's RTL. ``make
+bench-clock-ratio`` runs fifteen core periods. ``make reset-release-check``
+requires recovery and removal checks from ``ahb_hresetn`` into the catch flop
+and the fabric reset synchronizer, and fails on the earlier constraints.
+``make release-def-compare`` holds the four new DEFs. CI runs the offered
+grades alone, with mutants on the speed grade's sources.
+
+From a clean checkout of ``94b51bd``, ``make signoff GRADE=<grade>
+SIGNOFF_ARGS=--record`` and then ``signoff run --release`` ran for the
+two-lane and four-lane grades, one whole sign-off at a time, and ``make
+signoff`` alone for the speed grade. The low-power grade was signed off the
+same way at commit ``1b09c4f``, whose only later change of a layout input is
+the clock wire widening's, which rebuilt its DEF byte for byte at ``94b51bd``
+(``make release-def-compare``). The record `Release 2.3 build
+<../runs/release_2_3.rst>`__ gives these runs (run ``release-2.3``), the
+faults' tests before and after the mends, the first mend of the fabric-reset
+wait that was replaced, and the two faults that the release runs found on
+the way.
+
+The offered grades' figures at release 2.3 beside their previous layouts
+(runs ``release-1.4-lanes2``, ``release-1.4-lanes4``, ``release-2.1`` and
+``release-2.2``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 20 20 16 16
+
+   * - grade
+     - sign-off
+     - setup at slow, ``func``, ``shift`` (ns)
+     - hold at fast (ns)
+     - power (mW)
+     - IR drop VDD, VSS
+   * - ``lanes2``
+     - ``SIGNOFF PASS``, ``--release`` too
+     - +0.869, +1.691 (was +0.873, +1.951)
+     - +0.058 (was +0.091)
+     - 40.90 (was 40.38)
+     - 0.110%, 0.131%
+   * - ``lanes4``
+     - ``SIGNOFF PASS``, ``--release`` too
+     - +0.831, +0.776 ns (the shift figure is the core reset's bound; shift setup +1.253) (was +0.942, +1.400)
+     - +0.069 ns (was +0.068)
+     - 55.98 (was 55.74)
+     - 0.077%, 0.083%
+   * - ``lanes4_lp``
+     - ``SIGNOFF PASS``, ``--release`` too
+     - +0.803, +1.293 (was +0.179, +1.711)
+     - +0.076 (was +0.069)
+     - 37.55 (was 36.72)
+     - 0.116%, 0.185%
+   * - ``lanes4_fast``
+     - ``SIGNOFF FAIL``: ``antenna`` failed, ``goals`` open
+     - +0.159, +1.598 ns (was +0.205, +1.468)
+     - +0.075 ns (was +0.064)
+     - 41.05 (was 41.23)
+     - 0.124%, 0.315%
+
+The fabric reset's release is timed in every grade: recovery +10.76 to
++10.90 ns at slow and removal +0.091 to +0.140 ns at fast.
+
+Known weaknesses:
+
+- The fabric reset's removal margin at the fast corner is +0.091 to
+  +0.140 ns: ``ahb_hresetn`` must not lead the fabric clock edge at the pin.
+- The speed grade's layout breaks the antenna rule on one clock net at map
+  bank B0's clock pin (ratio 209.80 of 200), which the ECO stage's repair
+  reported and could not cure; it is listed in ``tb/pending``.
+- The locked bench's ``status`` run and workload figure depend on the phase
+  of its transfers; a mend that shortens the wait after a fabric reset at the
+  rated clocks moves them (see the release record).
+- The speed grade's goal miss of release 2.2 stands (1,024.1 cycles a track, 130.196 thousand tracks a second), and its
+  miss is listed in ``tb/pending``.
+- Each layout is one placement draw. The port slacks in the integration notes
+  are the two-lane grade's.
+- The result latency in the interface document comes from a simulation
+  outside the project's runs; no run of the project measured it.
+
 Release 2.2
 -----------
 

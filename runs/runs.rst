@@ -14,7 +14,7 @@ layout", "Release 1.1 build", "Release 1.2: the segment field by functional ECO"
 every grade", "Release 1.4 build", "Compact grade: first placement and outline", "Compact grade: closure" or
 "Release 2.0 build", "Power breakdown of release 2.0", "Low-power grade: closure", "Release 2.1
 build", "Core clock period as a grade setting", "Speed grade: trial at 7.5 ns", "Speed grade: closure" or
-"Release 2.2 build". The trials of the closure record, each run through the ECO and the rule checks only, are
+"Release 2.2 build" or "Release 2.3 build". The trials of the closure record, each run through the ECO and the rule checks only, are
 listed there. Rows marked (4 lanes) are of the four-lane grade.
 
 .. list-table::
@@ -691,3 +691,58 @@ listed there. Rows marked (4 lanes) are of the four-lane grade.
      - 942,385 um2
      - 66.8%
      - Release 2.2 build
+   * - release-2.3-layout (each offered grade)
+     - final layout in the main build, ``make views THREADS=8`` from the mended RTL and constraints, twice; ``--only slack,electrical,crossings`` and, after the widening's change, ``routing`` on each
+     - see ``release-2.3``
+     - 0.00 ns
+     - see ``release-2.3``
+     - 2 lanes and 4 lanes: 1 edge one track over, free tracks left; release 2.0's slot: none
+     - ``lanes2``: 2 (``M4.b``) before the widening's change, 0 after (router's check)
+     - see ``release-2.3``
+     - see ``release-2.3``
+     - see ``release-2.3``
+     - Release 2.3 build
+   * - release-2.3 (2 lanes)
+     - clean checkout of ``94b51bd``: ``make signoff --record`` and ``--release`` both ``SIGNOFF PASS``, every project check passing
+     - 0.869 ns (met)
+     - 0.00 ns
+     - 0.058 ns
+     - 1 edge one track over, free tracks left
+     - 0 (KLayout deck)
+     - 44,969
+     - 828,528 um2
+     - 52.4%
+     - Release 2.3 build
+   * - release-2.3 (4 lanes)
+     - clean checkout of ``94b51bd``: ``make signoff GRADE=lanes4 --record`` and ``--release`` both ``SIGNOFF PASS``, every project check passing
+     - 0.831 ns (met)
+     - 0.00 ns
+     - 0.069 ns
+     - 1 edge one track over, free tracks left
+     - 0 (KLayout deck)
+     - 50,289
+     - 916,172 um2
+     - 55.0%
+     - Release 2.3 build
+   * - release-2.3 (4 lanes, low power)
+     - clean checkout of ``1b09c4f``: ``make signoff GRADE=lanes4_lp --record`` and ``--release`` both ``SIGNOFF PASS``, every project check passing; DEF rebuilt equal at ``94b51bd``
+     - 0.803 ns (met)
+     - 0.00 ns
+     - 0.076 ns
+     - none
+     - 0 (KLayout deck)
+     - 49,671
+     - 944,856 um2
+     - 66.8%
+     - Release 2.3 build
+   * - release-2.3 (4 lanes, 7.5 ns)
+     - clean checkout of ``94b51bd``: ``make signoff GRADE=lanes4_fast --record``: ``SIGNOFF FAIL`` on ``antenna`` (one clock net at map bank B0's clock pin, ratio 209.80 of 200) with ``goals`` open (1,024.1 cycles a track), every project check passing
+     - 0.159 ns (met)
+     - 0.00 ns
+     - 0.075 ns
+     - none
+     - 0 (KLayout deck); 1 antenna net
+     - 49,637
+     - 943,194 um2
+     - 66.8%
+     - Release 2.3 build

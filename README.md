@@ -8,31 +8,107 @@ and sends the peak's angle, photon count and quality to the result port. The
 track finder's 144-bit result bus passes through in exactly two cycles.
 
 Every grade is built from one RTL, the two-lane grade at 2,048 cycles per
-track and the four-lane grades at 1,024. Releases 1.2 and 1.3 change the
-four-lane grade by ECOs on its routed layout, and release 1.4 corrects every
-grade's test protocol. The released grades fill one slot (die, pins, supply
-straps, reserved Metal5 tracks and layout rules), and release 2.0 lays
-release 1.3's function out anew in a slot 16% smaller. Release 2.1 takes 35%
-of the four-lane engine's power away in the RTL and lays it out in release
-2.0's slot, and release 2.2 lays release 2.1's engine out in the same slot at
-a core clock of 7.5 ns (133.33 MHz), where it is not signed off.
+track and the four-lane grades at 1,024. Release 2.3 mends four faults of the
+RTL and the constraints that every earlier grade has (the table change under
+traffic, the wait after a fabric reset at a 2:1 clock ratio, transfers made
+in a fabric reset, and the release of the bridge's catch flop) and lays out
+anew the four grades that the project offers: the two-lane and four-lane
+grades in release 1.1's slot, and the low-power grade (release 2.1) and the
+speed grade at 7.5 ns (release 2.2) in release 2.0's slot, 16% smaller. The
+ECO grades of releases 1.2 and 1.3 and the compact grade of release 2.0 keep
+the faults in their layouts and are withdrawn.
 
 <p>
-<img src="runs/lanes4_fast/layout.png" width="49%" alt="Routed layout of the release 2.2 grade: map banks along the north and south edges, hit buffers on the west edge, in release 2.0's slot">
-<img src="runs/lanes4_fast/placement_small.png" width="49%" alt="Placement of the release 2.2 grade: cells colored by RTL unit, the pass-through's two stages in the south and north gaps">
+<img src="runs/lanes4_fast/layout.png" width="49%" alt="Routed layout of the speed grade at release 2.3: map banks along the north and south edges, hit buffers on the west edge, in release 2.0's slot">
+<img src="runs/lanes4_fast/placement_small.png" width="49%" alt="Placement of the speed grade at release 2.3: cells colored by RTL unit, the pass-through's two stages in the south and north gaps">
 </p>
 
-Release 2.2's grade in run `fast-final`: the routed layout (left, `make
-picture GRADE=lanes4_fast`) and the placement by RTL unit with the clock
-trunk in black (right, `make placement-picture GRADE=lanes4_fast`,
-[larger](runs/lanes4_fast/placement.png)). Stage 1 of the pass-through stands
-in the south gap and stage 2 in the north gap, and the histogram fills the
-band above hit buffer 0 and the middle. Cells that synthesis left without a
-hierarchical name take the unit of their neighbours. The earlier grades'
-pictures are in [runs/lanes4_lp/](runs/lanes4_lp/) and
-[runs/lanes4_compact/](runs/lanes4_compact/).
+The speed grade's release 2.3 layout in run `release-2.3-layout`: the routed
+layout (left, `make picture GRADE=lanes4_fast`) and the placement by RTL unit
+with the clock trunk in black (right, `make placement-picture
+GRADE=lanes4_fast`, [larger](runs/lanes4_fast/placement.png)). Stage 1 of the
+pass-through stands in the south gap and stage 2 in the north gap, and the
+histogram fills the band above hit buffer 0 and the middle. Cells that
+synthesis left without a hierarchical name take the unit of their neighbours.
+The other grades' pictures are in [runs/](runs/) (two lanes),
+[runs/lanes4/](runs/lanes4/) and [runs/lanes4_lp/](runs/lanes4_lp/).
 
 ## Grades
+
+Release 2.3 is commit `94b51bd`. The offered grades, each laid out anew from
+the mended RTL and constraints:
+
+| grade | release of its function | sign-off at release 2.3 | die (um2, W x H in um) | power (mW, typical, workload) | setup (ns, slow, `func`, `shift`) | hold (ns, fast) | `ahb_hresetn` recovery, removal (ns, slow, fast) |
+|---|---|---|---|---|---|---|---|
+| `lanes2`, two lanes (`GRADE=lanes2`, the default) | 1.0 | `SIGNOFF PASS`, and `--release` too, run `release-2.3` | 3,487,139, 2,362.08 x 1,476.30 | 40.90 | +0.869, +1.691 | +0.058 | +10.881, +0.094 |
+| `lanes4`, four lanes (`GRADE=lanes4`) | 1.1 | `SIGNOFF PASS`, and `--release` too, run `release-2.3` | 3,487,139, 2,362.08 x 1,476.30 | 55.98 | +0.831, +0.776 (the core reset's bound; shift setup +1.253) | +0.069 | +10.901, +0.091 |
+| `lanes4_lp`, low power (`GRADE=lanes4_lp`) | 2.1 (release 1.3's function) | `SIGNOFF PASS` (`--release` too), run `release-2.3` at commit `1b09c4f`; its DEF rebuilt equal at `94b51bd` | 2,922,613, 2,162.40 x 1,351.56 | 37.55 | +0.803, +1.293 | +0.076 | +10.840, +0.106 |
+| `lanes4_fast`, 7.5 ns (`GRADE=lanes4_fast`) | 2.2 (release 2.1's engine) | `SIGNOFF FAIL` on `antenna` (one clock net, listed in `tb/pending` since), `goals` open; run `release-2.3`; not signed off | 2,922,613, 2,162.40 x 1,351.56 | 41.05 | +0.159, +1.598 | +0.075 | +10.760, +0.140 |
+
+Every figure comes from the grade's release 2.3 sign-off run (record:
+[runs/release_2_3.rst](runs/release_2_3.rst)). Sign-off names the two-lane
+grade `cherenkov_engine` and every other grade by appending its name
+(`cherenkov_engine-lanes4_lp`).
+
+Withdrawn grades. Their layouts keep the four faults that release 2.3 mends
+(design review, section Release 2.3, rows N1 to N4). A layout, view,
+sign-off or check target of these grades stops at this commit with the
+commit to build them at. Their ECO scripts and patches stay in the tree,
+outside CI; the patches still build the low-power and speed grades' sources.
+
+| grade | releases | build its layout at | last sign-off |
+|---|---|---|---|
+| `lanes4_eco`, the segment by functional ECO | 1.2 (`a60fd4c`), 1.4 | `eb13505` | `release-1.4-lanes4_eco`: `SIGNOFF PASS` |
+| `lanes4_metal`, stall causes by metal-only ECO | 1.3 (`0f993cd`), 1.4 | `eb13505` | `release-1.4-lanes4_metal`: `SIGNOFF PASS` |
+| `lanes4_compact`, release 1.3 in a 16% smaller slot | 2.0 | `cdc3da2` | `release-2.0`: `SIGNOFF PASS` |
+
+The earlier layouts of `lanes2` and `lanes4` (release 1.1, signed off again
+at release 1.4 at `eb13505`), of `lanes4_lp` (release 2.1, `19f6968`) and of
+`lanes4_fast` (release 2.2, `856fd39`) have the faults too and are replaced;
+the [release notes](doc/release.rst) keep their figures.
+
+## Status
+
+Closed at release 2.3: the four faults of the RTL and the constraints (design
+review, rows N1 to N4) are mended in every offered grade, each mend with a
+test that failed before it and passes now (the locked bench's `registers`
+run, `make bench-interface`, `make bench-clock-ratio` at fifteen periods and
+`make reset-release-check`). The two-lane, four-lane and low-power grades are signed off: on a clean clone, `make signoff --record` and then `signoff run --release` each gave `SIGNOFF PASS` (the low-power grade at `1b09c4f`, whose DEF the release commit rebuilds byte for byte). Every project check of `make
+signoff` passed on each of the four grades, and each grade's final DEF from
+the release clone equals the checksum in `runs/release_2_3_def.sha256`.
+
+Open:
+
+- The speed grade is not signed off. Its release 2.3 run gave `SIGNOFF FAIL`: the antenna check failed on one clock net, `clknet_leaf_22_core_clk`, whose Metal3 wire at map bank B0's clock pin has a cumulative area ratio of 209.80 (at most 200). The ECO stage's antenna repair had reported that it could not repair the net (it leads into the SRAM's obstruction, with no row near the wire for a diode), and the flow went on. That miss is listed in `tb/pending` since commit `09f152d`, after the run. Its goals stay open as at release 2.2: the workload reads 1,024.1 cycles a track at 7.5 ns (130.196 thousand tracks a second), which is listed in `tb/pending` with its figures until sign-off passes. These two are the rows that `tb/pending` holds.
+- The fabric reset's removal margin is small at the fast corner
+  (+0.091 to +0.140 ns): `ahb_hresetn` must never rise before the `ahb_hclk` edge at
+  the pin, as the integration notes (Resets) require.
+- The locked bench's `status` run and its workload figure depend on the phase
+  of its transfers against the clocks. A first mend of the fabric-reset wait
+  that shortened the wait at 8.3167 ns made the low-power grade's bench miss
+  the `IDLE` lag read and read 1,024.1 cycles a track; the mend that stands
+  keeps the wait's length at the rated clocks (record
+  [runs/release_2_3.rst](runs/release_2_3.rst)).
+- The port slacks of the integration notes are the two-lane grade's of run
+  `release-2.3`; the other grades' port slacks are in their sign-off
+  folders and were not tabled.
+- The result latency in the interface document (about 1,260 core cycles with
+  four lanes, 2,290 with two) rests on simulation figures from outside the
+  project's runs (1,258 to 1,267 and 2,283 to 2,288); no run of the project
+  measured it.
+- `make check-cases` ran on the two-lane grade's release 2.3 layout alone
+  (passed); CI runs the cases that it holds on every offered grade's
+  placement.
+- Each offered layout is one draw of the placer.
+
+The RTL has been frozen since commit `98bb2ab`, and a later change needs a
+reason from a report, a review or a failing test: four so far, the last
+release 2.3's mends of four failing tests.
+
+## Earlier releases
+
+The figures below are of the replaced and withdrawn layouts, at their release
+commits.
 
 | release | grade | commit | sign-off run | die (um2, W x H in um) | power (mW, typical, workload) | setup (ns, slow, `func`, `shift`) | hold (ns, fast) |
 |---|---|---|---|---|---|---|---|
@@ -53,24 +129,6 @@ since replaced), `release-1.1-lanes2`, `release-1.1-lanes4`, `release-1.2`
 and `release-1.3`. Sign-off names the two-lane grade `cherenkov_engine` and
 every other grade by appending its name (`cherenkov_engine-lanes4_lp`).
 
-## Status
-
-Every grade of releases 1.0 to 2.1 is signed off. Release 2.2's speed grade
-is not: its layout passes every sign-off check but the goals, and every
-project check, but sign-off's workload reads 1,024.1 cycles a track at
-7.5 ns, which misses the locked bound of 4,096 lane cycles a track (4,096.4)
-and the grade's goals of 1,024 cycles and 130.2 thousand tracks a second
-(130.19). The engine starts a walk every 1,024 cycles at 7.5 ns; the figure
-is the mean over the workload's measured results, and the bench's random
-draws at 7.5 ns leave its last result 4 cycles later after its walk than its
-first (specification, section Rate at 7.5 ns). The miss is listed in
-`tb/pending` with its figures (1,024.1 cycles a track, 130.196 thousand tracks a
-second) until sign-off passes. For releases 1.0
-to 2.1 each sign-off run gave `SIGNOFF PASS` with every project check
-passing, and `signoff run --release` passed on the same build. `tb/pending`, the one list of open items, holds
-that row alone. The RTL has been frozen since commit `98bb2ab`, and a later change
-needs a reason from a report, a review or a failing test (three so far).
-
 Release 1.4 closed the protocol's cycle order, in which the clocks pulsed
 before the forces until release 1.3. Release 2.0's grade fences the
 pass-through's stage 1 in the south gap and stage 2 in the north gap, as the
@@ -79,7 +137,8 @@ the specification's 52%, for this grade alone. It fills 66.4% of its core,
 where the released grades fill 52.2% to 55.0% (runs `release-2.0`, and
 `release-1.1-lanes2` to `release-1.3`).
 
-These items are known and left as they are. The
+These items of earlier releases are known and left as they are; those of the
+withdrawn grades hold for their layouts at their release commits. The
 [release notes](doc/release.rst) explain each under its release.
 
 - At the release 2.0 commit `cdc3da2`, CI fails the compact grade's floorplan
@@ -234,31 +293,33 @@ Every target builds the two-lane grade unless `GRADE` names another:
 
 | `GRADE` | release | design description and sources | build | views |
 |---|---|---|---|---|
-| `lanes2` (default) | 1.0, 1.1 | `design.json` | `build` | `views` |
-| `lanes4` | 1.1 | `design_lanes4.json` | `build/lanes4` | `views/lanes4` |
-| `lanes4_eco` | 1.2 | `design_lanes4_eco.json`, a copy of the sources patched from `eco/` | `build/lanes4_eco` | `views/lanes4_eco` |
-| `lanes4_metal` | 1.3 | `design_lanes4_metal.json`, the copy with release 1.2's patches and the metal fix's | `build/lanes4_metal` | `views/lanes4_metal` |
-| `lanes4_compact` | 2.0 | `design_lanes4_compact.json`, the same twice-patched copy, with its own flow settings (`flow/compact/config.mk`, which includes `flow/config.mk`) | `build/lanes4_compact` | `views/lanes4_compact` |
-| `lanes4_lp` | 2.1 | `design_lanes4_lp.json`, the twice-patched copy with `eco/power_rtl.patch` last, with its own flow settings (`flow/lp/config.mk`, which includes the compact grade's) | `build/lanes4_lp` | `views/lanes4_lp` |
-| `lanes4_fast` | 2.2 | `design_lanes4_fast.json` (core clock 7.5 ns), the low-power grade's patched copy, with its own flow settings (`flow/fast/config.mk`, which includes the low-power grade's) | `build/lanes4_fast` | `views/lanes4_fast` |
+| `lanes2` (default) | 1.0, 1.1, 2.3 | `design.json` | `build` | `views` |
+| `lanes4` | 1.1, 2.3 | `design_lanes4.json` | `build/lanes4` | `views/lanes4` |
+| `lanes4_eco` | 1.2, withdrawn: layout at `eb13505` | `design_lanes4_eco.json`, a copy of the sources patched from `eco/` | `build/lanes4_eco` | `views/lanes4_eco` |
+| `lanes4_metal` | 1.3, withdrawn: layout at `eb13505` | `design_lanes4_metal.json`, the copy with release 1.2's patches and the metal fix's | `build/lanes4_metal` | `views/lanes4_metal` |
+| `lanes4_compact` | 2.0, withdrawn: layout at `cdc3da2` | `design_lanes4_compact.json`, the same twice-patched copy, with its own flow settings (`flow/compact/config.mk`, which includes `flow/config.mk`) | `build/lanes4_compact` | `views/lanes4_compact` |
+| `lanes4_lp` | 2.1, 2.3 | `design_lanes4_lp.json`, the twice-patched copy with `eco/power_rtl.patch` last, with its own flow settings (`flow/lp/config.mk`, which includes the compact grade's) | `build/lanes4_lp` | `views/lanes4_lp` |
+| `lanes4_fast` | 2.2, 2.3 | `design_lanes4_fast.json` (core clock 7.5 ns), the low-power grade's patched copy, with its own flow settings (`flow/fast/config.mk`, which includes the low-power grade's) | `build/lanes4_fast` | `views/lanes4_fast` |
 
 | command | what it does |
 |---|---|
 | `make synth`, `make flow` | synthesis only, and floorplan to detailed placement |
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global route, detailed route (the clock nets first), GDS |
 | `make eco` | ECO on the routed design, then the widening of tapered clock wires; its results are the final layout |
-| `make eco GRADE=lanes4_eco` | builds the four-lane base, computes the functional patch from the patched synthesis (`build/lanes4_eco/patch`), applies it with the spare islands on the base's routed layout and reroutes what changed |
-| `make eco GRADE=lanes4_metal` | builds release 1.2's layout, maps the metal fix onto its spares (`build/lanes4_metal/patch`, checked against the committed `eco/metal_connections.txt` and `eco/metal_spares.txt`, which `make metal-lists` renews), rewires them on release 1.2's routed database with every clock net held and reroutes what changed |
-| `make clock-wire-check`, `make mask-compare` | the metal grade's clock nets' wires against release 1.2's final DEF, and its GDS layer by layer against release 1.2's, failing outside the metal and via layers |
-| `make release-def-compare` | the grade's own final DEF and, for an ECO grade, that of each grade that it rests on, against its release's checksum in `runs/release_1_1_def.sha256`, `runs/release_1_2_def.sha256`, `runs/release_1_3_def.sha256`, `runs/release_2_0_def.sha256` or `runs/release_2_1_def.sha256` (the speed grade has none) |
-| `make spare-check`, `make clock-trace` | the ECO grades' spare islands, with the spares in use judged as logic for the metal grade, and the clock of each flop that release 1.2 added traced to `core_clk` |
+| `make eco GRADE=lanes4_eco` (at `eb13505`; this commit stops it) | builds the four-lane base, computes the functional patch from the patched synthesis (`build/lanes4_eco/patch`), applies it with the spare islands on the base's routed layout and reroutes what changed |
+| `make eco GRADE=lanes4_metal` (at `eb13505`; this commit stops it) | builds release 1.2's layout, maps the metal fix onto its spares (`build/lanes4_metal/patch`, checked against the committed `eco/metal_connections.txt` and `eco/metal_spares.txt`, which `make metal-lists` renews), rewires them on release 1.2's routed database with every clock net held and reroutes what changed |
+| `make clock-wire-check`, `make mask-compare` (at `eb13505`) | the metal grade's clock nets' wires against release 1.2's final DEF, and its GDS layer by layer against release 1.2's, failing outside the metal and via layers |
+| `make release-def-compare` | the grade's own final DEF against release 2.3's checksum in `runs/release_2_3_def.sha256` (the earlier files stay as records of the replaced and withdrawn layouts) |
+| `make spare-check`, `make clock-trace` | the spare islands of the grades in release 2.0's slot (and at `eb13505` the ECO grades'), with the spares in use judged as logic for the metal grade, and the clock of each flop that release 1.2 added traced to `core_clk` |
 | `make handoff` | GDS, netlist, LEF abstract, the `func`, `shift` and model SDC, Liberty and SPEF at slow, typical and fast, the scan DEF and STIL protocol, and the three rule reports, in `build/handoff` |
 | `make views` | copies the abstract and the three Liberty views into the grade's views folder, where they are committed; sign-off checks that they equal the ones just built |
 | `make signoff` | synthesis to the hand-off views from a clean checkout, then the whole sign-off and the project's own checks; `SIGNOFF_ARGS=--record` renews the grade's rows of `runs/signoff.csv` |
 | `make checks`, `make check-cases` | the project's own checks, and each of them on a bad input |
 | `make path-classes`, `make clock-violation-table` | the worst setup and hold path of each class of paths and what limits it, the bridge crossings included, and each clock routing violation explained by the shapes around it |
 | `make path-classes-placed`, `make gate-latency` | the same at setup on the placed database, with estimated wires, ideal clocks, the grade's SRAM clock lead and the clock gates' latency; that latency measured on release 2.1's final layout |
-| `make bench-large-events`, `make bench-clock-ratio` | the large-event rate run of the project's own bench, and the bench's fabric reset run at eleven core clock periods from 7.4925 to 60 ns |
+| `make bench-large-events`, `make bench-clock-ratio` | the large-event rate run of the project's own bench, and the bench's fabric reset run at fifteen core clock periods from 7.4925 to 60 ns |
+| `make bench-interface` | the interface bench's nine directed runs: `ENABLE` cleared while a track waits for its event, a fabric reset swept between two writes, and the first read after a fabric reset near a 2:1 clock ratio ([Testbench](tb/README.rst)) |
+| `make reset-release-check` | recovery and removal from `ahb_hresetn` into the bridge's catch flop and the fabric reset synchronizer, met and not bounded by a maximum delay |
 | `make bench-lanes2`, `make bench-lanes4` | the locked testbench at either lane count, outside sign-off |
 | `make power-sources` | the sign-off feed points, written to `signoff/power_sources.toml` (the compact grade's to `signoff/power_sources_lanes4_compact.toml`) |
 | `make tree-levels`, `make abstract-pins` | the compact slot's tree levels, and its abstract's pins against release 1.3's (the low-power and speed grades' against release 2.0's) |
@@ -280,35 +341,31 @@ thread count: four and eight threads gave the same DEF, byte for byte. With
 
 `make ci` is the test command, and `.ci/run` installs the packages that it
 uses and runs it. Every target runs on four threads unless `THREADS` says
-otherwise. CI builds no routed layout and no hand-off, so the protocol and
-scan checks run in `make signoff` and `make check-cases`, not in CI. Every
-grade's bench includes sign-off's lock and design checks, and mutants run on
-the twice-patched sources alone, which hold every line of the release 1.x
-RTL; the low-power and speed grades' mutants run in their `make signoff`.
-The compact and low-power grades' layout inputs are frozen, and `make
-release-def-compare` holds their DEFs outside CI, so their layouts leave CI;
-the low-power grade's bench stays. The speed grade's layout through
-placement takes their place.
+otherwise. CI runs the offered grades alone. It builds no routed layout and
+no hand-off, so the protocol and scan checks run in `make signoff` and `make
+check-cases`, not in CI. Every grade's bench includes sign-off's lock and
+design checks, and mutants run on the speed grade's sources, which apply every
+patch in `eco/` and so hold every line of the offered grades' RTL. The
+low-power grade's layout inputs are frozen, and `make release-def-compare`
+holds its DEF outside CI, so its bench and the interface bench run there, and
+the speed grade's layout through placement. The withdrawn grades' benches
+left CI at release 2.3.
 
-CI ran on a clean clone of commit `b03671d` with an empty home folder, alone
-on the machine, in 22.8 minutes (at `856fd39`, beside the release 2.2
-sign-off and an equivalence run, 24.8 minutes; at `cb4a607`, idle, with the
-low-power grade's layout, 24.1 minutes). That is 2.8 minutes over the aim of
-20. Most of it is the four-lane grade's floorplan check on bad copies
-(3.9 minutes) and the metal grade's mutants (5.2
-minutes); the speed grade's share is 4.3 minutes. `make signoff THREADS=8`
-ran on a clean clone, most of it in sign-off's DRC.
+CI ran on a clean clone of commit `94b51bd` with an empty home folder, at the
+lowest priority beside the two-lane grade's release sign-off, in 19.4
+minutes (passed), and of `1b09c4f` beside the low-power grade's in 20.5
+minutes (passed). Most of it is the four-lane grade's floorplan check on bad
+copies (3.7 minutes) and the speed grade's bench, coverage and mutants
+(5.6 minutes). `make
+signoff THREADS=8` ran on a clean clone, most of it in sign-off's DRC.
 
-| grade | what `make ci` runs | CI | `make signoff` |
+| grade | what `make ci` runs | CI at `94b51bd` | `make signoff` at release 2.3 |
 |---|---|---|---|
-| `lanes2` | the bench, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off and the floorplan check | 3.0 min | 34 min, run `release-1.4-lanes2` |
-| `lanes4` | the same with coverage, and the floorplan check on six bad copies of the placement and on one with a spare flop | 7.7 min | 35 min, run `release-1.4-lanes4` |
-| `lanes4_eco` | the bench with coverage, the large-event run and the patched synthesis | 1.7 min | 38 min, run `release-1.4-lanes4_eco` |
-| `lanes4_metal` | the bench with coverage and mutants, the large-event run and the twice-patched synthesis | 5.3 min | 41 min, run `release-1.4-lanes4_metal` |
-| `lanes4_compact` | nothing of its own: its sources are the metal grade's, and its layout inputs are frozen | | 35 min with its whole flow, run `release-2.0` |
-| `lanes4_lp` | its bench at 8.3167 ns | 1.0 min | 43 min with its whole flow, run `release-2.1` |
-| `lanes4_fast` | its bench with coverage at 7.5 ns, the large-event run, the gate edge count and its bad inputs, synthesis, the flow through detailed placement with its spare islands, trees and corner keep-out, flow checks and their spare cases, equivalence, early sign-off and the floorplan check | 4.3 min | 37 min with its whole flow, run `release-2.2` (fails its goals) |
-| all grades | | 22.8 min | |
+| `lanes2` | the bench, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off, the floorplan check and the reset release check with its bad inputs; the interface bench and the fabric reset run at fifteen periods | 3.1 min | 36 min, run `release-2.3` |
+| `lanes4` | the same with coverage, without the interface bench, and with the floorplan check on six bad copies of the placement and on one with a spare flop | 7.2 min | 38 min, run `release-2.3` |
+| `lanes4_lp` | its bench at 8.3167 ns and the interface bench | 1.1 min | 41 min, run `release-2.3` at `1b09c4f`, beside CI |
+| `lanes4_fast` | its bench with coverage and mutants at 7.5 ns, the large-event run, the gate edge count and its bad inputs, synthesis, the flow through detailed placement with its spare islands, trees and corner keep-out, flow checks and their spare cases, equivalence, early sign-off, the floorplan check and the reset release check | 7.9 min | 40 min, run `release-2.3` (fails its goals) |
+| all grades | | 19.4 min | |
 
 ## Documents
 
