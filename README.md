@@ -351,10 +351,10 @@ holds its DEF outside CI, so its bench and the interface bench run there, and
 the speed grade's layout through placement. The withdrawn grades' benches
 left CI at release 2.3.
 
-CI ran on a clean clone of commit `94b51bd` with an empty home folder, at the
-lowest priority beside the two-lane grade's release sign-off, in 19.4
-minutes (passed), and of `1b09c4f` beside the low-power grade's in 20.5
-minutes (passed). Most of it is the four-lane grade's floorplan check on bad
+CI ran on a clean clone of commit `9db6f54` with an empty home folder, alone
+on the machine, in 19.0 minutes (passed); of `94b51bd` at the lowest priority
+beside the two-lane grade's release sign-off in 19.4 minutes (passed), and of
+`1b09c4f` beside the low-power grade's in 20.5 minutes (passed). Most of it is the four-lane grade's floorplan check on bad
 copies (3.7 minutes) and the speed grade's bench, coverage and mutants
 (5.6 minutes). `make
 signoff THREADS=8` ran on a clean clone, most of it in sign-off's DRC.
