@@ -92,6 +92,8 @@ ECO_PATCHES = eco/bench.patch eco/rtl.patch eco/metal_bench.patch eco/metal_rtl.
 POWER_SOURCES = signoff/power_sources_lanes4_compact.toml
 GRADE_FLOW_VARS = GLOBAL_ROUTE_ARGS="$(PNR_COMPACT_GLOBAL_ROUTE_ARGS)"
 COMPACT_SLOT = 1
+# Its routed-design ECO is followed by the antenna cure (flow/scripts/antenna_eco.tcl)
+ANTENNA_CURE = 1
 else
 $(error GRADE is lanes2, lanes4, lanes4_eco, lanes4_metal, lanes4_compact, lanes4_lp or lanes4_fast, not $(GRADE))
 endif
@@ -166,7 +168,7 @@ EQUIV_DIR = $(BUILD_DIR)/equiv
 # Each stage has its own scripts, so a change to them reruns that stage and the ones after it, not the placement.
 LATER_SCRIPTS = $(addprefix flow/scripts/,pre_cts.tcl post_cts.tcl pre_global_route.tcl pre_detail_route.tcl \
 	clock_first.tcl post_detail_route.tcl rules_abstract.tcl \
-	parasitics.tcl eco.tcl eco_function.tcl metal_eco.tcl read_layout.tcl views.tcl power_sources.tcl)
+	parasitics.tcl eco.tcl antenna_eco.tcl eco_function.tcl metal_eco.tcl read_layout.tcl views.tcl power_sources.tcl)
 PLACE_SCRIPTS = $(filter-out $(LATER_SCRIPTS),$(wildcard flow/scripts/*.tcl))
 CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
 GRT_ODB = $(FLOW_RESULTS)/5_1_grt.odb
@@ -310,7 +312,7 @@ $(eval $(call content_stamp,route,flow/scripts/pre_detail_route.tcl flow/scripts
 ifndef BASE_GRADE
 $(eval $(call content_stamp,eco,flow/scripts/eco.tcl flow/scripts/parasitics.tcl flow/scripts/widen_clock_wires.py \
 	flow/scripts/clock_first.tcl \
-	flow/scripts/read_layout.tcl))
+	flow/scripts/read_layout.tcl $(if $(ANTENNA_CURE),flow/scripts/antenna_eco.tcl $(PNR_ANTENNA_ROUTING))))
 else ifdef METAL_ECO
 $(eval $(call content_stamp,eco,flow/scripts/metal_eco.tcl flow/scripts/parasitics.tcl flow/scripts/clock_first.tcl \
 	flow/scripts/rules.tcl tools/eco.mk))
@@ -443,8 +445,10 @@ endif
 # After the repair, tapered clock wires are widened to the clock rule where its spacing is free, in the DEF, which
 # then becomes the database again.
 # Widen the tapered clock wires in the DEF, and make the result the database again
+# A grade with the antenna cure widens the cure's DEF, the others the ECO's.
+ECO_ROUTED_DEF = $(ECO_RESULTS)/$(if $(ANTENNA_CURE),6_0_antenna.def,6_0_eco.def)
 define WIDEN_AND_READ
-$(KLAYOUT_PYTHON) flow/scripts/widen_clock_wires.py --def $(ECO_RESULTS)/6_0_eco.def --lef $(LAYOUT_LEFS) \
+$(KLAYOUT_PYTHON) flow/scripts/widen_clock_wires.py --def $(ECO_ROUTED_DEF) --lef $(LAYOUT_LEFS) \
 	--out $(ECO_RESULTS)/6_0_clock_wires.def | tee $(ECO_LOGS)/6_0_clock_wires.log
 rm $@
 $(FLOW_MAKE) FLOW_VARIANT=eco LAYOUT_DEF=$(abspath $(ECO_RESULTS))/6_0_clock_wires.def LAYOUT_DB=$(abspath $@) \
@@ -458,6 +462,10 @@ ifndef BASE_GRADE
 $(ECO_ODB): $(FINAL_GDS) $(STAMP_DIR)/eco.sha
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	$(FLOW_MAKE) FLOW_VARIANT=eco ECO_SOURCE=$(FLOW_RESULTS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+ifdef ANTENNA_CURE
+	$(FLOW_MAKE) FLOW_VARIANT=eco ANTENNA_ROUTING_TCL=$(PNR_ANTENNA_ROUTING) \
+		run RUN_SCRIPT=flow/scripts/antenna_eco.tcl RUN_LOG_NAME_STEM=6_0_antenna
+endif
 	$(WIDEN_AND_READ)
 else
 # Functional ECO of the ECO grade on the base grade's final database
