@@ -102,7 +102,7 @@ endif
 # Every offered grade must build to its own released DEF byte for byte. A grade's checksum is the one line of the
 # current release's checksum file that names it; the files of earlier releases are kept as their records. The ECO
 # grades and the compact grade are withdrawn and have no current DEF.
-RELEASE_DEF_SUMS = runs/release_2_3_def.sha256
+RELEASE_DEF_SUMS = runs/release_2_4_def.sha256
 RELEASE_DEF_GRADES_lanes2 = lanes2
 RELEASE_DEF_GRADES_lanes4 = lanes4
 RELEASE_DEF_GRADES_lanes4_lp = lanes4_lp
