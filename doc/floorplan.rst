@@ -247,6 +247,17 @@ Clock routing
    router's narrow patches that then lie inside the widened wire
    (``flow/scripts/widen_clock_wires.py``).
 
+   The nets of the last clock level carry no rule and keep to Metal2 to
+   Metal4. In the speed grade an antenna cure runs between the ECO and the
+   widening (``flow/scripts/antenna_eco.tcl``). A net that is still over an
+   antenna ratio is routed again with the layer that broke the rule as its
+   top layer, so that the whole net joins its driver before that layer is
+   etched. This serves where a wire runs in an SRAM's halo, with no row near
+   it for a diode. The step stops if a net is still over a ratio, or if the
+   net carries the clock rule or broke the rule on Metal2. In the speed
+   grade's layout it moves one leaf net, the clock of map banks B0 and B1,
+   from a Metal3 trunk joined to its buffer on Metal4 onto Metal2 and Metal3.
+
 Cell spacing
    Every master that has a scan test cell in its Liberty, or five or more
    signal pins, gets one site of placement padding on each side. In the kit

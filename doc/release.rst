@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 2.4
+-----------
+
+Release 2.4 is commit ``6c12f73``. It mends the speed grade's layout, in
+which one clock net broke the antenna rule at release 2.3. The RTL, the
+constraints and the other three grades do not change: ``lanes2``, ``lanes4``
+and ``lanes4_lp`` are release 2.3's layouts, and their DEFs stand unchanged
+in ``runs/release_2_4_def.sha256``.
+
+The net, ``clknet_leaf_22_core_clk``, carries the last clock level from one
+leaf buffer to the clock pins of map banks B0 and B1. The router ran it as a
+420 um Metal3 trunk along the banks' top edge, in their halo, joined to the
+buffer only through Metal4, so the trunk and both pins were charged alone
+while Metal3 was etched (ratio 209.80, at most 200). No row lies near the
+trunk for a diode, and the router's repair left the net as it was. An
+antenna cure now follows the speed grade's routed-design ECO
+(``flow/scripts/antenna_eco.tcl``). It routes each net that is still over a
+ratio again with the layer that broke the rule as its top layer, and stops
+the flow if any net is still over a ratio. Here the net now reaches the
+trunk from its buffer on Metal2. No other wire moved, and the grade's views
+are unchanged byte for byte.
+
+From a clean checkout of ``6c12f73``, ``make signoff GRADE=lanes4_fast
+SIGNOFF_ARGS=--record`` gave ``SIGNOFF OPEN`` (29 passed, the goals open)
+with every project check passing, and ``signoff run --release``, which takes
+no pending row, gave ``SIGNOFF FAIL`` on the goals alone (30 passed). The
+record `Release 2.4 build <../runs/release_2_4.rst>`__ gives the net before
+and after the cure, and the runs (run ``release-2.4``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure of ``lanes4_fast``
+     - release 2.3 (run ``release-2.3``)
+     - release 2.4 (run ``release-2.4``)
+   * - sign-off
+     - ``SIGNOFF FAIL``: ``antenna`` failed, ``goals`` open
+     - ``SIGNOFF OPEN``: ``goals`` open
+   * - nets over an antenna ratio
+     - 1 (Metal3, 209.80 of 200)
+     - 0
+   * - setup at slow, ``func``, ``shift``
+     - +0.159, +1.598 ns
+     - +0.159, +1.598 ns
+   * - hold at fast
+     - +0.075 ns
+     - +0.075 ns
+   * - power, typical, workload
+     - 41.05 mW
+     - 41.05 mW
+   * - IR drop VDD, VSS
+     - 0.124%, 0.315%
+     - 0.124%, 0.315%
+   * - ``ahb_hresetn`` recovery at slow, removal at fast
+     - +10.760, +0.140 ns
+     - +10.760, +0.140 ns
+   * - clock insertion and skew at slow
+     - 1.671, 0.549 ns
+     - 1.671, 0.549 ns
+   * - final DEF (SHA-256)
+     - ``3ebc535b...``
+     - ``1184a8e0...``
+
+Known weaknesses:
+
+- The speed grade's goal miss of release 2.2 stands (1,024.1 cycles a
+  track, 130.196 thousand tracks a second), and its miss is listed in
+  ``tb/pending``.
+- The cure runs in the speed grade alone. In the other grades' flows a net
+  that the router's repair leaves over a ratio is still found only by
+  sign-off's antenna check.
+- The weaknesses of release 2.3 below stand: the fabric reset's removal
+  margin, the locked bench's phase sensitivity, one placement draw for each
+  layout, port slacks from the two-lane grade alone, and the result latency
+  unmeasured by the project.
+
 Release 2.3
 -----------
 

@@ -14,7 +14,7 @@ layout", "Release 1.1 build", "Release 1.2: the segment field by functional ECO"
 every grade", "Release 1.4 build", "Compact grade: first placement and outline", "Compact grade: closure" or
 "Release 2.0 build", "Power breakdown of release 2.0", "Low-power grade: closure", "Release 2.1
 build", "Core clock period as a grade setting", "Speed grade: trial at 7.5 ns", "Speed grade: closure" or
-"Release 2.2 build" or "Release 2.3 build". The trials of the closure record, each run through the ECO and the rule checks only, are
+"Release 2.2 build", "Release 2.3 build" or "Release 2.4 build". The trials of the closure record, each run through the ECO and the rule checks only, are
 listed there. Rows marked (4 lanes) are of the four-lane grade.
 
 .. list-table::
@@ -746,3 +746,25 @@ listed there. Rows marked (4 lanes) are of the four-lane grade.
      - 943,194 um2
      - 66.8%
      - Release 2.3 build
+   * - release-2.4-layout (4 lanes, 7.5 ns)
+     - final layout in the main build, ``make views GRADE=lanes4_fast THREADS=8``: the ECO again, then the antenna cure on one net; ``--only antenna,slack,electrical,sdc,routing``
+     - 0.159 ns (met)
+     - 0.00 ns
+     - 0.075 ns
+     - none
+     - sign-off's routing check passed; no antenna net
+     - 49,637
+     - see ``release-2.4``
+     - 66.8%
+     - Release 2.4 build
+   * - release-2.4 (4 lanes, 7.5 ns)
+     - clean checkout of ``6c12f73``: ``make signoff GRADE=lanes4_fast --record``: ``SIGNOFF OPEN`` with ``goals`` open (1,024.1 cycles a track), every project check passing; ``--release``: ``SIGNOFF FAIL`` on ``goals`` alone
+     - 0.159 ns (met)
+     - 0.00 ns
+     - 0.075 ns
+     - none
+     - 0 (KLayout deck)
+     - 49,637
+     - 943,194 um2
+     - 66.8%
+     - Release 2.4 build

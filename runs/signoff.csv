@@ -77,12 +77,12 @@ cherenkov_engine-lanes4_fast,hold_slack_ns,0.075245
 cherenkov_engine-lanes4_fast,lane_cycles_per_track,4096.4
 cherenkov_engine-lanes4_fast,max_delays_ns,7.5
 cherenkov_engine-lanes4_fast,period_ns,7.5
-cherenkov_engine-lanes4_fast,power_mw,41.0491
+cherenkov_engine-lanes4_fast,power_mw,41.0489
 cherenkov_engine-lanes4_fast,setup_slack_ns,0.159011
 cherenkov_engine-lanes4_fast,synth_cells,41733
 cherenkov_engine-lanes4_fast,timed_endpoints,60393
 cherenkov_engine-lanes4_fast,track_rate_k,130.196
-cherenkov_engine-lanes4_fast,wire_length_um,3.29215e+06
+cherenkov_engine-lanes4_fast,wire_length_um,3.29214e+06
 cherenkov_engine-lanes4_lp,bench_lanes,4
 cherenkov_engine-lanes4_lp,bench_track_cycles,1024
 cherenkov_engine-lanes4_lp,cell_area_um2,944856

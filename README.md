@@ -16,15 +16,17 @@ anew the four grades that the project offers: the two-lane and four-lane
 grades in release 1.1's slot, and the low-power grade (release 2.1) and the
 speed grade at 7.5 ns (release 2.2) in release 2.0's slot, 16% smaller. The
 ECO grades of releases 1.2 and 1.3 and the compact grade of release 2.0 keep
-the faults in their layouts and are withdrawn.
+the faults in their layouts and are withdrawn. Release 2.4 mends the speed
+grade's layout alone: an antenna cure after its ECO moves one clock net,
+which broke the antenna rule at map banks B0 and B1, onto Metal2 and Metal3.
 
 <p>
-<img src="runs/lanes4_fast/layout.png" width="49%" alt="Routed layout of the speed grade at release 2.3: map banks along the north and south edges, hit buffers on the west edge, in release 2.0's slot">
-<img src="runs/lanes4_fast/placement_small.png" width="49%" alt="Placement of the speed grade at release 2.3: cells colored by RTL unit, the pass-through's two stages in the south and north gaps">
+<img src="runs/lanes4_fast/layout.png" width="49%" alt="Routed layout of the speed grade at release 2.4: map banks along the north and south edges, hit buffers on the west edge, in release 2.0's slot">
+<img src="runs/lanes4_fast/placement_small.png" width="49%" alt="Placement of the speed grade at release 2.4: cells colored by RTL unit, the pass-through's two stages in the south and north gaps">
 </p>
 
-The speed grade's release 2.3 layout in run `release-2.3-layout`: the routed
-layout (left, `make picture GRADE=lanes4_fast`) and the placement by RTL unit
+The speed grade's release 2.4 layout in run `release-2.4-layout`, whose
+pictures equal release 2.3's at this scale: the routed layout (left, `make picture GRADE=lanes4_fast`) and the placement by RTL unit
 with the clock trunk in black (right, `make placement-picture
 GRADE=lanes4_fast`, [larger](runs/lanes4_fast/placement.png)). Stage 1 of the
 pass-through stands in the south gap and stage 2 in the north gap, and the
@@ -35,18 +37,22 @@ The other grades' pictures are in [runs/](runs/) (two lanes),
 
 ## Grades
 
-Release 2.3 is commit `94b51bd`. The offered grades, each laid out anew from
-the mended RTL and constraints:
+Release 2.4 is commit `6c12f73`, which mends the speed grade's layout. The
+other three grades are release 2.3's (commit `94b51bd`). Each offered grade
+was laid out anew from release 2.3's RTL and constraints:
 
-| grade | release of its function | sign-off at release 2.3 | die (um2, W x H in um) | power (mW, typical, workload) | setup (ns, slow, `func`, `shift`) | hold (ns, fast) | `ahb_hresetn` recovery, removal (ns, slow, fast) |
+| grade | release of its function, of its layout | sign-off of its layout | die (um2, W x H in um) | power (mW, typical, workload) | setup (ns, slow, `func`, `shift`) | hold (ns, fast) | `ahb_hresetn` recovery, removal (ns, slow, fast) |
 |---|---|---|---|---|---|---|---|
-| `lanes2`, two lanes (`GRADE=lanes2`, the default) | 1.0 | `SIGNOFF PASS`, and `--release` too, run `release-2.3` | 3,487,139, 2,362.08 x 1,476.30 | 40.90 | +0.869, +1.691 | +0.058 | +10.881, +0.094 |
-| `lanes4`, four lanes (`GRADE=lanes4`) | 1.1 | `SIGNOFF PASS`, and `--release` too, run `release-2.3` | 3,487,139, 2,362.08 x 1,476.30 | 55.98 | +0.831, +0.776 (the core reset's bound; shift setup +1.253) | +0.069 | +10.901, +0.091 |
-| `lanes4_lp`, low power (`GRADE=lanes4_lp`) | 2.1 (release 1.3's function) | `SIGNOFF PASS` (`--release` too), run `release-2.3` at commit `1b09c4f`; its DEF rebuilt equal at `94b51bd` | 2,922,613, 2,162.40 x 1,351.56 | 37.55 | +0.803, +1.293 | +0.076 | +10.840, +0.106 |
-| `lanes4_fast`, 7.5 ns (`GRADE=lanes4_fast`) | 2.2 (release 2.1's engine) | `SIGNOFF FAIL` on `antenna` (one clock net, listed in `tb/pending` since), `goals` open; run `release-2.3`; not signed off | 2,922,613, 2,162.40 x 1,351.56 | 41.05 | +0.159, +1.598 | +0.075 | +10.760, +0.140 |
+| `lanes2`, two lanes (`GRADE=lanes2`, the default) | 1.0, 2.3 | `SIGNOFF PASS`, and `--release` too, run `release-2.3` | 3,487,139, 2,362.08 x 1,476.30 | 40.90 | +0.869, +1.691 | +0.058 | +10.881, +0.094 |
+| `lanes4`, four lanes (`GRADE=lanes4`) | 1.1, 2.3 | `SIGNOFF PASS`, and `--release` too, run `release-2.3` | 3,487,139, 2,362.08 x 1,476.30 | 55.98 | +0.831, +0.776 (the core reset's bound; shift setup +1.253) | +0.069 | +10.901, +0.091 |
+| `lanes4_lp`, low power (`GRADE=lanes4_lp`) | 2.1 (release 1.3's function), 2.3 | `SIGNOFF PASS` (`--release` too), run `release-2.3` at commit `1b09c4f`; its DEF rebuilt equal at `94b51bd` | 2,922,613, 2,162.40 x 1,351.56 | 37.55 | +0.803, +1.293 | +0.076 | +10.840, +0.106 |
+| `lanes4_fast`, 7.5 ns (`GRADE=lanes4_fast`) | 2.2 (release 2.1's engine), 2.4 | `SIGNOFF OPEN`: every check passes but `goals`, which stay open; `--release` fails on `goals` alone; run `release-2.4`; not signed off | 2,922,613, 2,162.40 x 1,351.56 | 41.05 | +0.159, +1.598 | +0.075 | +10.760, +0.140 |
 
-Every figure comes from the grade's release 2.3 sign-off run (record:
-[runs/release_2_3.rst](runs/release_2_3.rst)). Sign-off names the two-lane
+Every figure comes from the sign-off run of the grade's layout: run
+`release-2.3` for the first three grades (record:
+[runs/release_2_3.rst](runs/release_2_3.rst)) and run `release-2.4` for the
+speed grade (record: [Release 2.4 build](runs/release_2_4.rst)), whose
+figures equal release 2.3's. Sign-off names the two-lane
 grade `cherenkov_engine` and every other grade by appending its name
 (`cherenkov_engine-lanes4_lp`).
 
@@ -64,8 +70,9 @@ outside CI; the patches still build the low-power and speed grades' sources.
 
 The earlier layouts of `lanes2` and `lanes4` (release 1.1, signed off again
 at release 1.4 at `eb13505`), of `lanes4_lp` (release 2.1, `19f6968`) and of
-`lanes4_fast` (release 2.2, `856fd39`) have the faults too and are replaced;
-the [release notes](doc/release.rst) keep their figures.
+`lanes4_fast` (release 2.2, `856fd39`) have the faults too and are replaced.
+So is the speed grade's release 2.3 layout (`94b51bd`), which broke the
+antenna rule. The [release notes](doc/release.rst) keep their figures.
 
 ## Status
 
@@ -77,9 +84,24 @@ run, `make bench-interface`, `make bench-clock-ratio` at fifteen periods and
 signoff` passed on each of the four grades, and each grade's final DEF from
 the release clone equals the checksum in `runs/release_2_3_def.sha256`.
 
+Closed at release 2.4: the speed grade's layout passes sign-off's antenna
+check, which its release 2.3 layout failed on one clock net at map bank B0's
+clock pin (ratio 209.80, at most 200). On a clean clone of `6c12f73`, `make
+signoff GRADE=lanes4_fast SIGNOFF_ARGS=--record` gave `SIGNOFF OPEN` with
+every check passed but the goals and every project check passing, and its
+final DEF equals the checksum in `runs/release_2_4_def.sha256`. `signoff run
+--release`, which takes no pending row, gave `SIGNOFF FAIL` on the goals
+alone.
+
 Open:
 
-- The speed grade is not signed off. Its release 2.3 run gave `SIGNOFF FAIL`: the antenna check failed on one clock net, `clknet_leaf_22_core_clk`, whose Metal3 wire at map bank B0's clock pin has a cumulative area ratio of 209.80 (at most 200). The ECO stage's antenna repair had reported that it could not repair the net (it leads into the SRAM's obstruction, with no row near the wire for a diode), and the flow went on. That miss is listed in `tb/pending` since commit `09f152d`, after the run. Its goals stay open as at release 2.2: the workload reads 1,024.1 cycles a track at 7.5 ns (130.196 thousand tracks a second), which is listed in `tb/pending` with its figures until sign-off passes. These two are the rows that `tb/pending` holds.
+- The speed grade is not signed off. Its goals stay open as at release 2.2:
+  the workload reads 1,024.1 cycles a track at 7.5 ns (130.196 thousand
+  tracks a second). The miss is listed in `tb/pending` with its figures, the
+  one row that the list holds, and every other check of its sign-off passes.
+- The antenna cure runs in the speed grade's flow alone. In the other
+  grades a net that the router's repair leaves over an antenna ratio is
+  found only by sign-off's antenna check.
 - The fabric reset's removal margin is small at the fast corner
   (+0.091 to +0.140 ns): `ahb_hresetn` must never rise before the `ahb_hclk` edge at
   the pin, as the integration notes (Resets) require.
@@ -119,6 +141,7 @@ commits.
 | 2.0 | `lanes4_compact`, compact (`GRADE=lanes4_compact`) | `cdc3da2` | `release-2.0` | 2,922,613, 2,162.40 x 1,351.56 | 56.39 | +0.875, +1.846 | +0.037 |
 | 2.1 | `lanes4_lp`, low power (`GRADE=lanes4_lp`) | `19f6968` | `release-2.1` | 2,922,613, 2,162.40 x 1,351.56 (release 2.0's slot) | 36.72 | +0.179, +1.711 | +0.069 |
 | 2.2, not signed off | `lanes4_fast`, 7.5 ns (`GRADE=lanes4_fast`) | `856fd39` | `release-2.2` | 2,922,613, 2,162.40 x 1,351.56 (release 2.0's slot) | 41.23 | +0.205, +1.468 | +0.064 |
+| 2.3, not signed off (antenna, goals) | `lanes4_fast`, 7.5 ns (`GRADE=lanes4_fast`) | `94b51bd` | `release-2.3` | 2,922,613, 2,162.40 x 1,351.56 (release 2.0's slot) | 41.05 | +0.159, +1.598 | +0.075 |
 
 Every figure comes from the row's sign-off run but the shift setup, which run
 `test-protocol` measured on the older layouts with release 1.4's constraints
@@ -299,17 +322,17 @@ Every target builds the two-lane grade unless `GRADE` names another:
 | `lanes4_metal` | 1.3, withdrawn: layout at `eb13505` | `design_lanes4_metal.json`, the copy with release 1.2's patches and the metal fix's | `build/lanes4_metal` | `views/lanes4_metal` |
 | `lanes4_compact` | 2.0, withdrawn: layout at `cdc3da2` | `design_lanes4_compact.json`, the same twice-patched copy, with its own flow settings (`flow/compact/config.mk`, which includes `flow/config.mk`) | `build/lanes4_compact` | `views/lanes4_compact` |
 | `lanes4_lp` | 2.1, 2.3 | `design_lanes4_lp.json`, the twice-patched copy with `eco/power_rtl.patch` last, with its own flow settings (`flow/lp/config.mk`, which includes the compact grade's) | `build/lanes4_lp` | `views/lanes4_lp` |
-| `lanes4_fast` | 2.2, 2.3 | `design_lanes4_fast.json` (core clock 7.5 ns), the low-power grade's patched copy, with its own flow settings (`flow/fast/config.mk`, which includes the low-power grade's) | `build/lanes4_fast` | `views/lanes4_fast` |
+| `lanes4_fast` | 2.2, 2.3, 2.4 | `design_lanes4_fast.json` (core clock 7.5 ns), the low-power grade's patched copy, with its own flow settings (`flow/fast/config.mk`, which includes the low-power grade's) | `build/lanes4_fast` | `views/lanes4_fast` |
 
 | command | what it does |
 |---|---|
 | `make synth`, `make flow` | synthesis only, and floorplan to detailed placement |
 | `make cts`, `make grt`, `make route`, `make gds` | clock tree, global route, detailed route (the clock nets first), GDS |
-| `make eco` | ECO on the routed design, then the widening of tapered clock wires; its results are the final layout |
+| `make eco` | ECO on the routed design, in the speed grade then the antenna cure, then the widening of tapered clock wires; its results are the final layout |
 | `make eco GRADE=lanes4_eco` (at `eb13505`; this commit stops it) | builds the four-lane base, computes the functional patch from the patched synthesis (`build/lanes4_eco/patch`), applies it with the spare islands on the base's routed layout and reroutes what changed |
 | `make eco GRADE=lanes4_metal` (at `eb13505`; this commit stops it) | builds release 1.2's layout, maps the metal fix onto its spares (`build/lanes4_metal/patch`, checked against the committed `eco/metal_connections.txt` and `eco/metal_spares.txt`, which `make metal-lists` renews), rewires them on release 1.2's routed database with every clock net held and reroutes what changed |
 | `make clock-wire-check`, `make mask-compare` (at `eb13505`) | the metal grade's clock nets' wires against release 1.2's final DEF, and its GDS layer by layer against release 1.2's, failing outside the metal and via layers |
-| `make release-def-compare` | the grade's own final DEF against release 2.3's checksum in `runs/release_2_3_def.sha256` (the earlier files stay as records of the replaced and withdrawn layouts) |
+| `make release-def-compare` | the grade's own final DEF against the current release's checksum in `runs/release_2_4_def.sha256` (the earlier files stay as records of the replaced and withdrawn layouts) |
 | `make spare-check`, `make clock-trace` | the spare islands of the grades in release 2.0's slot (and at `eb13505` the ECO grades'), with the spares in use judged as logic for the metal grade, and the clock of each flop that release 1.2 added traced to `core_clk` |
 | `make handoff` | GDS, netlist, LEF abstract, the `func`, `shift` and model SDC, Liberty and SPEF at slow, typical and fast, the scan DEF and STIL protocol, and the three rule reports, in `build/handoff` |
 | `make views` | copies the abstract and the three Liberty views into the grade's views folder, where they are committed; sign-off checks that they equal the ones just built |
