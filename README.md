@@ -374,21 +374,21 @@ holds its DEF outside CI, so its bench and the interface bench run there, and
 the speed grade's layout through placement. The withdrawn grades' benches
 left CI at release 2.3.
 
-CI ran on a clean clone of commit `9db6f54` with an empty home folder, alone
-on the machine, in 19.0 minutes (passed); of `94b51bd` at the lowest priority
-beside the two-lane grade's release sign-off in 19.4 minutes (passed), and of
-`1b09c4f` beside the low-power grade's in 20.5 minutes (passed). Most of it is the four-lane grade's floorplan check on bad
+CI ran on a clean clone of commit `f457bb1` with an empty home folder, alone
+on the machine, in 18.4 minutes (passed); earlier of `9db6f54` alone in 19.0
+minutes and of `94b51bd` at the lowest priority beside the two-lane grade's
+release sign-off in 19.4 minutes (both passed). Most of it is the four-lane grade's floorplan check on bad
 copies (3.7 minutes) and the speed grade's bench, coverage and mutants
 (5.6 minutes). `make
 signoff THREADS=8` ran on a clean clone, most of it in sign-off's DRC.
 
-| grade | what `make ci` runs | CI at `94b51bd` | `make signoff` at release 2.3 |
+| grade | what `make ci` runs | CI at `f457bb1` | `make signoff` of its layout |
 |---|---|---|---|
-| `lanes2` | the bench, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off, the floorplan check and the reset release check with its bad inputs; the interface bench and the fabric reset run at fifteen periods | 3.1 min | 36 min, run `release-2.3` |
+| `lanes2` | the bench, synthesis, the flow through detailed placement, flow checks, equivalence, early sign-off, the floorplan check and the reset release check with its bad inputs; the interface bench and the fabric reset run at fifteen periods | 2.6 min | 36 min, run `release-2.3` |
 | `lanes4` | the same with coverage, without the interface bench, and with the floorplan check on six bad copies of the placement and on one with a spare flop | 7.2 min | 38 min, run `release-2.3` |
-| `lanes4_lp` | its bench at 8.3167 ns and the interface bench | 1.1 min | 41 min, run `release-2.3` at `1b09c4f`, beside CI |
-| `lanes4_fast` | its bench with coverage and mutants at 7.5 ns, the large-event run, the gate edge count and its bad inputs, synthesis, the flow through detailed placement with its spare islands, trees and corner keep-out, flow checks and their spare cases, equivalence, early sign-off, the floorplan check and the reset release check | 7.9 min | 40 min, run `release-2.3` (fails its goals) |
-| all grades | | 19.4 min | |
+| `lanes4_lp` | its bench at 8.3167 ns and the interface bench | 1.0 min | 41 min, run `release-2.3` at `1b09c4f`, beside CI |
+| `lanes4_fast` | its bench with coverage and mutants at 7.5 ns, the large-event run, the gate edge count and its bad inputs, synthesis, the flow through detailed placement with its spare islands, trees and corner keep-out, flow checks and their spare cases, equivalence, early sign-off, the floorplan check and the reset release check | 7.3 min | 37 min, run `release-2.4` (its goals open) |
+| all grades | | 18.4 min | |
 
 ## Documents
 
