@@ -378,8 +378,8 @@ CI ran on a clean clone of commit `f457bb1` with an empty home folder, alone
 on the machine, in 18.4 minutes (passed); earlier of `9db6f54` alone in 19.0
 minutes and of `94b51bd` at the lowest priority beside the two-lane grade's
 release sign-off in 19.4 minutes (both passed). Most of it is the four-lane grade's floorplan check on bad
-copies (3.7 minutes) and the speed grade's bench, coverage and mutants
-(5.6 minutes). `make
+copies (3.8 minutes) and the speed grade's bench, coverage and mutants
+(5.1 minutes). `make
 signoff THREADS=8` ran on a clean clone, most of it in sign-off's DRC.
 
 | grade | what `make ci` runs | CI at `f457bb1` | `make signoff` of its layout |
